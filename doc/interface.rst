@@ -1,0 +1,331 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, formats, registers and ordering of ibc_rate
+.. ----------------------------------------------------------------------------
+
+=====================================
+Ullmannite-IBC interface (``ibc_rate``)
+=====================================
+
+1 Overview
+==========
+
+``ibc_rate`` receives coding-block headers and hash-matched block vectors on a 256-bit
+ingress stream, decision feedback from mode decision on a 64-bit valid-only link, and
+sends the eight cheapest candidates of each block on a 128-bit output stream. All
+behaviour that can be seen at the ports is defined here. The function that turns a
+block into its results (validity, predictors, bins, cost, pruning and ranking) is
+defined in the specification, section 3.
+
+Bit fields are given as ``[msb:lsb]``. Vectors are two 14-bit two's-complement
+components (x in the low field), in integer luma samples. Reserved bits are sent as
+zero and ignored on receipt. ``LANES`` is 4.
+
+2 Ports
+=======
+
+All ports except ``clk`` and ``rst_n`` are synchronous to the rising edge of ``clk``.
+The ports are listed in the following table.
+
+=============  =====  =====  ======  ==============================================
+Port           Dir    Width  Edge    Function
+=============  =====  =====  ======  ==============================================
+``clk``        in     1      south   clock, 1.0604 GHz functional, 250 MHz shift
+``rst_n``      in     1      south   asynchronous reset, active low
+``in_valid``   in     1      west    ingress beat valid
+``in_data``    in     256    west    ingress beat
+``in_ready``   out    1      west    ingress beat accepted when high with in_valid
+``out_valid``  out    1      east    output beat valid
+``out_data``   out    128    east    output beat
+``out_ready``  in     1      east    output beat taken when high with out_valid
+``fb_valid``   in     1      north   feedback word valid (no ready)
+``fb_data``    in     64     north   feedback word
+``scan_en``    in     1      south   scan shift enable, 0 in functional operation
+``scan_in``    in     16     south   scan chain inputs
+``scan_out``   out    16     south   scan chain outputs
+=============  =====  =====  ======  ==============================================
+
+``in_ready`` and ``out_valid`` come straight from registers, and ``in_valid`` and
+``out_ready`` go straight into registers, so there is no combinational path between
+ports. A beat is transferred in a cycle in which both valid and ready are high. Once
+``out_valid`` is high, ``out_data`` holds until the beat is taken. ``in_valid`` may be
+withdrawn at any time before the beat is accepted.
+
+3 Ingress beats
+===============
+
+3.1 Beat classes
+----------------
+
+An ingress beat is a block header, a candidate beat or a configuration packet. After a
+header with candidate count N, the next ceil(N / 4) beats are that block's candidate
+beats, whatever they hold. Every other beat carries a kind in ``[3:0]``, as listed in
+the following table.
+
+====  ======================  =========================================================
+Kind  Beat                    Outcome
+====  ======================  =========================================================
+1     block header            a block with N candidates follows
+2     configuration write     register written, response on the output stream
+3     configuration read      register read, response on the output stream
+other none                    beat dropped, ``STATUS.bad_kind`` set
+====  ======================  =========================================================
+
+3.2 Block header
+----------------
+
+The header fields are given in the following table. The block must lie inside the
+picture, and ``x0`` and ``y0`` must be multiples of the block width and height
+respectively, or of half of them as a ternary split gives.
+
+===========  =========  ==============================================================
+Field        Bits       Meaning
+===========  =========  ==============================================================
+kind         [3:0]      1
+row_start    [4]        the block is the first CU of a CTU row
+first        [5]        no CU precedes this block since reset (read on the first
+                        header after reset only, ignored elsewhere)
+n_minus_1    [15:8]     candidate count N minus 1 (N = 1 to 256)
+x0           [28:16]    block position x, luma samples, multiple of 4
+y0           [41:29]    block position y, luma samples, multiple of 4
+w_log        [43:42]    log2(width) - 3 (width 8 to 64)
+h_log        [45:44]    log2(height) - 3 (height 8 to 64)
+left_avail   [46]       left neighbour vector A1 is available
+above_avail  [47]       above neighbour vector B1 is available
+left_bv      [75:48]    A1: x in [61:48], y in [75:62]
+above_bv     [103:76]   B1: x in [89:76], y in [103:90]
+lambda       [119:104]  Lagrange multiplier, unsigned 8.8
+reserved     [255:120]  0
+===========  =========  ==============================================================
+
+3.3 Candidate beat
+------------------
+
+A candidate beat holds four slots. Slot s (0 to 3) of candidate beat g (0 to
+ceil(N / 4) - 1) of a block is candidate index ``i = 4 g + s``. Slots with
+``i >= N`` are ignored. The slot layout, at bit offset 64 s, is given in the following
+table.
+
+=========  =========  ====================================================
+Field      Bits       Meaning
+=========  =========  ====================================================
+bv         [27:0]     block vector: x in [13:0], y in [27:14]
+hash_cost  [43:28]    hash-match cost, unsigned 16 bits
+valid      [44]       slot holds a candidate
+reserved   [63:45]    0
+=========  =========  ====================================================
+
+A slot with ``valid`` = 0 holds no candidate. Its index is still counted.
+
+3.4 Configuration packet
+------------------------
+
+The packet fields are given in the following table. Every packet gets exactly one
+response beat.
+
+=========  =========  ====================================================
+Field      Bits       Meaning
+=========  =========  ====================================================
+kind       [3:0]      2 write, 3 read
+tag        [15:8]     returned in the response
+address    [23:16]    register address
+data       [63:32]    write data (ignored by a read)
+reserved   [255:64]   0
+=========  =========  ====================================================
+
+4 Feedback words
+================
+
+Mode decision sends one feedback word for every coded CU, of any size from 4 x 4 to
+128 x 128, in coding order, whether or not the CU had a header. ``fb_valid`` has no
+ready. The word is given in the following table.
+
+===========  =========  ==============================================================
+Field        Bits       Meaning
+===========  =========  ==============================================================
+x            [12:0]     CU position x, luma samples, multiple of 4
+y            [25:13]    CU position y, luma samples, multiple of 4
+w_log        [28:26]    log2(width) - 2 (width 4 to 128)
+h_log        [31:29]    log2(height) - 2 (height 4 to 128)
+bv           [59:32]    chosen vector: x in [45:32], y in [59:46]
+ibc          [60]       the CU is IBC-coded: load ``bv`` into the history table
+row_start    [61]       the CU is the first CU of a CTU row
+release      [62]       the CU is the last CU before the next block in coding order
+reserved     [63]       0
+===========  =========  ==============================================================
+
+A CU lies inside one CTU and inside the picture, at a position that is a multiple of
+half its width and half its height.
+
+4.1 Releases and epochs
+-----------------------
+
+Blocks are numbered 1, 2, 3 and so on in header order from reset. If the first header
+after reset has ``first`` = 1, block 1 needs no release and F = 1, otherwise F = 0.
+Block k (k > F) is released by release word number k - F, counted from reset. A
+release word may arrive before its block's header, and is kept.
+
+The words after release word r - 1 up to and including release word r form epoch
+r + F, so that the words of epoch k are the ones that block k must see and its
+predecessors must not. Words after the last release received belong to the next epoch.
+Block k sees the map and history state after every word of epochs up to k, and after
+no later word.
+
+4.2 Queue and drops
+-------------------
+
+Received words wait in a feedback queue of 16 words. A word of epoch k leaves the
+queue, and takes effect for the blocks that see it, no earlier than the cycle in which
+block k - 1 issues. A word that arrives while the queue holds 16 words is dropped,
+``STATUS.fb_overflow`` is set and ``FB_DROPS`` counts it. Words are never dropped if
+mode decision sends at most 16 words after the release of a block whose last result
+beat has not left the output, and at most 16 words beyond the last release whose block
+header has not arrived. No word leaves the queue before the first header after reset has
+arrived, because F is not known until then. A directed case of the drop: after reset,
+17 words and no header drop exactly the last of them.
+
+5 Output beats
+==============
+
+5.1 Result beat
+---------------
+
+A block with S costed survivors sends min(8, S) results, lowest cost first, two per
+beat, in ceil(min(8, S) / 2) beats. A block with no survivor sends one beat with both
+slots empty. The last beat of a block has ``last`` = 1. The result beat is given in the
+following table.
+
+===========  =========  ==============================================================
+Field        Bits       Meaning
+===========  =========  ==============================================================
+kind         [3:0]      1
+last         [4]        last beat of the block
+slot_valid   [6:5]      bit 5 result 0 present, bit 6 result 1 present
+reserved     [7]        0
+block_tag    [15:8]     block number from reset, modulo 256, first block is 0
+result 0     [71:16]    see below
+result 1     [127:72]   see below
+===========  =========  ==============================================================
+
+Each result field of 56 bits is given in the following table. An empty result is all
+zero.
+
+=========  =========  ====================================================
+Field      Bits       Meaning
+=========  =========  ====================================================
+bv         [27:0]     block vector: x in [13:0], y in [27:14]
+cost       [51:28]    cost, unsigned 24 bits
+option     [55:52]    coding option that gave the cost (specification 3.5)
+=========  =========  ====================================================
+
+5.2 Configuration response
+--------------------------
+
+The response beat is given in the following table.
+
+===========  =========  ==============================================================
+Field        Bits       Meaning
+===========  =========  ==============================================================
+kind         [3:0]      2
+last         [4]        1
+reserved     [7:5]      0
+tag          [15:8]     tag of the packet
+address      [23:16]    address of the packet
+data         [55:24]    register value after the write, or the value read
+error        [56]       the address is not a register; data is 0
+reserved     [127:57]   0
+===========  =========  ==============================================================
+
+6 Configuration and status registers
+====================================
+
+The registers are given in the following table. Addresses not listed answer with
+``error`` = 1 and set ``STATUS.bad_address``.
+
+=======  ============  ======  ===========  ==============================================
+Address  Name          Access  Reset        Fields
+=======  ============  ======  ===========  ==============================================
+0x00     ``ID``        RO      0x4942_0104  [31:16] 0x4942, [15:8] version 1, [7:0] LANES
+0x01     ``CTU``       RW      0x2          [1:0] CTU size: 0 is 32, 1 is 64, 2 and 3 are 128
+0x02     ``PIC_W``     RW      1920         [12:0] picture width, luma samples
+0x03     ``PIC_H``     RW      1080         [12:0] picture height, luma samples
+0x04     ``STATUS``    RW1C    0x0          [0] fb_overflow, [1] bad_kind, [2] bad_address
+0x05     ``FB_DROPS``  RO      0x0          [15:0] dropped feedback words, saturating;
+                                            a write clears it
+0x06     ``BLOCKS``    RO      0x0          [31:0] blocks whose results have left the
+                                            ranker, wrapping
+=======  ============  ======  ===========  ==============================================
+
+Write data bits beyond a register's fields are ignored, and read as zero. ``CTU``,
+``PIC_W`` and ``PIC_H`` are changed only between pictures, after the results of the
+last block and before the first feedback word of the next picture, because the map
+addresses its tiles with the CTU size in force when a word is written. The response
+to a write returns the register value after the write (for ``STATUS`` and
+``FB_DROPS``, after the clear).
+
+7 Ordering
+==========
+
+The outcome wherever two requests meet on one resource is given in the following
+table.
+
+======================================  ===============================================
+Requests                                Outcome
+======================================  ===============================================
+feedback word against a block's map     the block sees exactly the words of its epochs
+read or predictor build                 (4.1), whatever the arrival times
+configuration packet against blocks     the packet takes effect once every earlier
+in flight                               block has left the ranker; later blocks use
+                                        the new values; its response follows the
+                                        earlier blocks' results
+candidate-buffer write against read     no visible effect; a write that meets a read
+                                        in the same bank waits one cycle
+map write against map read of the       the read returns the old word, and the word is
+same word in one cycle                  still seen through the bypass (specification
+                                        4.3)
+error event against a ``STATUS`` or     the order is free: the bit or count may read
+``FB_DROPS`` clearing write in the      either way afterwards
+same cycle
+header and feedback word in the same    independent; the epoch rules decide
+cycle
+reset against traffic                   section 8
+======================================  ===============================================
+
+8 Reset
+=======
+
+``rst_n`` is asynchronous. It passes a two-stage synchronizer whose output is the port
+reset, and one more register gives the core reset. Both act synchronously. There is one
+clock domain, so a reset always resets the whole block.
+
+* ``in_ready`` and ``out_valid`` are low in every cycle in which the port reset or the
+  core reset is asserted. Counting rising edges of ``clk``, they are low from the third
+  edge after ``rst_n`` falls to the third edge after ``rst_n`` rises.
+* A beat accepted, a result taken or a feedback word received before the core reset
+  asserts is lost with the rest of the state.
+* ``fb_valid`` is ignored in every cycle in which the core reset is asserted.
+* In the first cycle after the core reset ends, ``in_ready`` is high and a beat can be
+  accepted.
+* After reset the map reads as uncoded everywhere, the history table is empty, the
+  feedback queue is empty, the registers hold their reset values and the block count
+  restarts at 0.
+
+9 Eligibility, occupancy and latency
+====================================
+
+These definitions use port events only, so that a testbench can measure them.
+
+* Occupancy of a block of N candidates: ``occ = ceil(N / LANES) + 2`` cycles.
+* ``a_k``: the cycle in which the last candidate beat of block k is accepted.
+* ``r_k``: the cycle in which block k's release word is received, or none for a block
+  that needs no release.
+* Eligible cycle: ``e_k = max(a_k + 1, r_k + 1, e_(k-1) + occ_(k-1))``, with no third
+  term for the first block after reset.
+* ``o_k``: the cycle in which the last result beat of block k is taken.
+* Latency: ``o_k - e_k``. With ``out_ready`` held high and no configuration packet
+  between the blocks, the latency is at most ``occ_k + 22``.
+
+The workload figures are ``throughput_pct`` = 100 x sum(occ_k) / (o_last - h_first + 1),
+where ``h_first`` is the cycle in which the first header of the run is accepted, and
+``latency_margin_cycles`` = min over k of (occ_k + 22 - (o_k - e_k)). The block
+sustains ``throughput_pct`` of at least 100 when the ingress and output are never
+stalled and every release arrives no later than its block's header.

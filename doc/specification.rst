@@ -1,0 +1,393 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : function, pipeline and implementation plan
+.. ----------------------------------------------------------------------------
+
+======================================
+Ullmannite-IBC specification (``ibc_rate``)
+======================================
+
+1 Design
+========
+
+Ullmannite-IBC estimates the rate of intra block-copy (IBC) candidates for a
+screen-content VVC encoder. It sits between the hash-match unit and the block-vector
+refinement stage of each encoder core. For every coding block it removes the
+hash-matched vectors that point outside the valid reference region, removes repeated
+vectors, costs each survivor against the VVC predictors and sends the eight cheapest to
+refinement. Mode decision returns one feedback word for every coded CU, which updates
+the coded-status map and the history of chosen vectors.
+
+The block is hardened flat in ASAP7 as ``ibc_rate``, at 1.0604 GHz (0.943 ns) at the SS
+corner (0.63 V, 100 C). It holds about 50,000 placed cells and six SRAM macros. Data
+flows from west to east: ingress and the candidate buffer at the west edge, the
+front end and pruning list in the middle, and the rate lanes with their map copies, the
+ranker and the output at the east. The ports and beat formats are defined in the
+interface document (Ullmannite-IBC interface), which this specification does not repeat.
+
+The units are listed in the following table, in the order that a candidate passes them.
+
+==================  =====================  ================================================
+Unit                Module                 Function
+==================  =====================  ================================================
+Ingress             ``ibc_ingress``        skid buffer, beat classification, decode
+Configuration       ``ibc_cfg``            registers, status, responses
+Candidate buffer    ``ibc_cand_buf``       two banks as one 128-word ring
+Scheduler           ``ibc_sched``          header queue, eligibility, issue, ordering
+Feedback            ``ibc_fb``             feedback queue, history, bypass, map writes
+Predictor builder   ``ibc_pred``           merge list and AMVP predictors
+Rate lane (x4)      ``ibc_lane``           map copy, validity (``ibc_valid``), cost
+                                           (``ibc_cost``)
+Pruning             ``ibc_prune``          32-entry list of unique valid vectors
+Ranker              ``ibc_rank``           eight lowest costs of a block
+Egress              ``ibc_egress``         result FIFO of 20 beats, output register
+==================  =====================  ================================================
+
+The SRAMs, clock gates and the reset synchronizer sit behind the wrappers
+``ibc_sram_sp_64x256``, ``ibc_sram_tp_128x64``, ``ibc_clock_gate`` and
+``ibc_reset_sync``.
+
+2 Normal operation
+==================
+
+The hash-match unit sends a header, then the block's candidate beats. The candidate
+beats are written to the candidate ring and wait there. Mode decision sends feedback
+words in coding order, and marks the last CU before each block with a release. When a
+block's candidates are all in the ring, its release has arrived, the egress FIFO has
+room for its results and the bypass has a free entry, the scheduler issues it: it reads
+one ring word (four candidates) a cycle, and the predictor builder forms the block's
+predictors from the history table and the neighbour vectors in the header.
+
+Each of the four candidates of a group is checked in its own lane against the region
+rules and its lane's copy of the coded-status map. Valid vectors then enter the pruning
+list, which drops repeats. Each survivor is costed in its lane against every coding
+option, and the ranker keeps the eight lowest costs. When the block's last group is
+ranked, its results move to the egress FIFO and leave on the output stream.
+
+3 Function
+==========
+
+This section defines the results bit-exactly. The reference model (``model/ibc_model.py``)
+implements it, and the testbench compares every output beat with it. The rules follow
+ITU-T H.266 (Versatile video coding), section 8.6 for the IBC block vector and its
+predictors, and section 9.3.3 for the binarization of the vector difference. All
+arithmetic is on signed integers wide enough not to overflow. ``>>`` is an arithmetic
+shift.
+
+3.1 Coded-status map
+--------------------
+
+The map holds one coded bit for each 4 x 4 luma unit of a window 1,024 samples wide and
+128 high, which is the current CTU row taken modulo 1,024 in x. A tile is 8 x 8 units
+(32 x 32 samples). Tiles are addressed by ``tile_row = (y mod S) >> 5`` and
+``tile_col = (x >> 5) mod 32``, where S is the CTU size, so a word address is
+``{tile_row[1:0], tile_col[4:0]}``. Bit ``8 ((y >> 2) mod 8) + ((x >> 2) mod 8)`` of a
+tile's word is the unit at (x, y).
+
+Each tile t has, beside its 64-bit word, a valid bit ``tv[t]``, a full bit ``tf[t]`` and a
+3-bit tag ``tt[t] = {generation[1:0], lap}``. The lap of a sample column x is
+``(x >> 10) mod 2``. The generation G is a 2-bit counter, 0 after reset, that counts the
+feedback words with ``row_start`` = 1. The tag lets a slot that still holds an older
+row or lap read as uncoded without a clear.
+
+The state seen by a block of generation Gb reads unit (x, y) as coded when
+
+    ``tv[t] and tt[t] == {Gb, lap(x)} and (tf[t] or word[t][bit])``
+
+3.2 Effect of a feedback word
+-----------------------------
+
+A feedback word for a CU at (x, y) of size w x h with vector v takes effect as follows,
+in this order.
+
+1. If ``row_start`` = 1: G = G + 1 (modulo 4), and the history table is emptied.
+2. For every tile t that the CU overlaps, with ``tag = {G, lap(x)}``:
+
+   * If the CU covers the whole tile: ``tf[t] = 1``, ``tt[t] = tag``, ``tv[t] = 1``.
+   * Otherwise, with m the CU's units in the tile: if ``tv[t]`` and ``tt[t] == tag``,
+     ``word[t] |= m``; else ``word[t] = m``, ``tf[t] = 0``, ``tt[t] = tag``,
+     ``tv[t] = 1``.
+
+3. Entered regions (section 3.4): if the region register's CTU tag differs from
+   ``{G, x >> 7}``, its four bits are cleared and the tag is set to ``{G, x >> 7}``. Then
+   bit q is set for every 64 x 64 region q of that CTU whose top-left 4 x 4 unit the CU
+   covers.
+4. If ``ibc`` = 1, v enters the history table: if v is in the table it is removed; if
+   the table then holds five vectors the oldest is removed; v is appended as the
+   newest.
+
+3.3 What a block sees
+---------------------
+
+Block k sees the state after every feedback word of epochs up to k and no later one
+(interface section 4.1). Its generation Gb is G in that state, plus 1 (modulo 4) if its
+header has ``row_start`` = 1, because the block is then the first CU of a new row and
+its own row-start word comes later. For the same reason a header with ``row_start`` = 1
+builds its predictors from an empty history table.
+
+3.4 Validity
+------------
+
+Let the block be at (x0, y0) with size w x h, the CTU size S = 2^c, the picture PW x PH,
+and the candidate vector (vx, vy). The reference block lies at (xr, yr) = (x0 + vx,
+y0 + vy) with the same size. The candidate is valid when every rule of the following
+table holds.
+
+====  ========================================================================================
+Rule  Condition
+====  ========================================================================================
+V1    inside the picture: ``xr >= 0``, ``yr >= 0``, ``xr + w <= PW``, ``yr + h <= PH``
+V2    same CTU row: ``yr >> c == y0 >> c`` and ``(yr + h - 1) >> c == y0 >> c``
+V3    within reach to the left: ``xr >> c >= (x0 >> c) - (K - 1)``, with K = 2^15 / S^2
+      (2 for CTU 128, 8 for 64, 32 for 32)
+V4    not to the right: ``(xr + w - 1) >> c <= x0 >> c``
+V5    coded: the unit at (xr + w - 1, yr + h - 1) reads as coded (3.1) with Gb
+V6    CTU 128 only: no corner P of the reference block (each of its four corner samples)
+      with ``P.x >> 7 == (x0 >> 7) - 1`` lies in a region q that is entered in the current
+      CTU
+====  ========================================================================================
+
+For V6 the region index of a sample is ``q = 2 ((P.y >> 6) mod 2) + ((P.x >> 6) mod 2)``.
+Region q of the current CTU is entered when the region register holds the tag
+``{Gb, x0 >> 7}`` and its bit q is set, or when the block itself lies in region q. This
+is the 64 x 64 reference-memory rule of VVC: a region of the left CTU is no longer
+available once the same region of the current CTU has been entered.
+
+The check reads one map bit for each candidate, because VVC coding order never codes a
+unit before one that lies above and to the left of it, so a reference block inside the
+allowed region is available when its bottom-right unit is coded.
+
+3.5 Predictors
+--------------
+
+The merge list has six entries and is built as follows, with A1 the left and B1 the
+above neighbour vector of the header and H the history snapshot (oldest first, n
+entries).
+
+1. A1, if ``left_avail``.
+2. B1, if ``above_avail``, unless A1 was added and B1 equals A1.
+3. For i = 1 to n, while the list holds fewer than six: ``h = H[n - i]`` (newest first).
+   For i of 1 or 2, h is skipped if it equals a spatial vector added in steps 1 or 2.
+   Otherwise h is appended.
+4. The vector (0, 0) is appended until the list holds six.
+
+The AMVP predictors P0 and P1 are merge entries 0 and 1. Their 4-pel versions R0 and R1
+are rounded per component as VVC rounds vectors to the AMVR grid:
+``r(a) = ((a + 2) >> 2) << 2`` for ``a >= 0``, and ``r(a) = -(((-a + 2) >> 2) << 2)``
+otherwise.
+
+3.6 Coding options and bins
+---------------------------
+
+The bins of a vector difference component d follow the ``mvd_coding`` binarization:
+``b(0) = 1``, ``b(d) = 3`` for ``|d| = 1``, and ``b(d) = 3 + e(|d| - 2)`` for
+``|d| >= 2``, where ``e(u) = 2 j + 2`` is the length of the first-order Exp-Golomb code
+of u, with j the largest integer for which ``2^(j+1) - 2 <= u``.
+
+Each survivor v is costed against the options of the following table. The option with
+the fewest bins is chosen; among equal bins, the lowest option code wins.
+
+======  =========================  ==================================  ===================================
+Code    Option                     Available when                      Bins
+======  =========================  ==================================  ===================================
+0 to 5  merge index m = code       ``v == merge[m]``                   ``1 + min(m + 1, 5)``
+8       AMVP P0, 1-pel             always                              ``2 + b(dx) + b(dy) + nz``
+9       AMVP P1, 1-pel             always                              ``2 + b(dx) + b(dy) + nz``
+10      AMVP R0, 4-pel             ``vx, vy`` multiples of 4, v != R0  ``3 + b(dx) + b(dy)``
+11      AMVP R1, 4-pel             ``vx, vy`` multiples of 4, v != R1  ``3 + b(dx) + b(dy)``
+======  =========================  ==================================  ===================================
+
+For the 1-pel options ``(dx, dy) = v - Pj`` and ``nz`` is 1 when the difference is not
+zero (the AMVR flag is sent only then). For the 4-pel options
+``(dx, dy) = (v - Rj) >> 2``. The merge bins count the merge flag and the truncated
+unary merge index, and the AMVP bins the merge flag, the predictor flag and the AMVR
+flag. At most 61 bins occur.
+
+3.7 Cost
+--------
+
+The cost of a survivor is ``floor(lambda x bins / 256) + hash_cost``, saturated at
+2^24 - 1. With lambda below 256, at most 61 bins and a 16-bit hash cost, the largest
+cost is 81,150, so the saturation never acts and the sum is simply 24 bits wide.
+
+3.8 Pruning
+-----------
+
+Candidates are taken in index order. A slot without ``valid``, or a candidate that fails
+a rule of 3.4, is dropped. A valid vector equal to one already in the block's list is
+dropped (the first occurrence is kept, with its own hash cost). Otherwise, if the list
+holds 32 vectors the candidate is dropped, else it is added and costed. A block
+therefore costs at most 32 survivors.
+
+3.9 Ranking
+-----------
+
+The survivors are ordered by cost, and among equal costs by candidate index. The first
+min(8, S) are sent in that order, two per beat (interface section 5.1).
+
+4 Microarchitecture
+===================
+
+4.1 Pipeline
+------------
+
+The stage of each step, counted from the cycle E in which the scheduler issues a block,
+is given in the following table. Group g of the block is read at E + g, and every step
+below follows it by the same count.
+
+=======  ===========================================================================
+Cycle    Step
+=======  ===========================================================================
+E        ring read issued; history snapshot; predictor build starts
+E+1      ring read data, read register loaded
+E+2      reference corner, region rules V1 to V4 and V6, tile address (registered)
+E+3      map read, tile state and bypass entries sampled
+E+4      map bit select, tag check, bypass compare: valid flag (V5)
+E+5      pruning compare: four among themselves, with the list and with the previous
+         group
+E+6      list insert; survivors registered into the lanes; vector differences
+E+7      bins of every option
+E+8      least bins and its option
+E+9      lambda x bins
+E+10     floor, add hash cost
+E+11     ranker: the new four sorted
+E+12     ranker: merged with the kept eight
+=======  ===========================================================================
+
+The last group of a block is read at E + n - 1, with n = ceil(N / 4). Its results are
+ranked at E + n + 11, move to the egress FIFO at E + n + 12, and the fourth beat leaves
+at E + n + 16 at the latest with ``out_ready`` high. Eligibility to issue costs at most
+two cycles (a registered eligibility flag), so the latency bound of occupancy plus 22
+(n + 24 from eligibility) leaves about 6 cycles of margin. The workload run measures it.
+
+4.2 Candidate ring
+------------------
+
+The two 64 x 256 banks form one ring of 128 words, even words in bank 0 and odd words
+in bank 1. A block of N candidates uses n = ceil(N / 4) consecutive words from its
+write pointer. Reads take priority. A write that meets a read in the same bank waits one
+cycle in the ingress skid buffer, after which the two streams stay out of phase. The
+ring holds 128 words, so blocks wait there until eligible, and the ingress stalls when
+the ring is full.
+
+4.3 Feedback, bypass and map writes
+-----------------------------------
+
+Words wait in the 16-word feedback queue. A word of epoch k leaves the queue when block
+k - 1 has issued and one of the eight bypass entries is free. Leaving, it updates the
+generation counter, the entered-region register and the history table at once, because
+no block that must not see it can still read those (each took its snapshot at issue),
+and it enters the bypass with its CU rectangle, its tag and its epoch number (4 bits).
+
+The write engine takes bypass entries in order. An entry of epoch k is written only
+once block k - 1 has made its last map read. It sets the full, valid and tag bits of
+all wholly covered tiles in one cycle, then writes each partly covered tile into all
+four map copies at once, one tile a cycle. The entry is freed in the cycle after its
+last write, so that a read that met that write still sees the CU through the bypass.
+
+In the stage after its map read, each lane ORs the map bit with the bypass entries
+that cover its unit, hold the block's generation Gb, and whose epoch is not later than
+the candidate's block, as a 4-bit modular compare. The generation keeps a CU of the
+previous picture at the same position from matching. Where V1 to V4 hold, the unit lies
+less than 1,024 samples behind the block, so the bypass and the tagged map together give
+exactly the state of 3.1. The tile state (valid, full, tag) is sampled in the read cycle
+with the word. A block issues only if no bypass entry is eight or more epochs older
+than the block, which keeps the modular compare exact.
+
+4.4 Derived sizes
+-----------------
+
+The sizes and margins below are derived from the pipeline of 4.1.
+
+* Egress FIFO: a block issues only with room reserved for its beats. For blocks of 5 to
+  8 candidates (four beats in four cycles of occupancy) the output stream is busy in
+  every cycle, and the beats reserved but not yet sent cover the time from issue to the
+  first beat leaving, about n + 13 cycles, plus one block's four beats. Twenty beats
+  keep issue from waiting on the FIFO.
+* Feedback queue: 16 words, as the interface requires of mode decision.
+* Bypass: eight entries. A CU writes at most eight partly covered tiles (a 128 x 32 CU
+  at a 16-sample offset); a 32 x 32 CU at a 16-sample offset writes four and its
+  neighbours two, and aligned CUs of 32 x 32 and larger write none. A block of N up to
+  four occupies three cycles and its own CU is at least 8 x 8, which writes at most two
+  tiles, so the write engine keeps pace with one block and one extra small CU a block.
+  Eight entries cover the words that wait while the previous block still reads.
+* Latency: ranked at E + n + 11, fourth beat out at E + n + 16, against n + 24.
+
+5 Memories
+==========
+
+The macros are listed in the following table. Both are FakeRAM views with typical-only
+Liberty, so every timing and power figure that involves them is an estimate; sign-off
+derates them by 10%.
+
+==========================  ======================  ==========  ===========  ======================
+Instance                    Macro                   Words x b   Size (um)    Use
+==========================  ======================  ==========  ===========  ======================
+``u_cand_buf/u_bank0``,     ``fakeram7_64x256``     64 x 256    33.25 x      candidate ring, even
+``u_cand_buf/u_bank1``                                          46.80        and odd words
+``u_lane_i/u_map`` (4)      ``fakeregfile_128x64``  128 x 64    8.36 x       map copy of lane i
+                                                                33.60
+==========================  ======================  ==========  ===========  ======================
+
+The project's own behavioural models (``sim/fakeram7_64x256.v``,
+``sim/fakeregfile_128x64.v``) have the LEF's pins and directions. A read returns the
+addressed word after the clock edge, and a read that meets a write of the same word in
+one cycle returns the old word. The integration notes state this as a requirement on the
+production macro.
+
+6 Clocking, reset and scan
+==========================
+
+There is one clock, ``clk``. The modes are given in the following table.
+
+=========  ===========  ======================  ===================
+Mode       Period       Case analysis           Uncertainty (ps)
+=========  ===========  ======================  ===================
+``func``   0.943 ns     ``scan_en`` = 0         28 setup, 10 hold
+``shift``  4.0 ns       ``scan_en`` = 1         28 setup, 10 hold
+=========  ===========  ======================  ===================
+
+Reset is described in the interface document, section 8. Every flip-flop is a scan
+flip-flop in one of 16 chains of balanced length, stitched by location after the first
+global placement. The synchronizer's first stage ends no chain, and the macros are not
+scanned. Clock gates (``ibc_clock_gate``, around the kit's ICG cell) gate the candidate
+read register, the lane pipelines, the pruning list and the ranker, with ``scan_en`` as
+test enable.
+
+7 Floorplan, clock tree and power grid
+======================================
+
+The core is a 3:2 rectangle at 54% starting utilization. Its size is fixed at RTL
+freeze from the measured area. The regions follow the data flow, from west to east, as
+given in the following table (coordinates of the first estimate, 184 x 123 um).
+
+==================  ============  ==================================================
+Region              x (um)        Contents
+==================  ============  ==================================================
+Candidate banks     0 to 33       bank 0 at y 14 to 61, bank 1 flush with the north
+                                  edge, pins facing east
+Front end           33 to 82      ingress registers, ring control, scheduler,
+                                  configuration, pruning list, predictor builder
+Lanes               82 to 162     map copies in a row along the north edge, pins
+                                  facing west; lane i below map i
+Ranker and egress   162 to 184    ranker beside the lanes, egress FIFO at the east pins
+==================  ============  ==================================================
+
+``clk`` enters on the south edge within 5 um of the southwest corner. A trunk of large
+buffers carries it to a root near the centroid of the flip-flops and macro clock pins.
+The SRAM clock pins are taken off the tree during clock tree synthesis and hung on leaf
+nets of the register tree after it. The targets are an insertion delay of at most 350 ps
+and a skew of at most 80 ps at every corner.
+
+Cell rails are on M1 and M2, straps on M5 and M6, narrow M7 straps for the via stacks,
+and a mesh on M8 and M9 carries the supply pins on M9. Signals use M1 to M7. The static
+drop limit is 2% of the supply on each rail, with 4 mW for each 64 x 256 macro and 2 mW
+for each 128 x 64 macro.
+
+8 Threshold voltage
+===================
+
+Closure uses LVT without restriction and SLVT on critical paths, at most 32% of cells.
+The leakage recovery ECO then swaps cells with slack to RVT until RVT is at least 30% of
+the placed standard cells (taps, fill and decap left out) and SLVT at most 32%, with
+setup and hold met in both modes at both corners. TT leakage is reported before and
+after.
