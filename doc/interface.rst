@@ -214,7 +214,7 @@ Field      Bits       Meaning
 =========  =========  ====================================================
 bv         [27:0]     block vector: x in [13:0], y in [27:14]
 cost       [51:28]    cost, unsigned 24 bits
-option     [55:52]    coding option that gave the cost (specification 3.5)
+option     [55:52]    coding option that gave the cost (specification 3.6)
 =========  =========  ====================================================
 
 5.2 Configuration response
