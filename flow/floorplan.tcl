@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : outline, macros, rows, pins, grid and scan swap
+# ----------------------------------------------------------------------------
+
+set design_input $::env(FLOW_NETLIST)
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Candidate banks and map copies, by master, in name order.
+set banks {}
+set maps {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256    { lappend banks [list [$inst getName] $inst] }
+        fakeregfile_128x64 { lappend maps  [list [$inst getName] $inst] }
+    }
+}
+set banks [lmap entry [lsort -index 0 $banks] { lindex $entry 1 }]
+set maps  [lmap entry [lsort -index 0 $maps]  { lindex $entry 1 }]
+if {[llength $banks] != 2 || [llength $maps] != 4} {
+    error "floorplan: expected 2 candidate banks and 4 map copies, found [llength $banks] and [llength $maps]"
+}
+
+set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+set map_width   [expr {[[[lindex $maps 0] getMaster] getWidth] / double($dbu)}]
+set map_height  [expr {[[[lindex $maps 0] getMaster] getHeight] / double($dbu)}]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Standard cells as they will be after the scan swap, taps and macros fill
+# 54% of a 3:2 core.
+set utilization  0.54
+set aspect       1.5
+set row_height   0.27
+set site_width   0.054
+set tap_area     [expr {0.108 * $row_height}]
+set tap_distance 25
+set core_margin  1.08
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Taps depend on the outline, so the estimate is refined twice.
+set tap_total 0.0
+for {set round 0} {$round < 3} {incr round} {
+    set core_height [expr {sqrt(($cell_area + $tap_total + $macro_area) / $utilization / $aspect)}]
+    set core_width  [expr {$aspect * $core_height}]
+    set rows [expr {ceil($core_height / $row_height)}]
+    set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+}
+
+# The west edge holds both candidate banks with a strip for the clock entry
+# below them and the ingress pins between them, which sets the least height.
+set halo         2.0
+set clock_strip  14.0
+set ingress_gap  15.4
+set least_height [expr {$clock_strip + 2 * $bank_height + $ingress_gap}]
+if {$core_height < $least_height} {
+    puts "floorplan: the banks set the core height, $least_height um instead of [format %.1f $core_height] um"
+    set core_height $least_height
+    set core_width [expr {$aspect * $core_height}]
+}
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set west  $core_margin
+set south $core_margin
+set east  [expr {$core_margin + $core_width}]
+set north [expr {$core_margin + $core_height}]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, %.1f%% used" \
+    $core_width $core_height $cell_area $tap_total $macro_area \
+    [expr {100 * ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Region edges scale with the outline from the plan's 184 um wide core.
+set lanes_west [expr {$west + $core_width * 82.0 / 184}]
+set lanes_east [expr {$west + $core_width * 162.0 / 184}]
+set map_channel 9.0
+set map_pitch [expr {max($map_channel + $map_width + $halo, ($lanes_east - $lanes_west) / 4)}]
+
+# Macro pins are on M4, so a macro stands on the M4 track pitch. Those on
+# the north edge are rounded down to it, to stay inside the core.
+set pin_pitch 0.048
+set bank_top [expr {floor(($north - $bank_height) / $pin_pitch) * $pin_pitch}]
+set map_top  [expr {floor(($north - $map_height) / $pin_pitch) * $pin_pitch}]
+
+# Both banks sit on the west edge, mirrored so that their pins face east.
+# The first clears the clock strip and the second is flush with the north
+# edge.
+place_macro -macro_name [[lindex $banks 0] getName] -orientation MY \
+    -location [list $west [expr {$south + $clock_strip}]]
+place_macro -macro_name [[lindex $banks 1] getName] -orientation MY \
+    -location [list $west $bank_top]
+
+# The map copies stand in a row on the north edge, pins facing west into a
+# channel, one column for each lane.
+set column $lanes_west
+foreach map $maps {
+    place_macro -macro_name [$map getName] -orientation R0 \
+        -location [list [expr {$column + $map_pitch - $halo - $map_width}] $map_top]
+    set column [expr {$column + $map_pitch}]
+}
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo \
+    -halo_width_y $halo
+
+# Pin channels of the macros take logic at half density in global placement.
+set bank_channel 6.0
+proc channel_blockage {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setMaxDensity 50
+}
+foreach macro [concat $banks $maps] {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$macro in $banks} {
+        channel_blockage $x1 $y0 [expr {$x1 + $bank_channel}] $y1
+    } else {
+        channel_blockage [expr {$x0 - $map_channel}] $y0 $x0 $y1
+    }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# The clock enters on M7 at the southwest corner.
+place_pin -pin_name clk -layer M7 -location [list [expr {$west + 1.5}] 0] -force_to_die_boundary
+
+# One scan_in and scan_out pair for each of the 16 chain stripes, along the
+# south edge east of the lower bank.
+set scan_west [expr {$west + $bank_width + $halo + 2}]
+set stripe [expr {($east - $scan_west) / 16}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set x [expr {$scan_west + ($chain + 0.5) * $stripe}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
+}
+
+set gap_south [expr {$south + $clock_strip + $bank_height}]
+set gap_north [expr {$north - $bank_height}]
+set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] \
+    -region left:[format %.2f $gap_south]-[format %.2f $gap_north]
+set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*]}] \
+    -region right:[format %.2f [expr {$south + $core_height * 20 / 123}]]-[format %.2f [expr {$south + $core_height * 100 / 123}]]
+set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*]}] \
+    -region top:[format %.2f $lanes_west]-[format %.2f $lanes_east]
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_en}] \
+    -region bottom:[format %.2f $scan_west]-[format %.2f [expr {$scan_west + $stripe}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# ============================================================================
+# Scan flops and power grid
+# ============================================================================
+
+swap_scan_flops
+source [file join [file dirname [info script]] pdn.tcl]
+
+# ============================================================================
+# Results
+# ============================================================================
+
+file mkdir $::env(FLOW_RESULTS)/floorplan
+write_db $::env(FLOW_RESULTS)/floorplan/$::env(FLOW_TOP).odb
+write_def $::env(FLOW_RESULTS)/floorplan/$::env(FLOW_TOP).def
