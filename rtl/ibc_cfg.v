@@ -122,7 +122,8 @@ module ibc_cfg (
 
   wire         response_clk;
 
-  // Value after this cycle, for reads and writes alike
+  // Value after this cycle, for reads and writes alike. No block is ranked
+  // while a packet is served, so BLOCKS is taken as it stands.
   always @(*) begin
     case (config_addr)
       ADDR_ID:       read_value = ID_VALUE;
@@ -131,7 +132,7 @@ module ibc_cfg (
       ADDR_PIC_H:    read_value = {19'd0, pic_height_next};
       ADDR_STATUS:   read_value = {29'd0, status_next};
       ADDR_FB_DROPS: read_value = {16'd0, drops_next};
-      ADDR_BLOCKS:   read_value = blocks_next;
+      ADDR_BLOCKS:   read_value = blocks_reg;
       default:       read_value = 32'd0;
     endcase
   end

@@ -175,7 +175,11 @@ module ibc_egress (
 
       if (take) begin
         read_bank <= read_bank + 2'd1;
-        read_row[read_bank * 3 +: 3] <= row_step(read_row[read_bank * 3 +: 3]);
+      end
+      for (index = 0; index < 4; index = index + 1) begin
+        if (take & (read_bank == index)) begin
+          read_row[index * 3 +: 3] <= row_step(read_row[index * 3 +: 3]);
+        end
       end
 
       fifo_count <= fifo_count + (push ? {2'd0, push_count} : 5'd0) - {4'd0, take};
