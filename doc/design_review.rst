@@ -101,4 +101,9 @@ DR-17  minor     The 24-bit saturation of the cost can       None needed: the la
 DR-18  serious   A CU of the previous picture still in the   Bypass entries and map tags hold the row    ``random1`` (several pictures)
                  bypass matches a unit at the same position  generation, which every picture start
                  of the next picture                        advances
+DR-19  minor     Feedback words leave the queue one a cycle  None yet: the limit is stated              ``workload`` (about one word a
+                 only after the previous block issues, so    (specification 4.4, interface 9). Applying block); open for pictures with
+                 epochs of many headerless CUs (three or     words ahead of the previous block's issue   many headerless CUs
+                 more words before a one-group block) hold   needs a history snapshot per epoch
+                 the next block back
 =====  ========  ==========================================  ===========================================  ==============================

@@ -297,9 +297,9 @@ reset against traffic                   section 8
 reset, and one more register gives the core reset. Both act synchronously. There is one
 clock domain, so a reset always resets the whole block.
 
-* ``in_ready`` and ``out_valid`` are low in every cycle in which the port reset or the
-  core reset is asserted. Counting rising edges of ``clk``, they are low from the third
-  edge after ``rst_n`` falls to the third edge after ``rst_n`` rises.
+* ``in_ready`` and ``out_valid`` are registers cleared by the port reset and held low
+  while the core reset is asserted. Counting rising edges of ``clk``, they are low from
+  the third edge after ``rst_n`` falls to the third edge after ``rst_n`` rises.
 * A beat accepted, a result taken or a feedback word received before the core reset
   asserts is lost with the rest of the state.
 * ``fb_valid`` is ignored in every cycle in which the core reset is asserted.
@@ -328,4 +328,6 @@ The workload figures are ``throughput_pct`` = 100 x sum(occ_k) / (o_last - h_fir
 where ``h_first`` is the cycle in which the first header of the run is accepted, and
 ``latency_margin_cycles`` = min over k of (occ_k + 22 - (o_k - e_k)). The block
 sustains ``throughput_pct`` of at least 100 when the ingress and output are never
-stalled and every release arrives no later than its block's header.
+stalled, every release arrives no later than its block's header, and the feedback words
+of each epoch number at most one more than the previous block's candidate beats
+(specification 4.4).

@@ -207,7 +207,8 @@ flag. At most 61 bins occur.
 
 The cost of a survivor is ``floor(lambda x bins / 256) + hash_cost``, saturated at
 2^24 - 1. With lambda below 256, at most 61 bins and a 16-bit hash cost, the largest
-cost is 81,150, so the saturation never acts and the sum is simply 24 bits wide.
+cost is 81,150, so the saturation never acts. The lanes and the ranker carry 17 bits,
+and the upper seven bits of the 24-bit field are zero.
 
 3.8 Pruning
 -----------
@@ -239,23 +240,24 @@ Cycle    Step
 =======  ===========================================================================
 E        ring read issued; history snapshot; predictor build starts
 E+1      ring read data, read register loaded
-E+2      reference corner, region rules V1 to V4 and V6, tile address (registered)
-E+3      map read, tile state and bypass entries sampled
-E+4      map bit select, tag check, bypass compare: valid flag (V5)
-E+5      pruning compare: four among themselves, with the list and with the previous
+E+2      reference corner and tile address (registered)
+E+3      map read; region rules V1 to V4 and V6; tile state read; bypass compare
+E+4      map bit select, tag check, OR with the bypass hit: valid flag (V5)
+E+5      valid group registered four times, one copy for each bank of eight list
+         entries
+E+6      pruning compare: four among themselves, with the list and with the previous
          group
-E+6      list insert; survivors registered into the lanes; vector differences
-E+7      bins of every option
-E+8      least bins and its option
-E+9      lambda x bins
-E+10     floor, add hash cost
+E+7      list insert; survivors registered into the lanes; vector differences
+E+8      bins of every option
+E+9      least bins and its option
+E+10     lambda x bins plus 256 x hash cost, shifted by eight bits
 E+11     ranker: the new four sorted
 E+12     ranker: merged with the kept eight
 =======  ===========================================================================
 
 The last group of a block is read at E + n - 1, with n = ceil(N / 4). Its results are
-ranked at E + n + 11, move to the egress FIFO at E + n + 12, and the fourth beat leaves
-at E + n + 16 at the latest with ``out_ready`` high. Eligibility to issue costs at most
+ranked at E + n + 11, move to the egress FIFO at E + n + 12, the first beat leaves at
+E + n + 13 and the fourth at E + n + 16 at the latest with ``out_ready`` high. Eligibility to issue costs at most
 two cycles (a registered eligibility flag), so the latency bound of occupancy plus 22
 (n + 24 from eligibility) leaves about 6 cycles of margin. The workload run measures it.
 
@@ -284,9 +286,10 @@ all wholly covered tiles in one cycle, then writes each partly covered tile into
 four map copies at once, one tile a cycle. The entry is freed in the cycle after its
 last write, so that a read that met that write still sees the CU through the bypass.
 
-In the stage after its map read, each lane ORs the map bit with the bypass entries
-that cover its unit, hold the block's generation Gb, and whose epoch is not later than
-the candidate's block, as a 4-bit modular compare. The generation keeps a CU of the
+In its map-read cycle each lane compares its unit with the bypass entries that cover
+it, hold the block's generation Gb, and whose epoch is not later than the candidate's
+block (a 4-bit modular compare), and reads the tile state of its word. In the next
+cycle it ORs the registered bypass hit with the map bit. The generation keeps a CU of the
 previous picture at the same position from matching. Where V1 to V4 hold, the unit lies
 less than 1,024 samples behind the block, so the bypass and the tagged map together give
 exactly the state of 3.1. The tile state (valid, full, tag) is sampled in the read cycle
@@ -298,7 +301,9 @@ than the block, which keeps the modular compare exact.
 
 The sizes and margins below are derived from the pipeline of 4.1.
 
-* Egress FIFO: a block issues only with room reserved for its beats. For blocks of 5 to
+* Egress FIFO: a block issues only with room reserved for its beats, ceil(min(8, N) / 2)
+  of them. When the block is ranked, the beats that fewer survivors leave unused are
+  returned. For blocks of 5 to
   8 candidates (four beats in four cycles of occupancy) the output stream is busy in
   every cycle, and the beats reserved but not yet sent cover the time from issue to the
   first beat leaving, about n + 13 cycles, plus one block's four beats. Twenty beats
@@ -311,6 +316,12 @@ The sizes and margins below are derived from the pipeline of 4.1.
   tiles, so the write engine keeps pace with one block and one extra small CU a block.
   Eight entries cover the words that wait while the previous block still reads.
 * Latency: ranked at E + n + 11, fourth beat out at E + n + 16, against n + 24.
+* Feedback rate: words leave the queue one a cycle, from the cycle in which the
+  previous block issues, and a block issues one cycle after its release has left. Block
+  k therefore issues no earlier than ``E(k-1) + m + 1``, where m is the number of words
+  of its epoch, and the throughput target holds while ``m <= n(k-1) + 1`` on average.
+  A block whose own CU is the only word between it and its predecessor meets this at
+  every size.
 
 5 Memories
 ==========
