@@ -255,7 +255,9 @@ Address  Name          Access  Reset        Fields
                                             ranker, wrapping
 =======  ============  ======  ===========  ==============================================
 
-Write data bits beyond a register's fields are ignored, and read as zero. ``CTU``,
+Write data bits beyond a register's fields are ignored, and read as zero. A write to a
+read-only register other than ``FB_DROPS`` is ignored and answered with the register's
+value. ``CTU``,
 ``PIC_W`` and ``PIC_H`` are changed only between pictures, after the results of the
 last block and before the first feedback word of the next picture, because the map
 addresses its tiles with the CTU size in force when a word is written. The response

@@ -46,6 +46,10 @@ The SRAMs, clock gates and the reset synchronizer sit behind the wrappers
 ``ibc_sram_sp_64x256``, ``ibc_sram_tp_128x64``, ``ibc_clock_gate`` and
 ``ibc_reset_sync``.
 
+The first synthesis gave 49,847 cells with four lanes, against about 46,300 with three
+(a lane holds about 3,500 cells), so ``LANES`` is 4, the value nearest the planned
+50,000 cells.
+
 2 Normal operation
 ==================
 
@@ -266,10 +270,12 @@ two cycles (a registered eligibility flag), so the latency bound of occupancy pl
 
 The two 64 x 256 banks form one ring of 128 words, even words in bank 0 and odd words
 in bank 1. A block of N candidates uses n = ceil(N / 4) consecutive words from its
-write pointer. Reads take priority. A write that meets a read in the same bank waits one
-cycle in the ingress skid buffer, after which the two streams stay out of phase. The
-ring holds 128 words, so blocks wait there until eligible, and the ingress stalls when
-the ring is full.
+write pointer. After a block with an even n, one word is skipped, so that every block
+starts in the bank after the one where its predecessor ended. The reads of one block
+and the writes of the next then fall in different banks whenever reads keep pace with
+writes. Reads take priority, and a write that meets a read in the same bank waits one
+cycle in the ingress skid buffer. The ring holds 128 words, so blocks wait there until
+eligible, and the ingress stalls when the ring is full.
 
 4.3 Feedback, bypass and map writes
 -----------------------------------
@@ -367,8 +373,12 @@ test enable.
 7 Floorplan, clock tree and power grid
 ======================================
 
-The core is a 3:2 rectangle at 54% starting utilization. Its size is fixed at RTL
-freeze from the measured area. The regions follow the data flow, from west to east, as
+The core is a 3:2 rectangle at 54% starting utilization. The first synthesis gave
+7,745 um2 of standard cells and 4,236 um2 of macros. With scan flip-flops, taps and the
+macros over a 184.5 x 123.1 um core (22,715 um2) the placed utilization is 54%. The
+height is also the least that holds the west column: 14 um of rows under bank 0 for the
+clock entry, two banks of 46.8 um and the 15 um gap for the ingress pins between them.
+The size is fixed at RTL freeze. The regions follow the data flow, from west to east, as
 given in the following table (coordinates of the first estimate, 184 x 123 um).
 
 ==================  ============  ==================================================
