@@ -1057,6 +1057,58 @@ def directed_picture_window(builder):
             builder.word(ctu_x, 32, 32, 32, 0)
 
 
+def directed_picture_tall_cus(builder):
+    builder.picture(256, 256, 128)
+    rng = builder.rng
+
+    # CUs 128 high and narrower than a tile. The interface allows these
+    # although VVC splits never give them, and only they leave a partial tile
+    # in the fourth tile row to be written last.
+    builder.word(0, 0, 16, 128, 0)
+    builder.word(16, 0, 16, 128, 0)
+    builder.word(32, 0, 32, 128, 0)
+
+    # 8 x 8 blocks whose references end in the bottom tile of the two strips
+    def strip_slots(view):
+        pool = [(xr - view.x, yr - view.y) for xr in range(0, 25, 4) for yr in range(96, 121, 4)]
+        return [(vector, rng.randint(0, 400), 1) for vector in rng.sample(pool, 4)]
+
+    cus = split_cus(64, 0, 64, 64, builder.width, builder.height, split_to(8))
+    for number, cu in enumerate(cus):
+        if number % 4 == 0:
+            survivors = builder.block(*cu, strip_slots(builder.view(*cu)), lambda_=256)
+            assert len(survivors) == 4
+        builder.word(*cu, 0)
+    builder.word(64, 64, 64, 64, 0)
+
+    # history of the first row, the repeated vector second oldest
+    again = (-64, 0)
+    for x, y, vector in ((128, 0, (-64, 64)), (192, 0, again), (128, 64, (0, -64)), (192, 64, (-64, -64))):
+        builder.word(x, y, 64, 64, 1, vector)
+    assert builder.state.history[1] == again
+
+    # The row start empties the history, and its first IBC CU brings the
+    # vector back. Blocks after it must take it as merge entry 0.
+    builder.word(0, 128, 64, 64, 0)
+    builder.word(64, 128, 64, 64, 1, again)
+    assert builder.state.history == [again]
+
+    def history_slots(view):
+        merge = view.merge(None, None)
+        pool = [vector for vector in view.scan(4)
+                if model.best_option(vector, merge) != model.best_option(vector, [(0, 0)] * model.MERGE_SIZE)]
+        return [(vector, rng.randint(0, 400), 1) for vector in rng.sample(pool, 4)]
+
+    cus = split_cus(0, 192, 64, 64, builder.width, builder.height, split_to(8))
+    for number, cu in enumerate(cus):
+        if number % 8 == 0:
+            survivors = builder.block(*cu, history_slots(builder.view(*cu)), lambda_=256)
+            assert len(survivors) == 4
+        builder.word(*cu, 0)
+    builder.word(64, 192, 64, 64, 0)
+    builder.word(128, 128, 128, 128, 0)
+
+
 def case_directed():
     builder = Builder(101)
     directed_picture_main(builder)
@@ -1065,6 +1117,7 @@ def case_directed():
     directed_picture_row_start(builder, 1152, 128)
     directed_picture_row_start(builder, 1088, 64)
     directed_picture_window(builder)
+    directed_picture_tall_cus(builder)
     return builder
 
 
