@@ -101,6 +101,11 @@ DR-17  minor     The 24-bit saturation of the cost can       None needed: the la
 DR-18  serious   A CU of the previous picture still in the   Bypass entries and map tags hold the row    ``random1`` (several pictures)
                  bypass matches a unit at the same position  generation, which every picture start
                  of the next picture                        advances
+DR-20  serious   After a change of picture or CTU size,     The first CU of each picture clears every  ``config`` (256 x 128, three
+                 tile rows that the smaller pictures never   tile's valid bit, in order with the map   256 x 32 pictures, 256 x 128)
+                 write keep an old tag, which matches again  writes (specification 3.2)
+                 after four row starts: an 8 x 8 block at
+                 (128, 0) with vector (72, 100) was accepted
 DR-19  minor     Feedback words leave the queue one a cycle  None yet: the limit is stated              ``workload`` (about one word a
                  only after the previous block issues, so    (specification 4.4, interface 9). Applying block); open for pictures with
                  epochs of many headerless CUs (three or     words ahead of the previous block's issue   many headerless CUs

@@ -103,7 +103,10 @@ The state seen by a block of generation Gb reads unit (x, y) as coded when
 A feedback word for a CU at (x, y) of size w x h with vector v takes effect as follows,
 in this order.
 
-1. If ``row_start`` = 1: G = G + 1 (modulo 4), and the history table is emptied.
+1. If ``row_start`` = 1: G = G + 1 (modulo 4), and the history table is emptied. If the
+   CU is also at (0, 0), the first CU of a picture, every tile's valid bit is cleared,
+   so that no tile keeps a tag from an earlier picture, whose size or CTU size may have
+   differed and left tile rows unwritten for four row starts.
 2. For every tile t that the CU overlaps, with ``tag = {G, lap(x)}``:
 
    * If the CU covers the whole tile: ``tf[t] = 1``, ``tt[t] = tag``, ``tv[t] = 1``.
