@@ -1,0 +1,279 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : placed block against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+# The placed DEF comes in CHECK_DEF. Run in OpenROAD from the project root.
+
+set def_file $::env(CHECK_DEF)
+source flow/views.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def_file
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set faults {}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+if {abs($aspect - 1.5) > 0.015} {
+    lappend faults [format "core aspect %.3f, not 3:2" $aspect]
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+set cells      {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+        set cell_area [expr {$cell_area + $area}]
+        lappend cells $inst
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 0.50 || $utilization > 0.60} {
+    lappend faults [format "utilization %.1f%%, outside 50%% to 60%% (start 54%%)" [expr {100 * $utilization}]]
+}
+
+# ============================================================================
+# Macros: orientation and keep-out
+# ============================================================================
+
+# Banks face their pins east (mirrored), map copies face theirs west.
+set orientation {fakeram7_64x256 MY fakeregfile_128x64 R0}
+set halo [expr {round(2.0 * $dbu)}]
+foreach macro $macros {
+    set master [[$macro getMaster] getName]
+    if {![dict exists $orientation $master]} {
+        lappend faults "unexpected macro $master"
+        continue
+    }
+    if {[$macro getOrient] ne [dict get $orientation $master]} {
+        lappend faults "macro [$macro getName] oriented [$macro getOrient], not [dict get $orientation $master]"
+    }
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+        set other [$cell getBBox]
+        if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+            lappend faults "cell [$cell getName] inside the keep-out of [$macro getName]"
+        }
+    }
+}
+if {[llength $macros] != 6} {
+    lappend faults "[llength $macros] macros, not 6"
+}
+
+# ============================================================================
+# Pin sides
+# ============================================================================
+
+proc pin_edge {bterm} {
+    set box [$bterm getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+set sides {in_ west out_ east fb_ north scan_ south clk south rst_n south}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wanted ""
+    foreach {prefix side} $sides {
+        if {[string match $prefix* $name]} {
+            set wanted $side
+            break
+        }
+    }
+    set edge [pin_edge $bterm]
+    if {$wanted eq "" || $edge ne $wanted} {
+        lappend faults "pin $name on the $edge edge, not $wanted"
+    }
+}
+set clock_box [[$block findBTerm clk] getBBox]
+if {[um [expr {[$clock_box xMin] - [$die xMin]}]] > 5.0} {
+    lappend faults "clk more than 5 um from the southwest corner"
+}
+
+# Supply pins on M9 only
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        lappend faults "no supply pin $net"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M9"} {
+                lappend faults "supply pin $net on [[$box getTechLayer] getName], not M9"
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Follows each chain from scan_in through the scan inputs of the flip-flops,
+# across buffers and inverters, to scan_out.
+# A flip-flop's output feeds its function too, so a chain goes on at the one
+# scan input among its loads, or else at its one buffer or inverter.
+proc next_loads {net} {
+    set scan_inputs {}
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend scan_inputs $iterm
+            }
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            lappend repeaters $iterm
+        }
+    }
+    if {[llength $scan_inputs]} {
+        return $scan_inputs
+    }
+    return $repeaters
+}
+proc single_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set flops {}
+foreach cell $cells {
+    if {[[$cell getMaster] isSequential] && ![string match ICG* [[$cell getMaster] getName]]} {
+        lappend flops [$cell getName]
+    }
+}
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last ""
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        if {[llength [$net getBTerms]] > 0 && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} {
+            set ended 1
+            break
+        }
+        set loads [next_loads $net]
+        if {[llength $loads] > 1} {
+            # the chain's end leaves through the port's own buffer
+            set port_loads {}
+            foreach load $loads {
+                set output [single_output [$load getInst]]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"
+                    && "scan_out\[$chain\]" in [lmap b [[$output getNet] getBTerms] {$b getName}]} {
+                    lappend port_loads $load
+                }
+            }
+            set loads $port_loads
+        }
+        if {[llength $loads] != 1} {
+            lappend faults "chain $chain forks or stops at net [$net getName]"
+            break
+        }
+        set iterm [lindex $loads 0]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] ne "SI"} {
+                lappend faults "chain $chain enters [$inst getName] at [[$iterm getMTerm] getName]"
+                break
+            }
+            incr length
+            set last [$inst getName]
+        }
+        set output [single_output $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            lappend faults "chain $chain stops at [$inst getName]"
+            break
+        }
+        set net [$output getNet]
+    }
+    if {$ended && [string match *reset_sync*first* $last]} {
+        lappend faults "chain $chain ends on the reset synchronizer's first stage"
+    }
+    lappend lengths $length
+    incr stitched $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+    lappend faults "chains of $shortest to $longest flip-flops are not balanced"
+}
+if {$stitched != [llength $flops]} {
+    lappend faults "$stitched of [llength $flops] flip-flops are in chains"
+}
+
+# ============================================================================
+# Routing layers of the flow
+# ============================================================================
+
+# Signals end on M7, because M8 and M9 carry the supply mesh.
+set layer_settings 0
+foreach script [glob flow/*.tcl] {
+    set file [open $script]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_routing_layers\s.*-signal\s+(\S+)-(\S+)} $line -> low high]} {
+            incr layer_settings
+            if {$high ne "M7"} {
+                lappend faults "$script routes signals up to $high, not M7"
+            }
+        }
+    }
+    close $file
+}
+if {!$layer_settings} {
+    lappend faults "no set_routing_layers -signal in flow/"
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%, %d macros, chains of %d to %d flip-flops (%d in all)" \
+    $core_width $core_height [expr {100 * $utilization}] [llength $macros] $shortest $longest $stitched]
+foreach fault [lrange $faults 0 29] {
+    puts "floorplan: $fault"
+}
+if {[llength $faults]} {
+    puts "floorplan: FAIL, [llength $faults] faults"
+    exit 1
+}
+puts "floorplan: PASS"
+exit 0
