@@ -1121,6 +1121,63 @@ def case_directed():
     return builder
 
 
+def config_picture_sizes(builder):
+    rng = builder.rng
+
+    # Three pictures 32 high write only tile row 0, so rows 1 to 3 keep the
+    # full tiles of the first picture until the generation comes round again.
+    builder.picture(256, 128, 128)
+    builder.word(0, 0, 128, 128, 0)
+    builder.word(128, 0, 128, 128, 1, (-128, 0))
+    generation = builder.state.generation
+    for _ in range(3):
+        builder.picture(256, 32, 128)
+        cus = ctu_cus(builder, 0, 0, split_to(32)) + ctu_cus(builder, 128, 0, split_to(32))
+        for cu in cus:
+            if cu[:2] == (160, 0):
+                builder.random_block(*cu, rng.choice((3, 9)))
+            else:
+                builder.random_headerless(*cu)
+
+    # An uncoded reference must land in such a tile, and fail V5 only
+    def stale(view, vector):
+        x = view.x + vector[0] + view.width - 1
+        y = view.y + vector[1] + view.height - 1
+        tile = builder.state.tiles.get(model.tile_address(x, y, 128))
+        return tile is not None and tile.full and not tile.valid and tile.tag == (view.generation, model.lap(x))
+
+    def references(coded, uncoded):
+        def slots(view):
+            for vector in uncoded:
+                assert view.failed(vector) == ["V5"] and stale(view, vector), vector
+            return [(vector, 10 * number, 1) for number, vector in enumerate(uncoded + coded)]
+
+        def check(survivors):
+            assert sorted(result.vector for result in survivors) == sorted(coded), survivors
+        return recipe_slots(slots, check=check)
+
+    # same size as the first picture
+    builder.picture(256, 128, 128)
+    run_recipes(builder, ctu_cus(builder, 0, 0, split_to(32)), [
+        recipe_at((32, 0), references([(-32, 0)], [(-32, 32)])),
+        recipe_at((32, 32), references([(-32, -32), (0, -32)], [(-32, 32)])),
+        recipe_at((96, 32), references([(-64, 0), (-96, -32)], [(0, 64), (-32, 64)])),
+    ])
+    assert builder.state.generation == generation
+
+    def corner_split(x, y, width, height, allowed, depth):
+        if width == 128 or ((x, y) == (128, 0) and width > 8):
+            return "quad"
+        return "none"
+
+    run_recipes(builder, ctu_cus(builder, 128, 0, corner_split), [
+        recipe_at((128, 0), references([(-64, 64), (-8, 100)], [(72, 100), (0, 64), (8, 32)])),
+        recipe_at((192, 0), references([(-64, 0), (-128, 64)], [(0, 64), (-64, 64)])),
+        recipe_at((128, 64), references([(0, -64), (64, -64)], [(64, 0)])),
+        recipe_at((192, 64), references([(-64, 0), (0, -64), (-64, -64)], [])),
+    ])
+
+
 def case_config():
     builder = Builder(202)
     rng = builder.rng
@@ -1187,6 +1244,7 @@ def case_config():
     builder.read(model.ADDRESS_CTU)
     random_picture(builder, 256, 256, 128, 0.4, lambda r: r.choice((2, 6, 12)))
     builder.read(model.ADDRESS_STATUS)
+    config_picture_sizes(builder)
     return builder
 
 

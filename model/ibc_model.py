@@ -149,6 +149,13 @@ class State:
             self.generation = (self.generation + 1) % 4
             self.history = []
 
+        # A picture start invalidates every tile, because a picture of another
+        # size or CTU size can leave tile rows unwritten until the generation
+        # wraps and their old tags match again.
+        if word.row_start and word.x == 0 and word.y == 0:
+            for tile in self.tiles.values():
+                tile.valid = 0
+
         # map tiles
         tag = (self.generation, lap(word.x))
         x_end = word.x + word.width

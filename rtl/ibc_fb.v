@@ -369,6 +369,10 @@ module ibc_fb (
   wire [10:0] head_x_last       = head_x_unit + head_width_units;
   wire [10:0] head_y_last       = head_y_unit + head_height_units;
 
+  // Picture start, the row start at (0, 0)
+  wire        head_picture = head_row && (head_x_unit == 11'd0) && (head_y_unit == 11'd0);
+  wire [7:0]  bypass_picture;
+
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_bypass
       wire        entry_clk;
@@ -378,6 +382,7 @@ module ibc_fb (
       reg  [10:0] entry_y_last;
       reg  [1:0]  entry_generation;
       reg  [3:0]  entry_epoch;
+      reg         entry_picture;
 
       ibc_clock_gate u_gate (
         .clk         (clk),
@@ -393,6 +398,7 @@ module ibc_fb (
         entry_y_last     <= head_y_last;
         entry_generation <= head_generation;
         entry_epoch      <= head_epoch;
+        entry_picture    <= head_picture;
       end
 
       assign bypass_x_first[i*11 +: 11]  = entry_x_first;
@@ -401,6 +407,7 @@ module ibc_fb (
       assign bypass_y_last[i*11 +: 11]   = entry_y_last;
       assign bypass_generation[i*2 +: 2] = entry_generation;
       assign bypass_epoch[i*4 +: 4]      = entry_epoch;
+      assign bypass_picture[i]           = entry_picture;
     end
   endgenerate
 
@@ -465,6 +472,7 @@ module ibc_fb (
   reg  [10:0] pick_y_last;
   reg  [1:0]  pick_generation;
   reg  [3:0]  pick_epoch;
+  reg         pick_picture;
 
   always @* begin : pick_select
     integer t;
@@ -476,6 +484,7 @@ module ibc_fb (
     pick_y_last     = 11'd0;
     pick_generation = 2'd0;
     pick_epoch      = 4'd0;
+    pick_picture    = 1'b0;
     for (t = 0; t < 8; t = t + 1) begin
       pick_valid      = pick_valid | (pick_sel[t] & bypass_valid[t]);
       pick_x_first    = pick_x_first | ({11{pick_sel[t]}} & bypass_x_first[t*11 +: 11]);
@@ -484,6 +493,7 @@ module ibc_fb (
       pick_y_last     = pick_y_last | ({11{pick_sel[t]}} & bypass_y_last[t*11 +: 11]);
       pick_generation = pick_generation | ({2{pick_sel[t]}} & bypass_generation[t*2 +: 2]);
       pick_epoch      = pick_epoch | ({4{pick_sel[t]}} & bypass_epoch[t*4 +: 4]);
+      pick_picture    = pick_picture | (pick_sel[t] & bypass_picture[t]);
     end
   end
 
@@ -607,6 +617,7 @@ module ibc_fb (
   reg         write_valid;
   reg         write_word;
   reg         write_last;
+  reg         write_clear;
   reg  [6:0]  write_addr;
   reg  [63:0] write_units;
   reg  [2:0]  write_tag;
@@ -628,6 +639,7 @@ module ibc_fb (
       write_addr  <= {pick_row_first + pick_row, pick_col_first + {3'd0, pick_col}};
       write_units <= pick_mask;
       write_tag   <= {pick_generation, pick_x_first[8]};
+      write_clear <= pick_first && pick_picture;
       if (pick_first) begin
         write_full_cols <= pick_col_window;
         write_full_rows <= pick_row_window;
@@ -642,8 +654,10 @@ module ibc_fb (
   reg  [127:0] tile_full;
   reg  [383:0] tile_tag;
 
-  // Keep the word when the tile holds this tag, else start it afresh
-  wire        write_keep = tile_valid[write_addr] && (tile_tag[write_addr*3 +: 3] == write_tag);
+  // Keep the word when the tile holds this tag, else start it afresh. The
+  // first write of a picture start sees every tile as cleared, because the
+  // clear lands at the end of that same cycle.
+  wire        write_keep = tile_valid[write_addr] && !write_clear && (tile_tag[write_addr*3 +: 3] == write_tag);
   wire        write_tile = write_valid && write_word;
 
   assign map_write_enable = write_tile;
@@ -663,6 +677,8 @@ module ibc_fb (
           tile_valid[t] <= 1'b1;
         end else if (write_tile && (write_addr == t)) begin
           tile_valid[t] <= 1'b1;
+        end else if (write_valid && write_clear) begin
+          tile_valid[t] <= 1'b0;
         end
       end
     end
