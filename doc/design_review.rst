@@ -106,6 +106,10 @@ DR-20  serious   After a change of picture or CTU size,     The first CU of each
                  write keep an old tag, which matches again  writes (specification 3.2)
                  after four row starts: an 8 x 8 block at
                  (128, 0) with vector (72, 100) was accepted
+DR-21  minor     Pictures of one or two CUs a CTU row could  None yet; open. A wider generation tag or   none; no case reaches it
+                 leave four row starts waiting in the        an issue rule that counts row starts would
+                 bypass, so the two-bit generation wraps     close it
+                 while older tiles are still unwritten
 DR-19  minor     Feedback words leave the queue one a cycle  None yet: the limit is stated              ``workload`` (about one word a
                  only after the previous block issues, so    (specification 4.4, interface 9). Applying block); open for pictures with
                  epochs of many headerless CUs (three or     words ahead of the previous block's issue   many headerless CUs
