@@ -19,6 +19,12 @@ RTL_FILES   := $(call design_field,files)
 NETLIST     := $(BUILD)/synth/$(TOP).v
 FLOORPLAN   := $(BUILD)/floorplan/$(TOP).odb
 PLACED      := $(BUILD)/place/$(TOP).odb
+CLOCKED     := $(BUILD)/cts/$(TOP).odb
+ROUTED      := $(BUILD)/route/$(TOP).odb
+FINAL       := $(BUILD)/final/$(TOP).odb
+FINAL_DEF   := $(BUILD)/final/$(TOP).def
+FINAL_GDS   := $(BUILD)/final/$(TOP).gds
+PICTURE     := $(BUILD)/final/layout.png
 SDC_FILES   := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/views.tcl flow/setup.tcl $(SDC_FILES)
 
@@ -28,11 +34,16 @@ export FLOW_TOP     := $(TOP)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_RESULTS := $(BUILD)
 
-.PHONY: synth floorplan place ci-flow eqcheck early FORCE
+.PHONY: synth floorplan place cts route final gds picture ci-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 place:     $(PLACED)
+cts:       $(CLOCKED)
+route:     $(ROUTED)
+final:     $(FINAL)
+gds:       $(FINAL_GDS)
+picture:   $(PICTURE)
 
 ci-flow: $(PLACED)
 	$(call run_stage,check,$(LAYOUT) flow/check.tcl)
@@ -48,6 +59,9 @@ $(BUILD)/%/inputs: FORCE
 $(BUILD)/synth/inputs:     $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
 $(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 $(BUILD)/place/inputs:     $(FLOORPLAN) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+$(BUILD)/cts/inputs:       $(PLACED) $(FLOW_COMMON) flow/cts.tcl
+$(BUILD)/route/inputs:     $(CLOCKED) $(FLOW_COMMON) flow/route.tcl
+$(BUILD)/final/inputs:     $(ROUTED) $(FLOW_COMMON) flow/finish.tcl
 
 # Runs one stage with its log in $(BUILD)/logs, and prints its time.
 define run_stage
@@ -69,9 +83,40 @@ $(FLOORPLAN): $(BUILD)/floorplan/inputs
 $(PLACED): $(BUILD)/place/inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 
+$(CLOCKED): $(BUILD)/cts/inputs
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+
+$(ROUTED): $(BUILD)/route/inputs
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+
+$(FINAL): $(BUILD)/final/inputs
+	$(call run_stage,final,$(LAYOUT) flow/finish.tcl)
+
 # ============================================================================
-# Checks of the placed block
+# Layout views
 # ============================================================================
+
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+FLAVOR_TAGS := L SL R
+LEF_FILES    = $(shell echo 'source flow/views.tcl; puts "$$tech_lef $$cell_lefs $$macro_lefs"' | tclsh)
+CELL_GDS    := $(foreach tag,$(FLAVOR_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The SRAM views of the kit have no layout, so the macros stay black boxes
+# with the outline and pins of their LEF.
+$(FINAL_GDS): $(FINAL) flow/gds.py
+	$(call run_stage,gds,klayout -zz -rd def_file=$(FINAL_DEF) -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
+	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
+
+$(PICTURE): $(FINAL) flow/picture.tcl
+	$(call run_stage,picture,FLOW_PICTURE_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: eqcheck early check-clock-tree check-vt
 
 LIBERTY_SS   = $(shell echo 'source flow/views.tcl; puts [liberty_files SS]' | tclsh)
 EQUIV_DIR    = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
@@ -87,6 +132,69 @@ eqcheck: $(PLACED)
 # Constraints and taps of the placed block, before routing.
 early: $(PLACED)
 	signoff run $(SIGNOFF_TOML) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
+
+# Targets of the specification that sign-off does not measure, on the final
+# database. The limits are passed to the scripts in the environment.
+RVT_LEAST ?= 0
+
+check-clock-tree: $(FINAL)
+	$(call run_stage,clock_tree,FLOW_DATABASE=$(FINAL) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
+	    $(LAYOUT) signoff/checks/clock_tree.tcl)
+	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree.log
+
+check-vt: $(FINAL)
+	$(call run_stage,vt_share,FLOW_DATABASE=$(FINAL) SLVT_MOST_PCT=32 RVT_LEAST_PCT=$(RVT_LEAST) \
+	    $(LAYOUT) signoff/checks/vt_share.tcl)
+	@grep -E '^vt_share' $(BUILD)/logs/vt_share.log
+
+# ============================================================================
+# Floorplan and scan targets of the placed block
+# ============================================================================
+
+.PHONY: floorplan-check
+
+floorplan-check: $(PLACED)
+	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
+	@grep -h '^floorplan:' $(BUILD)/logs/floorplan_check.log
+
+# ============================================================================
+# Leakage recovery
+# ============================================================================
+
+.PHONY: eco-leak eco-leak-gds vt-share-eco
+
+ECO_START   ?= $(BUILD)/final/$(TOP).odb
+ECO_DIR     := $(BUILD)/eco_leak
+ECO_DB      := $(ECO_DIR)/$(TOP).odb
+ECO_GDS     := $(ECO_DIR)/$(TOP).gds
+ECO_THREADS := 4
+
+eco-leak:     $(ECO_DB)
+eco-leak-gds: $(ECO_GDS)
+
+$(ECO_DIR)/inputs: $(ECO_START) $(FLOW_COMMON) flow/eco_leak.tcl
+
+$(ECO_DB): $(ECO_DIR)/inputs
+	$(call run_stage,eco_leak,FLOW_THREADS=$(ECO_THREADS) FLOW_ECO_START=$(ECO_START) \
+	    $(LAYOUT) flow/eco_leak.tcl)
+	@cat $(ECO_DIR)/leakage.txt
+
+# Only masters change, so the GDS is streamed again as the final one is.
+ifneq ($(and $(wildcard flow/gds.py),$(CELL_GDS)),)
+$(ECO_GDS): $(ECO_DB) flow/gds.py
+	$(call run_stage,eco_leak_gds,klayout -zz -rd def_file=$(ECO_DIR)/$(TOP).def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
+	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
+else
+$(ECO_GDS):
+	@echo "eco-leak-gds: the flow has no GDS step (flow/gds.py and CELL_GDS) to stream with"; exit 1
+endif
+
+# The Vt shares of the specification, which sign-off does not measure.
+vt-share-eco: $(ECO_DB)
+	$(call run_stage,vt_share_eco,FLOW_DATABASE=$(ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
+	    $(LAYOUT) signoff/checks/vt_share.tcl)
+	@grep -E '^vt_share' $(BUILD)/logs/vt_share_eco.log
 
 # ============================================================================
 # Own sign-off checks
@@ -142,3 +250,27 @@ reset-x: $(NETLIST_SIM) tests/reset_x_tb.sv tests/reset_x_probe.sv
 
 test:
 	bash tests/ci_steps.sh
+
+# ============================================================================
+# Sign-off of the closed block and of the leakage recovery
+# ============================================================================
+
+.PHONY: signoff signoff-block signoff-leak
+
+SIGNOFF_JOBS ?= 8
+
+signoff-block: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+
+signoff-leak: $(ECO_GDS)
+	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_leak
+
+# Every level from a clean checkout, then the project's own checks. Each
+# step runs even when an earlier one failed, and the target fails if any did.
+signoff:
+	@status=0; \
+	for target in signoff-block check-clock-tree check-vt floorplan-check scan-shift reset-x \
+	              signoff-leak vt-share-eco; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -30,14 +30,23 @@ through a part-select indexed by the read-bank register lost the row of bank 1::
 The update was rewritten as a loop over the four banks with a constant index (commit
 f46d5f6), after which every run passed in both readings.
 
-The survivors are listed in the following table. Each needs a better test.
+The survivors are listed in the following table, with what became of each.
 
-=====  ========  =============================================================  ===================
+=====  ========  =============================================================  ==========================================
 No.    Draw      Mutant                                                         State
-=====  ========  =============================================================  ===================
-14     all       map read enable of lane 0 held at 1                            no port shows it
-18     all       ``bypass_age_ok`` held at 1                                    open
-24     all       bit 0 of the write engine's tile-column pick inverted          open
-100    control   history match ignores the table's base index                   open
-106    control   tile-full update ignores ``write_keep``                        open
-=====  ========  =============================================================  ===================
+=====  ========  =============================================================  ==========================================
+14     all       map read enable of lane 0 held at 1                            listed: only the macro's idle pins change
+18     all       ``bypass_age_ok`` held at 1                                    listed: the check cannot bind, since a
+                                                                                block's release holds one of the eight
+                                                                                entries (design review DR-19)
+24     all       bit 0 of the write engine's tile-column pick inverted          caught since commit 236e446 (narrow CUs 128
+                                                                                high in ``directed``)
+100    control   history match ignores the table's base index                   caught (second-oldest history match in
+                                                                                ``directed``)
+106    control   tile-full update ignores ``write_keep``                        led to DR-20 (stale tiles after a format
+                                                                                change); after that fix no legal stream
+                                                                                shows it, listed
+=====  ========  =============================================================  ==========================================
+
+The mutant check on the RTL with the picture-start clear passed with 28 of 30 caught
+(2 proved equivalent) and 19 of 20 in control logic; 14, 18 and 106 are the survivors.
