@@ -415,3 +415,47 @@ The leakage recovery ECO then swaps cells with slack to RVT until RVT is at leas
 the placed standard cells (taps, fill and decap left out) and SLVT at most 32%, with
 setup and hold met in both modes at both corners. TT leakage is reported before and
 after.
+
+9 Verification
+==============
+
+The reference model (``model/ibc_model.py``) implements section 3 without timing. The
+case generator (``model/gen_cases.py``) builds legal streams from fixed seeds: pictures
+cut into CTUs of 32, 64 and 128 and into CUs by VVC splits, one feedback word for each
+CU, and headers for some of them. The model's expected beats do not depend on timing,
+because the epochs of section 3.3 make the results a function of the two streams.
+
+The top-level testbench (``tb/ibc_rate_tb.sv``) was written from this specification and
+the interface document alone. It replays a case with the valid, ready and feedback
+timing that its run names, compares every output beat with the model's, and checks the
+reset rules of the interface. Its runs are given in the following table.
+
+==========  ==========================================================================
+Case        Content
+==========  ==========================================================================
+directed    binarization at every Exp-Golomb boundary, rounding of negative
+            predictors, merge hits, option and cost ties, 14-bit limits, the largest
+            cost, duplicates, the 33rd unique vector, 32 invalid vectors before four
+            valid ones, each validity rule failing alone, both CTU-128 split orders,
+            the first block of a CTU, references into headerless CUs, row starts at
+            widths 1152 and 1088, narrow CUs 128 high, repeated history entries
+config      every register, bad addresses and kinds, packets between and behind
+            blocks, CTU and picture size changes, a picture format change that leaves
+            stale tiles
+overflow    17 feedback words before any header (the last is dropped)
+random1,    random pictures and blocks with random valid, ready and feedback timing,
+random2     and with feedback sent as late as causality allows
+reset       reset in mid-traffic, then a new stream from the first cycle after reset
+workload    about 1,500 blocks at full ingress rate with ``out_ready`` high, which
+            measures ``throughput_pct`` and ``latency_margin_cycles``
+==========  ==========================================================================
+
+The sign-off command also runs the testbench for coverage and mutants. Three mutants
+survive and are listed here, since no test can show them at the ports: the map read
+enable of one lane held on (only the macro's idle pins change), the bypass age check
+held true (it cannot bind while a block's release holds one of the eight entries), and
+the tile-full update that ignores a matching tag on a full tile (no legal stream writes
+a full tile again within one picture since the picture-start clear). The known limits
+of the design are the feedback rate of section 4.4 and the generation wrap of design
+review DR-21, which no case reaches.
+
