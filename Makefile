@@ -218,6 +218,7 @@ MACRO_COUNT  = $(call count_cells,$(MACROS))
 
 # The placed database with its scan outputs, as the chains leave them.
 $(DFT_NETLIST): $(PLACED)
+	@mkdir -p $(@D)
 	$(call run_stage,dft_netlist,FLOW_DATABASE=$(PLACED) FLOW_NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl)
 
 # The kit models its RVT cells alone. The other flavors have the same

@@ -5,10 +5,14 @@
 include = "signoff/ibc_rate.limits.toml"
 design  = "design.json"
 
+# The build folder can be given on the command line (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ibc_rate.v"
-def   = "build/final/ibc_rate.def"
-gds   = "build/final/ibc_rate.gds"
+synth = "$build/synth/ibc_rate.v"
+def   = "$build/final/ibc_rate.def"
+gds   = "$build/final/ibc_rate.gds"
 
 # ============================================================================
 # Modes
