@@ -202,7 +202,11 @@ vt-share-eco: $(ECO_DB)
 
 .PHONY: scan-shift reset-x
 
-DFT_DIR      := $(BUILD)/dft
+# The placed database in CI, the final one at sign-off (DFT_STAGE=final),
+# since the chains are relinked by clock leaf after the tree.
+DFT_STAGE    ?= place
+DFT_DATABASE := $(BUILD)/$(DFT_STAGE)/$(TOP).odb
+DFT_DIR      := $(BUILD)/dft_$(DFT_STAGE)
 DFT_NETLIST  := $(DFT_DIR)/$(TOP).v
 MACROS       := $(call design_field,macros)
 MACRO_MODELS := $(foreach macro,$(MACROS),sim/$(macro).v)
@@ -217,9 +221,9 @@ GATE_COUNT   = $(call count_cells,ICG)
 MACRO_COUNT  = $(call count_cells,$(MACROS))
 
 # The placed database with its scan outputs, as the chains leave them.
-$(DFT_NETLIST): $(PLACED)
+$(DFT_NETLIST): $(DFT_DATABASE)
 	@mkdir -p $(@D)
-	$(call run_stage,dft_netlist,FLOW_DATABASE=$(PLACED) FLOW_NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl)
+	$(call run_stage,dft_netlist,FLOW_DATABASE=$(DFT_DATABASE) FLOW_NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl)
 
 # The kit models its RVT cells alone. The other flavors have the same
 # functions, so their models are derived by renaming.
@@ -270,8 +274,9 @@ signoff-leak: $(ECO_GDS)
 # step runs even when an earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
-	for target in signoff-block check-clock-tree check-vt floorplan-check scan-shift reset-x \
+	for target in signoff-block check-clock-tree check-vt floorplan-check \
 	              signoff-leak vt-share-eco; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	exit $$status

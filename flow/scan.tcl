@@ -160,6 +160,139 @@ proc connect_scan_output {bterm net} {
 }
 
 # ============================================================================
+# Reorder by clock leaf
+# ============================================================================
+
+# Cells that pass a chain's data unchanged or inverted.
+proc scan_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The next scan flop of a chain and the input pin that leads to it, or the
+# scan output port and the pin or port that leads to it, from a net through
+# repeaters.
+proc scan_successor {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst $iterm]
+        }
+        if {[scan_repeater $inst]} {
+            set found [scan_successor [[$inst findITerm Y] getNet]]
+            if {[llength $found]} {
+                return [lreplace $found 2 2 $iterm]
+            }
+        }
+    }
+    return {}
+}
+
+# Relinks each chain so that the flops of one clock leaf follow one another.
+# A shift path between leaves meets hold only with buffers, because the
+# derates apply to the clock branches that the two flops do not share.
+# Every chain keeps its flops, its ports and its length.
+proc reorder_scan_chains {} {
+    set block [ord::get_db_block]
+    set first_stages [reset_first_stages]
+    set hops 0
+    foreach input [ports_by_x scan_in*] {
+        lassign [scan_successor [$input getNet]] kind flop
+        set start [[$flop findITerm SI] getNet]
+        set flops {}
+        while {$kind eq "flop"} {
+            lappend flops $flop
+            lassign [scan_successor [output_net $flop]] kind next exit_pin
+            set flop $next
+        }
+
+        # Leaves in a loop north through the west half of the chain and back
+        # south through the east half, flops of a leaf from south to north.
+        set leaves {}
+        foreach flop $flops {
+            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set places {}
+        dict for {leaf members} $leaves {
+            set sum_x 0
+            set sum_y 0
+            foreach flop $members {
+                lassign [$flop getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            lappend places [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+        }
+        set places [lsort -integer -index 0 $places]
+        set half [expr {[llength $places] / 2}]
+        set places [concat \
+            [lsort -integer -index 1 [lrange $places 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $places $half end]]]
+        set order {}
+        foreach place $places {
+            set members {}
+            foreach flop [dict get $leaves [lindex $place 2]] {
+                lassign [$flop getLocation] x y
+                lappend members [list $y $flop]
+            }
+            foreach member [lsort -integer -index 0 $members] {
+                lappend order [lindex $member 1]
+            }
+        }
+        if {[lindex $order end] in $first_stages} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+
+        # Relink, and move the path to scan_out onto the new last flop.
+        foreach flop $flops {
+            [$flop findITerm SI] disconnect
+        }
+        [[lindex $order 0] findITerm SI] connect $start
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            [[lindex $order $index] findITerm SI] connect [output_net [lindex $order [expr {$index - 1}]]]
+        }
+        $exit_pin disconnect
+        $exit_pin connect [output_net [lindex $order end]]
+        incr hops [expr {[dict size $leaves] - 1}]
+    }
+    remove_idle_repeaters
+    puts "scan: chains relinked by clock leaf, $hops hops between leaves"
+}
+
+# Removes repeaters that drive nothing, as relinking leaves them.
+proc remove_idle_repeaters {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![scan_repeater $inst]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            foreach wire [list $net $input] {
+                if {$wire ne "NULL" && ![llength [$wire getITerms]] && ![llength [$wire getBTerms]]} {
+                    odb::dbNet_destroy $wire
+                }
+            }
+            incr removed
+        }
+    }
+}
+
+# ============================================================================
 # Scan enable tree
 # ============================================================================
 
@@ -180,7 +313,7 @@ proc buffer_by_tiles {net tile master prefix} {
     set buffers {}
     dict for {key loads} $groups {
         set buffer [odb::dbInst_create $block $master "${prefix}_$key"]
-        set branch [odb::dbNet_create $block "${prefix}_$key"]
+        set branch [odb::dbNet_create $block "${prefix}_${key}_net"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
         set sum_x 0

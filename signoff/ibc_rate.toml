@@ -84,8 +84,17 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "the reset is held inactive while the chains shift"
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[2]", "out_data[3]", "out_data[7]", "out_data[61]", "out_data[62]", "out_data[63]", "out_data[64]", "out_data[65]", "out_data[66]", "out_data[67]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]"]
+reason = "kind bits 3:2 and bit 7 of an output beat are zero by the interface, and the upper seven bits of each 24-bit cost are zero because no cost reaches 2^17"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
+reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
+

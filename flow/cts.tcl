@@ -1,0 +1,219 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trunk, register tree, macro clocks and repair
+# ----------------------------------------------------------------------------
+
+set design_input $::env(FLOW_RESULTS)/place/$::env(FLOW_TOP).odb
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The SRAM clock pins leave the clock net while the tree is built, so that
+# the builder does not clock them on a branch of their own ahead of the
+# flip-flops.
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clocks $iterm
+    }
+}
+foreach iterm $macro_clocks {
+    $iterm disconnect
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# The root stands at the centroid of the flip-flop and macro clock pins.
+set sinks $macro_clocks
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend sinks [$inst findITerm CLK]
+    }
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set root_x [expr {$sum_x / [llength $sinks] / $dbu}]
+set root_y [expr {$sum_y / [llength $sinks] / $dbu}]
+
+# Three large buffers share the way from the pin east along the clock strip
+# under the first bank and then north to the root. The third is the root.
+lassign [[$block findBTerm clk] getFirstPinLocation] placed pin_x pin_y
+set pin_x [expr {$pin_x / double($dbu)}]
+set strip_y 6.0
+set east_run  [expr {$root_x - $pin_x}]
+set north_run [expr {$root_y - $strip_y}]
+set trunk_nets {}
+set trunk_buffers {}
+set net $clock_net
+for {set stage 1} {$stage <= 3} {incr stage} {
+    set distance [expr {($east_run + $north_run) * $stage / 3.0}]
+    if {$distance <= $east_run} {
+        set location [list [expr {$pin_x + $distance}] $strip_y]
+    } else {
+        set location [list $root_x [expr {$strip_y + $distance - $east_run}]]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [$net getName] \
+        -location $location -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
+    set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    lappend trunk_buffers $buffer
+    lappend trunk_nets $net
+}
+set root_net $net
+foreach buffer $trunk_buffers {
+    set_dont_touch $buffer
+}
+puts [format "cts: root at %.1f %.1f um, net %s" $root_x $root_y [$root_net getName]]
+
+detailed_placement
+
+# The trunk gets double width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat [list $clock_net] $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ============================================================================
+# Register tree
+# ============================================================================
+
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40
+report_cts
+
+# ============================================================================
+# Macro clocks at the leaves
+# ============================================================================
+
+# Leaf buffers of the ungated tree: reached from the root through buffers
+# alone, with flip-flops as loads.
+proc ungated_leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            lappend nets $output
+            foreach load [$output getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $inst
+                    break
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+# An SRAM clock pin loads 25 fF, as much as a whole cluster of flip-flops,
+# and made the leaf that took it 100 ps late. Each SRAM therefore gets a
+# leaf buffer of its own on the branch of the nearest leaf, so that it is
+# clocked with those flops.
+set leaves [ungated_leaf_buffers $root_net]
+set macros {}
+foreach iterm $macro_clocks {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set branch [[$best findITerm A] getNet]
+    foreach iterm $pins {
+        $iterm connect $branch
+    }
+
+    # The buffer stands 3 um out from the macro edge that holds the pins.
+    set box [[$block findInst $name] getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+    set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -load_pins [lmap iterm $pins { get_pins "$name/[[$iterm getMTerm] getName]" }] \
+        -location $location -buffer_name clock_macro -net_name clock_macro
+    puts [format "cts: %s clocked beside leaf %s, %.1f um away" $name [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+reorder_scan_chains
+
+# ============================================================================
+# Constraints with the built tree
+# ============================================================================
+
+set ::clock_tree_built 1
+read_sdc -mode func  constraints/ibc_rate_func.sdc
+read_sdc -mode shift constraints/ibc_rate_shift.sdc
+set_mode func
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold is repaired to 5 ps, since routed and extracted wires read some
+# short paths a few ps faster than the placement estimate.
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -format full_clock_expanded
+report_checks -path_delay min -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+file mkdir $::env(FLOW_RESULTS)/cts
+write_db $::env(FLOW_RESULTS)/cts/$::env(FLOW_TOP).odb
+write_def $::env(FLOW_RESULTS)/cts/$::env(FLOW_TOP).def

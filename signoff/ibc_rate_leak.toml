@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# ibc_rate_leak.toml : sign-off configuration of the leakage recovery
+# ----------------------------------------------------------------------------
+
+include = "signoff/ibc_rate_leak.limits.toml"
+design  = "design.json"
+
+# The build folder can be given on the command line (-D build=FOLDER).
+[vars]
+build = "build"
+
+# The recovery changes no function, so the synthesized netlist stays the
+# reference of the equivalence check.
+[files]
+synth = "$build/synth/ibc_rate.v"
+def   = "$build/eco_leak/ibc_rate.def"
+gds   = "$build/eco_leak/ibc_rate.gds"
+
+# ============================================================================
+# Frozen design
+# ============================================================================
+
+# Only masters change, each to its RVT twin of the same footprint and pins,
+# so every cell keeps its place and every wire and via stays. The clock tree
+# is left out of the swaps.
+[frozen]
+start  = "$build/final/ibc_rate.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "leakage recovery swaps cells of the closed block to RVT in place, with no placement or routing change"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ibc_rate_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ibc_rate_shift.sdc"]
+
+# ============================================================================
+# Ports in the shift mode
+# ============================================================================
+
+# The same budgets as in the closed block's configuration.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name     = "fb_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.518]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# ============================================================================
+# Scan and reset
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, two-stage synchronizer"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[2]", "out_data[3]", "out_data[7]", "out_data[61]", "out_data[62]", "out_data[63]", "out_data[64]", "out_data[65]", "out_data[66]", "out_data[67]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]"]
+reason = "kind bits 3:2 and bit 7 of an output beat are zero by the interface, and the upper seven bits of each 24-bit cost are zero because no cost reaches 2^17"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
+reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
+
