@@ -116,17 +116,17 @@ $(PICTURE): $(FINAL) flow/picture.tcl
 # Checks
 # ============================================================================
 
-.PHONY: eqcheck early check-clock-tree check-vt
+.PHONY: equivalence early check-clock-tree check-vt
 
 LIBERTY_SS   = $(shell echo 'source flow/views.tcl; puts [liberty_files SS]' | tclsh)
-EQUIV_DIR    = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
+EQUIV_DIR    = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
 SIGNOFF_TOML ?= signoff/$(TOP).toml
 
 # The placed and stitched netlist against the RTL, in the functional mode.
-eqcheck: $(PLACED)
-	$(call run_stage,eqcheck_netlist,FLOW_DATABASE=$(PLACED) FLOW_REMOVE_PORTS='scan_out*' \
+equivalence: $(PLACED)
+	$(call run_stage,equivalence_netlist,FLOW_DATABASE=$(PLACED) FLOW_REMOVE_PORTS='scan_out*' \
 	    FLOW_NETLIST_OUT=$(BUILD)/place/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
-	$(call run_stage,eqcheck,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR) $(TOP) \
+	$(call run_stage,equivalence,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR) $(TOP) \
 	    $(BUILD)/place/$(TOP)_noscan.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES))
 
 # Constraints and taps of the placed block, before routing.

@@ -6,7 +6,7 @@
 Run record: equivalence with the RTL
 ===================================
 
-``make eqcheck`` proves the placed and stitched netlist (scan outputs removed, ``scan_en``
+``make equivalence`` proves the placed and stitched netlist (scan outputs removed, ``scan_en``
 held at 0) equal to the RTL, with the synthesis stages as hints.
 
 The first job let both designs start anywhere (mode ``replace``). The search found no

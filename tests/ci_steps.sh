@@ -49,7 +49,7 @@ step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverag
 
 step flow make ci-flow
 step floorplan make floorplan-check
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 step scan-shift make scan-shift
 step reset-x make reset-x
