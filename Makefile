@@ -161,7 +161,7 @@ floorplan-check: $(PLACED)
 # Leakage recovery
 # ============================================================================
 
-.PHONY: eco-leak eco-leak-gds vt-share-eco
+.PHONY: eco-leak eco-leak-gds vt-share-eco check-clock-tree-eco
 
 ECO_START   ?= $(BUILD)/final/$(TOP).odb
 ECO_DIR     := $(BUILD)/eco_leak
@@ -189,6 +189,12 @@ else
 $(ECO_GDS):
 	@echo "eco-leak-gds: the flow has no GDS step (flow/gds.py and CELL_GDS) to stream with"; exit 1
 endif
+
+# Insertion delay and skew of the recovered database, the final one.
+check-clock-tree-eco: $(ECO_DB)
+	$(call run_stage,clock_tree_eco,FLOW_DATABASE=$(ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
+	    $(LAYOUT) signoff/checks/clock_tree.tcl)
+	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_eco.log
 
 # The Vt shares of the specification, which sign-off does not measure.
 vt-share-eco: $(ECO_DB)
@@ -275,7 +281,7 @@ signoff-leak: $(ECO_GDS)
 signoff:
 	@status=0; \
 	for target in signoff-block check-clock-tree check-vt floorplan-check \
-	              signoff-leak vt-share-eco; do \
+	              signoff-leak vt-share-eco check-clock-tree-eco; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \

@@ -7,11 +7,23 @@ Runs
 ====
 
 Every layout run that decided something is listed in the following table, with its
-record. Slacks are in ps at SS (setup) and FF (hold) in the functional mode.
+record. Slacks are in ps, setup at SS and hold at FF, in the functional mode, from the
+flow's reports. The commit names the RTL and flow that the run used; where the flow
+was not yet committed, the note says how it differed from the commit that followed.
 
-======  =======  ===============  =========  ========  =====  ========  =====  =========  ======================
-Commit  Stage    Clock            WNS        TNS       Hold   Overflow  DRC    Area um2   Record
-======  =======  ===============  =========  ========  =====  ========  =====  =========  ======================
-bcafd6a synth    ideal            (est.) +3  0         n/a    n/a       n/a    11,981     ``synth_first.rst``
-bcafd6a place    ideal            +64        0         -2.8   n/a       n/a    13,360     ``place_first.rst``
-======  =======  ===============  =========  ========  =====  ========  =====  =========  ======================
+=======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
+Commit   Stage       Clock      WNS    TNS   Hold   Overflow            DRC     Area um2  Record
+=======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
+bcafd6a  synth       ideal      +3     0     n/a    n/a                 n/a     11,981    ``synth_first.rst``
+bcafd6a  place       ideal      +64    0     -2.8   n/a                 n/a     13,360    ``place_first.rst``
+7cdcb90  route       built      +8     0     +7.3   34 (map pins)       623     14,495    ``layout_first.rst`` (1)
+7cdcb90  final       built      +19.7  0     +6.8   6 edges (bank 1)    0       13,946    ``layout_first.rst``,
+                                                                                          ``ir_drop.rst`` (2)
+4e12e75  final       built      +21.0  0     +5.2   6 edges (bank 1)    0       13,934    ``layout_first.rst``,
+                                                                                          ``signoff_block.rst``
+4e12e75  eco_leak    built      +20.9  0     +6.3   unchanged           0       13,934    ``eco_leak.rst``,
+                                                                                          ``signoff_leak.rst``
+=======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
+
+(1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
+change. (2) Flow of 4e12e75 without the grid change; the static drop failed (2.18%).
