@@ -2,9 +2,9 @@
 .. integration.rst : notes for chip integration of ibc_rate
 .. ----------------------------------------------------------------------------
 
-=========================================
+===============================================
 Ullmannite-IBC integration notes (``ibc_rate``)
-=========================================
+===============================================
 
 1 Block
 =======

@@ -2,9 +2,9 @@
 .. interface.rst : ports, formats, registers and ordering of ibc_rate
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 Ullmannite-IBC interface (``ibc_rate``)
-=====================================
+=======================================
 
 1 Overview
 ==========
@@ -61,14 +61,14 @@ header with candidate count N, the next ceil(N / 4) beats are that block's candi
 beats, whatever they hold. Every other beat carries a kind in ``[3:0]``, as listed in
 the following table.
 
-====  ======================  =========================================================
-Kind  Beat                    Outcome
-====  ======================  =========================================================
-1     block header            a block with N candidates follows
-2     configuration write     register written, response on the output stream
-3     configuration read      register read, response on the output stream
-other none                    beat dropped, ``STATUS.bad_kind`` set
-====  ======================  =========================================================
+=====  ===================  ===============================================
+Kind   Beat                 Outcome
+=====  ===================  ===============================================
+1      block header         a block with N candidates follows
+2      configuration write  register written, response on the output stream
+3      configuration read   register read, response on the output stream
+other  none                 beat dropped, ``STATUS.bad_kind`` set
+=====  ===================  ===============================================
 
 3.2 Block header
 ----------------

@@ -2,9 +2,9 @@
 .. specification.rst : function, pipeline and implementation plan
 .. ----------------------------------------------------------------------------
 
-======================================
+===========================================
 Ullmannite-IBC specification (``ibc_rate``)
-======================================
+===========================================
 
 1 Design
 ========

@@ -2,9 +2,9 @@
 .. eco_leak.rst : leakage recovery on the closed routed database
 .. ----------------------------------------------------------------------------
 
-==============================
+================================
 Run record: leakage recovery ECO
-==============================
+================================
 
 ``make eco-leak`` runs ``flow/eco_leak.tcl`` on the closed routed database
 (``build/final/ibc_rate.odb``, extracted parasitics). It swaps LVT and SLVT cells to

@@ -2,9 +2,9 @@
 .. equivalence_first.rst : equivalence of the placed netlist with the RTL
 .. ----------------------------------------------------------------------------
 
-===================================
+====================================
 Run record: equivalence with the RTL
-===================================
+====================================
 
 ``make equivalence`` proves the placed and stitched netlist (scan outputs removed, ``scan_en``
 held at 0) equal to the RTL, with the synthesis stages as hints.

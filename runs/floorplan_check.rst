@@ -2,9 +2,9 @@
 .. floorplan_check.rst : first runs of the floorplan and scan check
 .. ----------------------------------------------------------------------------
 
-===================================
+====================================
 Run record: floorplan and scan check
-===================================
+====================================
 
 ``make floorplan-check`` runs ``signoff/checks/floorplan.tcl`` on the placed DEF. It
 holds the core to 3:2, the utilization to 50% to 60% (54% at the start), each macro's

@@ -2,9 +2,9 @@
 .. function_first.rst : first function sign-off run of the RTL
 .. ----------------------------------------------------------------------------
 
-=======================================
+========================================
 Run record: testbench, coverage, mutants
-=======================================
+========================================
 
 ``signoff run signoff/ibc_rate.toml --only lock,design,bench,mutants,coverage`` was run
 on the RTL of commit f46d5f6. Every check passed, as given in the following table.

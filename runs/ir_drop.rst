@@ -2,9 +2,9 @@
 .. ir_drop.rst : static drop at the map SRAMs
 .. ----------------------------------------------------------------------------
 
-==============================
+=================================
 Run record: static drop, 2% limit
-==============================
+=================================
 
 The first whole sign-off run of the routed block failed the static drop on both rails,
 with the worst points at the map SRAMs, which draw the 2 mW of the specification

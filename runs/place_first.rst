@@ -2,9 +2,9 @@
 .. place_first.rst : first placement of the full design
 .. ----------------------------------------------------------------------------
 
-=================================
+==================================
 Run record: first global placement
-=================================
+==================================
 
 ``make ci-flow`` took the first full netlist (commit bcafd6a) through the floorplan of
 the plan (core 184.5 x 123.1 um, banks at the west edge, map copies along the north

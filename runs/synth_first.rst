@@ -2,9 +2,9 @@
 .. synth_first.rst : first synthesis of the full RTL
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Run record: first synthesis, LANES = 4
-=====================================
+======================================
 
 The full RTL (commit bcafd6a) was synthesized flat at SS with LVT and SLVT cells, every
 register kept with its polarity (``make synth``). It gave 49,847 cells, of which 13,852
