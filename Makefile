@@ -286,3 +286,22 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views of the recovered block
+# ============================================================================
+
+.PHONY: handoff
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(ECO_DB) $(ECO_GDS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,handoff_ss,HANDOFF_CORNER=SS HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_ff,HANDOFF_CORNER=FF HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT) flow/handoff.tcl)
+	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
+	@ls $(HANDOFF_DIR)
