@@ -376,13 +376,14 @@ test enable.
 7 Floorplan, clock tree and power grid
 ======================================
 
-The core is a 3:2 rectangle at 54% starting utilization. The first synthesis gave
-7,745 um2 of standard cells and 4,236 um2 of macros. With scan flip-flops, taps and the
-macros over a 184.5 x 123.1 um core (22,715 um2) the placed utilization is 54%. The
-height is also the least that holds the west column: 14 um of rows under bank 0 for the
-clock entry, two banks of 46.8 um and the 15 um gap for the ingress pins between them.
-The size is fixed at RTL freeze. The regions follow the data flow, from west to east, as
-given in the following table (coordinates of the first estimate, 184 x 123 um).
+The core is a 3:2 rectangle at 54% starting utilization. The frozen RTL gives
+8,835 um2 of standard cells once its 13,861 flip-flops are scan flip-flops, 138 um2 of
+taps and 4,236 um2 of macros, so the core is 191.6 x 127.7 um (24,468 um2) at 54.0%,
+and the die 193.8 x 129.9 um. The height also holds the west column: 14 um of rows
+under bank 0 for the clock entry, two banks of 46.8 um and the 15 um gap for the
+ingress pins between them. The regions follow the data flow, from west to east, as
+given in the following table, in coordinates of the plan's first estimate of
+184 x 123 um; the floorplan scales them with the core's width.
 
 ==================  ============  ==================================================
 Region              x (um)        Contents
