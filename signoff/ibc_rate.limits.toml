@@ -63,3 +63,9 @@ min    = 100.0
 [[goal]]
 figure = "bench_latency_margin_cycles"
 min    = 0.0
+
+# Outline fixed at RTL freeze: 3:2 core at 54% starting utilization of the
+# frozen netlist (191.6 x 127.7 um) with its 1.08 um margin, 25,163 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 25200.0
