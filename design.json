@@ -53,7 +53,8 @@
       "+test=random2 +valid=random +ready=random +feedback=late +seed=2",
       "+test=reset +valid=random +ready=random +seed=3",
       "+test=reset +feedback=late +seed=4",
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed_feedback"
     ]
   },
   "spec": "doc/specification.rst",

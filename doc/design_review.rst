@@ -155,8 +155,8 @@ given in the following table.
    * - DR-19
      - minor
      - Feedback words leave the queue one a cycle only after the previous block issues, so epochs of three or more words before a one-group block hold the next block back.
-     - None; the limit is stated (specification 4.4, interface 9). Applying words ahead of the previous block's issue would need a history snapshot per epoch.
-     - ``workload`` (about one word a block); open for pictures with many headerless CUs
+     - None; the limit is stated (specification 4.4, interface 9). Applying words ahead of the previous block's issue would need a history snapshot per epoch. With a word for every CU and headers on half of them, 154 epochs exceed the rate by 309 words and throughput_mixed_pct is 107.04. The held blocks wait in the candidate ring while the ingress goes on, and the extra single-cycle ring write stalls cost 43 of 7,785 cycles.
+     - ``workload`` (about one word a block), ``mixed_feedback`` (``runs/workload_mixed.rst``)
    * - DR-20
      - serious
      - After a change of picture or CTU size, tile rows that the smaller pictures never write keep an old tag, which matches again after four row starts: an 8 x 8 block at (128, 0) with vector (72, 100) was accepted.

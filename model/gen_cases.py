@@ -437,6 +437,10 @@ def random_count(rng):
     return rng.randint(65, 256)
 
 
+def workload_count(rng):
+    return rng.randint(1, 8) if rng.random() < 0.6 else rng.randint(9, 40)
+
+
 # ----------------------------------------------------------------------------
 # Directed recipes
 # ----------------------------------------------------------------------------
@@ -1291,9 +1295,6 @@ def case_workload():
     rng = builder.rng
     builder.width, builder.height, builder.ctu = 1920, 1080, 128
 
-    def mixed(r):
-        return r.randint(1, 8) if r.random() < 0.6 else r.randint(9, 40)
-
     # DR-1 mixed sizes and counts
     mixed_split = random_split(rng, {128: 1.0, 64: 0.8, 32: 0.5, 16: 0.35}, {"quad": 3}, 8)
 
@@ -1330,7 +1331,26 @@ def case_workload():
             if not is_block_size(cu):
                 builder.random_headerless(*cu)
                 continue
-            builder.random_block(*cu, counts[number] if counts else mixed(rng))
+            builder.random_block(*cu, counts[number] if counts else workload_count(rng))
+    return builder
+
+
+# Every CU sends a word and about half of them carry a header, so epochs of
+# several words often come before blocks of one group (DR-19).
+def case_mixed_feedback():
+    builder = Builder(808)
+    rng = builder.rng
+    builder.width, builder.height, builder.ctu = 1920, 1080, 128
+    choose = random_split(rng, {128: 0.95, 64: 0.75, 32: 0.55, 16: 0.4}, {"quad": 3}, 8)
+    for ctu_y in range(0, 1080, 128):
+        for ctu_x in range(0, 1920, 128):
+            if builder.block_count >= 1500:
+                return builder
+            for cu in ctu_cus(builder, ctu_x, ctu_y, choose):
+                if is_block_size(cu) and rng.random() < 0.5:
+                    builder.random_block(*cu, workload_count(rng))
+                else:
+                    builder.random_headerless(*cu)
     return builder
 
 
@@ -1373,6 +1393,7 @@ CASES = [
     ("reset_a", lambda: case_random(601, [(512, 256, 128)], 0.5)),
     ("reset_b", lambda: case_random(602, [(384, 128, 128), (1152, 128, 128)], 0.5)),
     ("workload", case_workload),
+    ("mixed_feedback", case_mixed_feedback),
 ]
 
 

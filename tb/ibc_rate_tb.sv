@@ -71,6 +71,7 @@ module ibc_rate_tb;
   string          ready_policy;
   string          feedback_policy;
   bit             measure;
+  bit             mixed_feedback;
   bit             reset_pair;
   longint unsigned random_state;
 
@@ -272,6 +273,7 @@ module ibc_rate_tb;
   int  done_cycle    [BLOCK_DEPTH];
   int  late_decided;
   bit  late_release;
+  int  ingress_held;
 
   task automatic clear_progress();
     ingress_count      = 0;
@@ -290,6 +292,7 @@ module ibc_rate_tb;
     last_result_ns     = 0.0;
     late_decided       = -1;
     late_release       = 1'b0;
+    ingress_held       = 0;
   endtask
 
   // Picture start: the CU at (0, 0) with row_start
@@ -359,7 +362,9 @@ module ibc_rate_tb;
     void'($value$plusargs("feedback=%s", feedback_policy));
     void'($value$plusargs("seed=%d", random_state));
     random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 64'h2545_f491_4f6c_dd1d;
-    measure      = test_name == "workload" || $test$plusargs("measure");
+
+    mixed_feedback = test_name == "mixed_feedback";
+    measure        = test_name == "workload" || mixed_feedback || $test$plusargs("measure");
 
     rst_n          = 1'b0;
     in_valid       = 1'b0;
@@ -546,6 +551,8 @@ module ibc_rate_tb;
         check_output();
 
       quiet_cycles = in_fire || out_fire || fb_valid ? 0 : quiet_cycles + 1;
+      if (in_valid && !in_fire && headers_accepted > 0)
+        ingress_held++;
     end
 
     // ------------------------------------------------------------------------
@@ -647,6 +654,16 @@ module ibc_rate_tb;
       $display("workload: out_ready stalls, so the latency bound is not enforced");
     $display("workload: %0d blocks, %0d occupancy cycles in %0d cycles", block_total, occupancy_sum,
              done_cycle[block_total] - first_header_cycle + 1);
+
+    // The mixed-feedback run reports under names of its own, so that the
+    // locked figures and the power window still come from the workload run.
+    if (mixed_feedback) begin
+      $display("workload: %0d feedback words, ingress held for %0d cycles after the first header",
+               feedback_total, ingress_held);
+      $display("workload: least latency margin %0d cycles", least_margin == UNBOUNDED ? 0 : least_margin);
+      $display("FIGURE throughput_mixed_pct %0.2f", throughput);
+      return;
+    end
     $display("FIGURE throughput_pct %0.2f", throughput);
     $display("FIGURE latency_margin_cycles %0d", least_margin == UNBOUNDED ? 0 : least_margin);
     $display("FIGURE traffic_start_ns %0.3f", first_header_ns);

@@ -178,3 +178,34 @@ def test_configuration():
 def test_dropped_words_counted():
     read_drops = 3 | (0x05 << 16)
     assert model.run([read_drops], [0] * 17, dropped=(16,)) == [2 | (1 << 4) | (0x05 << 16) | (1 << 24)]
+
+
+# ----------------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------------
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+
+
+def case_values(name, suffix):
+    with open(os.path.join(CASE_DIR, name + suffix)) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def test_mixed_feedback_shape():
+    headers = [item for kind, item in model.parse_ingress(case_values("mixed_feedback", ".ing.hex")) if kind == "block"]
+    words = [model.Feedback(value) for value in case_values("mixed_feedback", ".fb.hex")]
+    groups = [model.candidate_beat_count(header.count) for header in headers]
+    releases = [index for index, word in enumerate(words) if word.release]
+
+    # about half of the CUs have a header
+    assert 0.45 < len(headers) / len(words) < 0.55
+
+    # epochs of more words than the previous block's groups plus one (DR-19)
+    first = headers[0].first
+    long_epochs = 0
+    for block in range(first + 1, len(headers)):
+        epoch_words = releases[block - first] - releases[block - first - 1]
+        if epoch_words > groups[block - 1] + 1:
+            long_epochs += 1
+    assert long_epochs >= 100
