@@ -58,7 +58,7 @@ $(BUILD)/%/inputs: FORCE
 
 $(BUILD)/synth/inputs:     $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
 $(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
-$(BUILD)/place/inputs:     $(FLOORPLAN) $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+$(BUILD)/place/inputs:     $(FLOORPLAN) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
 $(BUILD)/cts/inputs:       $(PLACED) $(FLOW_COMMON) flow/cts.tcl
 $(BUILD)/route/inputs:     $(CLOCKED) $(FLOW_COMMON) flow/route.tcl
 $(BUILD)/final/inputs:     $(ROUTED) $(FLOW_COMMON) flow/finish.tcl
@@ -220,8 +220,9 @@ CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS    := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
 NETLIST_SIM  := $(DFT_NETLIST) $(MACRO_MODELS) $(KIT_CELLS) $(DFT_DIR)/cells_L.v $(DFT_DIR)/cells_SL.v
 
-# Counts of the stitched netlist, read once it is written
-count_cells  = $(shell grep -c $(foreach prefix,$(1),-e '^\s*$(prefix)\S*\s') $(DFT_NETLIST))
+# Counts of the stitched netlist, read once it is written. Spare cells are
+# in no chain.
+count_cells  = $(shell grep $(foreach prefix,$(1),-e '^\s*$(prefix)\S*\s') $(DFT_NETLIST) | grep -vc '\sspare_')
 FLOP_COUNT   = $(call count_cells,SDF DFF)
 GATE_COUNT   = $(call count_cells,ICG)
 MACRO_COUNT  = $(call count_cells,$(MACROS))

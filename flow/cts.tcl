@@ -34,7 +34,7 @@ foreach iterm $macro_clocks {
 # The root stands at the centroid of the flip-flop and macro clock pins.
 set sinks $macro_clocks
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend sinks [$inst findITerm CLK]
     }
 }
@@ -55,7 +55,6 @@ set pin_x [expr {$pin_x / double($dbu)}]
 set strip_y 6.0
 set east_run  [expr {$root_x - $pin_x}]
 set north_run [expr {$root_y - $strip_y}]
-set trunk_nets {}
 set trunk_buffers {}
 set net $clock_net
 for {set stage 1} {$stage <= 3} {incr stage} {
@@ -69,7 +68,6 @@ for {set stage 1} {$stage <= 3} {incr stage} {
         -location $location -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
     set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
     lappend trunk_buffers $buffer
-    lappend trunk_nets $net
 }
 set root_net $net
 foreach buffer $trunk_buffers {
@@ -78,12 +76,6 @@ foreach buffer $trunk_buffers {
 puts [format "cts: root at %.1f %.1f um, net %s" $root_x $root_y [$root_net getName]]
 
 detailed_placement
-
-# The trunk gets double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat [list $clock_net] $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 # ============================================================================
 # Register tree
@@ -94,6 +86,36 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_A
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40
 report_cts
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+
+# The tree builder buffers the clock once more at the pin, and puts its own
+# rule of double spacing at minimum width on the trunk nets, so the trunk rule
+# is set after the tree on every net from that buffer to the root. Double
+# width is not in the kit's table of widths, which the router then writes as
+# taper at minimum width. The rule takes the first wide width of the table
+# (120 nm on M4 and M5, 160 nm on M6 and M7) with the wide-metal spacing of
+# 72 nm. The 2 um stub from the pin is left at minimum width, since a wide
+# wire on the M7 pin breaks the rectangle-only rule.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+set root_buffer [$block findInst [get_full_name [lindex $trunk_buffers end]]]
+set net $clock_net
+while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $loads] != 1} {
+        error "cts: trunk net [$net getName] has [llength $loads] loads"
+    }
+    if {$net ne $clock_net} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        puts "cts: trunk rule on [$net getName]"
+    }
+    if {[lindex $loads 0] eq $root_buffer} {
+        break
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+}
 
 # ============================================================================
 # Macro clocks at the leaves

@@ -33,15 +33,19 @@ set map_height  [expr {[[[lindex $maps 0] getMaster] getHeight] / double($dbu)}]
 # Outline
 # ============================================================================
 
-# Standard cells as they will be after the scan swap, taps and macros fill
-# 54% of a 3:2 core.
+# The outline was fixed at RTL freeze: a 3:2 core at 54% utilization of the
+# frozen netlist, once its flops are scan flops, with taps and macros. A
+# netlist that no longer fits within one point of that stops the floorplan,
+# so that a later change cannot move the die, the macros or the pins.
+set core_width   191.592
+set core_height  127.71
+set core_margin  1.08
 set utilization  0.54
-set aspect       1.5
+set tolerance    0.01
 set row_height   0.27
 set site_width   0.054
 set tap_area     [expr {0.108 * $row_height}]
 set tap_distance 25
-set core_margin  1.08
 
 set cell_area  0.0
 set macro_area 0.0
@@ -58,31 +62,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Taps depend on the outline, so the estimate is refined twice.
-set tap_total 0.0
-for {set round 0} {$round < 3} {incr round} {
-    set core_height [expr {sqrt(($cell_area + $tap_total + $macro_area) / $utilization / $aspect)}]
-    set core_width  [expr {$aspect * $core_height}]
-    set rows [expr {ceil($core_height / $row_height)}]
-    set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set rows      [expr {round($core_height / $row_height)}]
+set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set used      [expr {($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]
+if {abs($used - $utilization) > $tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed %.2f x %.2f um core, outside %.0f%% +/- %.0f points; the outline was fixed at RTL freeze and is not grown" \
+        [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}] [expr {100 * $tolerance}]]
 }
 
-# The west edge holds both candidate banks with a strip for the clock entry
-# below them and the ingress pins between them, which sets the least height.
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set halo         2.0
 set clock_strip  14.0
-set ingress_gap  15.4
-set least_height [expr {$clock_strip + 2 * $bank_height + $ingress_gap}]
-if {$core_height < $least_height} {
-    puts "floorplan: the banks set the core height, $least_height um instead of [format %.1f $core_height] um"
-    set core_height $least_height
-    set core_width [expr {$aspect * $core_height}]
-}
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -95,8 +86,7 @@ set south $core_margin
 set east  [expr {$core_margin + $core_width}]
 set north [expr {$core_margin + $core_height}]
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, %.1f%% used" \
-    $core_width $core_height $cell_area $tap_total $macro_area \
-    [expr {100 * ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]]
+    $core_width $core_height $cell_area $tap_total $macro_area [expr {100 * $used}]]
 
 # ============================================================================
 # Macros

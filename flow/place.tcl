@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

@@ -99,7 +99,7 @@ proc stitch_scan_chains {chain_count} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lassign [$inst getLocation] x y
             lappend flops [list $x $y $inst]
         }

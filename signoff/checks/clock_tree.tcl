@@ -54,9 +54,12 @@ if {$routed} {
 # ============================================================================
 
 # Every flip-flop and macro clock pin, reached by the rising clock edge.
+# Spare flip-flops have their clock pin tied low and are no sinks.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-    lappend sinks $pin
+    if {![string match spare_* [get_full_name [$pin instance]]]} {
+        lappend sinks $pin
+    }
 }
 
 # The rising-edge arrival at a pin, midway between early and late.

@@ -23,14 +23,41 @@ proc um {value} {
 # Outline and utilization
 # ============================================================================
 
-set core        [$block getCoreArea]
-set die         [$block getDieArea]
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
-set aspect      [expr {$core_width / $core_height}]
-if {abs($aspect - 1.5) > 0.015} {
-    lappend faults [format "core aspect %.3f, not 3:2" $aspect]
+# The outline was fixed at RTL freeze: die 193.752 x 129.870 um, core
+# 191.592 x 127.71 um at a margin of 1.08 um, 54% used by the frozen netlist.
+set frozen_die    {193.752 129.870}
+set frozen_core   {1.08 1.08 192.672 128.79}
+set frozen_used   0.54
+set used_tolerance 0.01
+
+set die [$block getDieArea]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+foreach value $die_size wanted $frozen_die {
+    if {abs($value - $wanted) > 0.001} {
+        lappend faults [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" {*}$die_size {*}$frozen_die]
+        break
+    }
 }
+set rows_box {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![llength $rows_box]} {
+        set rows_box $edges
+    } else {
+        set rows_box [list [expr {min([lindex $rows_box 0], [lindex $edges 0])}] [expr {min([lindex $rows_box 1], [lindex $edges 1])}] \
+                           [expr {max([lindex $rows_box 2], [lindex $edges 2])}] [expr {max([lindex $rows_box 3], [lindex $edges 3])}]]
+    }
+}
+set core_box [lmap value $rows_box { um $value }]
+foreach value $core_box wanted $frozen_core {
+    if {abs($value - $wanted) > 0.001} {
+        lappend faults [format "rows span %.3f %.3f %.3f %.3f um, not the frozen core %.3f %.3f %.3f %.3f um" {*}$core_box {*}$frozen_core]
+        break
+    }
+}
+set core_width  [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
+set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -48,8 +75,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization < 0.50 || $utilization > 0.60} {
-    lappend faults [format "utilization %.1f%%, outside 50%% to 60%% (start 54%%)" [expr {100 * $utilization}]]
+if {abs($utilization - $frozen_used) > $used_tolerance} {
+    lappend faults [format "utilization %.1f%%, more than one point from the frozen %.0f%%" [expr {100 * $utilization}] [expr {100 * $frozen_used}]]
 }
 
 # ============================================================================
@@ -174,8 +201,10 @@ proc single_output {inst} {
     return NULL
 }
 set flops {}
+# Spare flip-flops are in no chain.
 foreach cell $cells {
-    if {[[$cell getMaster] isSequential] && ![string match ICG* [[$cell getMaster] getName]]} {
+    if {[[$cell getMaster] isSequential] && ![string match ICG* [[$cell getMaster] getName]]
+        && ![string match spare_* [$cell getName]]} {
         lappend flops [$cell getName]
     }
 }
@@ -266,7 +295,7 @@ if {!$layer_settings} {
 # Verdict
 # ============================================================================
 
-puts [format "floorplan: core %.1f x %.1f um, utilization %.1f%%, %d macros, chains of %d to %d flip-flops (%d in all)" \
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d macros, chains of %d to %d flip-flops (%d in all)" \
     $core_width $core_height [expr {100 * $utilization}] [llength $macros] $shortest $longest $stitched]
 foreach fault [lrange $faults 0 29] {
     puts "floorplan: $fault"
