@@ -45,7 +45,12 @@ final:     $(FINAL)
 gds:       $(FINAL_GDS)
 picture:   $(PICTURE)
 
-ci-flow: $(PLACED)
+# With CHECK_ONLY=1 a check takes the database as it stands and redoes no
+# stage of the flow for it, as in a copy of the project without the inputs
+# of the stages.
+flow_input = $(if $(CHECK_ONLY),,$(1))
+
+ci-flow: $(call flow_input,$(PLACED))
 	$(call run_stage,check,$(LAYOUT) flow/check.tcl)
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -137,12 +142,12 @@ early: $(PLACED)
 # database. The limits are passed to the scripts in the environment.
 RVT_LEAST ?= 0
 
-check-clock-tree: $(FINAL)
+check-clock-tree: $(call flow_input,$(FINAL))
 	$(call run_stage,clock_tree,FLOW_DATABASE=$(FINAL) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
 	    $(LAYOUT) signoff/checks/clock_tree.tcl)
 	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree.log
 
-check-vt: $(FINAL)
+check-vt: $(call flow_input,$(FINAL))
 	$(call run_stage,vt_share,FLOW_DATABASE=$(FINAL) SLVT_MOST_PCT=32 RVT_LEAST_PCT=$(RVT_LEAST) \
 	    $(LAYOUT) signoff/checks/vt_share.tcl)
 	@grep -E '^vt_share' $(BUILD)/logs/vt_share.log
@@ -191,13 +196,13 @@ $(ECO_GDS):
 endif
 
 # Insertion delay and skew of the recovered database, the final one.
-check-clock-tree-eco: $(ECO_DB)
+check-clock-tree-eco: $(call flow_input,$(ECO_DB))
 	$(call run_stage,clock_tree_eco,FLOW_DATABASE=$(ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
 	    $(LAYOUT) signoff/checks/clock_tree.tcl)
 	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_eco.log
 
 # The Vt shares of the specification, which sign-off does not measure.
-vt-share-eco: $(ECO_DB)
+vt-share-eco: $(call flow_input,$(ECO_DB))
 	$(call run_stage,vt_share_eco,FLOW_DATABASE=$(ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
 	    $(LAYOUT) signoff/checks/vt_share.tcl)
 	@grep -E '^vt_share' $(BUILD)/logs/vt_share_eco.log
@@ -206,7 +211,7 @@ vt-share-eco: $(ECO_DB)
 # Own sign-off checks
 # ============================================================================
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x dft-netlist
 
 # The placed database in CI, the final one at sign-off (DFT_STAGE=final),
 # since the chains are relinked by clock leaf after the tree.
@@ -227,8 +232,10 @@ FLOP_COUNT   = $(call count_cells,SDF DFF)
 GATE_COUNT   = $(call count_cells,ICG)
 MACRO_COUNT  = $(call count_cells,$(MACROS))
 
+dft-netlist: $(DFT_NETLIST)
+
 # The placed database with its scan outputs, as the chains leave them.
-$(DFT_NETLIST): $(DFT_DATABASE)
+$(DFT_NETLIST): $(call flow_input,$(DFT_DATABASE))
 	@mkdir -p $(@D)
 	$(call run_stage,dft_netlist,FLOW_DATABASE=$(DFT_DATABASE) FLOW_NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl)
 
@@ -255,6 +262,26 @@ reset-x: $(NETLIST_SIM) tests/reset_x_tb.sv tests/reset_x_probe.sv
 	@grep -h 'reset X:' $(BUILD)/logs/reset_x_netlist.log
 
 # ============================================================================
+# Planted faults of the own checks
+# ============================================================================
+
+.PHONY: plant-fault
+
+# A script of tests/faults damages a database in place, for the faults that
+# sign-off plants in a copy of the project. It is refused where the build
+# folder lies outside the project (a link, as in the working tree), so that
+# no real database is hit.
+FAULT_SCRIPT   ?=
+FAULT_DATABASE ?= $(FINAL)
+
+plant-fault:
+	@test -n "$(FAULT_SCRIPT)" || { echo "plant-fault: FAULT_SCRIPT names no script"; exit 1; }
+	@case $$(realpath $(BUILD))/ in $$(pwd -P)/*) ;; \
+	    *) echo "plant-fault: $(BUILD) lies outside the project, so a real database would be damaged"; exit 1 ;; esac
+	$(call run_stage,plant_fault,FLOW_DATABASE=$(FAULT_DATABASE) $(LAYOUT) $(FAULT_SCRIPT))
+	@grep -h '^fault:' $(BUILD)/logs/plant_fault.log
+
+# ============================================================================
 # Checks of every landing
 # ============================================================================
 
@@ -271,11 +298,13 @@ test:
 
 SIGNOFF_JOBS ?= 8
 
+# The build folder is passed on, since the configurations read their
+# databases there and plant their faults with make in the same folder.
 signoff-block: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
 
 signoff-leak: $(ECO_GDS)
-	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_leak
+	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)_leak
 
 # Every level from a clean checkout, then the project's own checks. Each
 # step runs even when an earlier one failed, and the target fails if any did.

@@ -98,3 +98,44 @@ what   = "unread_input"
 names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
 reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
 
+# ============================================================================
+# Planted faults of the own checks
+# ============================================================================
+
+# Each own check is run with CHECK_ONLY=1, on the databases as they stand,
+# so that the copy of the project redoes no stage of the flow. The copy gets
+# the databases that each check reads.
+[[fault]]
+name    = "missing_port"
+patch   = "tests/faults/missing_port.patch"
+command = "make ci-flow CHECK_ONLY=1 BUILD=$build"
+says    = "check: constraint names nothing"
+needs   = ["$build/place/ibc_rate.odb"]
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "make plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/slow_clock_leaf.tcl FAULT_DATABASE=$build/final/ibc_rate.odb"
+command = "make check-clock-tree CHECK_ONLY=1 BUILD=$build"
+says    = "clock_tree: FAIL"
+needs   = ["$build/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "cells_to_slvt"
+build   = "make plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/cells_to_slvt.tcl FAULT_DATABASE=$build/final/ibc_rate.odb"
+command = "make check-vt CHECK_ONLY=1 BUILD=$build"
+says    = "vt_share: SLVT share"
+needs   = ["$build/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "cut_scan_link"
+build   = "make dft-netlist CHECK_ONLY=1 BUILD=$build DFT_STAGE=final && tclsh tests/faults/cut_scan_link.tcl $build/dft_final/ibc_rate.v"
+command = "make scan-shift CHECK_ONLY=1 BUILD=$build DFT_STAGE=final"
+says    = "scan shift: FAIL"
+needs   = ["$build/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "unreset_ingress_valid"
+patch   = "tests/faults/unreset_ingress_valid.patch"
+command = "make reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=final"
+says    = "reset X: FAIL"
+needs   = ["$build/final/ibc_rate.odb"]

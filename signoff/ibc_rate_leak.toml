@@ -111,3 +111,43 @@ what   = "unread_input"
 names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
 reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
 
+# ============================================================================
+# Planted faults of the own checks
+# ============================================================================
+
+# As in the closed block's configuration, on the recovered database where a
+# check reads one. The placement check has only the placed database.
+[[fault]]
+name    = "missing_port"
+patch   = "tests/faults/missing_port.patch"
+command = "make ci-flow CHECK_ONLY=1 BUILD=$build"
+says    = "check: constraint names nothing"
+needs   = ["$build/place/ibc_rate.odb"]
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "make plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/slow_clock_leaf.tcl FAULT_DATABASE=$build/eco_leak/ibc_rate.odb"
+command = "make check-clock-tree-eco CHECK_ONLY=1 BUILD=$build"
+says    = "clock_tree: FAIL"
+needs   = ["$build/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "cells_to_slvt"
+build   = "make plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/cells_to_slvt.tcl FAULT_DATABASE=$build/eco_leak/ibc_rate.odb"
+command = "make vt-share-eco CHECK_ONLY=1 BUILD=$build"
+says    = "vt_share: SLVT share"
+needs   = ["$build/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "cut_scan_link"
+build   = "make dft-netlist CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak && tclsh tests/faults/cut_scan_link.tcl $build/dft_eco_leak/ibc_rate.v"
+command = "make scan-shift CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak"
+says    = "scan shift: FAIL"
+needs   = ["$build/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "unreset_ingress_valid"
+patch   = "tests/faults/unreset_ingress_valid.patch"
+command = "make reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak"
+says    = "reset X: FAIL"
+needs   = ["$build/eco_leak/ibc_rate.odb"]
