@@ -321,17 +321,88 @@ signoff:
 # Hand-off views of the recovered block
 # ============================================================================
 
-.PHONY: handoff
+.PHONY: handoff handoff-check model-check
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
-handoff: $(ECO_DB) $(ECO_GDS) flow/handoff.tcl
+# Parasitics first, which the views of each corner and the stand-alone
+# constraints of each mode then read.
+handoff: $(ECO_DB) $(ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_ss,HANDOFF_CORNER=SS HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(LAYOUT) flow/handoff.tcl)
-	$(call run_stage,handoff_ff,HANDOFF_CORNER=FF HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_spef,HANDOFF_DEF=$(ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl)
+	$(call run_stage,handoff_ss,$(HANDOFF_RUN) HANDOFF_CORNER=SS $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_ff,$(HANDOFF_RUN) HANDOFF_CORNER=FF $(LAYOUT) flow/handoff.tcl)
+	$(call run_stage,handoff_sdc_func,$(HANDOFF_RUN) HANDOFF_MODE=func $(LAYOUT) flow/handoff_sdc.tcl)
+	$(call run_stage,handoff_sdc_shift,$(HANDOFF_RUN) HANDOFF_MODE=shift $(LAYOUT) flow/handoff_sdc.tcl)
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp constraints/*.sdc $(HANDOFF_DIR)/
 	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
+	@rm -f $(HANDOFF_DIR)/$(TOP)_common.sdc
 	@ls $(HANDOFF_DIR)
+
+# The delivered SDC of each mode is read with the delivered netlist and SPEF
+# alone, one corner a session, and must give sign-off's slack within the
+# tolerance. The reference is the report of the recovered block's sign-off
+# where it exists, else REFERENCE_SLACK from the command line, as the words
+# MODE CORNER SETUP HOLD (ps) for each mode and corner.
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_leak/report.json
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+CHECK_DIR       := $(BUILD)/handoff_check
+TOLERANCE_PS    ?= 3
+
+report_slack  = $(shell python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+    print(" ".join("%s %s %.3f %.3f" % (mode, corner, 1000 * figures[f"setup_slack_{mode}_{corner}_ns"], \
+    1000 * figures[f"hold_slack_{mode}_{corner}_ns"]) for mode in sys.argv[2:] for corner in ("SS", "FF")))' \
+    $(SIGNOFF_REPORT) $(HANDOFF_MODES))
+report_layout = $(shell python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"].values(); \
+    digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(ECO_DIR)/$(TOP).def)
+HANDOFF_SLACK = $(if $(wildcard $(SIGNOFF_REPORT)),$(report_slack),$(REFERENCE_SLACK))
+
+handoff-check: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc) signoff/checks/handoff_timing.tcl
+	@mkdir -p $(CHECK_DIR)
+	@echo "handoff_timing: reference $(if $(wildcard $(SIGNOFF_REPORT)),$(SIGNOFF_REPORT) $(report_layout),from the command line)"
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        log=$(CHECK_DIR)/timing_$${mode}_$${corner}.log; start=$$(date +%s); \
+	        FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc REFERENCE_SLACK='$(HANDOFF_SLACK)' \
+	            TOLERANCE_PS=$(TOLERANCE_PS) $(LAYOUT) signoff/checks/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -h '^handoff_timing:' $$log; \
+	        echo "handoff_timing: $$mode $$corner $$(( $$(date +%s) - start )) s, see $$log"; \
+	    done; \
+	done; \
+	exit $$status
+
+# The ports of the block timed through its Liberty model in a wrapper and
+# flat on the delivered netlist and SPEF, both against the clock at the clk
+# port. The flat session of each corner runs first, and the model session
+# compares the worst slack of each interface with it. Both rest on the same
+# cells and parasitics, so they differ only by the interpolation of the
+# model's tables and its lumped pin loads (under 0.5 ps seen). The tolerance
+# leaves room for that and stays well under the 10 ps hold uncertainty that
+# the parent adds to every port path.
+MODEL_TOLERANCE_PS ?= 3
+MODEL_LIBERTY_DIR  ?= $(HANDOFF_DIR)
+
+model-check: $(HANDOFF_DIR)/$(TOP)_func.sdc signoff/checks/timing_model.tcl
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    lower=$$(echo $$corner | tr A-Z a-z); start=$$(date +%s); \
+	    rm -f $(CHECK_DIR)/ports_$${lower}_flat.txt; \
+	    for view in flat model; do \
+	        log=$(CHECK_DIR)/model_$${lower}_$$view.log; \
+	        FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner MODEL_VIEW=$$view \
+	            MODEL_LIBERTY=$(MODEL_LIBERTY_DIR)/$(TOP)_$$lower.lib CHECK_DIR=$(CHECK_DIR) \
+	            TOLERANCE_PS=$(MODEL_TOLERANCE_PS) $(LAYOUT) signoff/checks/timing_model.tcl > $$log 2>&1 || status=1; \
+	    done; \
+	    grep -h '^timing_model:' $(CHECK_DIR)/model_$${lower}_*.log; \
+	    echo "timing_model: $$corner $$(( $$(date +%s) - start )) s, see $(CHECK_DIR)/model_$${lower}_*.log"; \
+	done; \
+	exit $$status

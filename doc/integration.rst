@@ -80,6 +80,50 @@ open while ``scan_en`` is 1.
 7 Delivered views
 =================
 
-``make handoff`` writes the GDS, the LEF abstract, the netlist, the SPEF, the SDC of
-both modes and Liberty timing models at SS and FF under ``build/handoff/``. Each timing
-model is written in a session with one corner loaded.
+``make handoff`` writes the views of the recovered block under ``build/handoff/``, as
+the following table lists.
+
+=======================  ==============================================================
+File                     Content
+=======================  ==============================================================
+``ibc_rate.gds``         layout, with the SRAMs as black boxes of their LEF outline
+``ibc_rate.lef``         abstract
+``ibc_rate.v``           netlist, without tap, decap and filler cells
+``ibc_rate.spef``        parasitics, valid at SS and FF (the kit has one set of rules)
+``ibc_rate_ss.lib``      timing model at SS, functional mode
+``ibc_rate_ff.lib``      timing model at FF, functional mode
+``ibc_rate_func.sdc``    stand-alone constraints of the functional mode
+``ibc_rate_shift.sdc``   stand-alone constraints of the shift mode
+``eco_leakage.txt``      leakage and Vt shares before and after the recovery
+=======================  ==============================================================
+
+The SPEF is extracted by the same open extractor and rules as in sign-off, so the
+netlist, the SPEF and an SDC give the slack of the sign-off report. The SRAM paths
+remain estimates, as section 4 states.
+
+Each SDC can be read alone. It holds plain numbers in ps and fF and no sourced file,
+variable or procedure. The clock is propagated through the block's tree. The budgets
+of section 3 count from the mean clock arrival at the registers, and the file expresses
+that reference as ``-reference_pin`` on the clock pin of one register, named in its
+header. That register is the one whose propagated latency lies nearest the mean at SS
+and at FF together. The timer then counts every budget from that pin's latency at
+whichever corner is loaded, so one file serves both corners, whereas a fixed latency
+figure would hold at one corner only. In a flat timing run of the parent, the pin name
+takes the instance path in front.
+
+The timing models are written from the delivered SPEF, one corner a session and
+without the port driver. The clock is taken as ideal at the ``clk`` pin, and the arcs
+include the internal clock latency. The delay arcs are nominal and take the parent's
+own cell derates. The setup and hold arcs already include the block's 5% derates, so
+the parent must not add a check derate (``-cell_check``) to the model. The models are
+of the functional mode (``scan_en`` at 0), so scan shift across the boundary must be
+timed flat with the shift SDC. Bits of ``out_data`` that the block holds at 0 are
+driven by a tie cell and have no arcs.
+
+``make handoff-check`` reads each SDC back with the netlist and SPEF alone, one corner
+a session, and fails when its setup or hold WNS is more than 3 ps from the sign-off
+report, or when the SDC sources a file or uses a variable. ``make model-check`` times
+the ports through each model in a wrapper of one instance and flat on the netlist and
+SPEF, both against the clock at the ``clk`` port, and fails when the worst slack of an
+interface differs by more than 3 ps. The figures are kept in the run record of the
+hand-off views.

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl : abstract, netlist, parasitics and timing model
+# handoff.tcl : abstract, netlist and timing model
 # ----------------------------------------------------------------------------
 # One session for each corner, since with several corners loaded the fast
 # model takes the slow clock-to-output. The slow session also writes the
-# abstract, the netlist and the parasitics.
+# abstract and the netlist.
 
 source [file join [file dirname [info script]] views.tcl]
 set_thread_count $::env(FLOW_THREADS)
@@ -36,11 +36,9 @@ rename flow_set_driving_cell set_driving_cell
 # Parasitics
 # ============================================================================
 
-# The kit has one set of extraction rules, which serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-if {$corner eq "SS"} {
-    write_spef $results/$top.spef
-}
+# The delivered parasitics, which handoff_spef.tcl writes, serve both
+# corners, since the kit has one set of extraction rules.
+read_spef $results/$top.spef
 
 # ============================================================================
 # Views
