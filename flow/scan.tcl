@@ -266,14 +266,15 @@ proc reorder_scan_chains {} {
     puts "scan: chains relinked by clock leaf, $hops hops between leaves"
 }
 
-# Removes repeaters that drive nothing, as relinking leaves them.
+# Removes repeaters that drive nothing, as relinking leaves them. Held
+# cells, such as the spare inverters and buffers, stay.
 proc remove_idle_repeaters {} {
     set block [ord::get_db_block]
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![scan_repeater $inst]} {
+            if {![scan_repeater $inst] || [$inst isDoNotTouch]} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]

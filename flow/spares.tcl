@@ -142,7 +142,7 @@ foreach {group plan_x plan_y} $spare_groups {
     foreach name $masters {
         set master [[ord::get_db] findMaster $name]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                 incr inputs
             }
         }
@@ -186,10 +186,22 @@ foreach {group plan_x plan_y} $spare_groups {
     set load 0
     foreach inst [lrange $instances $tie_count end] {
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+            if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT"} {
                 $iterm connect [lindex $tie_nets [expr {$load / $loads_per_tie}]]
                 incr load
             }
+        }
+    }
+
+    # Repair would give every tied pin a tie cell of its own and drop the
+    # clock pins of the flops, so the tie nets and the gates are held. The
+    # flops stay free, since the tree builder stops on a held flop.
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+    foreach inst $instances {
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
         }
     }
     incr spare_count [llength $instances]
