@@ -296,22 +296,30 @@ test:
 
 .PHONY: signoff signoff-block signoff-leak
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 7
+SIGNOFF_FLAGS ?=
 
 # The build folder is passed on, since the configurations read their
 # databases there and plant their faults with make in the same folder.
+# SIGNOFF_FLAGS takes --release and --record.
 signoff-block: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(TOP)
 
 signoff-leak: $(ECO_GDS)
-	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)_leak
+	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(TOP)_leak
 
-# Every level from a clean checkout, then the project's own checks. Each
-# step runs even when an earlier one failed, and the target fails if any did.
+# Every level from a clean checkout: the layout and its ECO, both sign-off
+# runs side by side, the project's own checks, and the hand-off views with
+# their checks against the ECO's sign-off. Each step runs even when an
+# earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
-	for target in signoff-block check-clock-tree check-vt floorplan-check \
-	              signoff-leak vt-share-eco check-clock-tree-eco; do \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
+	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
+	              handoff handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
