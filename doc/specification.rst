@@ -379,7 +379,11 @@ test enable.
 The core is a 3:2 rectangle at 54% starting utilization. The frozen RTL gives
 8,835 um2 of standard cells once its 13,861 flip-flops are scan flip-flops, 138 um2 of
 taps and 4,236 um2 of macros, so the core is 191.6 x 127.7 um (24,468 um2) at 54.0%,
-and the die 193.8 x 129.9 um. The height also holds the west column: 14 um of rows
+and the die 193.8 x 129.9 um (25,163 um2) with a margin of 1.08 um. This outline was
+fixed at RTL freeze and is written into the floorplan as numbers. A netlist that fills
+the fixed core to more than one point away from 54% stops the floorplan, so that a
+later functional change cannot move the die, the macros or the pins. With port
+buffers, electrical repair and spare cells the placed block fills 54.5%. The height also holds the west column: 14 um of rows
 under bank 0 for the clock entry, two banks of 46.8 um and the 15 um gap for the
 ingress pins between them. The regions follow the data flow, from west to east, as
 given in the following table, in coordinates of the plan's first estimate of
@@ -399,9 +403,34 @@ Ranker and egress   162 to 184    ranker beside the lanes, egress FIFO at the ea
 
 ``clk`` enters on the south edge within 5 um of the southwest corner. A trunk of large
 buffers carries it to a root near the centroid of the flip-flops and macro clock pins.
+The tree builder adds one more root buffer beside the pin. Every trunk net from the pin
+to the root is routed at double width and double spacing, and narrows to minimum width
+only where it reaches a pin.
 The SRAM clock pins are taken off the tree during clock tree synthesis and hung on leaf
 nets of the register tree after it. The targets are an insertion delay of at most 350 ps
 and a skew of at most 80 ps at every corner.
+
+Nine groups of spare cells are placed before global placement for changes in metal
+alone: three in the front end, four in the lanes below the maps and two in the ranker
+and egress region. A group holds the cells of the following table, 171 cells in all
+(0.3% of the placed cells). Every input of a group is tied low by its own tie cells,
+and every output is left open. The spare flip-flops are neither on the clock tree nor
+in a scan chain, since their clock pins are tied low as well. A change that uses one
+connects its clock pin to the nearest leaf net of the tree. Spare cells are fixed
+before placement, so the placers and the legalizer work around them, and they count
+among the placed standard cells in the threshold voltage shares of section 8.
+
+==========================  ==============  =====================================
+Cell                        Per group       Use
+==========================  ==============  =====================================
+``INVx2``                   3               inversion, small buffering
+``BUFx4``                   1               buffering
+``NAND2x1``, ``NOR2x1``     3 each          general logic
+``AO22x1``                  2               two-way select with an inverter
+``AOI21x1``, ``XOR2x1``     1 each          general logic
+``SDFHx1``                  2               register with scan input
+``TIELOx1``                 3               ties the group's inputs
+==========================  ==============  =====================================
 
 Cell rails are on M1 and M2, straps on M5 and M6, narrow M7 straps for the via stacks,
 and a mesh on M8 and M9 carries the supply pins on M9. Signals use M1 to M7. The static
@@ -449,6 +478,9 @@ random2     and with feedback sent as late as causality allows
 reset       reset in mid-traffic, then a new stream from the first cycle after reset
 workload    about 1,500 blocks at full ingress rate with ``out_ready`` high, which
             measures ``throughput_pct`` and ``latency_margin_cycles``
+mixed       ``mixed_feedback``, as the workload with a feedback word for every CU and
+feedback    headers for about half of them, which measures ``throughput_mixed_pct``
+            (no target)
 ==========  ==========================================================================
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
