@@ -301,7 +301,8 @@ SIGNOFF_FLAGS ?=
 
 # The build folder is passed on, since the configurations read their
 # databases there and plant their faults with make in the same folder.
-# SIGNOFF_FLAGS takes --release and --record.
+# SIGNOFF_FLAGS takes --record or --release, which the command refuses to
+# combine, since a release compares its figures with the record.
 signoff-block: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)

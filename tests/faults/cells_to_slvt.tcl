@@ -5,14 +5,15 @@
 read_db $::env(FLOW_DATABASE)
 
 # The SLVT twin has the footprint and pins of the cell it replaces, so the
-# placement and wires stay as they are. Taps, fill and decap stay too.
+# placement and wires stay as they are. Taps, fill, decap and held cells
+# (the spare gates) stay too.
 set moved 0
 set seen 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]
-        || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+        || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
         continue
     }
     incr seen
