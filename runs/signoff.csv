@@ -1,37 +1,39 @@
 name,figure,value
 ibc_rate,bench_cycles,8529
 ibc_rate,bench_latency_margin_cycles,9
+ibc_rate,bench_throughput_mixed_pct,107.04
 ibc_rate,bench_throughput_pct,106.68
 ibc_rate,bench_traffic_end_ns,7982.49
 ibc_rate,bench_traffic_start_ns,7.544
-ibc_rate,cell_area_um2,9604.11
+ibc_rate,cell_area_um2,9620.63
 ibc_rate,core_area_um2,24468.2
 ibc_rate,die_area_um2,25162.6
 ibc_rate,excepted_endpoints,36
 ibc_rate,exceptions,5
-ibc_rate,hold_slack_ns,0.003043
+ibc_rate,hold_slack_ns,0.005859
 ibc_rate,max_delays_ns,0.47
 ibc_rate,period_ns,0.943
-ibc_rate,power_mw,69.993
-ibc_rate,setup_slack_ns,0.028292
+ibc_rate,power_mw,70.0116
+ibc_rate,setup_slack_ns,0.037079
 ibc_rate,synth_cells,49694
 ibc_rate,timed_endpoints,58036
-ibc_rate,wire_length_um,419134
+ibc_rate,wire_length_um,421223
 ibc_rate_leak,bench_cycles,8529
 ibc_rate_leak,bench_latency_margin_cycles,9
+ibc_rate_leak,bench_throughput_mixed_pct,107.04
 ibc_rate_leak,bench_throughput_pct,106.68
 ibc_rate_leak,bench_traffic_end_ns,7982.49
 ibc_rate_leak,bench_traffic_start_ns,7.544
-ibc_rate_leak,cell_area_um2,9604.11
+ibc_rate_leak,cell_area_um2,9620.63
 ibc_rate_leak,core_area_um2,24468.2
 ibc_rate_leak,die_area_um2,25162.6
 ibc_rate_leak,excepted_endpoints,36
 ibc_rate_leak,exceptions,5
-ibc_rate_leak,hold_slack_ns,0.004949
+ibc_rate_leak,hold_slack_ns,0.005854
 ibc_rate_leak,max_delays_ns,0.47
 ibc_rate_leak,period_ns,0.943
-ibc_rate_leak,power_mw,69.6472
-ibc_rate_leak,setup_slack_ns,0.026326
+ibc_rate_leak,power_mw,69.6767
+ibc_rate_leak,setup_slack_ns,0.037062
 ibc_rate_leak,synth_cells,49694
 ibc_rate_leak,timed_endpoints,58036
-ibc_rate_leak,wire_length_um,419134
+ibc_rate_leak,wire_length_um,421223
