@@ -383,11 +383,13 @@ and the die 193.8 x 129.9 um (25,163 um2) with a margin of 1.08 um. This outline
 fixed at RTL freeze and is written into the floorplan as numbers. A netlist that fills
 the fixed core to more than one point away from 54% stops the floorplan, so that a
 later functional change cannot move the die, the macros or the pins. With port
-buffers, electrical repair and spare cells the placed block fills 54.5%. The height also holds the west column: 14 um of rows
-under bank 0 for the clock entry, two banks of 46.8 um and the 15 um gap for the
-ingress pins between them. The regions follow the data flow, from west to east, as
-given in the following table, in coordinates of the plan's first estimate of
-184 x 123 um; the floorplan scales them with the core's width.
+buffers, electrical repair and spare cells the placed block fills 54.5%.
+
+The height also holds the west column: 14 um of rows under bank 0 for the clock entry,
+two banks of 46.8 um and the 15 um gap for the ingress pins between them. The regions
+follow the data flow, from west to east, as given in the following table, in
+coordinates of the plan's first estimate of 184 x 123 um. The floorplan scales them
+with the core's width.
 
 ==================  ============  ==================================================
 Region              x (um)        Contents
