@@ -14,8 +14,9 @@ only the requirements and the plan. Each finding below came with a failing case 
 through the plan. A second review of the same kind was made of the plan as fixed. The
 findings, their severity, the fix and the test or run that covers each are listed here.
 Test names are runs of the top-level testbench (``tb/runs.txt``) on the cases written by
-``model/gen_cases.py``. Every testbench run named here passed in the sign-off run of
-``runs/signoff_block.rst``, and the floorplan check passed on the placed design.
+``model/gen_cases.py``. Every testbench run named here passed in the release sign-off
+runs of ``runs/signoff_release.rst``, and the floorplan check passed on the placed
+design.
 
 2 First review
 ==============
@@ -167,3 +168,55 @@ given in the following table.
      - Pictures of one or two CUs a CTU row could leave four row starts waiting in the bypass, so the two-bit generation wraps while older tiles are still unwritten.
      - None; open. A wider generation tag, or an issue rule that counts row starts, would close it.
      - none; no case reaches it
+
+5 Findings on the closed block
+==============================
+
+A read of the closed block before release (constraints, floorplan and flow scripts,
+run records, the layout picture and the worst paths) gave the findings of the following
+table. None of them eases a target of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-22
+     - minor
+     - The floorplan derived the outline from the netlist it read, so a later functional change would have moved the die, both macro columns and every pin.
+     - The core and die frozen at RTL freeze are numbers in the floorplan, which stops when a netlist fills the core to more than one point from 54%. The floorplan check holds the die, the rows and the placed utilization.
+     - floorplan check (``runs/floorplan_check.rst``), sign-off goal ``die_area_um2``
+   * - DR-23
+     - minor
+     - The clock trunk's double-width rule was not in the routed layout: the tree builder replaced it with its own spacing rule, and double width is not in the kit's width table, so the router wrote it as taper.
+     - The rule is set after the tree, with the table's first wide widths (120 nm on M4 and M5, 160 nm on M6 and M7) and 72 nm spacing (specification 7).
+     - router report and routed DEF (``runs/clock_trunk.rst``)
+   * - DR-24
+     - minor
+     - The layout had no spare cells, so no fix after release could be made in metal alone.
+     - Nine groups of 19 spare cells, inputs tied low, outputs open, placed before global placement (specification 7).
+     - sign-off structure, placement and constrained checks (``runs/signoff_release.rst``)
+   * - DR-25
+     - serious
+     - The hand-off constraints sourced the sign-off command's own Tcl file, so an integrator could not read them.
+     - One stand-alone SDC per mode with plain numbers, read back with the delivered netlist and SPEF alone (integration notes, section 7).
+     - ``make handoff-check`` (``runs/handoff_views.rst``)
+   * - DR-26
+     - serious
+     - The Liberty models were written before the parasitics were read, so their arcs had no wire delay (the ``in_ready`` output was 177 ps optimistic at SS). The layout tool's own extraction also read 10% more capacitance than sign-off's.
+     - The delivered SPEF comes from the extractor that sign-off runs, and the models are written after it is read.
+     - ``make model-check`` (``runs/handoff_views.rst``)
+   * - DR-27
+     - minor
+     - The placement, clock-tree, Vt-share, scan-shift and reset checks of the project had never been seen to fail.
+     - Each has a planted fault in both sign-off configurations, run in every whole sign-off.
+     - sign-off faults check (``runs/faults.rst``)
+   * - DR-28
+     - minor
+     - The workload sends about one feedback word a block, so it never tested the feedback rate limit of DR-19.
+     - A second workload with a word for every CU and headers for about half of them.
+     - ``mixed_feedback``, throughput_mixed_pct 107.04 (``runs/workload_mixed.rst``)

@@ -127,3 +127,49 @@ the ports through each model in a wrapper of one instance and flat on the netlis
 SPEF, both against the clock at the ``clk`` port, and fails when the worst slack of an
 interface differs by more than 3 ps. The figures are kept in the run record of the
 hand-off views.
+
+8 Delivered block
+=================
+
+The figures of the delivered (recovered) database of release 1.0 are given in the
+following table. They come from its sign-off run and the project's own checks, as
+listed in the release run record (``runs/signoff_release.rst``).
+
+===============================  ==========================================================
+Figure                           Value
+===============================  ==========================================================
+Die                              193.752 x 129.870 um (25,163 um2), core 191.592 x
+                                 127.71 um at a margin of 1.08 um
+Pin file                         ``ibc_rate.lef`` (abstract with every pin, its layer and
+                                 the blockages of M1 to M9)
+Placed cells                     57,577 standard cells (taps, fill and decap left out),
+                                 of which 171 are spare cells, and six SRAM macros
+Vt mix                           SLVT 2.9%, LVT 67.1%, RVT 30.0%
+TT leakage                       99.8 uW in the standard cells (119.7 uW before the
+                                 recovery), 773.4 uW in the SRAM views
+Power at the workload            69.7 mW at TT (0.7 V, 25 C) and 1.06 GHz, of which
+                                 45.6 mW in the SRAMs and 4.9 mW in the clock tree
+Static drop of the block         1.17% on VDD and 1.46% on VSS, with ideal supplies on
+                                 the M9 pins
+Clock insertion delay, skew      308.0 and 44.4 ps at SS, 193.6 and 28.1 ps at FF
+===============================  ==========================================================
+
+The parent inherits the following limits.
+
+* The static drop limit of section 5 is 2% of the supply on each rail for the block
+  alone, and the block uses up to 1.46% of it with ideal supplies at its pins. The
+  parent's grid and bumps must hold their own drop within the rest of the supply
+  tolerance.
+* The production SRAMs must meet section 4. Every figure above that involves them
+  rests on their typical-only views.
+* The clock pin must be driven so that the tree's insertion delay of the table holds.
+  The timing models and the SDC take the block's own tree into account.
+
+Nine groups of spare cells lie in the front end, the lanes and the ranker (specification
+section 7). Each group holds three ``INVx2``, one ``BUFx4``, three ``NAND2x1``, three
+``NOR2x1``, two ``AO22x1``, one ``AOI21x1``, one ``XOR2x1``, two ``SDFHx1`` and three
+``TIELOx1`` that tie every input low. Outputs are open, and the spare flip-flops are on
+no clock and in no chain. The spare gates are LVT and the spare flip-flops RVT after the
+recovery. A change in metal alone disconnects the needed inputs from their tie net and
+connects the spare cell, and a spare flip-flop takes its clock from the nearest leaf net
+of the tree.

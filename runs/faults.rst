@@ -51,12 +51,13 @@ needed no change::
 
     check: constraint names nothing: get_ports scan_mode
 
-3. Results
-==========
+3. First runs
+=============
 
-The following table lists the five faults of the closed block's configuration, from
-``signoff run signoff/ibc_rate.toml --only faults -j 4`` on the present build. The
-faults check passed 5 of 5 items in 108 s (1 min 49 s for the whole run).
+The faults were first run alone (``--only faults -j 4``) on the layout before spare
+cells. The faults check passed 5 of 5 items for the closed block in 108 s, and for the
+recovered block in 123 s. The following table lists what each planted copy of the
+closed block printed, and every clean copy passed.
 
 ====================  ==========================================  ============================================  =====
 Check                 Planted defect                              Printed on the fault                          Clean
@@ -70,33 +71,29 @@ Check                 Planted defect                              Printed on the
 
 The clock tree check failed at every corner (SS skew 348.5 ps, TT 235.7 ps, FF
 174.1 ps). The scan fault lost the pattern of chain 11, and the reset fault left the
-enable of a scheduler clock gate unknown in every checked cycle.
+enable of a scheduler clock gate unknown in every checked cycle. On the recovered
+block the Vt fault also printed ``vt_share: RVT share 15.00 % under 30 %``.
 
-The recovery's configuration was run on the build of its last sign-off
-(``-D build=build/pdnx``), where the recovered database was made from the final one.
-Its faults check also passed 5 of 5 items, in 123 s (2 min 4 s for the whole run).
-Every clean copy passed, and the planted copies printed the following.
+4. Release runs
+===============
 
-========================  =========================================================
-Check                     Printed on the fault
-========================  =========================================================
-``ci-flow``               ``check: constraint names nothing: get_ports scan_mode``
-``check-clock-tree-eco``  ``clock_tree: ff insertion 341.4 ps skew 173.9 ps FAIL``
-``vt-share-eco``          ``vt_share: SLVT share 51.36 % over 32 %`` and
-                          ``vt_share: RVT share 15.00 % under 30 %``
-``scan-shift``            ``scan shift: FAIL, 1 errors``
-``reset-x``               ``reset X: FAIL, 40 unknown control values in 40 cycles``
-========================  =========================================================
+On the release layout, the Vt fault's script first stopped on a held spare gate, whose
+master the database refuses to change, so the fault's build failed and the faults
+check of both configurations reported an error. Held cells are now skipped. In the
+release runs of both configurations (``runs/signoff_release.rst``) the faults check
+passed 5 of 5 items, in 131 s for the closed block and 130 s for the recovered one::
 
-4. Open points
+    unreset_ingress_valid  the command exited with 2 and printed 'reset X: FAIL'
+    cells_to_slvt          the command exited with 2 and printed 'vt_share: SLVT share'
+    cut_scan_link          the command exited with 2 and printed 'scan shift: FAIL'
+    missing_port           the command exited with 2 and printed 'check: constraint names nothing'
+    slow_clock_leaf        the command exited with 2 and printed 'clock_tree: FAIL'
+
+5. Open points
 ==============
-
-On the default build folder the recovery's configuration fails its clock tree fault,
-because ``build/eco_leak`` there holds a recovery of the placed database, which has no
-clock tree and fails ``check-clock-tree-eco`` without any fault. ``make signoff``
-rebuilds it from the final database before the recovery's sign-off.
 
 The reset fault is in the RTL, so the RTL run of ``reset-x`` catches it and the netlist
 run is exercised only on the clean copy. The placement check catches a query that
 finds nothing at all, but not one missing name in a list of names that otherwise
-matches. All figures are from the layout before the spare cells were added.
+matches. The scan fault picks a link between two chained flip-flops, so spare
+flip-flops, which are in no chain, are never chosen.

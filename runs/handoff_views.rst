@@ -6,15 +6,11 @@
 Run record: hand-off views
 ===========================
 
-The views were written from the recovered database on which the sign-off of the
-leakage recovery passed (``build/pdnx/eco_leak``). At the time, ``build/eco_leak``
-still held an older ECO of the placed, unrouted database, so the targets were pointed
-at the signed-off one, and make was told not to rebuild it::
-
-    make handoff ECO_DIR=build/pdnx/eco_leak \
-        -o build/pdnx/eco_leak/ibc_rate.odb -o build/pdnx/eco_leak/ibc_rate.gds
-    make handoff-check ECO_DIR=build/pdnx/eco_leak
-    make model-check
+The hand-off scripts and checks were first run on the recovered database of the
+layout before spare cells (commit 4e12e75), on which the leakage recovery had passed
+sign-off. Sections 1 to 6 give those first runs. ``make signoff`` then wrote the views
+again from the release layout (commit 83dd972) and ran both checks against that
+layout's sign-off report, as section 7 gives.
 
 The reference slack is that of the sign-off report of the recovered block
 (``build/signoff/ibc_rate_leak/report.json``), whose inputs hold the same DEF.
@@ -158,11 +154,45 @@ Stand-alone SDC, each mode                8 to 13 s
 ``make model-check`` (four sessions)      9 to 15 s
 ========================================  ==========================
 
-7 Not checked
+7 Release layout
+================
+
+In ``make signoff`` on the release layout, ``make handoff`` chose
+``u_pred.g_fifo[3].entry[61]`` as the reference register, with a latency of 282.0 ps at
+SS and 180.9 ps at FF against means of 282.0 ps and 180.8 ps. The read-back and the
+model check both passed, as the following tables give (sign-off figures of the
+``--record`` run of the recovered block).
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup (ps)      Setup sign-off  Hold (ps)       Hold sign-off
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      37.0            37.1            19.0            18.9
+func   FF      243.2           242.8           5.8             5.9
+shift  SS      377.6           377.6           19.0            18.9
+shift  FF      426.7           426.7           5.8             5.9
+=====  ======  ==============  ==============  ==============  ==============
+
+=========  =======  =====  ========  ========  ========  ========
+Interface  Path     Check  SS model  SS flat   FF model  FF flat
+=========  =======  =====  ========  ========  ========  ========
+``in_*``   in-reg   setup  422.6     422.8     509.4     509.5
+``in_*``   in-reg   hold   -176.4    -176.5    -139.9    -140.0
+``in_*``   reg-out  setup  74.2      74.5      261.3     261.4
+``in_*``   reg-out  hold   381.8     382.1     229.8     229.9
+``out_*``  in-reg   setup  336.9     337.0     428.2     428.2
+``out_*``  in-reg   hold   -175.3    -175.4    -137.3    -137.3
+``out_*``  reg-out  setup  55.8      56.1      229.5     229.6
+``out_*``  reg-out  hold   317.8     318.0     195.2     195.3
+``fb_*``   in-reg   setup  451.4     451.6     462.7     462.7
+``fb_*``   in-reg   hold   -168.0    -168.0    -136.2    -136.2
+=========  =======  =====  ========  ========  ========  ========
+
+No read-back figure is more than 0.4 ps from sign-off, and no model figure more than
+0.3 ps from the flat block.
+
+8 Not checked
 =============
 
 The GDS and the LEF abstract were written but not checked here. The read-back runs in
 the layout tool alone, and no other timer was given the SDC. No shift-mode or
-TT model is written, and ``rst_n`` is not compared between model and flat. The views
-must be written again once the layout is rebuilt, and the check then needs a sign-off
-report of the new database, or the reference slack on the command line.
+TT model is written, and ``rst_n`` is not compared between model and flat.

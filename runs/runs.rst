@@ -23,7 +23,14 @@ bcafd6a  place       ideal      +64    0     -2.8   n/a                 n/a     
                                                                                           ``signoff_block.rst``
 4e12e75  eco_leak    built      +20.9  0     +6.3   unchanged           0       13,934    ``eco_leak.rst``,
                                                                                           ``signoff_leak.rst``
+804e36e  final       built      +10.3  0     +7.1   not read            0       14,014    ``clock_trunk.rst`` (3)
+83dd972  final       built      +31.9  0     +5.5   5 edges (bank 1)    0       13,951    ``clock_trunk.rst``,
+                                                                                          ``signoff_release.rst``
+83dd972  eco_leak    built      +31.9  0     +5.4   unchanged           0       13,951    ``signoff_release.rst``
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
 change. (2) Flow of 4e12e75 without the grid change; the static drop failed (2.18%).
+(3) Spare cells and the trunk rule as first written: the spare flip-flops' clock pins
+were left open, repair gave each tied pin of the spare cells its own tie cell, and the
+scan relinking removed the spare inverters and buffers (fixed in 78a1067).

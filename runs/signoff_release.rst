@@ -1,0 +1,87 @@
+.. ----------------------------------------------------------------------------
+.. signoff_release.rst : release 1.0 build and sign-off runs
+.. ----------------------------------------------------------------------------
+
+=======================
+Run record: release 1.0
+=======================
+
+The layout of release 1.0 was built by ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder on commit 83dd972 (RTL of 7cdcb90). Its final DEF was byte for byte
+that of an earlier build of the same flow in another folder. The target took 46
+minutes: synthesis to GDS and the leakage recovery in 6 minutes, the two sign-off runs
+side by side at 7 jobs each, then the own checks and the hand-off views.
+
+Both sign-off runs of that target wrote their figures to ``runs/signoff.csv`` and
+failed one item, the Vt-share fault, whose planting script stopped on a held spare
+gate instead of planting (``ODB-0368``, a crash and no catch). Every other check
+passed. The script now skips held cells (commit 6475724). Then ``signoff run
+--release`` was run on both configurations at commit bf05d18, side by side at 7 jobs,
+in 44 minutes::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Sign-off
+========
+
+Excerpts of the release run of the recovered block (``ibc_rate_leak``), whose layout is
+the one delivered::
+
+    slack setup/func/SS      0.037062 ns, u_lane_0.u_cost.least_bins[2] to u_lane_0.u_cost.result_cost[10]
+    slack hold/func/FF       0.005854 ns, u_egress...fifo_entry[0].value[69]/QN to ...fifo_entry[2].value[76]/SI
+    slack setup/shift/SS     0.37761 ns, rst_n to u_reset_sync.sync_first
+    clocks port_skew/func/SS 0.023444 ns (at most 0.04715), 0 of 706 port registers over
+    clocks slew/func/TT      28.543 ps (at most 60)
+    ir drop/VDD              1.1676 % (at most 2), 8.17 mV at u_lane_1.u_map.u_mem
+    ir drop/VSS              1.46 % (at most 2), 10.2 mV at u_lane_1.u_map.u_mem
+    routing                  0 violations, 0 of 59556 signal nets open, 0 shorts
+    lvs                      0 of 59558 nets open, 0 shorts, 0 of 490 ports unlabelled
+    power total              69.68 mW on the run test=workload, mode func, corner TT
+    mutants                  28 of 30 caught (2 proved equivalent); control 19 of 20
+    coverage                 871 of 871 lines, 329 of 329 branches
+    goals                    bench_throughput_pct 106.68, bench_latency_margin_cycles 9,
+                             die_area_um2 25163 (at most 25200)
+    faults                   5 of 5 caught (reset X, Vt share, scan shift, missing port, clock tree)
+    frozen                   0 changes in ports, logic, clock tree, placement, pins, outline, M1 to M9
+    record                   21 of 21 figures within 2% of runs/signoff.csv
+
+The closed block's run gave the same slack within 0.02 ps, 70.01 mW and the same
+figures elsewhere. The worst setup path is now inside a cost lane, where the earlier
+layout's was the ``out_ready`` port path. The three surviving mutants are the ones listed in the
+specification, section 9 (map read enable held on, bypass age check held true,
+tile-full update that ignores a matching tag).
+
+Own checks
+==========
+
+The own checks of ``make signoff`` passed on the release layout, as given in the
+following table.
+
+==============================  ===================================================
+Check                           Result
+==============================  ===================================================
+Clock tree, final and ECO       insertion 308.0 / 233.1 / 193.6 ps, skew 44.4 /
+                                33.3 / 28.1 ps at SS / TT / FF (13,867 sinks)
+Vt shares, final                SLVT 3.61 %, LVT 96.16 %, RVT 0.22 % of 57,577
+Vt shares, ECO                  SLVT 2.90 %, LVT 67.10 %, RVT 30.00 %
+TT leakage of the cells         119.71 uW before, 99.80 uW after the ECO
+Floorplan and chains            191.59 x 127.71 um core, 54.5 % placed, 16 chains
+                                of 866 to 867 flip-flops
+Scan shift, final netlist       PASS, 16 chains, 13,861 flip-flops
+Four-state reset, RTL, netlist  PASS, 40 cycles, 6 macros, 128 clock gates
+Hand-off read-back              within 0.4 ps of sign-off (``handoff_views.rst``)
+Timing models against flat      within 0.3 ps (``handoff_views.rst``)
+==============================  ===================================================
+
+The ECO swapped 17,146 cells to RVT and kept setup at 31.9 ps and hold at 5.4 ps in
+the flow's own timing. It left the 153 held spare gates in LVT and moved the 18 spare
+flip-flops to RVT.
+
+Not checked
+===========
+
+The DRC deck ran on 52 of the die's 260 windows, as every run draws them, and the kit
+has no antenna rules and no LVS deck. The SRAM views are typical only, so every path,
+power and drop figure that touches them is an estimate. Sign-off holds the trunk's
+rule nets to the LEF's spacing, not to the rule's.
