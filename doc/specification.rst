@@ -446,7 +446,8 @@ Closure uses LVT without restriction and SLVT on critical paths, at most 32% of 
 The leakage recovery ECO then swaps cells with slack to RVT until RVT is at least 30% of
 the placed standard cells (taps, fill and decap left out) and SLVT at most 32%, with
 setup and hold met in both modes at both corners. TT leakage is reported before and
-after.
+after. The held spare gates stay in LVT, and the recovery moves the spare flip-flops
+to RVT like any other cell with slack.
 
 9 Verification
 ==============

@@ -74,6 +74,16 @@ Hand-off read-back              within 0.4 ps of sign-off (``handoff_views.rst``
 Timing models against flat      within 0.3 ps (``handoff_views.rst``)
 ==============================  ===================================================
 
+Sign-off accepts the spare cells as tied. An earlier build whose spare flip-flops had
+their clock pins open (the LEF gives them the clock use, which the tie step first
+skipped) failed two checks on exactly those 18 pins::
+
+    fail undriven: 18 undriven nets and pins not listed under [[allow]] what = "undriven": spare_front0_17.CLK, ...
+    fail clock/func: 18 register clock pins have no clock: spare_front0_17/CLK, ...
+
+With the clock pins tied low like the other inputs, structure and constrained pass
+with no entry for the spare cells.
+
 The ECO swapped 17,146 cells to RVT and kept setup at 31.9 ps and hold at 5.4 ps in
 the flow's own timing. It left the 153 held spare gates in LVT and moved the 18 spare
 flip-flops to RVT.
