@@ -405,10 +405,12 @@ Ranker and egress   162 to 184    ranker beside the lanes, egress FIFO at the ea
 
 ``clk`` enters on the south edge within 5 um of the southwest corner. A trunk of large
 buffers carries it to a root near the centroid of the flip-flops and macro clock pins.
-The tree builder adds one more root buffer beside the pin. Every trunk net from the pin
-to the root is routed at double width and double spacing, and narrows to minimum width
-only where it reaches a pin.
-The SRAM clock pins are taken off the tree during clock tree synthesis and hung on leaf
+The tree builder adds one more root buffer beside the pin. Every trunk net from that
+buffer to the root carries a wide-wire rule of 120 nm on M4 and M5 and 160 nm on M6 and
+M7, with 72 nm spacing, and narrows to minimum width only where it reaches a pin.
+Double width is not a legal width in the kit's width tables, so the rule takes the
+first wide width that they allow. The 2 um stub from the clock pin to the buffer stays
+at minimum width. The SRAM clock pins are taken off the tree during clock tree synthesis and hung on leaf
 nets of the register tree after it. The targets are an insertion delay of at most 350 ps
 and a skew of at most 80 ps at every corner.
 
