@@ -22,6 +22,12 @@ in 44 minutes::
     SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
 
+Last, ``make signoff`` was run once more from another empty build folder, on commit
+71961a0 (documents only after bf05d18). It rebuilt the same recovered DEF, byte for
+byte, compared its figures with the record, and ended with exit status 0 in 53 minutes:
+both configurations gave SIGNOFF PASS (30 and 31 passed, faults 5 of 5, record 21 of
+21), and every own check, the hand-off read-back and the model check passed.
+
 Sign-off
 ========
 
