@@ -16,6 +16,7 @@ THREADS     := 8
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
 TOP         := $(call design_field,top)
 RTL_FILES   := $(call design_field,files)
+FROZEN_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST     := $(BUILD)/synth/$(TOP).v
 FLOORPLAN   := $(BUILD)/floorplan/$(TOP).odb
 PLACED      := $(BUILD)/place/$(TOP).odb
@@ -208,6 +209,80 @@ vt-share-eco: $(call flow_input,$(ECO_DB))
 	@grep -E '^vt_share' $(BUILD)/logs/vt_share_eco.log
 
 # ============================================================================
+# Release 1.1: the generation-wrap change as an ECO in metal
+# ============================================================================
+
+.PHONY: wrap-rtl wrap-synth
+
+# The frozen RTL stays as released. The change is a patch, applied to a copy
+# of the RTL in the build folder, which the patched design's description
+# (design_wrap.json) names.
+WRAP_PATCH     := eco/generation_wrap.patch
+WRAP_DIR       := $(BUILD)/wrap
+WRAP_RTL_FILES := $(patsubst rtl/%,$(WRAP_DIR)/rtl/%,$(FROZEN_RTL))
+WRAP_NETLIST   := $(BUILD)/wrap_synth/$(TOP).v
+
+wrap-rtl:   $(WRAP_RTL_FILES)
+wrap-synth: $(WRAP_NETLIST)
+
+$(WRAP_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH)
+
+$(WRAP_DIR)/patched: $(WRAP_DIR)/inputs
+	@rm -rf $(WRAP_DIR)/rtl && mkdir -p $(WRAP_DIR)/rtl
+	@cp $(FROZEN_RTL) $(WRAP_DIR)/rtl/
+	@patch -s -p1 -d $(WRAP_DIR) < $(WRAP_PATCH)
+	@touch $@
+
+$(WRAP_RTL_FILES): $(WRAP_DIR)/patched
+	@test -f $@
+
+$(BUILD)/wrap_synth/inputs: $(WRAP_RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
+
+$(WRAP_NETLIST): $(BUILD)/wrap_synth/inputs
+	$(call run_stage,wrap_synth,$(SYNTHESIS) $(BUILD)/wrap_synth $(TOP) $(THREADS) $(WRAP_RTL_FILES))
+
+# The change is made in metal on the recovered database, which stays the
+# start of the frozen-layout check.
+WRAP_ECO_DIR := $(BUILD)/eco_wrap
+WRAP_ECO_DB  := $(WRAP_ECO_DIR)/$(TOP).odb
+WRAP_ECO_GDS := $(WRAP_ECO_DIR)/$(TOP).gds
+
+.PHONY: eco-wrap eco-wrap-gds
+
+eco-wrap:     $(WRAP_ECO_DB)
+eco-wrap-gds: $(WRAP_ECO_GDS)
+
+$(WRAP_ECO_DIR)/inputs: $(ECO_DB) $(FLOW_COMMON) flow/eco_wrap.tcl
+
+$(WRAP_ECO_DB): $(WRAP_ECO_DIR)/inputs
+	$(call run_stage,eco_wrap,FLOW_ECO_START=$(ECO_DB) $(LAYOUT) flow/eco_wrap.tcl)
+	@tail -1 $(BUILD)/logs/eco_wrap.log
+
+$(WRAP_ECO_GDS): $(WRAP_ECO_DB) flow/gds.py
+	$(call run_stage,eco_wrap_gds,klayout -zz -rd def_file=$(WRAP_ECO_DIR)/$(TOP).def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
+	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
+
+.PHONY: check-clock-tree-wrap vt-share-wrap equivalence-wrap
+
+check-clock-tree-wrap: $(call flow_input,$(WRAP_ECO_DB))
+	$(call run_stage,clock_tree_wrap,FLOW_DATABASE=$(WRAP_ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
+	    $(LAYOUT) signoff/checks/clock_tree.tcl)
+	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_wrap.log
+
+vt-share-wrap: $(call flow_input,$(WRAP_ECO_DB))
+	$(call run_stage,vt_share_wrap,FLOW_DATABASE=$(WRAP_ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
+	    $(LAYOUT) signoff/checks/vt_share.tcl)
+	@grep -E '^vt_share' $(BUILD)/logs/vt_share_wrap.log
+
+# The netlist of the generation-wrap ECO against the patched RTL.
+equivalence-wrap: $(WRAP_ECO_DB) $(WRAP_NETLIST)
+	$(call run_stage,equivalence_wrap_netlist,FLOW_DATABASE=$(WRAP_ECO_DB) FLOW_REMOVE_PORTS='scan_out*' \
+	    FLOW_NETLIST_OUT=$(WRAP_ECO_DIR)/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
+	$(call run_stage,equivalence_wrap,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_wrap $(TOP) \
+	    $(WRAP_ECO_DIR)/$(TOP)_noscan.v $(BUILD)/wrap_synth/stages $(THREADS) $(WRAP_RTL_FILES))
+
+# ============================================================================
 # Own sign-off checks
 # ============================================================================
 
@@ -252,7 +327,7 @@ scan-shift: $(NETLIST_SIM) tests/scan_shift_tb.sv
 	@grep -h 'scan shift:' $(BUILD)/logs/scan_shift.log
 
 # Control outputs after a reset from unknown state, in the RTL and the netlist.
-reset-x: $(NETLIST_SIM) tests/reset_x_tb.sv tests/reset_x_probe.sv
+reset-x: $(NETLIST_SIM) $(RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
 	$(call run_stage,reset_x_rtl,$(call SIMULATOR,reset_x_tb,tests/reset_x_tb.sv tests/reset_x_probe.sv \
 	    $(RTL_FILES) $(wildcard sim/*.v)))
 	@grep -h 'reset X:' $(BUILD)/logs/reset_x_rtl.log
@@ -294,7 +369,7 @@ test:
 # Sign-off of the closed block and of the leakage recovery
 # ============================================================================
 
-.PHONY: signoff signoff-block signoff-leak
+.PHONY: signoff signoff-block signoff-leak signoff-wrap
 
 SIGNOFF_JOBS  ?= 7
 SIGNOFF_FLAGS ?=
@@ -311,23 +386,29 @@ signoff-leak: $(ECO_GDS)
 	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_leak
 
-# Every level from a clean checkout: the layout and its ECO, both sign-off
-# runs side by side, the project's own checks, and the hand-off views with
-# their checks against the ECO's sign-off. Each step runs even when an
-# earlier one failed, and the target fails if any did.
+signoff-wrap: $(WRAP_ECO_GDS) $(WRAP_NETLIST) $(WRAP_RTL_FILES)
+	signoff run signoff/$(TOP)_wrap.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(TOP)_wrap
+
+# Every level from a clean checkout: the layout and its two ECOs, the three
+# sign-off runs side by side, the project's own checks, and the hand-off
+# views with their checks against the delivered block's sign-off. Each step
+# runs even when an earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff-block signoff-leak signoff-wrap SIGNOFF_JOBS=5 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
+	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              handoff handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap DESIGN_JSON=design_wrap.json || status=1; \
 	exit $$status
 
 # ============================================================================
-# Hand-off views of the recovered block
+# Hand-off views of the delivered block, the generation-wrap ECO
 # ============================================================================
 
 .PHONY: handoff handoff-check model-check
@@ -336,29 +417,30 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
-HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(WRAP_ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Parasitics first, which the views of each corner and the stand-alone
 # constraints of each mode then read.
-handoff: $(ECO_DB) $(ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
+handoff: $(WRAP_ECO_DB) $(WRAP_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_spef,HANDOFF_DEF=$(ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call run_stage,handoff_spef,HANDOFF_DEF=$(WRAP_ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
 	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl)
 	$(call run_stage,handoff_ss,$(HANDOFF_RUN) HANDOFF_CORNER=SS $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_ff,$(HANDOFF_RUN) HANDOFF_CORNER=FF $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_sdc_func,$(HANDOFF_RUN) HANDOFF_MODE=func $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_sdc_shift,$(HANDOFF_RUN) HANDOFF_MODE=shift $(LAYOUT) flow/handoff_sdc.tcl)
-	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(WRAP_ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
+	cp $(WRAP_ECO_DIR)/changes.txt $(HANDOFF_DIR)/eco_changes.txt
 	@rm -f $(HANDOFF_DIR)/$(TOP)_common.sdc
 	@ls $(HANDOFF_DIR)
 
 # The delivered SDC of each mode is read with the delivered netlist and SPEF
 # alone, one corner a session, and must give sign-off's slack within the
-# tolerance. The reference is the report of the recovered block's sign-off
+# tolerance. The reference is the report of the delivered block's sign-off
 # where it exists, else REFERENCE_SLACK from the command line, as the words
 # MODE CORNER SETUP HOLD (ps) for each mode and corner.
-SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_leak/report.json
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_wrap/report.json
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 CHECK_DIR       := $(BUILD)/handoff_check
 TOLERANCE_PS    ?= 3
@@ -369,7 +451,7 @@ report_slack  = $(shell python3 -c 'import json, sys; figures = json.load(open(s
     $(SIGNOFF_REPORT) $(HANDOFF_MODES))
 report_layout = $(shell python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"].values(); \
     digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
-    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(ECO_DIR)/$(TOP).def)
+    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(WRAP_ECO_DIR)/$(TOP).def)
 HANDOFF_SLACK = $(if $(wildcard $(SIGNOFF_REPORT)),$(report_slack),$(REFERENCE_SLACK))
 
 handoff-check: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc) signoff/checks/handoff_timing.tcl
