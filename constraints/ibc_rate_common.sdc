@@ -88,8 +88,8 @@ set_false_path -hold -from [get_ports rst_n]
 # Scan (south)
 # ============================================================================
 
-# The tester pads and the chip-level scan routing take 2.4 ns of the 4 ns
-# shift period, so 1.6 ns is left outside the block in each direction. The
+# The tester pads and the chip-level scan routing take 1.6 ns of the 4 ns
+# shift period in each direction, which leaves 2.4 ns inside the block. The
 # functional mode cuts these paths.
 set_input_delay  {*}$outside -max 1600 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
