@@ -21,3 +21,7 @@ EQUIVALENCE := bash tools/equiv.sh
 # left out.
 SIMULATOR         = poppy sim --seed 1 --threads 4 --build-threads 4 --top $(1) $(2)
 SIMULATOR_NETLIST := -nospecify
+
+# Sources that name no time unit get one, so that the 0.943 ns clock's
+# phases do not round to zero.
+SIMULATOR_TIMESCALE := --timescale 1ns/1ps
