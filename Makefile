@@ -241,6 +241,10 @@ $(BUILD)/wrap_synth/inputs: $(WRAP_RTL_FILES) tools/synth.tcl flow/views.tcl $(S
 $(WRAP_NETLIST): $(BUILD)/wrap_synth/inputs
 	$(call run_stage,wrap_synth,$(SYNTHESIS) $(BUILD)/wrap_synth $(TOP) $(THREADS) $(WRAP_RTL_FILES))
 
+# Runs of the narrow-picture case with a probe in the feedback unit: the
+# fault on the frozen RTL, and the rule that closes it on the patched RTL.
+include tests/wrap_probe.mk
+
 # The change is made in metal on the recovered database, which stays the
 # start of the frozen-layout check.
 WRAP_ECO_DIR := $(BUILD)/eco_wrap

@@ -1355,6 +1355,155 @@ def case_mixed_feedback():
 
 
 # ----------------------------------------------------------------------------
+# Narrow pictures
+# ----------------------------------------------------------------------------
+
+# CUs of one CTU row of a picture one CTU wide, in coding order
+def narrow_row(builder, y, layout):
+    size = builder.ctu
+    half = size // 2
+    if layout == "one":
+        return [(0, y, size, size)]
+    if layout == "two":
+        return [(0, y, half, size), (half, y, half, size)]
+    if layout == "quad":
+        return [(0, y, half, half), (half, y, half, half), (0, y + half, half, half), (half, y + half, half, half)]
+    if layout == "thin":
+        eighth = size // 8
+        return [(x, y, eighth, size) for x in range(0, half, eighth)] + [(half, y, half, size)]
+
+    # right half split in two
+    assert layout == "right", layout
+    return [(0, y, half, size), (half, y, half, half), (half, y + half, half, half)]
+
+
+def narrow_picture(builder, height, ctu, blocks, layouts=None, default="two"):
+    builder.picture(ctu, height, ctu)
+    layouts = layouts or {}
+    for row in range(height // ctu):
+        for number, cu in enumerate(narrow_row(builder, row * ctu, layouts.get(row, default))):
+            slots = blocks.get((row, number))
+            if slots is None:
+                builder.word(*cu, 0)
+                continue
+            survivors = builder.block(*cu, slots(builder.view(*cu)), lambda_=256)
+            if survivors:
+                builder.word(*cu, 1, survivors[0].vector)
+            else:
+                builder.word(*cu, 0)
+
+
+def narrow_random(builder, count):
+    def slots(view):
+        return builder.random_slots(view, count, view.merge(None, None))
+    return slots
+
+
+# References inside the region of V1 to V4 whose bottom-right unit is not
+# coded yet, which a map tile left from four row starts earlier would pass
+def uncoded_vectors(view):
+    x_low, x_high, y_low, y_high = view.box()
+    return [(vx, vy) for vy in range(y_low, y_high + 1, 4) for vx in range(x_low, x_high + 1, 4)
+            if view.failed((vx, vy)) == ["V5"]]
+
+
+# A few such vectors and the valid ones, each repeated in several groups,
+# since only the first groups of the block read the old tiles
+def narrow_stale(builder, count=48):
+    def slots(view):
+        rng = builder.rng
+        uncoded = uncoded_vectors(view)
+        assert uncoded, (view.x, view.y)
+        pool = rng.sample(uncoded, min(5, len(uncoded))) + view.scan(4)[:2]
+        return [(pool[number % len(pool)], rng.randint(0, 600), 1) for number in range(count)]
+    return slots
+
+
+# Rows of one or two CUs behind a block of 256 candidates. Their words leave
+# the feedback queue while that block reads, so the block after them can
+# share its generation with a tile written four row starts earlier (DR-21).
+def case_narrow():
+    builder = Builder(909)
+    long_block = narrow_random(builder, 256)
+    stale = narrow_stale(builder)
+
+    # CTU 32: a row-start block behind three row starts, a second block
+    # behind four, the same with one CU a row, then the two row starts
+    # that leave at once and that wait
+    narrow_picture(builder, 28 * 32, 32, {
+        (0, 1): narrow_random(builder, 4),
+        (1, 1): long_block,
+        (5, 0): stale,
+        (6, 1): long_block,
+        (10, 1): stale,
+        (12, 0): long_block,
+        (15, 0): stale,
+        (17, 1): long_block,
+        (18, 1): stale,
+        (20, 1): long_block,
+        (22, 1): stale,
+        (24, 0): narrow_random(builder, 9),
+        (27, 1): long_block,
+    }, {row: "one" for row in range(11, 16)})
+
+    # a picture start among the waiting words
+    narrow_picture(builder, 28 * 32, 32, {
+        (3, 0): stale,
+        (4, 1): narrow_random(builder, 12),
+        (6, 0): narrow_random(builder, 3),
+    })
+
+    # CTU 64 and CTU 128 in the same ways
+    narrow_picture(builder, 16 * 64, 64, {
+        (0, 1): narrow_random(builder, 7),
+        (2, 0): long_block,
+        (5, 0): stale,
+        (6, 1): long_block,
+        (10, 0): stale,
+        (11, 1): long_block,
+        (15, 1): stale,
+    }, {row: "one" for row in range(1, 6)})
+    narrow_picture(builder, 11 * 128, 128, {
+        (0, 0): narrow_random(builder, 5),
+        (1, 3): long_block,
+        (5, 0): stale,
+        (6, 3): long_block,
+        (10, 1): stale,
+    }, {0: "quad", 1: "quad", 2: "one", 4: "one", 5: "quad", 6: "quad", 8: "one", 10: "right"})
+
+    # Four CUs of 8 x 64 make the left half of a row slow to write. The row
+    # start two rows later must wait until the row between has started. One
+    # that left as soon as the slow row had started, at an odd generation,
+    # would let the wrap block read the right half of the slow row while it
+    # still holds the long block's CU.
+    start = 1 if builder.state.generation % 2 else 2
+    narrow_picture(builder, (start + 6) * 64, 64, {
+        (start, 1): long_block,
+        (start + 4, 0): stale,
+    }, {start + 1: "thin", start + 2: "one", start + 3: "one"})
+
+    # random pictures one or two CTUs wide
+    for width, height, ctu in ((32, 384, 32), (64, 256, 32), (64, 512, 64), (128, 384, 64), (128, 512, 128),
+                               (256, 384, 128)):
+        random_picture(builder, width, height, ctu, 0.5, random_count)
+    return builder
+
+
+
+# The first block after reset is a slow one, and the row starts behind it
+# reach the row-start rule before the write engine has started any entry.
+# The four-state run of the patched RTL hung on this start while the tag of
+# the last start had no reset.
+def case_narrow_first():
+    builder = Builder(910)
+    layouts = {row: "one" for row in range(9)}
+    narrow_picture(builder, 9 * 32, 32, {
+        (0, 0): narrow_random(builder, 256),
+        (8, 0): narrow_stale(builder),
+    }, layouts)
+    return builder
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -1394,6 +1543,8 @@ CASES = [
     ("reset_b", lambda: case_random(602, [(384, 128, 128), (1152, 128, 128)], 0.5)),
     ("workload", case_workload),
     ("mixed_feedback", case_mixed_feedback),
+    ("narrow", case_narrow),
+    ("narrow_first", case_narrow_first),
 ]
 
 

@@ -43,6 +43,12 @@ step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat --
 step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_function -j 8
 
+# The patched design of release 1.1, and the narrow-picture runs of the
+# frozen and the patched RTL with the probe in the feedback unit
+step wrap-function bash -c 'make wrap-rtl && signoff run signoff/ibc_rate_wrap.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_wrap_function -j 8'
+step wrap-probe bash -c 'make wrap-fault && make wrap-probe'
+
 # ============================================================================
 # Flow through global placement, equivalence, early sign-off
 # ============================================================================

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# wrap_probe.mk : generation-wrap runs of the narrow case with the probe
+# ----------------------------------------------------------------------------
+
+.PHONY: wrap-fault wrap-probe
+
+# RTL of each run, a folder with the files of rtl/, and the case
+WRAP_FAULT_RTL ?= rtl
+WRAP_PROBE_RTL ?= $(WRAP_DIR)/rtl
+WRAP_TEST      ?= narrow
+
+wrap_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
+WRAP_BENCH := tb/ibc_rate_tb.sv tests/wrap_probe.sv $(wildcard sim/*.v)
+WRAP_CASE  := $(foreach suffix,len ing fb exp,tests/cases/$(WRAP_TEST).$(suffix).hex)
+WRAP_LOG   := $(BUILD)/logs/wrap_fault.log
+WRAP_FIRST_CASE := $(foreach suffix,len ing fb exp,tests/cases/narrow_first.$(suffix).hex)
+
+# The testbench and RTL name no time unit, so SIMULATOR_TIMESCALE gives one.
+wrap_run = $(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(WRAP_BENCH) $(1) +test=$(WRAP_TEST) $(2))
+
+# The frozen RTL must accept a vector that the model rejects, and the probe
+# must see a bypass entry two or more generations behind. The run ends with
+# errors by design, so its status is ignored and the log must show both.
+wrap-fault: $(call wrap_files,$(WRAP_FAULT_RTL)) $(WRAP_BENCH) $(WRAP_CASE)
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(call wrap_run,$(call wrap_files,$(WRAP_FAULT_RTL)),+wrap_trace) > $(WRAP_LOG) 2>&1; \
+	echo "wrap_fault: $$(( $$(date +%s) - start )) s, see $(WRAP_LOG)"
+	@grep -m1 'wrap probe: generation' $(WRAP_LOG) || { echo "wrap-fault: no generation bound broken"; exit 1; }
+	@grep -m1 'result beat [0-9]* (block' $(WRAP_LOG) || { echo "wrap-fault: no wrong result"; exit 1; }
+	@block=$$(sed -n 's/.*result beat [0-9]* (block \([0-9]*\)).*/\1/p' $(WRAP_LOG) | head -1); \
+	grep "^wrap state: block $$block " $(WRAP_LOG)
+	@grep -h '^wrap probe:' $(WRAP_LOG)
+
+# The patched RTL must pass with the bound kept in every cycle and no word
+# dropped, and the case must have sent row-start words both past an entry of
+# their own generation and into a wait. A second run starts with a slow first
+# block, which reaches the rule before the write engine has started anything.
+wrap-probe: $(call wrap_files,$(WRAP_PROBE_RTL)) $(WRAP_BENCH) $(WRAP_CASE) $(WRAP_FIRST_CASE)
+	$(call run_stage,wrap_probe,$(call wrap_run,$(call wrap_files,$(WRAP_PROBE_RTL))))
+	@grep -h '^wrap probe:' $(BUILD)/logs/wrap_probe.log
+	@grep -q '^BENCH PASS' $(BUILD)/logs/wrap_probe.log
+	@grep -q '^wrap probe: 0 violations in [0-9]* cycles, 0 feedback words dropped' $(BUILD)/logs/wrap_probe.log
+	@grep -Eq '^wrap probe: .* waited [1-9][0-9]* cycles, .* current generation [1-9]' $(BUILD)/logs/wrap_probe.log \
+	    || { echo "wrap-probe: the case reached only one side of the row-start rule"; exit 1; }
+	$(call run_stage,wrap_probe_first,$(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(WRAP_BENCH) \
+	    $(call wrap_files,$(WRAP_PROBE_RTL)) +test=narrow_first))
+	@grep -h '^wrap probe:' $(BUILD)/logs/wrap_probe_first.log
+	@grep -q '^BENCH PASS' $(BUILD)/logs/wrap_probe_first.log
