@@ -1,10 +1,11 @@
 Release 1.1 change of the feedback unit: a row-start word leaves the feedback
 queue only while the write engine has no bypass entry left to start, or the
 entry that it started last holds the current generation (design review DR-21,
-specification 4.3). The build applies this patch with patch -p1 to a copy of
+specification 4.3). The generation of the last start is reset with the
+generation counter. The build applies this patch with patch -p1 to a copy of
 the frozen RTL.
 diff --git a/rtl/ibc_fb.v b/rtl/ibc_fb.v
-index 8205287..f22ce4b 100644
+index 8205287..f1fb185 100644
 --- a/rtl/ibc_fb.v
 +++ b/rtl/ibc_fb.v
 @@ -103,6 +103,7 @@ module ibc_fb (
@@ -33,10 +34,20 @@ index 8205287..f22ce4b 100644
 +  // generation. The entries that it has still to write are then of this
 +  // generation or the one before, so the entries and tiles that a block can
 +  // see span at most four generations and the two-bit tag cannot wrap
-+  // (DR-21). The register of the last start is not reset, which can only
-+  // hold the first such word after reset until the first start.
++  // (DR-21). The generation of the last start is reset with the generation
++  // counter, so the rule holds nothing before the first start.
 +  assign row_hold = head_row && pick_valid && (write_tag[2:1] != generation);
 +
    always @(posedge clk) begin
      if (rst) begin
        write_valid <= 1'b0;
+@@ -648,6 +658,9 @@ module ibc_fb (
+         write_full_rows <= 4'd0;
+       end
+     end
++    if (rst) begin
++      write_tag[2:1] <= 2'd0;
++    end
+   end
+ 
+   reg  [127:0] tile_valid;

@@ -28,6 +28,10 @@ set taps {
     pick_valid_n  _036516_  _072495_/Y
     head_row_n    _034614_  _070605_/Y
     pop_blocked   _016259_  _052931_/Y
+    tag_gen0_next _036992_  _072970_/Y
+    tag_gen1_next _036997_  _072975_/Y
+    reset_n       net1201   rebuffer1201/Y
+    reset         net1207   rebuffer1207/Y
 }
 
 set tap_nets {}
@@ -55,8 +59,9 @@ foreach {signal name driver} $taps {
 # hold = head_row & pick_valid & (write_tag[2:1] != generation). The pop is
 # pop_n = (A1 & A2) | pop_blocked in one AO21, whose B input takes
 # pop_blocked | hold instead, so that the late inputs of the pop keep their
-# path. The group has no tie to logic one, so the AO22 takes pop_blocked on
-# both B pins.
+# path. The two tag bits get the synchronous reset of the patch in front of
+# their D pins. The group has no tie to logic one, so an AO22 takes each of
+# its products twice.
 set gates {
     spare_lanes2_16  XOR2x1_ASAP7_75t_L   {A tag_gen0_n  B gen0_n}                                       Y gen_diff0
     spare_lanes2_3   INVx2_ASAP7_75t_L    {A tag_gen1_n}                                                 Y tag_gen1
@@ -67,11 +72,16 @@ set gates {
     spare_lanes2_4   INVx2_ASAP7_75t_L    {A gen_same}                                                   Y gen_differs
     spare_lanes2_11  NOR2x1_ASAP7_75t_L   {A pick_valid_n B head_row_n}                                  Y row_pick
     spare_lanes2_13  AO22x1_ASAP7_75t_L   {A1 row_pick   A2 gen_differs B1 pop_blocked B2 pop_blocked}   Y pop_held
+    spare_lanes2_14  AO22x1_ASAP7_75t_L   {A1 tag_gen0_next A2 reset_n B1 tag_gen0_next B2 reset_n}     Y tag_gen0_kept
+    spare_lanes2_5   INVx2_ASAP7_75t_L    {A tag_gen1_next}                                              Y tag_gen1_next_n
+    spare_lanes2_12  NOR2x1_ASAP7_75t_L   {A tag_gen1_next_n B reset}                                    Y tag_gen1_kept
 }
 
-# Existing pins moved to a new net
+# Existing pins moved from a tapped net to a new one
 set moves {
-    _052932_  B  pop_held
+    _052932_                        B  pop_blocked    pop_held
+    {u_fb.write_tag\[1\]$_DFFE_PP_}  D  tag_gen0_next  tag_gen0_kept
+    {u_fb.write_tag\[2\]$_DFFE_PP_}  D  tag_gen1_next  tag_gen1_kept
 }
 
 foreach {name master inputs output signal} $gates {
@@ -84,10 +94,13 @@ foreach {name master inputs output signal} $gates {
     }
 }
 
-foreach {name pin signal} $moves {
-    set iterm [[$block findInst $name] findITerm $pin]
-    if {[$iterm getNet] ne [dict get $tap_nets pop_blocked]} {
-        error "eco: $name/$pin is not on the net of pop_blocked"
+foreach {name pin tap signal} $moves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: instance $name is missing"
+    }
+    if {[[$inst findITerm $pin] getNet] ne [dict get $tap_nets $tap]} {
+        error "eco: $name/$pin is not on the net of $tap"
     }
 }
 
@@ -125,7 +138,7 @@ foreach {name master inputs output signal} $gates {
     $inst setDoNotTouch 1
 }
 
-foreach {name pin signal} $moves {
+foreach {name pin tap signal} $moves {
     set iterm [[$block findInst $name] findITerm $pin]
     $iterm disconnect
     $iterm connect [dict get $tap_nets $signal]

@@ -20,7 +20,7 @@ gds   = "$build/eco_wrap/ibc_rate.gds"
 # Frozen design
 # ============================================================================
 
-# A change in metal alone on the recovered database: nine spare gates are
+# A change in metal alone on the recovered database: twelve spare gates are
 # wired in, and no cell is added, moved, resized or removed. The tree is
 # untouched, as no spare flip-flop is used.
 [frozen]
@@ -44,12 +44,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Nine nets of the spare gates, the eight nets they tap and the group's
-# three tie nets. The router also moved two neighbouring nets by a short jog
-# to clear spacing to the new wires.
+# Twelve nets of the spare gates, the fourteen nets they tap or take pins
+# from and the group's three tie nets. The router also moved two
+# neighbouring nets by a short jog to clear spacing to the new wires.
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 29
 
 # ============================================================================
 # Modes
