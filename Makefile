@@ -394,14 +394,17 @@ signoff-wrap: $(WRAP_ECO_GDS) $(WRAP_NETLIST) $(WRAP_RTL_FILES)
 	signoff run signoff/$(TOP)_wrap.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_wrap
 
-# Every level from a clean checkout: the layout and its two ECOs, the three
-# sign-off runs side by side, the project's own checks, and the hand-off
+# Every level from a clean checkout: the layout and its two ECOs, the
+# sign-off runs of the closed block and the recovery side by side, then the
+# generation-wrap ECO's alone (one run took 18 GB at ten jobs, so three side
+# by side would not fit in 47 GB), the project's own checks, and the hand-off
 # views with their checks against the delivered block's sign-off. Each step
 # runs even when an earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory -j 3 signoff-block signoff-leak signoff-wrap SIGNOFF_JOBS=5 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
+	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              handoff handoff-check model-check; do \
