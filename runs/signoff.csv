@@ -37,3 +37,22 @@ ibc_rate_leak,setup_slack_ns,0.037062
 ibc_rate_leak,synth_cells,49694
 ibc_rate_leak,timed_endpoints,58036
 ibc_rate_leak,wire_length_um,421223
+ibc_rate_wrap,bench_cycles,8529
+ibc_rate_wrap,bench_latency_margin_cycles,9
+ibc_rate_wrap,bench_throughput_mixed_pct,107.04
+ibc_rate_wrap,bench_throughput_pct,106.68
+ibc_rate_wrap,bench_traffic_end_ns,7982.49
+ibc_rate_wrap,bench_traffic_start_ns,7.544
+ibc_rate_wrap,cell_area_um2,9620.63
+ibc_rate_wrap,core_area_um2,24468.2
+ibc_rate_wrap,die_area_um2,25162.6
+ibc_rate_wrap,excepted_endpoints,36
+ibc_rate_wrap,exceptions,5
+ibc_rate_wrap,hold_slack_ns,0.005854
+ibc_rate_wrap,max_delays_ns,0.47
+ibc_rate_wrap,period_ns,0.943
+ibc_rate_wrap,power_mw,69.6776
+ibc_rate_wrap,setup_slack_ns,0.012401
+ibc_rate_wrap,synth_cells,49776
+ibc_rate_wrap,timed_endpoints,58036
+ibc_rate_wrap,wire_length_um,421808
