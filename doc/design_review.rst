@@ -164,10 +164,10 @@ given in the following table.
      - The first CU of each picture clears every tile's valid bit, in order with the map writes (specification 3.2).
      - ``config`` (256 x 128, three 256 x 32 pictures, 256 x 128)
    * - DR-21
-     - minor
-     - Pictures of one or two CUs a CTU row could leave four row starts waiting in the bypass, so the two-bit generation wraps while older tiles are still unwritten.
-     - None; open. A wider generation tag, or an issue rule that counts row starts, would close it.
-     - none; no case reaches it
+     - serious
+     - Pictures of one or two CUs a CTU row could leave four row starts waiting in the bypass, so the two-bit generation wraps while older tiles are still unwritten. The ``narrow`` case reaches it on release 1.0: a row-start block at (0, 160) of a 32-wide picture accepted four vectors into its own, uncoded area.
+     - Release 1.1: a row-start word waits in the feedback queue while the write engine has an entry left to start and the entry that it started last is not of the current generation (specification 4.3). Built in metal on twelve spare cells (``runs/eco_wrap.rst``).
+     - ``narrow`` on the patched design, ``make wrap-fault`` and ``make wrap-probe`` (``runs/wrap_fault.rst``)
 
 5 Findings on the closed block
 ==============================
@@ -220,3 +220,39 @@ table. None of them eases a target of the specification.
      - The workload sends about one feedback word a block, so it never tested the feedback rate limit of DR-19.
      - A second workload with a word for every CU and headers for about half of them.
      - ``mixed_feedback``, throughput_mixed_pct 107.04 (``runs/workload_mixed.rst``)
+
+6 Findings on release 1.1
+=========================
+
+The change of DR-21, its ECO and the narrow-picture runs gave the findings of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-29
+     - minor
+     - The generation of the last started bypass entry had no reset, so in a four-state simulation a row-start word behind a slow first block made the queue's pop unknown, and the run hung (a first block of 256 candidates followed by row starts of one CU each).
+     - The generation bits of that register are reset with the generation counter, two more spare cells in the ECO.
+     - ``narrow_first`` in ``make wrap-probe`` (``runs/wrap_fault.rst``)
+   * - DR-30
+     - minor
+     - The first rule of the change (the generation of the oldest entry still to start) missed setup at SS on the spare cells by 68.5 ps and then 46.0 ps, because the nearest group lies 25 to 45 um from the pop logic and the mapped paths crossed that distance twice.
+     - The rule compares a register (the generation of the last started entry) with the counter, and the hold enters the early input of the pop's AO21. Setup +12.4 ps.
+     - sign-off slack of ``ibc_rate_wrap`` (``runs/eco_wrap.rst``)
+   * - DR-31
+     - minor
+     - In the ECO the router moved two neighbouring nets by a short jog to clear spacing to the new wires, so not only the changed nets were rerouted.
+     - None; listed. The jogs are 0.5 um and 0.144 um long, and the sign-off goal on rerouted nets counts them.
+     - sign-off frozen check, ``nets_rerouted`` 29 (``runs/eco_wrap.rst``)
+   * - DR-32
+     - serious
+     - A legal stream drops feedback words on release 1.0 and 1.1 alike: a 1920 x 128 picture at CTU 64, every CTU split into CUs of 16 x 64, 32 x 64 and 16 x 64, with a block of four candidates every sixteen CUs, sends sixteen words in each epoch as early as interface 4.2 allows, and five words were dropped with six wrong result beats. Entries of such CUs take two to four write cycles each, so the queue does not empty before the next sixteen words arrive.
+     - None; open. The no-drop bound of interface 4.2 does not hold for epochs of many CUs that write several partly covered tiles. A bound that counts write cycles, or a ready on the feedback link, would close it.
+     - none in the testbench list; found by a stress stream (``runs/wrap_fault.rst``)

@@ -179,9 +179,15 @@ block k - 1 issues. A word that arrives while the queue holds 16 words is droppe
 ``STATUS.fb_overflow`` is set and ``FB_DROPS`` counts it. Words are never dropped if
 mode decision sends at most 16 words after the release of a block whose last result
 beat has not left the output, and at most 16 words beyond the last release whose block
-header has not arrived. No word leaves the queue before the first header after reset has
-arrived, because F is not known until then. A directed case of the drop: after reset,
+header has not arrived, except in epochs of many CUs that each write several partly
+covered tiles, whose writes can keep the bypass full longer than these words take to
+arrive (design review DR-32, open). No word leaves the queue before the first header
+after reset has arrived, because F is not known until then. A directed case of the drop: after reset,
 17 words and no header drop exactly the last of them.
+
+From release 1.1 a word with ``row_start`` = 1 can also wait in the queue until the map
+writes of the previous CTU row have started (specification 4.3). Words still leave in
+order, and the drop rules above are unchanged.
 
 5 Output beats
 ==============
@@ -333,3 +339,11 @@ sustains ``throughput_pct`` of at least 100 when the ingress and output are neve
 stalled, every release arrives no later than its block's header, and the feedback words
 of each epoch number at most one more than the previous block's candidate beats
 (specification 4.4).
+
+From release 1.1 the wait of a row-start word (4.2) adds to the latency of the blocks
+behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of the
+``narrow`` case whose blocks read no uncoded units, so that release 1.0 passes it too,
+20 of 294 blocks exceed the latency bound, the worst by 38 cycles, against one block by
+3 cycles on release 1.0, and the run takes 5,628 cycles against 5,475
+(``runs/wrap_fault.rst``). The epochs of that case also hold several rows of words, more
+than the condition above allows.

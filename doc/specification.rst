@@ -289,6 +289,16 @@ generation counter, the entered-region register and the history table at once, b
 no block that must not see it can still read those (each took its snapshot at issue),
 and it enters the bypass with its CU rectangle, its tag and its epoch number (4 bits).
 
+In release 1.1 a word with ``row_start`` = 1 also waits while the write engine has an
+entry left to start and the entry that it started last is not of the current generation
+G. The register that holds that entry's generation is loaded with each tile the engine
+starts, and is reset with the generation counter. Without this rule, in pictures of one or two CUs a CTU row, several
+row-start words could leave while older entries were still unwritten, and a block of
+generation Gb could read a tile written four generations earlier as coded (design review
+DR-21). With it, every entry that the engine has still to start is of generation G or
+G - 1, so every tile of the block's CTU row was last written in generation Gb - 3 or
+later, and the two-bit tag cannot wrap for the map or the bypass.
+
 The write engine takes bypass entries in order. An entry of epoch k is written only
 once block k - 1 has made its last map read. It sets the full, valid and tag bits of
 all wholly covered tiles in one cycle, then writes each partly covered tile into all
@@ -331,6 +341,15 @@ The sizes and margins below are derived from the pipeline of 4.1.
   of its epoch, and the throughput target holds while ``m <= n(k-1) + 1`` on average.
   A block whose own CU is the only word between it and its predecessor meets this at
   every size.
+* Row starts (release 1.1): a row-start word waits for the write engine to start an entry
+  of the current generation, or to have none left. The previous row's entries are written
+  once the block before their epoch has made its last map read, one partly covered tile
+  a cycle, so the wait is at most that block's remaining reads plus the writes of the
+  previous row's entries. In pictures several CTUs wide the previous row's entries are
+  written long before the next row starts, and the workload runs (1,920 samples wide)
+  measure no change. In pictures of one or two CUs a CTU row the wait can add
+  about a block's occupancy to every row; the ``narrow`` case measures it
+  (``runs/wrap_fault.rst``).
 
 5 Memories
 ==========
@@ -436,6 +455,10 @@ Cell                        Per group       Use
 ``TIELOx1``                 3               ties the group's inputs
 ==========================  ==============  =====================================
 
+Release 1.1 uses nine gates of the group ``lanes2``, the nearest to the feedback unit,
+for the row-start rule of section 4.3 (``runs/eco_wrap.rst``). No spare flip-flop is
+used, so the clock tree and the scan chains are unchanged.
+
 Cell rails are on M1 and M2, straps on M5 and M6, narrow M7 straps for the via stacks,
 and a mesh on M8 and M9 carries the supply pins on M9. Signals use M1 to M7. The static
 drop limit is 2% of the supply on each rail, with 4 mW for each 64 x 256 macro and 2 mW
@@ -486,14 +509,22 @@ workload    about 1,500 blocks at full ingress rate with ``out_ready`` high, whi
 mixed       ``mixed_feedback``, as the workload with a feedback word for every CU and
 feedback    headers for about half of them, which measures ``throughput_mixed_pct``
             (no target)
+narrow      pictures of one or two CUs a CTU row at all three CTU sizes, with slow
+            blocks ahead of several rows of words, both sides of the row-start rule of
+            4.3, a picture start behind a narrow picture, and random narrow pictures
 ==========  ==========================================================================
+
+The release 1.1 design runs ``narrow`` in place of the ``random2`` run with late feedback
+and steady valid and ready, because a bench holds twelve runs at most. The other
+``random2`` run keeps the late feedback.
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
 survive and are listed here, since no test can show them at the ports: the map read
 enable of one lane held on (only the macro's idle pins change), the bypass age check
 held true (it cannot bind while a block's release holds one of the eight entries), and
 the tile-full update that ignores a matching tag on a full tile (no legal stream writes
-a full tile again within one picture since the picture-start clear). The known limits
-of the design are the feedback rate of section 4.4 and the generation wrap of design
-review DR-21, which no case reaches.
+a full tile again within one picture since the picture-start clear). The known limit
+of the design is the feedback rate of section 4.4. The generation wrap of design review
+DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in release
+1.1 by the row-start rule of section 4.3.
 

@@ -27,6 +27,9 @@ bcafd6a  place       ideal      +64    0     -2.8   n/a                 n/a     
 83dd972  final       built      +31.9  0     +5.5   5 edges (bank 1)    0       13,951    ``clock_trunk.rst``,
                                                                                           ``signoff_release.rst``
 83dd972  eco_leak    built      +31.9  0     +5.4   unchanged           0       13,951    ``signoff_release.rst``
+14e6c45  eco_wrap    built      -68.5  -156  +5.9   not read            0       13,951    ``eco_wrap.rst`` (4)
+cdf4f87  eco_wrap    built      +12.4  0     +5.9   not read            0       13,951    ``eco_wrap.rst``,
+                                                                                          ``signoff_release.rst``
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -34,3 +37,6 @@ change. (2) Flow of 4e12e75 without the grid change; the static drop failed (2.1
 (3) Spare cells and the trunk rule as first written: the spare flip-flops' clock pins
 were left open, repair gave each tied pin of the spare cells its own tie cell, and the
 scan relinking removed the spare inverters and buffers (fixed in 78a1067).
+(4) Patch and ECO stage before 14e6c45, with the first rule of the change and its first
+mapping on the spare cells; a second mapping gave -46.0 ps. Both slacks are the sign-off
+command's, as the ECO stage reports none.
