@@ -331,9 +331,14 @@ scan-shift: $(NETLIST_SIM) tests/scan_shift_tb.sv
 	@grep -h 'scan shift:' $(BUILD)/logs/scan_shift.log
 
 # Control outputs after a reset from unknown state, in the RTL and the netlist.
-reset-x: $(NETLIST_SIM) $(RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
+# RESET_RTL=wrap takes the patched RTL of release 1.1. It is a variable of
+# its own, since another design description would also change the RTL that
+# the layout of release 1.0 is synthesized from, and so rebuild it.
+RESET_RTL_FILES = $(if $(filter wrap,$(RESET_RTL)),$(WRAP_RTL_FILES),$(RTL_FILES))
+
+reset-x: $(NETLIST_SIM) $(RESET_RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
 	$(call run_stage,reset_x_rtl,$(call SIMULATOR,reset_x_tb,tests/reset_x_tb.sv tests/reset_x_probe.sv \
-	    $(RTL_FILES) $(wildcard sim/*.v)))
+	    $(RESET_RTL_FILES) $(wildcard sim/*.v)))
 	@grep -h 'reset X:' $(BUILD)/logs/reset_x_rtl.log
 	$(call run_stage,reset_x_netlist,$(call SIMULATOR,reset_x_tb,$(SIMULATOR_NETLIST) \
 	    tests/reset_x_tb.sv tests/reset_x_probe.sv $(NETLIST_SIM) \
@@ -411,7 +416,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap DESIGN_JSON=design_wrap.json || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
 	exit $$status
 
 # ============================================================================

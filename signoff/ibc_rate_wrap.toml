@@ -171,6 +171,6 @@ needs   = ["$build/eco_wrap/ibc_rate.odb"]
 [[fault]]
 name    = "unreset_ingress_valid"
 patch   = "tests/faults/unreset_ingress_valid.patch"
-command = "make reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_wrap DESIGN_JSON=design_wrap.json"
+command = "make reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_wrap RESET_RTL=wrap"
 says    = "reset X: FAIL"
 needs   = ["$build/eco_wrap/ibc_rate.odb"]
