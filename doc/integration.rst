@@ -80,8 +80,9 @@ open while ``scan_en`` is 1.
 7 Delivered views
 =================
 
-``make handoff`` writes the views of the recovered block under ``build/handoff/``, as
-the following table lists.
+``make handoff`` writes the views of the delivered block under ``build/handoff/``, as
+the following table lists. From release 1.1 that is the database of the generation-wrap
+ECO (section 9), built in metal on the recovered database of release 1.0.
 
 =======================  ==============================================================
 File                     Content
@@ -95,6 +96,7 @@ File                     Content
 ``ibc_rate_func.sdc``    stand-alone constraints of the functional mode
 ``ibc_rate_shift.sdc``   stand-alone constraints of the shift mode
 ``eco_leakage.txt``      leakage and Vt shares before and after the recovery
+``eco_changes.txt``      spare cells used and nets rerouted by the generation-wrap ECO
 =======================  ==============================================================
 
 The SPEF is extracted by the same open extractor and rules as in sign-off, so the
@@ -131,9 +133,10 @@ hand-off views.
 8 Delivered block
 =================
 
-The figures of the delivered (recovered) database of release 1.0 are given in the
-following table. They come from its sign-off run and the project's own checks, as
-listed in the release run record (``runs/signoff_release.rst``).
+The figures of the delivered database of release 1.1 (the generation-wrap ECO on the
+recovered database of release 1.0) are given in the following table. They come from its
+sign-off run and the project's own checks, as listed in the release run record
+(``runs/signoff_release.rst``).
 
 ===============================  ==========================================================
 Figure                           Value
@@ -143,7 +146,8 @@ Die                              193.752 x 129.870 um (25,163 um2), core 191.592
 Pin file                         ``ibc_rate.lef`` (abstract with every pin, its layer and
                                  the blockages of M1 to M9)
 Placed cells                     57,577 standard cells (taps, fill and decap left out),
-                                 of which 171 are spare cells, and six SRAM macros
+                                 of which 171 are spare cells (12 of them wired in by
+                                 the ECO), and six SRAM macros
 Vt mix                           SLVT 2.9%, LVT 67.1%, RVT 30.0%
 TT leakage                       99.8 uW in the standard cells (119.7 uW before the
                                  recovery), 773.4 uW in the SRAM views
@@ -151,7 +155,7 @@ Power at the workload            69.7 mW at TT (0.7 V, 25 C) and 1.06 GHz, of wh
                                  45.6 mW in the SRAMs and 4.9 mW in the clock tree
 Static drop of the block         1.17% on VDD and 1.46% on VSS, with ideal supplies on
                                  the M9 pins
-Clock insertion delay, skew      308.0 and 44.4 ps at SS, 193.6 and 28.1 ps at FF
+Clock insertion delay, skew      308.0 and 44.2 ps at SS, 193.6 and 28.0 ps at FF
 ===============================  ==========================================================
 
 The parent inherits the following limits.
@@ -173,3 +177,50 @@ no clock and in no chain. The spare gates are LVT and the spare flip-flops RVT a
 recovery. A change in metal alone disconnects the needed inputs from their tie net and
 connects the spare cell, and a spare flip-flop takes its clock from the nearest leaf net
 of the tree.
+
+9 Release 1.1
+=============
+
+Release 1.1 closes design review DR-21, a wrap of the map's two-bit generation tag in
+pictures one or two CUs wide per CTU row, which let a block accept vectors into units not
+yet coded. The change is a rule in the feedback unit: a word with ``row_start`` = 1 waits
+in the feedback queue while the write engine has a bypass entry left to start and the
+entry that it started last is not of the current generation (specification 4.3). The
+frozen RTL stays as released, and the build applies the change as a patch
+(``eco/generation_wrap.patch``). The layout is the recovered database of release 1.0
+with twelve of its spare gates wired in, in metal alone (``runs/eco_wrap.rst``).
+
+The following table lists what changes for the integrator.
+
+=======================  ===============================================================
+Item                     Change
+=======================  ===============================================================
+Results                  the function of the specification, section 3, and its
+                         reference model are unchanged. Release 1.0 departed from it in
+                         pictures of one or two CUs a CTU row (DR-21), release 1.1 does
+                         not
+Throughput and latency   unchanged in pictures wider than two CUs a CTU row (every run
+                         of the testbench list has release 1.0's cycle count). In
+                         narrower pictures a row start can wait for the previous row's
+                         map writes: a narrow-picture run takes 2.8% more cycles, and
+                         20 of its 294 blocks exceed the latency bound of the interface,
+                         section 9, by up to 38 cycles (``runs/wrap_fault.rst``)
+Pins, outline, LEF       the same die, pins and pin order (sign-off frozen check), and
+                         the same 490 pins in the LEF abstract. Its routing
+                         obstructions differ where the new wires run
+Netlist                  twelve spare cells of the group ``lanes2`` now carry logic; no
+                         cell was added, moved, resized or removed, and 29 nets were
+                         rerouted
+Scan and clock           unchanged: no spare flip-flop is used, the 16 chains and the
+                         tree are release 1.0's
+Timing models            port arcs within 0.05 ps of release 1.0 at SS and 0.03 ps at
+                         FF. The SS model's minimum period is 24.5 ps longer, since the
+                         worst internal setup path lost that much slack (+12.4 ps
+                         left)
+=======================  ===============================================================
+
+One limit found during this release stays open: an epoch of sixteen feedback words from
+CUs that each write several partly covered tiles can fill the queue faster than the
+bypass empties, so the no-drop rule of the interface, section 4.2, does not hold there
+(design review DR-32). Until it is closed, the parent should watch
+``STATUS.fb_overflow`` and ``FB_DROPS``, which flag and count every dropped word.

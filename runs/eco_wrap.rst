@@ -60,6 +60,11 @@ spare_lanes2_12   NOR2x1       bit 1 of the tag's next value, cleared by reset
 The other seven cells of the group (one buffer, one AOI21, two flip-flops and their
 three tie cells) stay tied low, with each tie cell still driving one of them.
 
+The sign-off configuration keeps base layers, placement, clock tree, ports, pins, pin
+order and outline frozen against the recovered DEF. Wiring the spare cells in changes
+none of these items, so the frozen check passed with no ``except`` entry, and the
+configuration names none.
+
 2 Routing
 =========
 

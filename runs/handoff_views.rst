@@ -190,7 +190,33 @@ Interface  Path     Check  SS model  SS flat   FF model  FF flat
 No read-back figure is more than 0.4 ps from sign-off, and no model figure more than
 0.3 ps from the flat block.
 
-8 Not checked
+8 Release 1.1 layout
+====================
+
+From release 1.1, ``make handoff`` writes the views from the database of the
+generation-wrap ECO, and the read-back takes the reference slack from that
+configuration's sign-off report (``build/signoff/ibc_rate_wrap/report.json``). In the
+release run of ``make signoff`` the reference register was the same as in section 7,
+with the same latencies. The read-back gave the figures of the following table, and
+the model check gave the figures of section 7 to the tenth of a ps, since the ECO
+changed no path to or from a port.
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup (ps)      Setup sign-off  Hold (ps)       Hold sign-off
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      12.6            12.4            19.0            18.9
+func   FF      243.2           242.8           5.8             5.9
+shift  SS      377.6           377.6           19.0            18.9
+shift  FF      426.7           426.7           5.8             5.9
+=====  ======  ==============  ==============  ==============  ==============
+
+``signoff/checks/model_diff.py`` compared the models of both releases arc by arc: all
+899 arcs are in both, the port arcs differ by at most 0.05 ps at SS and 0.03 ps at FF,
+and the SS model's minimum period is 24.5 ps longer, as the internal setup slack fell
+from 37.1 to 12.4 ps. The LEF abstract keeps its 490 pins. Its routing obstructions
+differ where the ECO's wires run. The SDC of each mode is unchanged.
+
+9 Not checked
 =============
 
 The GDS and the LEF abstract were written but not checked here. The read-back runs in
