@@ -1,10 +1,75 @@
 .. ----------------------------------------------------------------------------
-.. signoff_release.rst : release 1.0 build and sign-off runs
+.. signoff_release.rst : release build and sign-off runs
 .. ----------------------------------------------------------------------------
 
-=======================
-Run record: release 1.0
-=======================
+================================
+Run record: releases 1.1 and 1.0
+================================
+
+Release 1.1
+===========
+
+The sign-off figures of the generation-wrap ECO (``ibc_rate_wrap``) were recorded by
+``signoff run signoff/ibc_rate_wrap.toml --record`` on the layout of commit cdf4f87,
+whose flow and layout are those of the release: SIGNOFF PASS, 30 passed, faults 5 of 5.
+``runs/signoff.csv`` holds its rows beside those of release 1.0.
+
+A first ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder, in a fresh
+clone of commit ce4822b, built the layout, passed all three sign-off runs with
+``--release`` and every own check but the last. Its reset check of the delivered
+netlist was given the patched design's description, which also changed the RTL that
+release 1.0's layout is synthesized from, so make rebuilt that layout from the patched
+RTL, and the ECO stage stopped on a tap whose driver had changed, as its guard is meant
+to. The reset check now selects the patched RTL on its own (commit af70277).
+
+The release run is the second ``make signoff SIGNOFF_FLAGS=--release``, from another
+empty build folder in a fresh clone of commit af70277. It ended with exit status 0 in
+74 minutes. Its ECO DEF is byte for byte that of the record run. The three
+sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check is not applicable in a clone that has no lock folder beside it. It
+passed in the record run and in every run in the checkout. Excerpts of the ECO's run::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    figures: setup_slack_ns=0.0124 hold_slack_ns=0.005854 power_mw=69.678 ir_drop_pct=1.46
+             cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=29
+
+The own checks of the delivered database gave the results of the following table.
+
+==============================  ===================================================
+Check                           Result
+==============================  ===================================================
+Clock tree, generation-wrap     insertion 308.0 / 233.1 / 193.6 ps, skew 44.2 /
+ECO                             33.2 / 28.0 ps at SS / TT / FF
+Vt shares, generation-wrap ECO  SLVT 2.90 %, LVT 67.10 %, RVT 30.00 %
+Equivalence with the patched    pass (the own equivalence check)
+RTL
+Narrow-picture fault, frozen    wrong beat 5 of block 3 and 381 cycles with the
+RTL                             generation bound broken
+Narrow-picture probe, patched   pass, no bound broken in 5,620 and 240 cycles, row
+RTL                             starts waited 928 and 74 cycles
+Scan shift, delivered netlist   PASS, 16 chains, 13,861 flip-flops
+Four-state reset, patched RTL   PASS, 40 cycles, 6 macros, 128 clock gates
+and delivered netlist
+Hand-off read-back              within 0.4 ps of sign-off (``handoff_views.rst``)
+Timing models against flat      within 0.3 ps (``handoff_views.rst``)
+==============================  ===================================================
+
+The own checks of release 1.0's databases gave the figures of the table in the release
+1.0 section below, except the FF skew of the closed block, 27.9 ps.
+
+Release 1.0
+===========
 
 The layout of release 1.0 was built by ``make signoff SIGNOFF_FLAGS=--record`` from an
 empty build folder on commit 83dd972 (RTL of 7cdcb90). Its final DEF was byte for byte
@@ -29,7 +94,7 @@ both configurations gave SIGNOFF PASS (30 and 31 passed, faults 5 of 5, record 2
 21), and every own check, the hand-off read-back and the model check passed.
 
 Sign-off
-========
+--------
 
 Excerpts of the release run of the recovered block (``ibc_rate_leak``), whose layout is
 the one delivered::
@@ -59,7 +124,7 @@ specification, section 9 (map read enable held on, bypass age check held true,
 tile-full update that ignores a matching tag).
 
 Own checks
-==========
+----------
 
 The own checks of ``make signoff`` passed on the release layout, as given in the
 following table.
@@ -95,7 +160,7 @@ the flow's own timing. It left the 153 held spare gates in LVT and moved the 18 
 flip-flops to RVT.
 
 Not checked
-===========
+-----------
 
 The DRC deck ran on 52 of the die's 260 windows, as every run draws them, and the kit
 has no antenna rules and no LVS deck. The SRAM views are typical only, so every path,
