@@ -245,6 +245,9 @@ $(WRAP_NETLIST): $(BUILD)/wrap_synth/inputs
 # fault on the frozen RTL, and the rule that closes it on the patched RTL.
 include tests/wrap_probe.mk
 
+# Random streams that keep the feedback pace rules, on both releases' RTL
+include tests/pace_search.mk
+
 # The change is made in metal on the recovered database, which stays the
 # start of the frozen-layout check.
 WRAP_ECO_DIR := $(BUILD)/eco_wrap

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# pace_search.mk : random streams against the feedback pace rules
+# ----------------------------------------------------------------------------
+
+.PHONY: pace-search pace-search-fault
+
+PACE_SEEDS   ?= 2000
+PACE_BENCH   := tests/pace_search_tb.sv $(wildcard sim/*.v)
+PACE_SUMMARY  = ^pace search: 0 streams dropped words, 0 stalled, largest queue
+PACE_STALLED  = ^pace search: [0-9]+ streams dropped words, [1-9][0-9]* stalled
+
+pace_run = $(call SIMULATOR,pace_search_tb,$(SIMULATOR_TIMESCALE) $(PACE_BENCH) $(1) +seeds=$(2) $(3))
+
+# Both releases' RTL, every stream keeping the three rules of interface 4.3:
+# no word may drop, no run may stall, and the random streams must fill the
+# queue. The pattern streams are the case of design review DR-34.
+pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
+	$(call run_stage,pace_search_1_0,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_0.log
+	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_0.log
+	$(call run_stage,pace_search_1_1,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),$(PACE_SEEDS)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_1.log
+	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_1.log
+	$(call run_stage,pace_search_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_pattern.log
+	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_pattern.log
+
+# The same streams must stall the block without the release spacing of rule 2
+# (DR-33), and the pattern streams when the pace count is read before the held
+# costs of the cycle are added (DR-34). Both runs end normally, so their
+# summaries are checked.
+pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
+	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing.log
+	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing.log \
+	    || { echo "pace-search-fault: no stall without the release spacing"; exit 1; }
+	$(call run_stage,pace_search_early,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern +pace_before_due))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_early.log
+	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_early.log \
+	    || { echo "pace-search-fault: no stall with the pace count read early"; exit 1; }
