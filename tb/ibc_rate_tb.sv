@@ -21,12 +21,23 @@ module ibc_rate_tb;
   localparam int IDLE_CYCLES       = 64;
   localparam int CYCLE_LIMIT       = 1000000;
   localparam int REPORT_LIMIT      = 10;
+  localparam int MONITOR_LIMIT     = 100;
   localparam int UNBOUNDED         = 32'h3fff_ffff;
+  localparam int PACE_LIMIT        = 4;
+  localparam int RELEASE_SPACING   = 8;
+  localparam int TILE              = 32;
+  localparam int PAUSE_CYCLES      = 300;
 
   localparam int VALID_PERCENT     = 70;
   localparam int READY_PERCENT     = 60;
   localparam int FEEDBACK_PERCENT  = 70;
   localparam int LATE_PERCENT      = 50;
+
+  // Bits of a feedback word's timing code
+  localparam int CODE_FREE         = 0;
+  localparam int CODE_PAUSE        = 1;
+  localparam int CODE_HOLD         = 2;
+  localparam int CODE_BEYOND       = 3;
 
   // ==========================================================================
   // Design
@@ -70,6 +81,7 @@ module ibc_rate_tb;
   string          valid_policy;
   string          ready_policy;
   string          feedback_policy;
+  bit             pace_rule;
   bit             measure;
   bit             mixed_feedback;
   bit             reset_pair;
@@ -104,6 +116,7 @@ module ibc_rate_tb;
 
   logic [255:0] ingress_beat  [INGRESS_DEPTH];
   logic [63:0]  feedback_word [FEEDBACK_DEPTH];
+  logic [31:0]  feedback_code [FEEDBACK_DEPTH];
   logic [127:0] expected_beat [EXPECTED_DEPTH];
   logic [31:0]  case_length   [4];
 
@@ -111,21 +124,24 @@ module ibc_rate_tb;
   int    ingress_total;
   int    feedback_total;
   int    expected_total;
-  bit    feedback_first;
+  bit    coded;
 
   // Blocks are numbered from 1 as in the interface, so entry 0 is unused
   int    block_total;
   int    first_free;
   int    config_total;
+  int    picture_packets;
   int    release_total;
   int    result_total;
-  int    block_header_index   [BLOCK_DEPTH];
-  int    block_last_index     [BLOCK_DEPTH];
-  int    block_occupancy      [BLOCK_DEPTH];
-  int    block_configs_before [BLOCK_DEPTH];
-  bit    block_after_config   [BLOCK_DEPTH];
-  int    block_result_index   [BLOCK_DEPTH];
-  int    release_index        [FEEDBACK_DEPTH];
+  int    block_header_index    [BLOCK_DEPTH];
+  int    block_last_index      [BLOCK_DEPTH];
+  int    block_occupancy       [BLOCK_DEPTH];
+  int    block_picture_packets [BLOCK_DEPTH];
+  bit    block_after_config    [BLOCK_DEPTH];
+  int    block_result_index    [BLOCK_DEPTH];
+  int    release_index         [FEEDBACK_DEPTH];
+  int    hold_total;
+  int    hold_word             [FEEDBACK_DEPTH];
 
   int    error_count;
 
@@ -158,7 +174,7 @@ module ibc_rate_tb;
     ingress_total  = int'(case_length[0]);
     feedback_total = int'(case_length[1]);
     expected_total = int'(case_length[2]);
-    feedback_first = case_length[3][0];
+    coded          = case_length[3][0];
     if (ingress_total > INGRESS_DEPTH || feedback_total > FEEDBACK_DEPTH || expected_total > EXPECTED_DEPTH) begin
       report($sformatf("case %s is larger than the testbench arrays", name));
       ingress_total  = 0;
@@ -170,6 +186,8 @@ module ibc_rate_tb;
       $readmemh({path, ".ing.hex"}, ingress_beat);
     if (feedback_total > 0)
       $readmemh({path, ".fb.hex"}, feedback_word);
+    if (feedback_total > 0 && coded)
+      $readmemh({path, ".code.hex"}, feedback_code);
     if (expected_total > 0)
       $readmemh({path, ".exp.hex"}, expected_beat);
     parse_ingress();
@@ -187,6 +205,7 @@ module ibc_rate_tb;
     block_total          = 0;
     first_free           = 0;
     config_total         = 0;
+    picture_packets      = 0;
     configs_since_header = 0;
     index                = 0;
     while (index < ingress_total) begin
@@ -200,18 +219,20 @@ module ibc_rate_tb;
           block_total++;
           if (block_total == 1)
             first_free = int'(ingress_beat[index][5]);
-          block_header_index[block_total]   = index;
-          block_last_index[block_total]     = index + groups;
-          block_occupancy[block_total]      = groups + 2;
-          block_configs_before[block_total] = config_total;
-          block_after_config[block_total]   = configs_since_header > 0;
-          configs_since_header              = 0;
+          block_header_index[block_total]    = index;
+          block_last_index[block_total]      = index + groups;
+          block_occupancy[block_total]       = groups + 2;
+          block_picture_packets[block_total] = picture_packets;
+          block_after_config[block_total]    = configs_since_header > 0;
+          configs_since_header               = 0;
           if (index + groups >= ingress_total)
             report($sformatf("case %s: block %0d lacks candidate beats", case_name, block_total));
           index += groups + 1;
         end
         4'd2, 4'd3: begin
           config_total++;
+          if (ingress_beat[index][3:0] == 4'd2 && ingress_beat[index][23:16] inside {8'h01, 8'h02, 8'h03})
+            picture_packets = config_total;
           configs_since_header++;
           index++;
         end
@@ -222,12 +243,23 @@ module ibc_rate_tb;
 
   task automatic parse_feedback();
     release_total = 0;
-    for (int index = 0; index < feedback_total; index++)
+    hold_total    = 0;
+    for (int index = 0; index < feedback_total; index++) begin
       if (feedback_word[index][62]) begin
         release_total++;
         release_index[release_total] = index;
       end
+      if (word_code(index)[CODE_HOLD]) begin
+        hold_word[hold_total] = index;
+        hold_total++;
+      end
+    end
   endtask
+
+  // Timing code of a word: 0 for a case without a code file
+  function automatic logic [31:0] word_code(input int index);
+    return coded && index < feedback_total ? feedback_code[index] : 32'd0;
+  endfunction
 
   task automatic parse_expected();
     result_total = 0;
@@ -274,6 +306,14 @@ module ibc_rate_tb;
   int  late_decided;
   bit  late_release;
   int  ingress_held;
+  int  feedback_quiet;
+
+  // Pace count of the sender. Held costs are kept by the block whose finish ends their hold, 0 standing for
+  // the first header.
+  int  pace_count;
+  int  pace_due;
+  int  pace_next;
+  int  held_cost [BLOCK_DEPTH];
 
   task automatic clear_progress();
     ingress_count      = 0;
@@ -293,6 +333,12 @@ module ibc_rate_tb;
     late_decided       = -1;
     late_release       = 1'b0;
     ingress_held       = 0;
+    feedback_quiet     = 0;
+    pace_count         = 0;
+    pace_due           = 0;
+    pace_next          = 0;
+    for (int block = 0; block < BLOCK_DEPTH; block++)
+      held_cost[block] = 0;
   endtask
 
   // Picture start: the CU at (0, 0) with row_start
@@ -300,36 +346,104 @@ module ibc_rate_tb;
     return word[61] && word[12:0] == 13'd0 && word[25:13] == 13'd0;
   endfunction
 
-  // Whether a feedback word may go out now without overflowing the queue
+  // An ingress beat waits while a held word whose limit it has reached is still to be sent
+  function automatic bit ingress_open(input int index);
+    for (int hold = 0; hold < hold_total; hold++)
+      if (hold_word[hold] >= feedback_count && index >= int'(feedback_code[hold_word[hold]][31:8]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Map tiles that a CU overlaps without covering them, at least one
+  function automatic int word_cost(input logic [63:0] word);
+    int x;
+    int y;
+    int width;
+    int height;
+    int partial;
+    x       = int'(word[12:0]);
+    y       = int'(word[25:13]);
+    width   = 4 << word[28:26];
+    height  = 4 << word[31:29];
+    partial = 0;
+    for (int tile_y = y / TILE; tile_y <= (y + height - 1) / TILE; tile_y++)
+      for (int tile_x = x / TILE; tile_x <= (x + width - 1) / TILE; tile_x++)
+        if (x > tile_x * TILE || x + width < (tile_x + 1) * TILE ||
+            y > tile_y * TILE || y + height < (tile_y + 1) * TILE)
+          partial++;
+    return partial > 0 ? partial : 1;
+  endfunction
+
+  // Whether a feedback word may go out now under the pace rules of the interface
   function automatic bit feedback_allowed(input int index, input bit hold_release);
     logic [63:0] word;
     int          epoch;
     int          configs_needed;
     word  = feedback_word[index];
     epoch = releases_sent + 1 + first_free;
-    if (feedback_first)
-      return 1'b1;
 
-    // Queue limits. No word leaves the queue before the first header, so at most 16 go out ahead of it.
+    // Word bounds. No word leaves the queue before the first header, so at most 16 go out ahead of it.
     if (headers_accepted == 0 && index >= QUEUE_WORDS)
       return 1'b0;
     if (blocks_done < block_total && index > release_position(blocks_done + 1) + QUEUE_WORDS)
       return 1'b0;
-    if (headers_accepted < block_total && index > release_position(headers_accepted + 1) + QUEUE_WORDS)
-      return 1'b0;
 
-    // The first word of a picture waits for the responses to the packets ahead of its block, because a CTU or
-    // picture size change only holds from then.
+    // The first word of a picture waits for the responses up to the last CTU or picture size write ahead of its
+    // block, because the change only holds from then.
     if (picture_start(word)) begin
-      configs_needed = epoch <= block_total ? block_configs_before[epoch] : config_total;
+      configs_needed = epoch <= block_total ? block_picture_packets[epoch] : picture_packets;
       if (responses_taken < configs_needed)
         return 1'b0;
     end
+
+    // Release spacing
+    if (word[62] && blocks_done < epoch - RELEASE_SPACING)
+      return 1'b0;
+
+    // Write cycles, with the held costs that fall due in this cycle
+    if (pace_rule && pace_count + pace_due > PACE_LIMIT)
+      return 1'b0;
 
     if (word[62] && hold_release && blocks_done < epoch - 1)
       return 1'b0;
     return 1'b1;
   endfunction
+
+  // A word whose code asks for a pause waits for a stretch without feedback words and output beats
+  function automatic bit pause_over(input logic [31:0] code);
+    return !code[CODE_PAUSE] || feedback_quiet >= PAUSE_CYCLES;
+  endfunction
+
+  // Cycle accounting of the pace count. The testbench's cycle c is the one that ends at the rising edge after
+  // the falling edge where cycle becomes c, so a header, word or result beat driven or taken at that edge
+  // belongs to cycle c. A word is held when it is sent in or before the cycle in which its hold ends, and its
+  // cost falls due in the next cycle.
+  task automatic pace_send(input logic [63:0] word, input int headers_before, input int done_before);
+    int  hold_block;
+    bit  held;
+    hold_block = releases_sent + first_free;
+    held       = hold_block == 0 ? headers_before == 0 : done_before < hold_block;
+    if (!held)
+      pace_due += word_cost(word);
+    else if (hold_block < BLOCK_DEPTH)
+      held_cost[hold_block] += word_cost(word);
+  endtask
+
+  task automatic pace_step(input int headers_before, input int done_before);
+    if (headers_before == 0 && headers_accepted > 0) begin
+      pace_next   += held_cost[0];
+      held_cost[0] = 0;
+    end
+    for (int block = done_before + 1; block <= blocks_done; block++) begin
+      pace_next       += held_cost[block];
+      held_cost[block] = 0;
+    end
+    pace_count += pace_due;
+    if (pace_count > 0)
+      pace_count--;
+    pace_due  = pace_next;
+    pace_next = 0;
+  endtask
 
   // ==========================================================================
   // Stimulus and checks, decided at the falling edge for the next rising edge
@@ -361,6 +475,7 @@ module ibc_rate_tb;
     void'($value$plusargs("ready=%s", ready_policy));
     void'($value$plusargs("feedback=%s", feedback_policy));
     void'($value$plusargs("seed=%d", random_state));
+    pace_rule = !$test$plusargs("feedback_pace=off");
     random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 64'h2545_f491_4f6c_dd1d;
 
     mixed_feedback = test_name == "mixed_feedback";
@@ -405,12 +520,15 @@ module ibc_rate_tb;
   end
 
   always @(negedge clk) begin
-    bit in_window;
-    bit reset_ended;
-    bit live;
-    bit in_fire;
-    bit out_fire;
-    bit hold_release;
+    bit          in_window;
+    bit          reset_ended;
+    bit          live;
+    bit          in_fire;
+    bit          out_fire;
+    bit          hold_release;
+    logic [31:0] code;
+    int          headers_before;
+    int          done_before;
 
     cycle++;
 
@@ -483,12 +601,12 @@ module ibc_rate_tb;
 
     if (in_window) begin
       // hold the first beat across the end of reset; feedback is ignored here
-      in_valid = !feedback_first && ingress_total > 0;
+      in_valid = ingress_total > 0 && ingress_open(0);
       in_data  = ingress_beat[0];
       fb_valid = 1'b1;
     end
     else if (live) begin
-      if (ingress_count < ingress_total && (!feedback_first || feedback_count == feedback_total))
+      if (ingress_count < ingress_total && ingress_open(ingress_count))
         if (first_step || valid_policy != "random" || chance(VALID_PERCENT)) begin
           in_valid = 1'b1;
           in_data  = ingress_beat[ingress_count];
@@ -497,14 +615,16 @@ module ibc_rate_tb;
       if (ready_policy == "random" && idle_cycles == 0)
         out_ready = chance(READY_PERCENT);
 
+      // A free word goes as soon as its pause allows, whatever the rules and the policy say
       if (feedback_count < feedback_total) begin
+        code = word_code(feedback_count);
         if (feedback_word[feedback_count][62] && late_decided != feedback_count) begin
           late_decided = feedback_count;
           late_release = feedback_policy == "late" || (feedback_policy == "random" && chance(LATE_PERCENT));
         end
         hold_release = feedback_word[feedback_count][62] && late_release;
-        if (feedback_allowed(feedback_count, hold_release))
-          if (feedback_first || feedback_policy != "random" || chance(FEEDBACK_PERCENT)) begin
+        if (code[CODE_FREE] ? pause_over(code) : feedback_allowed(feedback_count, hold_release) && pause_over(code))
+          if (code[CODE_FREE] || feedback_policy != "random" || chance(FEEDBACK_PERCENT)) begin
             fb_valid = 1'b1;
             fb_data  = feedback_word[feedback_count];
           end
@@ -523,6 +643,8 @@ module ibc_rate_tb;
     // Transfers at the next rising edge
     // ------------------------------------------------------------------------
     if (live) begin
+      headers_before = headers_accepted;
+      done_before    = blocks_done;
       if (in_fire) begin
         if (headers_accepted < block_total && ingress_count == block_header_index[headers_accepted + 1]) begin
           headers_accepted++;
@@ -539,6 +661,7 @@ module ibc_rate_tb;
       end
 
       if (fb_valid) begin
+        pace_send(fb_data, headers_before, done_before);
         if (fb_data[62]) begin
           releases_sent++;
           if (releases_sent + first_free < BLOCK_DEPTH)
@@ -549,8 +672,10 @@ module ibc_rate_tb;
 
       if (out_fire)
         check_output();
+      pace_step(headers_before, done_before);
 
-      quiet_cycles = in_fire || out_fire || fb_valid ? 0 : quiet_cycles + 1;
+      quiet_cycles   = in_fire || out_fire || fb_valid ? 0 : quiet_cycles + 1;
+      feedback_quiet = out_fire || fb_valid ? 0 : feedback_quiet + 1;
       if (in_valid && !in_fire && headers_accepted > 0)
         ingress_held++;
     end
@@ -575,6 +700,196 @@ module ibc_rate_tb;
       finish_run();
     end
   end
+
+  // ==========================================================================
+  // Feedback pace at the ports
+  // ==========================================================================
+
+  // The monitor recomputes the three rules from the port signals alone, apart from the sender, and checks
+  // each word at the rising edge that takes it. Held costs are kept by the number of releases ahead of their
+  // word, because the first header's first bit is not known before it arrives.
+  int          monitor_edges;
+  int          monitor_words;
+  int          monitor_releases;
+  int          monitor_headers;
+  int          monitor_finished;
+  int          monitor_first;
+  int          monitor_groups;
+  int          monitor_count;
+  int          monitor_due;
+  int          monitor_next;
+  int          monitor_release_word [FEEDBACK_DEPTH];
+  int          monitor_held         [FEEDBACK_DEPTH];
+  bit          monitor_flagged      [FEEDBACK_DEPTH];
+  int          monitor_largest;
+  int          monitor_broken;
+  int          monitor_unmarked;
+  int          monitor_marked;
+  int          monitor_marked_seen;
+
+  task automatic monitor_clear();
+    monitor_words    = 0;
+    monitor_releases = 0;
+    monitor_headers  = 0;
+    monitor_finished = 0;
+    monitor_first    = 0;
+    monitor_groups   = 0;
+    monitor_count    = 0;
+    monitor_due      = 0;
+    monitor_next     = 0;
+    for (int index = 0; index < FEEDBACK_DEPTH; index++) begin
+      monitor_held[index]    = 0;
+      monitor_flagged[index] = 1'b0;
+    end
+  endtask
+
+  // Partly covered tiles as all overlapped tiles less the covered ones
+  function automatic int monitor_cost(input logic [63:0] word);
+    int left;
+    int top;
+    int right;
+    int bottom;
+    int overlapped;
+    int covered_x;
+    int covered_y;
+    left       = int'(word[12:0]);
+    top        = int'(word[25:13]);
+    right      = left + (4 << word[28:26]);
+    bottom     = top + (4 << word[31:29]);
+    overlapped = ((right - 1) / TILE - left / TILE + 1) * ((bottom - 1) / TILE - top / TILE + 1);
+    covered_x  = right / TILE - (left + TILE - 1) / TILE;
+    covered_y  = bottom / TILE - (top + TILE - 1) / TILE;
+    if (covered_x > 0 && covered_y > 0)
+      overlapped -= covered_x * covered_y;
+    return overlapped > 0 ? overlapped : 1;
+  endfunction
+
+  task automatic monitor_flag(input int index, input string rule);
+    bit    marked;
+    string note;
+    marked = word_code(index)[CODE_BEYOND];
+    note   = "";
+    if (marked)
+      note = ", as marked";
+    if (!monitor_flagged[index]) begin
+      monitor_flagged[index] = 1'b1;
+      monitor_broken++;
+      if (marked)
+        monitor_marked++;
+      else
+        monitor_unmarked++;
+    end
+    if (monitor_broken <= MONITOR_LIMIT)
+      $display("pace monitor: word %0d in cycle %0d breaks %s%s", index, cycle, rule, note);
+  endtask
+
+  task automatic monitor_word(input logic [63:0] word, input int pace_before);
+    int index;
+    int block;
+    int after;
+    int hold_block;
+    index = monitor_words;
+    if (word_code(index)[CODE_BEYOND])
+      monitor_marked_seen++;
+
+    // Word bounds. A first block that needs no release counts as released before the first word.
+    if (monitor_headers == 0 && index >= QUEUE_WORDS)
+      monitor_flag(index, $sformatf("rule 1: word %0d before the first header", index + 1));
+    block = monitor_finished + 1;
+    after = 0;
+    if (block <= monitor_first)
+      after = index + 1;
+    else if (block - monitor_first <= monitor_releases)
+      after = index - monitor_release_word[block - monitor_first];
+    if (after > QUEUE_WORDS)
+      monitor_flag(index, $sformatf("rule 1: word %0d after the release of block %0d, which has not finished",
+                                    after, block));
+
+    // Release spacing. Before the first header the released block is not known, so the check waits for it.
+    if (word[62] && monitor_headers > 0) begin
+      block = monitor_releases + 1 + monitor_first;
+      if (monitor_finished < block - RELEASE_SPACING)
+        monitor_flag(index, $sformatf("rule 2: release of block %0d with %0d blocks finished", block,
+                                      monitor_finished));
+    end
+
+    // Write cycles
+    if (pace_before > PACE_LIMIT)
+      monitor_flag(index, $sformatf("rule 3: P is %0d with the held costs due in the cycle", pace_before));
+    if (pace_before > monitor_largest && !word_code(index)[CODE_BEYOND])
+      monitor_largest = pace_before;
+    hold_block = monitor_releases + monitor_first;
+    if (monitor_headers == 0 || (hold_block > 0 && monitor_finished < hold_block))
+      monitor_held[monitor_releases] += monitor_cost(word);
+    else
+      monitor_due += monitor_cost(word);
+
+    if (word[62]) begin
+      monitor_releases++;
+      monitor_release_word[monitor_releases] = index;
+    end
+    monitor_words++;
+  endtask
+
+  always @(posedge clk) begin
+    int pace_before;
+    int block;
+    if (rst_n !== 1'b1) begin
+      if (monitor_edges > 0)
+        monitor_clear();
+      monitor_edges = 0;
+    end
+    else if (monitor_edges < RESET_EDGES)
+      monitor_edges++;
+    else begin
+      pace_before = monitor_count + monitor_due;
+
+      if (fb_valid === 1'b1 && monitor_words < FEEDBACK_DEPTH)
+        monitor_word(fb_data, pace_before);
+
+      // Ingress beats: a header and then its candidate beats, whatever they hold
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        if (monitor_groups > 0)
+          monitor_groups--;
+        else if (in_data[3:0] == 4'd1) begin
+          monitor_groups = (int'(in_data[15:8]) + LANES) / LANES;
+          if (monitor_headers == 0) begin
+            monitor_first  = int'(in_data[5]);
+            monitor_next  += monitor_first == 0 ? monitor_held[0] : 0;
+            for (int number = 1; number <= monitor_releases; number++)
+              if (number + monitor_first > RELEASE_SPACING)
+                monitor_flag(monitor_release_word[number],
+                             $sformatf("rule 2: release of block %0d before the first header", number + monitor_first));
+          end
+          monitor_headers++;
+        end
+      end
+
+      // Last result beat of a block
+      if (out_valid === 1'b1 && out_ready === 1'b1 && out_data[3:0] == 4'd1 && out_data[4]) begin
+        monitor_finished++;
+        block = monitor_finished - monitor_first;
+        if (block >= 0 && block < FEEDBACK_DEPTH)
+          monitor_next += monitor_held[block];
+      end
+
+      monitor_count += monitor_due;
+      if (monitor_count > 0)
+        monitor_count--;
+      monitor_due  = monitor_next;
+      monitor_next = 0;
+    end
+  end
+
+  // Every word that breaks a rule must be one that the case marks, and every marked word must break one
+  task automatic monitor_verdict();
+    $display("pace monitor: %0d words broke a rule, %0d of the %0d marked ones; P was at most %0d when a word was sent",
+             monitor_broken, monitor_marked, monitor_marked_seen, monitor_largest);
+    if (monitor_unmarked > 0)
+      report($sformatf("pace monitor: %0d words broke the feedback rules", monitor_unmarked));
+    if (monitor_marked < monitor_marked_seen)
+      report($sformatf("pace monitor: %0d marked words kept the rules", monitor_marked_seen - monitor_marked));
+  endtask
 
   // ==========================================================================
   // Output beats
@@ -682,6 +997,7 @@ module ibc_rate_tb;
       report($sformatf("%s: the reset was never applied", test_name));
     if (measure && error_count == 0)
       measure_blocks();
+    monitor_verdict();
     $display("%s: %0d ingress beats, %0d feedback words, %0d result beats in %0d cycles",
              case_name, ingress_count, feedback_count, expected_count, cycle - start_cycle);
     $display("FIGURE cycles %0d", cycle);

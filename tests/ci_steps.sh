@@ -49,6 +49,10 @@ step wrap-function bash -c 'make wrap-rtl && signoff run signoff/ibc_rate_wrap.t
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_wrap_function -j 8'
 step wrap-probe bash -c 'make wrap-fault && make wrap-probe'
 
+# Random streams under the feedback pace rules on both releases, fewer than
+# make signoff runs, and the two streams that break rules 2 and 3
+step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fault'
+
 # ============================================================================
 # Flow through global placement, equivalence, early sign-off
 # ============================================================================

@@ -12,15 +12,18 @@ PACE_STALLED  = ^pace search: [0-9]+ streams dropped words, [1-9][0-9]* stalled
 pace_run = $(call SIMULATOR,pace_search_tb,$(SIMULATOR_TIMESCALE) $(PACE_BENCH) $(1) +seeds=$(2) $(3))
 
 # Both releases' RTL, every stream keeping the three rules of interface 4.3:
-# no word may drop, no run may stall, and the random streams must fill the
-# queue. The pattern streams are the case of design review DR-34.
+# no word may drop, no run may stall, the random streams must fill the queue,
+# and the bypass age check must never hold a block, which is why its mutant
+# survives. The pattern streams are the case of design review DR-34.
 pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	$(call run_stage,pace_search_1_0,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_0.log
 	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_0.log
+	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_0.log
 	$(call run_stage,pace_search_1_1,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),$(PACE_SEEDS)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_1.log
 	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_1.log
+	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_1.log
 	$(call run_stage,pace_search_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_pattern.log
 	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_pattern.log

@@ -226,6 +226,7 @@ module pace_search_tb;
   int  release_index [BLOCKS + 2];
   int  drops;
   int  deepest;
+  int  aged_cycles;
   int  quiet;
   bit  stalled;
 
@@ -352,6 +353,8 @@ module pace_search_tb;
         drops++;
       if (dut.u_fb.queue_count > deepest)
         deepest = dut.u_fb.queue_count;
+      if (!dut.u_fb.bypass_age_ok)
+        aged_cycles++;
       if (in_fire) begin
         if (group_sent < 0) begin
           headers++;
@@ -416,6 +419,7 @@ module pace_search_tb;
     pattern   = $test$plusargs("pattern");
     pace_before_due = $test$plusargs("pace_before_due");
 
+    aged_cycles  = 0;
     dropped_runs = 0;
     stalled_runs = 0;
     largest      = 0;
@@ -441,6 +445,7 @@ module pace_search_tb;
              seeds, first_seed, pace_limit, release_spacing, cycle);
     $display("pace search: %0d streams dropped words, %0d stalled, largest queue %0d (%0d streams reached it)",
              dropped_runs, stalled_runs, largest, full_runs);
+    $display("pace search: the bypass age check held issue in %0d cycles", aged_cycles);
     $finish;
   end
 

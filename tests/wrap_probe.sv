@@ -109,6 +109,7 @@ module wrap_probe (
   int unsigned passes_current;
   int unsigned passes_older;
   int unsigned drops;
+  int unsigned deepest;
 
   function automatic string entry_text(input int t);
     int    x;
@@ -161,6 +162,8 @@ module wrap_probe (
 
       if (feedback_drop_pulse)
         drops++;
+      if (queue_count > deepest)
+        deepest = queue_count;
 
       // Row-start words held at the head, and those that left past an untaken entry
       if (head_row && queue_count != 5'd0 && first_header_known && bypass_count != 4'd8 && epoch_open && !queue_pop)
@@ -170,6 +173,41 @@ module wrap_probe (
           passes_current++;
         else
           passes_older++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row-start rule
+  // ==========================================================================
+
+  // Generation of the entry that the write engine started last
+  logic [1:0]  start_generation;
+  int unsigned rule_cycles;
+  int unsigned rule_violations;
+
+  always @(posedge clk) begin
+    if (rst)
+      start_generation <= 2'd0;
+    else if (pick_go)
+      start_generation <= pick_generation;
+  end
+
+  // A row-start word at the head leaves exactly when the queue is open and the rule lets it
+  always @(posedge clk) begin
+    bit queue_open;
+    bit row_held;
+    if (!rst && armed && queue_count != 5'd0 && head_row) begin
+      rule_cycles++;
+      queue_open = first_header_known && bypass_count != 4'd8 && epoch_open;
+      row_held   = pick_valid && start_generation != generation;
+      assert (queue_pop === (queue_open && !row_held))
+      else begin
+        rule_violations++;
+        if (rule_violations <= REPORT_LIMIT)
+          $error("wrap probe: row-start word %s with the queue %s, G %0d, last start g%0d, %s entry left to start; bypass %s",
+                 queue_pop === 1'b1 ? "left" : queue_pop === 1'b0 ? "waited" : "was unknown", queue_open ? "open" : "closed",
+                 generation, start_generation, pick_valid ? "an" : "no", bypass_text());
       end
     end
   end
@@ -234,10 +272,14 @@ module wrap_probe (
     end
   end
 
-  final
+  final begin
     $display("wrap probe: %0d violations in %0d cycles, %0d feedback words dropped, ", violations, cycles, drops,
              "row-start words waited %0d cycles, left past an untaken entry of the current generation %0d times ", waits,
              passes_current, "and of an older one %0d times", passes_older);
+    $display("wrap probe: %0d row-start rule violations in %0d cycles with a row-start word at the head", rule_violations,
+             rule_cycles);
+    $display("wrap probe: largest queue depth %0d words", deepest);
+  end
 
 endmodule
 
