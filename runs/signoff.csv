@@ -1,9 +1,9 @@
 name,figure,value
-ibc_rate,bench_cycles,8529
+ibc_rate,bench_cycles,8630
 ibc_rate,bench_latency_margin_cycles,9
-ibc_rate,bench_throughput_mixed_pct,107.04
-ibc_rate,bench_throughput_pct,106.68
-ibc_rate,bench_traffic_end_ns,7982.49
+ibc_rate,bench_throughput_mixed_pct,106.7
+ibc_rate,bench_throughput_pct,105.42
+ibc_rate,bench_traffic_end_ns,8077.74
 ibc_rate,bench_traffic_start_ns,7.544
 ibc_rate,cell_area_um2,9620.63
 ibc_rate,core_area_um2,24468.2
@@ -18,11 +18,11 @@ ibc_rate,setup_slack_ns,0.037079
 ibc_rate,synth_cells,49694
 ibc_rate,timed_endpoints,58036
 ibc_rate,wire_length_um,421223
-ibc_rate_leak,bench_cycles,8529
+ibc_rate_leak,bench_cycles,8630
 ibc_rate_leak,bench_latency_margin_cycles,9
-ibc_rate_leak,bench_throughput_mixed_pct,107.04
-ibc_rate_leak,bench_throughput_pct,106.68
-ibc_rate_leak,bench_traffic_end_ns,7982.49
+ibc_rate_leak,bench_throughput_mixed_pct,106.7
+ibc_rate_leak,bench_throughput_pct,105.42
+ibc_rate_leak,bench_traffic_end_ns,8077.74
 ibc_rate_leak,bench_traffic_start_ns,7.544
 ibc_rate_leak,cell_area_um2,9620.63
 ibc_rate_leak,core_area_um2,24468.2
@@ -37,11 +37,11 @@ ibc_rate_leak,setup_slack_ns,0.037062
 ibc_rate_leak,synth_cells,49694
 ibc_rate_leak,timed_endpoints,58036
 ibc_rate_leak,wire_length_um,421223
-ibc_rate_wrap,bench_cycles,8529
+ibc_rate_wrap,bench_cycles,8630
 ibc_rate_wrap,bench_latency_margin_cycles,9
-ibc_rate_wrap,bench_throughput_mixed_pct,107.04
-ibc_rate_wrap,bench_throughput_pct,106.68
-ibc_rate_wrap,bench_traffic_end_ns,7982.49
+ibc_rate_wrap,bench_throughput_mixed_pct,106.7
+ibc_rate_wrap,bench_throughput_pct,105.42
+ibc_rate_wrap,bench_traffic_end_ns,8077.74
 ibc_rate_wrap,bench_traffic_start_ns,7.544
 ibc_rate_wrap,cell_area_um2,9620.63
 ibc_rate_wrap,core_area_um2,24468.2
