@@ -254,5 +254,42 @@ following table.
    * - DR-32
      - serious
      - A legal stream drops feedback words on release 1.0 and 1.1 alike: a 1920 x 128 picture at CTU 64, every CTU split into CUs of 16 x 64, 32 x 64 and 16 x 64, with a block of four candidates every sixteen CUs, sends sixteen words in each epoch as early as interface 4.2 allows, and five words were dropped with six wrong result beats. Entries of such CUs take two to four write cycles each, so the queue does not empty before the next sixteen words arrive.
-     - None; open. The no-drop bound of interface 4.2 does not hold for epochs of many CUs that write several partly covered tiles. A bound that counts write cycles, or a ready on the feedback link, would close it.
-     - none in the testbench list; found by a stress stream (``runs/wrap_fault.rst``)
+     - Fixed in release 1.2 by the pace rules of interface 4.3, derived in specification 4.4, which count each word's partly covered tiles. The hardware is unchanged.
+     - ``directed`` (stress stream under the rules, no drop), ``overflow`` (the stream beyond the rules and one word past them, with the predicted drops), ``make pace-search`` (``runs/feedback_pace.rst``)
+
+7 Findings on release 1.2
+=========================
+
+The pace rules, the search on the RTL and a review of the rules by a reviewer who read
+only the requirements, the specification and the interface gave the findings of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-33
+     - serious
+     - On both releases the write engine writes an entry of epoch e only while the last block to finish its map reads is at most e + 6, and block e + 8 issues only once no entry of epoch e is left. With one costly word for each block of four candidates, released up to sixteen blocks ahead as the word bounds allowed, the engine fell eight epochs behind and both waited for good: in pace search seed 159 the entry of epoch 17 was unwritten when block 24 made its last map read, and block 25 never issued.
+     - Rule 2 of interface 4.3 (a release only after the block eight before it has finished) keeps the sender out of it. The hardware is unchanged; an issue check at seven epochs would remove the stall and is left to a hardware release.
+     - ``make pace-search`` (no stall in 4,000 streams) and ``make pace-search-fault`` (the stall without rule 2)
+   * - DR-34
+     - serious
+     - Rule 3 as first written read the pace count at the start of the cycle, so a release sent in the cycle after its block finished went before that block's held costs were counted. Eight words of cost 8 and six one-word epochs held behind a block, then the release of the block eight ahead, stalled the block as in DR-33.
+     - Rule 3 adds the held costs that fall due in a cycle before the count is compared.
+     - pattern streams of ``make pace-search`` (no stall) and ``make pace-search-fault`` (17 of 20 stall with the first reading)
+   * - DR-35
+     - serious
+     - With ``first`` = 1 block 1 has no release, so the word bound after a release did not cover the words sent while block 1 was in flight: 17 words behind a first block of 256 candidates drop the last.
+     - Block 1 counts as released before the first word. The testbench sender already counted it so.
+     - stimulus monitor of the testbench, every run with a first block
+   * - DR-36
+     - minor
+     - The third word bound (16 words after the last release whose header has not arrived) needs the headers, which mode decision does not see, and is implied by the bound after the release of an unfinished block. Specification section 2 named a free bypass entry as a condition of issue, where the condition is the bypass age.
+     - The bound was removed from interface 4.3 and section 2 corrected.
+     - none needed

@@ -219,8 +219,50 @@ Timing models            port arcs within 0.05 ps of release 1.0 at SS and 0.03 
                          left)
 =======================  ===============================================================
 
-One limit found during this release stays open: an epoch of sixteen feedback words from
-CUs that each write several partly covered tiles can fill the queue faster than the
-bypass empties, so the no-drop rule of the interface, section 4.2, does not hold there
-(design review DR-32). Until it is closed, the parent should watch
-``STATUS.fb_overflow`` and ``FB_DROPS``, which flag and count every dropped word.
+One limit found during this release stayed open in it: an epoch of sixteen feedback
+words from CUs that each write several partly covered tiles can fill the queue faster
+than the bypass empties, so the word bounds of release 1.1 did not prevent drops there
+(design review DR-32). Release 1.2 closes it with the pace rules of section 10.
+
+10 Release 1.2
+==============
+
+Release 1.2 changes no hardware: the RTL, the layouts, the constraints and the views of
+release 1.1 stand. It replaces the no-drop bound of the feedback link by the three rules
+of the interface, section 4.3, which the delivered block keeps as built. Mode decision,
+or the logic in the parent that forwards its words to ``fb_valid`` and ``fb_data``, must
+keep them. A sender that breaks them can lose words (DR-32) or, with releases more than
+eight blocks ahead and costly CUs, stop the block for good (DR-33), which only a reset
+clears.
+
+The rules need the following state at the sender, all of it from the feedback words it
+sends, the first header and the result beats at the output port. A block has finished in
+the cycle in which its last result beat is taken (``out_valid``, ``out_ready``,
+``out_data[3:0]`` = 1 and ``out_data[4]`` = 1).
+
+=====================  ========  ===========================================================
+State                  Width     Use
+=====================  ========  ===========================================================
+released - finished    4 bits    blocks whose release was sent (block 1 counts when its
+                                 header has ``first`` = 1) and which have not finished; a
+                                 release may go only while it is at most 7
+block record           8 x 13    one entry for each such block, oldest first: the words
+                       bits      sent since its release (5 bits, at most 16 for the oldest)
+                                 and the cost of the words of the next epoch (8 bits). The
+                                 entry is removed when the block finishes
+P                      8 bits    pace count of rule 3, at most 4 + 16 x 8
+=====================  ========  ===========================================================
+
+In each cycle the sender first adds to P the cost recorded for the block that finished
+in the previous cycle, if any. It may then send a word if P is at most 4, the oldest
+block's word count is below 16 and, for a release, at most 7 blocks are in flight. A
+word's cost is the number of 32 x 32 tiles, aligned to multiples of 32 luma samples,
+that its CU overlaps without covering them, or 1. A word sent while the block before its
+epoch is in flight (the newest entry's block) adds its cost to that entry, any other
+word to P. At the end of the cycle P falls by one unless it is zero. Before the first
+header has arrived the sender may send at most 16 words, whose costs are held in the
+same way until the header arrives.
+
+The block still flags and counts a dropped word in ``STATUS.fb_overflow`` and
+``FB_DROPS``. A parent that keeps the rules can check both at the end of a picture.
+

@@ -175,19 +175,66 @@ no later word.
 
 Received words wait in a feedback queue of 16 words. A word of epoch k leaves the
 queue, and takes effect for the blocks that see it, no earlier than the cycle in which
-block k - 1 issues. A word that arrives while the queue holds 16 words is dropped,
-``STATUS.fb_overflow`` is set and ``FB_DROPS`` counts it. Words are never dropped if
-mode decision sends at most 16 words after the release of a block whose last result
-beat has not left the output, and at most 16 words beyond the last release whose block
-header has not arrived, except in epochs of many CUs that each write several partly
-covered tiles, whose writes can keep the bypass full longer than these words take to
-arrive (design review DR-32, open). No word leaves the queue before the first header
-after reset has arrived, because F is not known until then. A directed case of the drop: after reset,
-17 words and no header drop exactly the last of them.
+block k - 1 issues. No word leaves the queue before the first header after reset has
+arrived, because F is not known until then. A word that arrives while the queue holds
+16 words is dropped, ``STATUS.fb_overflow`` is set and ``FB_DROPS`` counts it. A directed
+case of the drop: after reset, 17 words and no header drop exactly the last of them.
 
 From release 1.1 a word with ``row_start`` = 1 can also wait in the queue until the map
 writes of the previous CTU row have started (specification 4.3). Words still leave in
-order, and the drop rules above are unchanged.
+order.
+
+4.3 Feedback pace
+-----------------
+
+Words are never dropped if mode decision keeps the three rules below. They use only its
+own words, the cycle count, the first header and the result beats that leave the
+output. A result beat leaves in the cycle in which ``out_valid`` and ``out_ready`` are
+both high, and a block has finished when its last beat has left.
+
+1. Word bounds. At most 16 words are sent before the first header after reset has
+   arrived, and at most 16 after the release of a block that has not finished. When the
+   first header has ``first`` = 1, block 1 counts as released before the first word.
+2. Release spacing. The release of block k is sent only after block k - 8 has finished.
+3. Write cycles. Each word has a cost c, the number of 32 x 32 map tiles (aligned to
+   multiples of 32 luma samples) that the CU overlaps without covering them, or 1 when
+   there is none. A word of epoch k is held until block k - 1 has finished (a word of
+   epoch 1 until the first header has arrived). A word falls due in the cycle in which
+   it is sent, or, if it is held then, in the cycle after the one that ends its hold.
+   Mode decision keeps a count P, zero after reset, which in every cycle rises by the
+   costs of the words that fall due in it and then falls by one unless it is zero. A
+   word may be sent only in a cycle in which P, with the costs of the held words that
+   fall due in that cycle added, is at most 4.
+
+The costs of the usual CU shapes are given in the following table. Positions are
+offsets inside the CTU.
+
+===============================================  ===========  ======================
+CU                                               Cost c       Words a cycle at most
+===============================================  ===========  ======================
+32 x 32 and larger at multiples of 32            1            1
+4 x 4 to 32 x 32 inside one tile                 1            1
+16 x 64 at x = 0 or 48 of a 64 x 64 (ternary)    2            1/2
+32 x 64 at x = 16 of a 64 x 64 (ternary)         4            1/4
+32 x 32 at (16, 16)                              4            1/4
+128 x 16 at y = 0 or 48                          4            1/4
+128 x 32 at y = 16 (ternary of 128 x 64)         8            1/8
+32 x 128 at x = 16 (ternary of 64 x 128)         8            1/8
+===============================================  ===========  ======================
+
+The costliest shapes (cost 8) can be sent at one word in eight cycles, 132.5 million
+words a second at 1.0604 GHz, which is the rate at which the block writes them. A mix
+of shapes is sent at one cost unit a cycle on average. The count lets a word go out
+while up to four cost units of earlier words are still due, and held words, which add
+to P only when their hold ends, can go out one a cycle within the word bounds. Rule 3
+needs, beside the word counts of rule 1, the sum of the costs of the words sent since
+each unfinished block's release, so that the costs of the held words can be added when
+the block finishes. The integration notes give the counter in port terms.
+
+The rules are derived in specification 4.4. A stream that breaks them can lose words:
+an epoch of sixteen ternary CUs sent as early as rule 1 allows drops words, and a stream
+of one costly word for each block of four candidates, released sixteen blocks ahead,
+stops the block for good (design review DR-32 and DR-33).
 
 5 Output beats
 ==============
@@ -337,8 +384,8 @@ where ``h_first`` is the cycle in which the first header of the run is accepted,
 ``latency_margin_cycles`` = min over k of (occ_k + 22 - (o_k - e_k)). The block
 sustains ``throughput_pct`` of at least 100 when the ingress and output are never
 stalled, every release arrives no later than its block's header, and the feedback words
-of each epoch number at most one more than the previous block's candidate beats
-(specification 4.4).
+of each epoch number at most one more than the previous block's candidate beats and
+cost (4.3) no more than its occupancy (specification 4.4).
 
 From release 1.1 the wait of a row-start word (4.2) adds to the latency of the blocks
 behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of the
@@ -346,4 +393,5 @@ behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of
 20 of 294 blocks exceed the latency bound, the worst by 38 cycles, against one block by
 3 cycles on release 1.0, and the run takes 5,628 cycles against 5,475
 (``runs/wrap_fault.rst``). The epochs of that case also hold several rows of words, more
-than the condition above allows.
+than the condition above allows. From release 1.2 the testbench sends every case under
+the pace rules of 4.3, and the ``narrow`` run takes 5,830 cycles.

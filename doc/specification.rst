@@ -55,11 +55,12 @@ The first synthesis gave 49,847 cells with four lanes, against about 46,300 with
 
 The hash-match unit sends a header, then the block's candidate beats. The candidate
 beats are written to the candidate ring and wait there. Mode decision sends feedback
-words in coding order, and marks the last CU before each block with a release. When a
-block's candidates are all in the ring, its release has arrived, the egress FIFO has
-room for its results and the bypass has a free entry, the scheduler issues it: it reads
-one ring word (four candidates) a cycle, and the predictor builder forms the block's
-predictors from the history table and the neighbour vectors in the header.
+words in coding order, at the pace of interface 4.3, and marks the last CU before each
+block with a release. When a block's candidates are all in the ring, its release has
+arrived, the egress FIFO has room for its results and no bypass entry is eight or more
+epochs older than the block (4.3), the scheduler issues it: it reads one ring word (four
+candidates) a cycle, and the predictor builder forms the block's predictors from the
+history table and the neighbour vectors in the header.
 
 Each of the four candidates of a group is checked in its own lane against the region
 rules and its lane's copy of the coded-status map. Valid vectors then enter the pruning
@@ -327,7 +328,7 @@ The sizes and margins below are derived from the pipeline of 4.1.
   every cycle, and the beats reserved but not yet sent cover the time from issue to the
   first beat leaving, about n + 13 cycles, plus one block's four beats. Twenty beats
   keep issue from waiting on the FIFO.
-* Feedback queue: 16 words, as the interface requires of mode decision.
+* Feedback queue: 16 words, the word bound of interface 4.3.
 * Bypass: eight entries. A CU writes at most eight partly covered tiles (a 128 x 32 CU
   at a 16-sample offset); a 32 x 32 CU at a 16-sample offset writes four and its
   neighbours two, and aligned CUs of 32 x 32 and larger write none. A block of N up to
@@ -350,6 +351,54 @@ The sizes and margins below are derived from the pipeline of 4.1.
   measure no change. In pictures of one or two CUs a CTU row the wait can add
   about a block's occupancy to every row; the ``narrow`` case measures it
   (``runs/wrap_fault.rst``).
+* Feedback pace (interface 4.3). A word is dropped only when it finds 16 words in the
+  queue, and the queue and the bypass hold 24 words between them. A word of epoch k
+  meets two gates: it leaves the queue once block k - 1 has issued and is written once
+  that block has made its last map read, and both come before the block's last result
+  beat. A word whose hold has ended (a due word of rule 3) therefore meets no gate, and
+  every held word is younger than every due word, so the engine writes the due words in
+  order without a stall, one partly covered tile a cycle, three cycles after they are
+  sent at the latest (port register, queue, bypass), and frees each entry one cycle after
+  its last write. The count P of rule 3 is the work that the engine would have left if it
+  started each due word at once. When a word is sent P is at most 4, so the due words
+  still in the block need at most 4 + 3 write cycles and are at most 8 words, which fit
+  into the bypass. Rule 1 keeps the held words to 16 including the new one, so the
+  queue holds at most 15 of them and a due word ahead of them leaves for the bypass
+  within a cycle. A row-start word that waits (4.3) waits only for due entries ahead of
+  it, at most 8 write cycles, or for held ones, in which case it and all words behind it
+  are held. No word is dropped.
+* Write gate and release spacing. The engine writes an entry of epoch e only while the
+  last block that has made its last map read is at most e + 6 (a 4-bit compare of the
+  epoch with that block's number plus one), and block e + 8 issues only once no entry of
+  epoch e is left. An entry of epoch e that is still unwritten when block e + 7 makes its
+  last map read therefore stops the engine, and with it the issue of every later block,
+  for good (design review DR-33). Rule 2 sends the release of block k only after block
+  k - 8 has finished, when every word of epochs up to k - 7 is due and, by rule 3, at
+  most 7 write cycles of due work are left. Block k makes its last map read and passes
+  it to the engine no earlier than about seven cycles after its release word is sent
+  (port register, queue, release count, issue, three pipeline stages to the map read,
+  and the registered done epoch), so those entries are written by then. The margin is
+  a cycle or two, so rule 2 rests also on the search below, which found no stall with
+  the rules kept and found the stall without rule 2.
+* Pace and throughput. Rule 3 allows one cost unit a cycle on average, the rate of the
+  write engine, so the costliest CUs (cost 8) go at one word in eight cycles and a CU of
+  cost 1 at one a cycle. Held words add to P only when their block has finished, so a
+  block's words can all be sent while it is in flight and the count then paces those of
+  the next epochs. The throughput condition of the feedback rate above (at most
+  ``n(k-1) + 1`` words an epoch on average) is unchanged. With rule 3, an epoch whose
+  words cost more than the previous block's occupancy also slows the issue, because the
+  release leaves the queue only after the bypass has room, so the condition also needs
+  the epoch's cost to stay within the previous block's occupancy on average. Paced by
+  the rules, the workload measures 105.42% against 106.68% before (106.50% with rule 2
+  alone), with the same latency margin of 9 cycles, and the workload with a word for
+  every CU 106.70% against 107.04% (``runs/feedback_pace.rst``).
+* Margin of rule 3. Random streams that keep the rules (``make pace-search``: held
+  headers, long output stalls, long blocks ahead of short ones, mixes of costly and cheap
+  words) gave no drop and no stall on either release's RTL, while the queue reached 16
+  words in most of them. With the limit of P raised, 2,000 such streams still gave none
+  up to 15, and at 16 eight of them dropped words and three stalled. The limit of 4 is
+  the largest that the argument above covers, so the rule keeps eleven cost units of
+  margin against the search.
 
 5 Memories
 ==========
@@ -496,11 +545,19 @@ directed    binarization at every Exp-Golomb boundary, rounding of negative
             cost, duplicates, the 33rd unique vector, 32 invalid vectors before four
             valid ones, each validity rule failing alone, both CTU-128 split orders,
             the first block of a CTU, references into headerless CUs, row starts at
-            widths 1152 and 1088, narrow CUs 128 high, repeated history entries
+            widths 1152 and 1088, narrow CUs 128 high, repeated history entries,
+            and the stress pictures of the pace rules: DR-32's 1920 x 128 picture of
+            ternary CUs behind a block of 256 candidates, and the CUs of cost 8 and
+            4 at CTU 128
 config      every register, bad addresses and kinds, packets between and behind
             blocks, CTU and picture size changes, a picture format change that leaves
             stale tiles
-overflow    17 feedback words before any header (the last is dropped)
+overflow    17 feedback words before any header (the last is dropped), a burst of 45
+            ternary CU words beyond the pace rules of interface 4.3 whose six drops
+            the queue model (``model/feedback_queue.py``) predicts, and a 17th word
+            after the release of a block whose header is held back (dropped), each
+            followed by reads of ``STATUS`` and ``FB_DROPS`` and by a block that
+            reads the dropped CUs
 random1,    random pictures and blocks with random valid, ready and feedback timing,
 random2     and with feedback sent as late as causality allows
 reset       reset in mid-traffic, then a new stream from the first cycle after reset
@@ -514,6 +571,12 @@ narrow      pictures of one or two CUs a CTU row at all three CTU sizes, with sl
             4.3, a picture start behind a narrow picture, and random narrow pictures
 ==========  ==========================================================================
 
+Every run sends its feedback under the pace rules of interface 4.3, and a monitor in the
+testbench checks every word against them from the ports. A run fails on a word that
+breaks a rule, except the words that the ``overflow`` case marks as breaking one on
+purpose, which the monitor must flag. An optional per-case file gives such words their
+timing (sent at once, after a pause, or with the ingress held until they have gone).
+
 The release 1.1 design runs ``narrow`` in place of the ``random2`` run with late feedback
 and steady valid and ready, because a bench holds twelve runs at most. The other
 ``random2`` run keeps the late feedback.
@@ -521,10 +584,12 @@ and steady valid and ready, because a bench holds twelve runs at most. The other
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
 survive and are listed here, since no test can show them at the ports: the map read
 enable of one lane held on (only the macro's idle pins change), the bypass age check
-held true (it cannot bind while a block's release holds one of the eight entries), and
+held true (under the rules of interface 4.3 no entry is ever eight epochs older than
+the next block, and ``make pace-search`` checks that the check never holds a block;
+without rule 2 it binds, design review DR-33), and
 the tile-full update that ignores a matching tag on a full tile (no legal stream writes
-a full tile again within one picture since the picture-start clear). The known limit
-of the design is the feedback rate of section 4.4. The generation wrap of design review
+a full tile again within one picture since the picture-start clear). The known limits
+of the design are the feedback rate and the pace rules of section 4.4. The generation wrap of design review
 DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in release
 1.1 by the row-start rule of section 4.3.
 
