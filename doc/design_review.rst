@@ -255,14 +255,14 @@ following table.
      - serious
      - A legal stream drops feedback words on release 1.0 and 1.1 alike: a 1920 x 128 picture at CTU 64, every CTU split into CUs of 16 x 64, 32 x 64 and 16 x 64, with a block of four candidates every sixteen CUs, sends sixteen words in each epoch as early as interface 4.2 allows, and five words were dropped with six wrong result beats. Entries of such CUs take two to four write cycles each, so the queue does not empty before the next sixteen words arrive.
      - Fixed in release 1.2 by the pace rules of interface 4.3, derived in specification 4.4, which count each word's partly covered tiles. The hardware is unchanged.
-     - ``directed`` (stress stream under the rules, no drop), ``overflow`` (the stream beyond the rules and one word past them, with the predicted drops), ``make pace-search`` (``runs/feedback_pace.rst``)
+     - ``directed`` (stress stream under the rules, no drop), ``overflow`` (the stream beyond the rules and one word past them, with the predicted drops), ``make pace-search`` (``runs/feedback_pace.rst``); the bench and pace-search runs of the release 1.2 sign-off (``runs/signoff_release.rst``)
 
 7 Findings on release 1.2
 =========================
 
-The pace rules, the search on the RTL and a review of the rules by a reviewer who read
-only the requirements, the specification and the interface gave the findings of the
-following table.
+The pace rules, the search on the RTL and an independent review of the rules, made
+from the requirements, the specification and the interface alone, gave the findings of
+the following table.
 
 .. list-table::
    :header-rows: 1

@@ -79,9 +79,9 @@ argument of specification 4.4 covers.
 4 Review of the rules
 =====================
 
-The rules were given, with the requirements, the specification and the interface only,
-to a reviewer with no part in them, who tried for about ten minutes to build a stream
-that keeps them and still loses a word. The review found two faults and two wording
+An independent review, with no part in the rules and given only the requirements, the
+specification and the interface, tried for about ten minutes to build a stream that
+keeps them and still loses a word. The review found two faults and two wording
 errors, all fixed in the documents before the testbench work was finished (design
 review DR-34 to DR-36).
 
@@ -201,3 +201,12 @@ and its latency margin stayed at 9 cycles. ``throughput_mixed_pct`` fell from 10
 106.70 (107.07 with rule 2 alone). Both stay above the target of 100%. The signoff
 record was renewed with ``signoff run --record --only bench`` on all three
 configurations at ddfe8ef (commit 7f09c20).
+
+7 Sign-off
+==========
+
+Release 1.2 was signed off by ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder on commit e1c01c6: SIGNOFF PASS on all three configurations, with the
+bench figures above (``bench`` 15 of 15 items and ``record`` 21 of 21 on each), and the
+pace search of section 3 passed again inside it. Its layouts are byte for byte those of
+release 1.1 (``signoff_release.rst``, release 1.2).

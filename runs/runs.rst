@@ -40,3 +40,7 @@ scan relinking removed the spare inverters and buffers (fixed in 78a1067).
 (4) Patch and ECO stage before 14e6c45, with the first rule of the change and its first
 mapping on the spare cells; a second mapping gave -46.0 ps. Both slacks are the sign-off
 command's, as the ECO stage reports none.
+
+Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
+databases from an empty folder, and their DEFs are byte for byte those that the layout
+stages of release 1.1 (commit b994475) build (``signoff_release.rst``).

@@ -2,9 +2,59 @@
 .. signoff_release.rst : release build and sign-off runs
 .. ----------------------------------------------------------------------------
 
-================================
-Run record: releases 1.1 and 1.0
-================================
+========================================
+Run record: releases 1.2, 1.1 and 1.0
+========================================
+
+Release 1.2
+===========
+
+Release 1.2 changes no hardware, constraint or layout script: it changes the
+testbench's stimulus, the cases, the documents and the bench figures of
+``runs/signoff.csv``, which ``signoff run --record --only bench`` renewed on all three
+configurations (commit 7f09c20, ``feedback_pace.rst``).
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder,
+in a fresh clone of commit e1c01c6 that stood beside the locked limits, so the lock
+check ran. It ended with exit status 0 in 49 minutes. The three sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the generation-wrap ECO's run::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_cycles=8630 bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             bench_throughput_mixed_pct=106.7 setup_slack_ns=0.012401
+             hold_slack_ns=0.005854 power_mw=69.459
+
+The layouts are those of release 1.1. The layout stages of commit b994475 (release
+1.1's record) were run again from another empty build folder on the same machine, and
+the DEFs of the closed block, the leakage-recovery ECO and the generation-wrap ECO, the
+synthesized netlist and the netlists written with each DEF are byte for byte those of
+the release run. Slack, area, cell counts and wire length are those of release 1.1.
+The power at the workload moved from 69.68 to 69.46 mW, since the traffic window of
+the paced workload is longer (bench_traffic_end_ns 8,077.7).
+
+Every own check of the run passed: insertion and skew of the three databases (308.0 /
+233.1 / 193.6 ps, skew 44.2 / 33.2 / 28.0 ps for the delivered one), the Vt shares
+(SLVT 2.90 %, RVT 30.00 % delivered), the floorplan and chains, the equivalence of the
+ECO with the patched RTL, the narrow-picture fault of the frozen RTL (wrong beat 5 of
+block 3, as expected) and the probe runs of the patched RTL (no bound broken in 5,822
+and 240 cycles; the stress run reached a queue of 16 words with no word beyond the
+rules), the pace search (2,000 streams on each release's RTL, no drop, no stall, queue
+at 16 in 1,447 and 1,439 streams) and its two streams beyond rules 2 and 3, which
+stalled as expected, the hand-off views and their read-back (within 0.4 ps) and model
+checks (within 0.3 ps), and scan shift and four-state reset on the final and the
+delivered netlists.
 
 Release 1.1
 ===========
