@@ -241,6 +241,36 @@ $(BUILD)/wrap_synth/inputs: $(WRAP_RTL_FILES) tools/synth.tcl flow/views.tcl $(S
 $(WRAP_NETLIST): $(BUILD)/wrap_synth/inputs
 	$(call run_stage,wrap_synth,$(SYNTHESIS) $(BUILD)/wrap_synth $(TOP) $(THREADS) $(WRAP_RTL_FILES))
 
+# Release 1.3: the write-engine and issue stall removed. Its patch applies to
+# a copy of the frozen RTL after the generation-wrap patch, and the twice
+# patched design's description (design_stall.json) names that copy.
+STALL_PATCH     := eco/write_stall.patch
+STALL_DIR       := $(BUILD)/stall
+STALL_RTL_FILES := $(patsubst rtl/%,$(STALL_DIR)/rtl/%,$(FROZEN_RTL))
+STALL_NETLIST   := $(BUILD)/stall_synth/$(TOP).v
+
+.PHONY: stall-rtl stall-synth
+
+stall-rtl:   $(STALL_RTL_FILES)
+stall-synth: $(STALL_NETLIST)
+
+$(STALL_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH)
+
+$(STALL_DIR)/patched: $(STALL_DIR)/inputs
+	@rm -rf $(STALL_DIR)/rtl && mkdir -p $(STALL_DIR)/rtl
+	@cp $(FROZEN_RTL) $(STALL_DIR)/rtl/
+	@patch -s -p1 -d $(STALL_DIR) < $(WRAP_PATCH)
+	@patch -s -p1 -d $(STALL_DIR) < $(STALL_PATCH)
+	@touch $@
+
+$(STALL_RTL_FILES): $(STALL_DIR)/patched
+	@test -f $@
+
+$(BUILD)/stall_synth/inputs: $(STALL_RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
+
+$(STALL_NETLIST): $(BUILD)/stall_synth/inputs
+	$(call run_stage,stall_synth,$(SYNTHESIS) $(BUILD)/stall_synth $(TOP) $(THREADS) $(STALL_RTL_FILES))
+
 # Runs of the narrow-picture case with a probe in the feedback unit: the
 # fault on the frozen RTL, and the rule that closes it on the patched RTL.
 include tests/wrap_probe.mk
