@@ -320,6 +320,49 @@ equivalence-wrap: $(WRAP_ECO_DB) $(WRAP_NETLIST)
 	    $(WRAP_ECO_DIR)/$(TOP)_noscan.v $(BUILD)/wrap_synth/stages $(THREADS) $(WRAP_RTL_FILES))
 
 # ============================================================================
+# Release 1.3: the write-engine and issue stall change as an ECO in metal
+# ============================================================================
+
+# The change is made in metal on the delivered database of release 1.1, which
+# is the start of the frozen-layout check.
+STALL_ECO_DIR := $(BUILD)/eco_stall
+STALL_ECO_DB  := $(STALL_ECO_DIR)/$(TOP).odb
+STALL_ECO_GDS := $(STALL_ECO_DIR)/$(TOP).gds
+
+.PHONY: eco-stall eco-stall-gds check-clock-tree-stall vt-share-stall equivalence-stall
+
+eco-stall:     $(STALL_ECO_DB)
+eco-stall-gds: $(STALL_ECO_GDS)
+
+$(STALL_ECO_DIR)/inputs: $(WRAP_ECO_DB) $(FLOW_COMMON) flow/eco_stall.tcl
+
+$(STALL_ECO_DB): $(STALL_ECO_DIR)/inputs
+	$(call run_stage,eco_stall,FLOW_ECO_START=$(WRAP_ECO_DB) $(LAYOUT) flow/eco_stall.tcl)
+	@tail -1 $(BUILD)/logs/eco_stall.log
+
+$(STALL_ECO_GDS): $(STALL_ECO_DB) flow/gds.py
+	$(call run_stage,eco_stall_gds,klayout -zz -rd def_file=$(STALL_ECO_DIR)/$(TOP).def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
+	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
+
+check-clock-tree-stall: $(call flow_input,$(STALL_ECO_DB))
+	$(call run_stage,clock_tree_stall,FLOW_DATABASE=$(STALL_ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
+	    $(LAYOUT) signoff/checks/clock_tree.tcl)
+	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_stall.log
+
+vt-share-stall: $(call flow_input,$(STALL_ECO_DB))
+	$(call run_stage,vt_share_stall,FLOW_DATABASE=$(STALL_ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
+	    $(LAYOUT) signoff/checks/vt_share.tcl)
+	@grep -E '^vt_share' $(BUILD)/logs/vt_share_stall.log
+
+# The netlist of the stall ECO against the twice-patched RTL.
+equivalence-stall: $(STALL_ECO_DB) $(STALL_NETLIST)
+	$(call run_stage,equivalence_stall_netlist,FLOW_DATABASE=$(STALL_ECO_DB) FLOW_REMOVE_PORTS='scan_out*' \
+	    FLOW_NETLIST_OUT=$(STALL_ECO_DIR)/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
+	$(call run_stage,equivalence_stall,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_stall $(TOP) \
+	    $(STALL_ECO_DIR)/$(TOP)_noscan.v $(BUILD)/stall_synth/stages $(THREADS) $(STALL_RTL_FILES))
+
+# ============================================================================
 # Own sign-off checks
 # ============================================================================
 
@@ -364,10 +407,11 @@ scan-shift: $(NETLIST_SIM) tests/scan_shift_tb.sv
 	@grep -h 'scan shift:' $(BUILD)/logs/scan_shift.log
 
 # Control outputs after a reset from unknown state, in the RTL and the netlist.
-# RESET_RTL=wrap takes the patched RTL of release 1.1. It is a variable of
-# its own, since another design description would also change the RTL that
-# the layout of release 1.0 is synthesized from, and so rebuild it.
-RESET_RTL_FILES = $(if $(filter wrap,$(RESET_RTL)),$(WRAP_RTL_FILES),$(RTL_FILES))
+# RESET_RTL=wrap takes the patched RTL of release 1.1, and RESET_RTL=stall
+# the twice-patched RTL of release 1.3. It is a variable of its own, since
+# another design description would also change the RTL that the layout of
+# release 1.0 is synthesized from, and so rebuild it.
+RESET_RTL_FILES = $(if $(filter wrap,$(RESET_RTL)),$(WRAP_RTL_FILES),$(if $(filter stall,$(RESET_RTL)),$(STALL_RTL_FILES),$(RTL_FILES)))
 
 reset-x: $(NETLIST_SIM) $(RESET_RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
 	$(call run_stage,reset_x_rtl,$(call SIMULATOR,reset_x_tb,tests/reset_x_tb.sv tests/reset_x_probe.sv \
@@ -411,7 +455,7 @@ test:
 # Sign-off of the closed block and of the leakage recovery
 # ============================================================================
 
-.PHONY: signoff signoff-block signoff-leak signoff-wrap
+.PHONY: signoff signoff-block signoff-leak signoff-wrap signoff-stall
 
 SIGNOFF_JOBS  ?= 7
 SIGNOFF_FLAGS ?=
@@ -432,28 +476,37 @@ signoff-wrap: $(WRAP_ECO_GDS) $(WRAP_NETLIST) $(WRAP_RTL_FILES)
 	signoff run signoff/$(TOP)_wrap.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_wrap
 
-# Every level from a clean checkout: the layout and its two ECOs, the
+signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
+	signoff run signoff/$(TOP)_stall.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(TOP)_stall
+
+# Every level from a clean checkout: the layout and its three ECOs, the
 # sign-off runs of the closed block and the recovery side by side, then the
-# generation-wrap ECO's alone (one run took 18 GB at ten jobs, so three side
-# by side would not fit in 47 GB), the project's own checks, and the hand-off
-# views with their checks against the delivered block's sign-off. Each step
-# runs even when an earlier one failed, and the target fails if any did.
+# two functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
+# side by side would not fit in 47 GB), the project's own checks, and the
+# hand-off views with their checks against the delivered block's sign-off.
+# Each step runs even when an earlier one failed, and the target fails if any
+# did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) \
+	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
+	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
+	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
 	              pace-search pace-search-fault handoff handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_stall RESET_RTL=stall || status=1; \
 	exit $$status
 
 # ============================================================================
-# Hand-off views of the delivered block, the generation-wrap ECO
+# Hand-off views of the delivered block, the stall ECO
 # ============================================================================
 
 .PHONY: handoff handoff-check model-check
@@ -462,21 +515,21 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
-HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(WRAP_ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(STALL_ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Parasitics first, which the views of each corner and the stand-alone
 # constraints of each mode then read.
-handoff: $(WRAP_ECO_DB) $(WRAP_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
+handoff: $(STALL_ECO_DB) $(STALL_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_spef,HANDOFF_DEF=$(WRAP_ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call run_stage,handoff_spef,HANDOFF_DEF=$(STALL_ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
 	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl)
 	$(call run_stage,handoff_ss,$(HANDOFF_RUN) HANDOFF_CORNER=SS $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_ff,$(HANDOFF_RUN) HANDOFF_CORNER=FF $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_sdc_func,$(HANDOFF_RUN) HANDOFF_MODE=func $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_sdc_shift,$(HANDOFF_RUN) HANDOFF_MODE=shift $(LAYOUT) flow/handoff_sdc.tcl)
-	cp $(WRAP_ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(STALL_ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
-	cp $(WRAP_ECO_DIR)/changes.txt $(HANDOFF_DIR)/eco_changes.txt
+	cat $(WRAP_ECO_DIR)/changes.txt $(STALL_ECO_DIR)/changes.txt > $(HANDOFF_DIR)/eco_changes.txt
 	@rm -f $(HANDOFF_DIR)/$(TOP)_common.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -485,7 +538,7 @@ handoff: $(WRAP_ECO_DB) $(WRAP_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl f
 # tolerance. The reference is the report of the delivered block's sign-off
 # where it exists, else REFERENCE_SLACK from the command line, as the words
 # MODE CORNER SETUP HOLD (ps) for each mode and corner.
-SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_wrap/report.json
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_stall/report.json
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 CHECK_DIR       := $(BUILD)/handoff_check
 TOLERANCE_PS    ?= 3
@@ -496,7 +549,7 @@ report_slack  = $(shell python3 -c 'import json, sys; figures = json.load(open(s
     $(SIGNOFF_REPORT) $(HANDOFF_MODES))
 report_layout = $(shell python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"].values(); \
     digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
-    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(WRAP_ECO_DIR)/$(TOP).def)
+    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(STALL_ECO_DIR)/$(TOP).def)
 HANDOFF_SLACK = $(if $(wildcard $(SIGNOFF_REPORT)),$(report_slack),$(REFERENCE_SLACK))
 
 handoff-check: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc) signoff/checks/handoff_timing.tcl
