@@ -278,6 +278,10 @@ include tests/wrap_probe.mk
 # Random streams that keep the feedback pace rules, on both releases' RTL
 include tests/pace_search.mk
 
+# Runs of the stall case with a probe in the feedback unit: the stall on the
+# RTL of release 1.2, and the age check that removes it on release 1.3's
+include tests/stall_probe.mk
+
 # The change is made in metal on the recovered database, which stays the
 # start of the frozen-layout check.
 WRAP_ECO_DIR := $(BUILD)/eco_wrap

@@ -22,6 +22,8 @@ CODE_FREE = 1 << 0      # sent as soon as its turn and pause come, whatever the 
 CODE_PAUSE = 1 << 1     # sent after 300 cycles with no word sent and no output beat taken
 CODE_HOLD = 1 << 2      # ingress beats from the index in bits [31:8] on wait until it has gone
 CODE_BEYOND = 1 << 3    # breaks a feedback rule on purpose, so the pace monitor must report it
+CODE_SPACING = 1 << 4   # sent without the release spacing, under the other two rules
+CODE_RESULT = 1 << 5    # the last result beat of block [31:8] waits until it has gone
 
 # Largest pace count at which a word may be sent
 PACE_LIMIT = 4
@@ -1651,6 +1653,47 @@ def case_narrow_first():
     }, layouts)
     return builder
 
+
+# ----------------------------------------------------------------------------
+# Releases far ahead of the finished blocks
+# ----------------------------------------------------------------------------
+
+# Blocks of one group, each released by one CU of cost 8 (DR-33). Every CTU
+# 128 is split into columns of 16, 32 and 16 samples in each half, and only
+# the two 32 x 128 middle columns and the first column of a row send words.
+# A block of 16 x 16 sits in the right column of each half and reads the
+# column just coded, the one before it, the uncoded left column and one
+# other vector.
+def case_stall():
+    builder = Builder(1313)
+    rng = builder.rng
+    for ctu_y in range(0, 512, 128):
+        for ctu_x in range(0, 1920, 128):
+            columns = costly_cus(builder, ctu_x, ctu_y, "columns")
+            if ctu_x == 0:
+                builder.word(*columns[0], 0, (0, 0))
+            for left, middle, right in (columns[0:3], columns[3:6]):
+                vector = (-rng.randint(0, 6) * 16, -rng.randint(0, 4) * 8)
+                builder.word(*middle, rng.randint(0, 1), vector)
+
+                # The last result beat of block k - 8 waits for the release of
+                # block k, so that the release always breaks rule 2.
+                block = builder.block_count + 1
+                if block > 8:
+                    code = CODE_SPACING | CODE_BEYOND | CODE_RESULT | ((block - 8) << 8)
+                    builder.codes[len(builder.feedback) - 1] = code
+
+                x = right[0]
+                y = ctu_y + 16 * rng.randint(0, 7)
+                view = builder.view(x, y, 16, 16)
+                rows = [dy for dy in range(-112, 113, 8) if ctu_y <= y + dy <= ctu_y + 112]
+                vectors = [(-32, rng.choice(rows)), (-96, rng.choice(rows)), (left[0] - x, rng.choice(rows))]
+                vectors.append(rng.choice(view.scan(8) or [(-64, 0)]))
+                slots = [(vector, rng.randint(0, 2000), 1) for vector in vectors]
+                builder.block(x, y, 16, 16, slots, lambda_=builder.lambda_value())
+    return builder
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -1715,6 +1758,7 @@ CASES = [
     ("mixed_feedback", case_mixed_feedback),
     ("narrow", case_narrow),
     ("narrow_first", case_narrow_first),
+    ("stall", case_stall),
 ]
 
 

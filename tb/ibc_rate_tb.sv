@@ -38,6 +38,8 @@ module ibc_rate_tb;
   localparam int CODE_PAUSE        = 1;
   localparam int CODE_HOLD         = 2;
   localparam int CODE_BEYOND       = 3;
+  localparam int CODE_SPACING      = 4;
+  localparam int CODE_RESULT       = 5;
 
   // ==========================================================================
   // Design
@@ -82,6 +84,8 @@ module ibc_rate_tb;
   string          ready_policy;
   string          feedback_policy;
   bit             pace_rule;
+  bit             spacing_rule;
+  string          spacing_option;
   bit             measure;
   bit             mixed_feedback;
   bit             reset_pair;
@@ -142,6 +146,8 @@ module ibc_rate_tb;
   int    release_index         [FEEDBACK_DEPTH];
   int    hold_total;
   int    hold_word             [FEEDBACK_DEPTH];
+  int    result_hold_total;
+  int    result_hold_word      [FEEDBACK_DEPTH];
 
   int    error_count;
 
@@ -242,8 +248,9 @@ module ibc_rate_tb;
   endtask
 
   task automatic parse_feedback();
-    release_total = 0;
-    hold_total    = 0;
+    release_total     = 0;
+    hold_total        = 0;
+    result_hold_total = 0;
     for (int index = 0; index < feedback_total; index++) begin
       if (feedback_word[index][62]) begin
         release_total++;
@@ -252,6 +259,10 @@ module ibc_rate_tb;
       if (word_code(index)[CODE_HOLD]) begin
         hold_word[hold_total] = index;
         hold_total++;
+      end
+      if (word_code(index)[CODE_RESULT]) begin
+        result_hold_word[result_hold_total] = index;
+        result_hold_total++;
       end
     end
   endtask
@@ -354,6 +365,18 @@ module ibc_rate_tb;
     return 1'b1;
   endfunction
 
+  // The last result beat of a block waits while a word that names it is still to be sent
+  function automatic bit result_open();
+    int block;
+    for (int hold = 0; hold < result_hold_total; hold++)
+      if (result_hold_word[hold] >= feedback_count) begin
+        block = int'(feedback_code[result_hold_word[hold]][31:8]);
+        if (block >= 1 && block <= result_total && expected_count == block_result_index[block])
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
   // Map tiles that a CU overlaps without covering them, at least one
   function automatic int word_cost(input logic [63:0] word);
     int x;
@@ -396,8 +419,8 @@ module ibc_rate_tb;
         return 1'b0;
     end
 
-    // Release spacing
-    if (word[62] && blocks_done < epoch - RELEASE_SPACING)
+    // Release spacing, which a case can lift for a marked word
+    if (word[62] && spacing_rule && !word_code(index)[CODE_SPACING] && blocks_done < epoch - RELEASE_SPACING)
       return 1'b0;
 
     // Write cycles, with the held costs that fall due in this cycle
@@ -476,6 +499,9 @@ module ibc_rate_tb;
     void'($value$plusargs("feedback=%s", feedback_policy));
     void'($value$plusargs("seed=%d", random_state));
     pace_rule = !$test$plusargs("feedback_pace=off");
+    spacing_option = "on";
+    void'($value$plusargs("release_spacing=%s", spacing_option));
+    spacing_rule = spacing_option != "off";
     random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 64'h2545_f491_4f6c_dd1d;
 
     mixed_feedback = test_name == "mixed_feedback";
@@ -501,8 +527,11 @@ module ibc_rate_tb;
 
     // A reset run plays NAME_a, resets in mid-traffic, then plays NAME_b
     reset_pair = !case_exists(test_name) && case_exists({test_name, "_a"});
-    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns",
-             test_name, valid_policy, ready_policy, feedback_policy, period_ns);
+    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns%s",
+             test_name, valid_policy, ready_policy, feedback_policy, period_ns,
+             spacing_rule ? "" : ", release spacing off");
+    if (spacing_option != "on" && spacing_option != "off")
+      report($sformatf("release_spacing=%s: the value must be on or off", spacing_option));
     load_case(reset_pair ? {test_name, "_a"} : test_name);
     clear_progress();
     reset_point = expected_total / 2;
@@ -614,6 +643,8 @@ module ibc_rate_tb;
 
       if (ready_policy == "random" && idle_cycles == 0)
         out_ready = chance(READY_PERCENT);
+      if (!result_open())
+        out_ready = 1'b0;
 
       // A free word goes as soon as its pause allows, whatever the rules and the policy say
       if (feedback_count < feedback_total) begin
@@ -721,6 +752,7 @@ module ibc_rate_tb;
   int          monitor_release_word [FEEDBACK_DEPTH];
   int          monitor_held         [FEEDBACK_DEPTH];
   bit          monitor_flagged      [FEEDBACK_DEPTH];
+  bit          monitor_accepted     [FEEDBACK_DEPTH];
   int          monitor_largest;
   int          monitor_broken;
   int          monitor_unmarked;
@@ -739,7 +771,8 @@ module ibc_rate_tb;
     monitor_next     = 0;
     for (int index = 0; index < FEEDBACK_DEPTH; index++) begin
       monitor_held[index]    = 0;
-      monitor_flagged[index] = 1'b0;
+      monitor_flagged[index]  = 1'b0;
+      monitor_accepted[index] = 1'b0;
     end
   endtask
 
@@ -764,23 +797,30 @@ module ibc_rate_tb;
     return overlapped > 0 ? overlapped : 1;
   endfunction
 
-  task automatic monitor_flag(input int index, input string rule);
+  // A word marked to go without the release spacing may break rule 2 alone
+  task automatic monitor_flag(input int index, input int rule, input string text);
     bit    marked;
     string note;
-    marked = word_code(index)[CODE_BEYOND];
+    marked = word_code(index)[CODE_BEYOND] && (rule == 2 || !word_code(index)[CODE_SPACING]);
     note   = "";
     if (marked)
       note = ", as marked";
     if (!monitor_flagged[index]) begin
-      monitor_flagged[index] = 1'b1;
+      monitor_flagged[index]  = 1'b1;
+      monitor_accepted[index] = marked;
       monitor_broken++;
       if (marked)
         monitor_marked++;
       else
         monitor_unmarked++;
     end
+    else if (monitor_accepted[index] && !marked) begin
+      monitor_accepted[index] = 1'b0;
+      monitor_marked--;
+      monitor_unmarked++;
+    end
     if (monitor_broken <= MONITOR_LIMIT)
-      $display("pace monitor: word %0d in cycle %0d breaks %s%s", index, cycle, rule, note);
+      $display("pace monitor: word %0d in cycle %0d breaks rule %0d: %s%s", index, cycle, rule, text, note);
   endtask
 
   task automatic monitor_word(input logic [63:0] word, input int pace_before);
@@ -794,7 +834,7 @@ module ibc_rate_tb;
 
     // Word bounds. A first block that needs no release counts as released before the first word.
     if (monitor_headers == 0 && index >= QUEUE_WORDS)
-      monitor_flag(index, $sformatf("rule 1: word %0d before the first header", index + 1));
+      monitor_flag(index, 1, $sformatf("word %0d before the first header", index + 1));
     block = monitor_finished + 1;
     after = 0;
     if (block <= monitor_first)
@@ -802,20 +842,20 @@ module ibc_rate_tb;
     else if (block - monitor_first <= monitor_releases)
       after = index - monitor_release_word[block - monitor_first];
     if (after > QUEUE_WORDS)
-      monitor_flag(index, $sformatf("rule 1: word %0d after the release of block %0d, which has not finished",
-                                    after, block));
+      monitor_flag(index, 1, $sformatf("word %0d after the release of block %0d, which has not finished",
+                                       after, block));
 
     // Release spacing. Before the first header the released block is not known, so the check waits for it.
-    if (word[62] && monitor_headers > 0) begin
+    if (word[62] && monitor_headers > 0 && spacing_rule) begin
       block = monitor_releases + 1 + monitor_first;
       if (monitor_finished < block - RELEASE_SPACING)
-        monitor_flag(index, $sformatf("rule 2: release of block %0d with %0d blocks finished", block,
-                                      monitor_finished));
+        monitor_flag(index, 2, $sformatf("release of block %0d with %0d blocks finished", block,
+                                         monitor_finished));
     end
 
     // Write cycles
     if (pace_before > PACE_LIMIT)
-      monitor_flag(index, $sformatf("rule 3: P is %0d with the held costs due in the cycle", pace_before));
+      monitor_flag(index, 3, $sformatf("P is %0d with the held costs due in the cycle", pace_before));
     if (pace_before > monitor_largest && !word_code(index)[CODE_BEYOND])
       monitor_largest = pace_before;
     hold_block = monitor_releases + monitor_first;
@@ -857,9 +897,9 @@ module ibc_rate_tb;
             monitor_first  = int'(in_data[5]);
             monitor_next  += monitor_first == 0 ? monitor_held[0] : 0;
             for (int number = 1; number <= monitor_releases; number++)
-              if (number + monitor_first > RELEASE_SPACING)
-                monitor_flag(monitor_release_word[number],
-                             $sformatf("rule 2: release of block %0d before the first header", number + monitor_first));
+              if (number + monitor_first > RELEASE_SPACING && spacing_rule)
+                monitor_flag(monitor_release_word[number], 2,
+                             $sformatf("release of block %0d before the first header", number + monitor_first));
           end
           monitor_headers++;
         end

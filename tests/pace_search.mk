@@ -8,14 +8,17 @@ PACE_SEEDS   ?= 2000
 PACE_BENCH   := tests/pace_search_tb.sv $(wildcard sim/*.v)
 PACE_SUMMARY  = ^pace search: 0 streams dropped words, 0 stalled, largest queue
 PACE_STALLED  = ^pace search: [0-9]+ streams dropped words, [1-9][0-9]* stalled
+PACE_HELD     = ^pace search: the bypass age check held issue in [1-9][0-9]* cycles
 
 pace_run = $(call SIMULATOR,pace_search_tb,$(SIMULATOR_TIMESCALE) $(PACE_BENCH) $(1) +seeds=$(2) $(3))
 
 # Both releases' RTL, every stream keeping the three rules of interface 4.3:
 # no word may drop, no run may stall, the random streams must fill the queue,
 # and the bypass age check must never hold a block, which is why its mutant
-# survives. The pattern streams are the case of design review DR-34.
-pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
+# survives. The pattern streams are the case of design review DR-34. Release
+# 1.3's RTL must take the same streams with rules 1 and 3 alone, where its
+# age check must hold issue in some cycles.
+pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(call wrap_files,$(STALL_DIR)/rtl) $(PACE_BENCH)
 	$(call run_stage,pace_search_1_0,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_0.log
 	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_0.log
@@ -27,16 +30,31 @@ pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	$(call run_stage,pace_search_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_pattern.log
 	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_pattern.log
+	$(call run_stage,pace_search_1_3,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),$(PACE_SEEDS),+release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_3.log
+	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_1_3.log
+	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_1_3.log \
+	    || { echo "pace-search: the age check of release 1.3 never held issue"; exit 1; }
+	$(call run_stage,pace_search_1_3_pattern,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),20,+pattern +release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_3_pattern.log
+	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_1_3_pattern.log
+	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_1_3_pattern.log \
+	    || { echo "pace-search: the age check of release 1.3 never held issue"; exit 1; }
 
-# The same streams must stall the block without the release spacing of rule 2
-# (DR-33), and the pattern streams when the pace count is read before the held
-# costs of the cycle are added (DR-34). Both runs end normally, so their
-# summaries are checked.
+# The same streams must stall the block of release 1.2 without the release
+# spacing of rule 2 (DR-33), the random ones and the pattern ones, and the
+# pattern streams when the pace count is read before the held costs of the
+# cycle are added (DR-34). The runs end normally, so their summaries are
+# checked.
 pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing.log \
 	    || { echo "pace-search-fault: no stall without the release spacing"; exit 1; }
+	$(call run_stage,pace_search_spacing_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern +release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing_pattern.log
+	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing_pattern.log \
+	    || { echo "pace-search-fault: no stall of the pattern streams without the release spacing"; exit 1; }
 	$(call run_stage,pace_search_early,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern +pace_before_due))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_early.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_early.log \

@@ -128,13 +128,13 @@ module pace_search_tb;
     int y;
 
     send_percent  = chance(50) ? 100 : 30 + draw(70);
+    ready_percent = chance(40) ? 100 : 20 + draw(80);
+    hold_percent  = draw(30);
     if (pattern) begin
       send_percent  = 100;
       ready_percent = 100;
       hold_percent  = 0;
     end
-    ready_percent = chance(40) ? 100 : 20 + draw(80);
-    hold_percent  = draw(30);
     max_words     = 1 + draw(24);
     heavy_percent = draw(100);
     row_percent   = draw(30);

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# stall_probe.mk : write-window probe runs of the stall case
+# ----------------------------------------------------------------------------
+
+.PHONY: stall-fault stall-probe
+
+# RTL of each run, a folder with the files of rtl/
+STALL_FAULT_RTL ?= $(WRAP_DIR)/rtl
+STALL_PROBE_RTL ?= $(STALL_DIR)/rtl
+STALL_LOGS      ?= $(BUILD)/logs/stall_probe
+
+STALL_DESIGN := design_stall.json
+STALL_BENCH  := tb/ibc_rate_tb.sv tests/stall_probe.sv $(wildcard sim/*.v)
+STALL_CASE   := $(foreach suffix,len ing fb exp code,tests/cases/stall.$(suffix).hex)
+STALL_LOG    := $(BUILD)/logs/stall_fault.log
+
+stall_run = $(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(STALL_BENCH) $(call wrap_files,$(1)) $(2))
+
+# Plusargs of each run of the twice-patched design's testbench list, a line each
+stall_bench_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)
+
+# Release 1.2's RTL must stop for good on the stall case: the testbench's
+# watchdog ends the run, and the probe must have seen an entry leave its
+# write window. The run fails by design, so its status is ignored and the
+# log must show the testbench's verdict, the time-out and the probe's report.
+stall-fault: $(call wrap_files,$(STALL_FAULT_RTL)) $(STALL_BENCH) $(STALL_CASE)
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(call stall_run,$(STALL_FAULT_RTL),+test=stall) > $(STALL_LOG) 2>&1; \
+	echo "stall_fault: $$(( $$(date +%s) - start )) s, see $(STALL_LOG)"
+	@! grep -q '^BENCH PASS' $(STALL_LOG) || { echo "stall-fault: the run passed, so the RTL did not stall"; exit 1; }
+	@grep -q '^BENCH FAIL' $(STALL_LOG) || { echo "stall-fault: the run did not reach the testbench's verdict"; exit 1; }
+	@grep -m1 'watchdog: no transfer' $(STALL_LOG) || { echo "stall-fault: the run did not time out"; exit 1; }
+	@grep -m1 'stall probe: cycle [0-9]*: entry outside its write window' $(STALL_LOG) \
+	    || { echo "stall-fault: the probe saw no entry outside its write window"; exit 1; }
+	@grep -q '^stall probe: [1-9][0-9]* window violations' $(STALL_LOG) \
+	    || { echo "stall-fault: the probe counted no violation"; exit 1; }
+	@grep -h '^stall probe:' $(STALL_LOG)
+
+# The patched RTL must pass every run of its testbench list with the probe
+# bound in, with no entry outside its window, no epoch field wrong and the
+# age check as specified in every cycle. The stall case must have made the
+# age check hold issue.
+stall-probe: $(call wrap_files,$(STALL_PROBE_RTL)) $(STALL_BENCH) $(STALL_CASE) $(STALL_DESIGN)
+	@mkdir -p $(STALL_LOGS)
+	@rm -f $(STALL_LOGS)/*.log
+	@status=0; count=0; \
+	runs=$$($(call stall_bench_list,$(STALL_DESIGN))) || { echo "stall-probe: $(STALL_DESIGN) has no testbench list"; exit 1; }; \
+	echo "$$runs" | grep -qx '+test=stall' || { echo "stall-probe: the testbench list has no stall case"; exit 1; }; \
+	while read -r args; do \
+	    count=$$((count + 1)); \
+	    log=$(STALL_LOGS)/$$(echo "$$args" | tr -d '+' | tr ' =' ',-').log; \
+	    start=$$(date +%s); \
+	    $(call stall_run,$(STALL_PROBE_RTL),$$args) > $$log 2>&1; \
+	    result=""; \
+	    grep -q '^BENCH PASS' $$log || result="$$result testbench"; \
+	    grep -q '^stall probe: 0 window violations and 0 epoch errors' $$log || result="$$result probe"; \
+	    grep -q '^stall probe: 0 age check errors' $$log || result="$$result age-check"; \
+	    if [ -n "$$result" ]; then result="fail:$$result"; status=1; else result=pass; fi; \
+	    echo "stall_probe: $$args: $$result, $$(( $$(date +%s) - start )) s, $$(grep -h '^FIGURE cycles' $$log)"; \
+	done <<< "$$runs"; \
+	[ $$count -eq 12 ] || { echo "stall-probe: $$count runs in the list, not 12"; status=1; }; \
+	grep -h '^stall probe:' $(STALL_LOGS)/test-stall.log; \
+	grep -Eq '^stall probe: the bypass age check held issue in [1-9][0-9]* cycles' $(STALL_LOGS)/test-stall.log \
+	    || { echo "stall-probe: the age check never held issue in the stall case"; status=1; }; \
+	exit $$status
