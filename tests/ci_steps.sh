@@ -29,6 +29,40 @@ step() {
     fi
 }
 
+# Steps that run side by side: each starts in the background and leaves its
+# status in a file, which collect reads in the order of the starts.
+started=()
+
+start_step() {
+    local name=$1
+    shift
+    started+=("$name")
+    (
+        local start=$SECONDS
+        timeout 3600 "$@" > "build/ci/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+    ) &
+}
+
+collect() {
+    wait
+    local name status seconds
+    for name in "${started[@]}"; do
+        status=1 seconds=0
+        [ -f "build/ci/$name.status" ] && read -r status seconds < "build/ci/$name.status"
+        if [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS  $name ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+            tail -15 "build/ci/$name.log" | sed 's/^/      /'
+        fi
+    done
+    started=()
+}
+
 # ============================================================================
 # Model and cases
 # ============================================================================
@@ -40,16 +74,25 @@ step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat --
 # Function: lock, design, testbench, coverage and mutants
 # ============================================================================
 
-step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_function -j 8
+# The released design, the patched design of release 1.1 and the
+# twice-patched design of release 1.3, side by side at five jobs each, which
+# keeps the three within the time of the longest
+rm -f build/ci/*.status
+step patches make wrap-rtl stall-rtl
+start_step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_function -j 5
+start_step wrap-function signoff run signoff/ibc_rate_wrap.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_wrap_function -j 5
+start_step stall-function signoff run signoff/ibc_rate_stall.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_stall_function -j 5
+collect
 
-# The patched design of release 1.1, and the narrow-picture runs of the
-# frozen and the patched RTL with the probe in the feedback unit
-step wrap-function bash -c 'make wrap-rtl && signoff run signoff/ibc_rate_wrap.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/signoff_wrap_function -j 8'
+# The narrow-picture runs of the frozen and the patched RTL with the probe in
+# the feedback unit, and the stall case on the RTL of releases 1.2 and 1.3
 step wrap-probe bash -c 'make wrap-fault && make wrap-probe'
+step stall-probe bash -c 'make stall-fault && make stall-probe'
 
-# Random streams under the feedback pace rules on both releases, fewer than
+# Random streams under the feedback pace rules on each release, fewer than
 # make signoff runs, and the two streams that break rules 2 and 3
 step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fault'
 
