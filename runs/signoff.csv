@@ -37,6 +37,25 @@ ibc_rate_leak,setup_slack_ns,0.037062
 ibc_rate_leak,synth_cells,49694
 ibc_rate_leak,timed_endpoints,58036
 ibc_rate_leak,wire_length_um,421223
+ibc_rate_stall,bench_cycles,8630
+ibc_rate_stall,bench_latency_margin_cycles,9
+ibc_rate_stall,bench_throughput_mixed_pct,106.7
+ibc_rate_stall,bench_throughput_pct,105.42
+ibc_rate_stall,bench_traffic_end_ns,8077.74
+ibc_rate_stall,bench_traffic_start_ns,7.544
+ibc_rate_stall,cell_area_um2,9620.63
+ibc_rate_stall,core_area_um2,24468.2
+ibc_rate_stall,die_area_um2,25162.6
+ibc_rate_stall,excepted_endpoints,36
+ibc_rate_stall,exceptions,5
+ibc_rate_stall,hold_slack_ns,0.005854
+ibc_rate_stall,max_delays_ns,0.47
+ibc_rate_stall,period_ns,0.943
+ibc_rate_stall,power_mw,69.4619
+ibc_rate_stall,setup_slack_ns,0.012152
+ibc_rate_stall,synth_cells,49846
+ibc_rate_stall,timed_endpoints,58036
+ibc_rate_stall,wire_length_um,422331
 ibc_rate_wrap,bench_cycles,8630
 ibc_rate_wrap,bench_latency_margin_cycles,9
 ibc_rate_wrap,bench_throughput_mixed_pct,106.7
