@@ -30,6 +30,9 @@ bcafd6a  place       ideal      +64    0     -2.8   n/a                 n/a     
 14e6c45  eco_wrap    built      -68.5  -156  +5.9   not read            0       13,951    ``eco_wrap.rst`` (4)
 cdf4f87  eco_wrap    built      +12.4  0     +5.9   not read            0       13,951    ``eco_wrap.rst``,
                                                                                           ``signoff_release.rst``
+e696b7b  eco_stall   built      +12.5  0     +5.9   not read            0       13,951    ``eco_stall.rst`` (5)
+539c69e  eco_stall   built      +12.2  0     +5.9   not read            0       13,951    ``eco_stall.rst``,
+                                                                                          ``signoff_release.rst``
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -40,6 +43,9 @@ scan relinking removed the spare inverters and buffers (fixed in 78a1067).
 (4) Patch and ECO stage before 14e6c45, with the first rule of the change and its first
 mapping on the spare cells; a second mapping gave -46.0 ps. Both slacks are the sign-off
 command's, as the ECO stage reports none.
+(5) ECO stage before 539c69e, without the buffer on bit 3, on each of the groups
+``lanes0``, ``front1`` and ``front2`` (+12.5, +12.7 and +12.1 ps at the block, +62.5,
++62.1 and +61.4 ps on the age check). Slacks are the sign-off command's.
 
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout
