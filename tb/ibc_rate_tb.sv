@@ -25,6 +25,8 @@ module ibc_rate_tb;
   localparam int UNBOUNDED         = 32'h3fff_ffff;
   localparam int PACE_LIMIT        = 4;
   localparam int RELEASE_SPACING   = 8;
+  localparam int ROW_START_COST    = 2;
+  localparam int HEADER_DELAY      = 2;
   localparam int TILE              = 32;
   localparam int PAUSE_CYCLES      = 300;
 
@@ -86,6 +88,8 @@ module ibc_rate_tb;
   bit             pace_rule;
   bit             spacing_rule;
   string          spacing_option;
+  int             row_start_cost;
+  int             header_delay;
   bit             measure;
   bit             mixed_feedback;
   bit             reset_pair;
@@ -377,7 +381,7 @@ module ibc_rate_tb;
     return 1'b1;
   endfunction
 
-  // Map tiles that a CU overlaps without covering them, at least one
+  // Map tiles that a CU overlaps without covering them, at least one, and at least two for a row start
   function automatic int word_cost(input logic [63:0] word);
     int x;
     int y;
@@ -394,7 +398,15 @@ module ibc_rate_tb;
         if (x > tile_x * TILE || x + width < (tile_x + 1) * TILE ||
             y > tile_y * TILE || y + height < (tile_y + 1) * TILE)
           partial++;
+    if (word[61] && partial < row_start_cost)
+      return row_start_cost;
     return partial > 0 ? partial : 1;
+  endfunction
+
+  // The first header counts as arrived some cycles after its beat is taken, because the words queued ahead of it
+  // can leave only once it is decoded.
+  function automatic bit header_arrived(input int at_cycle);
+    return headers_accepted > 0 && at_cycle >= first_header_cycle + header_delay;
   endfunction
 
   // Whether a feedback word may go out now under the pace rules of the interface
@@ -406,7 +418,7 @@ module ibc_rate_tb;
     epoch = releases_sent + 1 + first_free;
 
     // Word bounds. No word leaves the queue before the first header, so at most 16 go out ahead of it.
-    if (headers_accepted == 0 && index >= QUEUE_WORDS)
+    if (!header_arrived(cycle) && index >= QUEUE_WORDS)
       return 1'b0;
     if (blocks_done < block_total && index > release_position(blocks_done + 1) + QUEUE_WORDS)
       return 1'b0;
@@ -441,19 +453,19 @@ module ibc_rate_tb;
   // the falling edge where cycle becomes c, so a header, word or result beat driven or taken at that edge
   // belongs to cycle c. A word is held when it is sent in or before the cycle in which its hold ends, and its
   // cost falls due in the next cycle.
-  task automatic pace_send(input logic [63:0] word, input int headers_before, input int done_before);
+  task automatic pace_send(input logic [63:0] word, input bit arrived_before, input int done_before);
     int  hold_block;
     bit  held;
     hold_block = releases_sent + first_free;
-    held       = hold_block == 0 ? headers_before == 0 : done_before < hold_block;
+    held       = hold_block == 0 ? !arrived_before : done_before < hold_block;
     if (!held)
       pace_due += word_cost(word);
     else if (hold_block < BLOCK_DEPTH)
       held_cost[hold_block] += word_cost(word);
   endtask
 
-  task automatic pace_step(input int headers_before, input int done_before);
-    if (headers_before == 0 && headers_accepted > 0) begin
+  task automatic pace_step(input bit arrived_before, input int done_before);
+    if (!arrived_before && header_arrived(cycle + 1)) begin
       pace_next   += held_cost[0];
       held_cost[0] = 0;
     end
@@ -502,6 +514,10 @@ module ibc_rate_tb;
     spacing_option = "on";
     void'($value$plusargs("release_spacing=%s", spacing_option));
     spacing_rule = spacing_option != "off";
+    row_start_cost = ROW_START_COST;
+    header_delay   = HEADER_DELAY;
+    void'($value$plusargs("row_start_cost=%d", row_start_cost));
+    void'($value$plusargs("header_delay=%d", header_delay));
     random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 64'h2545_f491_4f6c_dd1d;
 
     mixed_feedback = test_name == "mixed_feedback";
@@ -527,11 +543,15 @@ module ibc_rate_tb;
 
     // A reset run plays NAME_a, resets in mid-traffic, then plays NAME_b
     reset_pair = !case_exists(test_name) && case_exists({test_name, "_a"});
-    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns%s",
+    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns%s%s%s",
              test_name, valid_policy, ready_policy, feedback_policy, period_ns,
-             spacing_rule ? "" : ", release spacing off");
+             spacing_rule ? "" : ", release spacing off",
+             row_start_cost == ROW_START_COST ? "" : $sformatf(", row-start cost %0d", row_start_cost),
+             header_delay == HEADER_DELAY ? "" : $sformatf(", header delay %0d", header_delay));
     if (spacing_option != "on" && spacing_option != "off")
       report($sformatf("release_spacing=%s: the value must be on or off", spacing_option));
+    if (row_start_cost < 1 || header_delay < 1)
+      report("row_start_cost and header_delay must be at least 1");
     load_case(reset_pair ? {test_name, "_a"} : test_name);
     clear_progress();
     reset_point = expected_total / 2;
@@ -556,7 +576,7 @@ module ibc_rate_tb;
     bit          out_fire;
     bit          hold_release;
     logic [31:0] code;
-    int          headers_before;
+    bit          arrived_before;
     int          done_before;
 
     cycle++;
@@ -674,7 +694,7 @@ module ibc_rate_tb;
     // Transfers at the next rising edge
     // ------------------------------------------------------------------------
     if (live) begin
-      headers_before = headers_accepted;
+      arrived_before = header_arrived(cycle);
       done_before    = blocks_done;
       if (in_fire) begin
         if (headers_accepted < block_total && ingress_count == block_header_index[headers_accepted + 1]) begin
@@ -692,7 +712,7 @@ module ibc_rate_tb;
       end
 
       if (fb_valid) begin
-        pace_send(fb_data, headers_before, done_before);
+        pace_send(fb_data, arrived_before, done_before);
         if (fb_data[62]) begin
           releases_sent++;
           if (releases_sent + first_free < BLOCK_DEPTH)
@@ -703,7 +723,7 @@ module ibc_rate_tb;
 
       if (out_fire)
         check_output();
-      pace_step(headers_before, done_before);
+      pace_step(arrived_before, done_before);
 
       quiet_cycles   = in_fire || out_fire || fb_valid ? 0 : quiet_cycles + 1;
       feedback_quiet = out_fire || fb_valid ? 0 : feedback_quiet + 1;
@@ -743,6 +763,8 @@ module ibc_rate_tb;
   int          monitor_words;
   int          monitor_releases;
   int          monitor_headers;
+  int          monitor_header_wait;
+  bit          monitor_arrived;
   int          monitor_finished;
   int          monitor_first;
   int          monitor_groups;
@@ -763,6 +785,8 @@ module ibc_rate_tb;
     monitor_words    = 0;
     monitor_releases = 0;
     monitor_headers  = 0;
+    monitor_header_wait = 0;
+    monitor_arrived  = 1'b0;
     monitor_finished = 0;
     monitor_first    = 0;
     monitor_groups   = 0;
@@ -794,6 +818,8 @@ module ibc_rate_tb;
     covered_y  = bottom / TILE - (top + TILE - 1) / TILE;
     if (covered_x > 0 && covered_y > 0)
       overlapped -= covered_x * covered_y;
+    if (word[61])
+      return overlapped > ROW_START_COST ? overlapped : ROW_START_COST;
     return overlapped > 0 ? overlapped : 1;
   endfunction
 
@@ -833,7 +859,7 @@ module ibc_rate_tb;
       monitor_marked_seen++;
 
     // Word bounds. A first block that needs no release counts as released before the first word.
-    if (monitor_headers == 0 && index >= QUEUE_WORDS)
+    if (!monitor_arrived && index >= QUEUE_WORDS)
       monitor_flag(index, 1, $sformatf("word %0d before the first header", index + 1));
     block = monitor_finished + 1;
     after = 0;
@@ -859,7 +885,7 @@ module ibc_rate_tb;
     if (pace_before > monitor_largest && !word_code(index)[CODE_BEYOND])
       monitor_largest = pace_before;
     hold_block = monitor_releases + monitor_first;
-    if (monitor_headers == 0 || (hold_block > 0 && monitor_finished < hold_block))
+    if (!monitor_arrived || (hold_block > 0 && monitor_finished < hold_block))
       monitor_held[monitor_releases] += monitor_cost(word);
     else
       monitor_due += monitor_cost(word);
@@ -894,14 +920,23 @@ module ibc_rate_tb;
         else if (in_data[3:0] == 4'd1) begin
           monitor_groups = (int'(in_data[15:8]) + LANES) / LANES;
           if (monitor_headers == 0) begin
-            monitor_first  = int'(in_data[5]);
-            monitor_next  += monitor_first == 0 ? monitor_held[0] : 0;
+            monitor_first       = int'(in_data[5]);
+            monitor_header_wait = HEADER_DELAY;
             for (int number = 1; number <= monitor_releases; number++)
               if (number + monitor_first > RELEASE_SPACING && spacing_rule)
                 monitor_flag(monitor_release_word[number], 2,
                              $sformatf("release of block %0d before the first header", number + monitor_first));
           end
           monitor_headers++;
+        end
+      end
+
+      // The first header has arrived for the words of the next cycle, and the held costs of epoch 1 fall due there
+      if (monitor_header_wait > 0) begin
+        monitor_header_wait--;
+        if (monitor_header_wait == 0) begin
+          monitor_arrived = 1'b1;
+          monitor_next   += monitor_first == 0 ? monitor_held[0] : 0;
         end
       end
 

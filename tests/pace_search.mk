@@ -9,8 +9,20 @@ PACE_BENCH   := tests/pace_search_tb.sv $(wildcard sim/*.v)
 PACE_SUMMARY  = ^pace search: 0 streams dropped words, 0 stalled, largest queue
 PACE_STALLED  = ^pace search: [0-9]+ streams dropped words, [1-9][0-9]* stalled
 PACE_HELD     = ^pace search: the bypass age check held issue in [1-9][0-9]* cycles
+PACE_DROPPED  = ^pace search: [1-9][0-9]* streams dropped words
+PACE_COVERED  = ^pace search: [1-9][0-9]* narrow streams with [1-9][0-9]* row-start words, ([1-9][0-9]*) first-header streams, \1 with the 17th word
 
 pace_run = $(call SIMULATOR,pace_search_tb,$(SIMULATOR_TIMESCALE) $(PACE_BENCH) $(1) +seeds=$(2) $(3))
+
+# The earlier readings of the rules, a row start at its own cost and the
+# first header counted as arrived in the cycle after its beat
+PACE_OLD_ROW    ?= +row_start_cost=1
+PACE_OLD_HEADER ?= +header_delay=1
+
+# The random streams must hold narrow pictures and first-header streams, and
+# the 17th word of each of the latter must go at the earliest cycle
+pace_covered = @grep -Eq '$(PACE_COVERED)' $(BUILD)/logs/$(1).log \
+	    || { echo "pace-search: $(1) lacks narrow or first-header streams"; exit 1; }
 
 # Both releases' RTL, every stream keeping the three rules of interface 4.3:
 # no word may drop, no run may stall, the random streams must fill the queue,
@@ -23,16 +35,19 @@ pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(call wrap_files,$
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_0.log
 	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_0.log
 	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_0.log
+	$(call pace_covered,pace_search_1_0)
 	$(call run_stage,pace_search_1_1,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),$(PACE_SEEDS)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_1.log
 	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_1.log
 	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_1.log
+	$(call pace_covered,pace_search_1_1)
 	$(call run_stage,pace_search_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_pattern.log
 	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_pattern.log
 	$(call run_stage,pace_search_1_3,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),$(PACE_SEEDS),+release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_3.log
 	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_1_3.log
+	$(call pace_covered,pace_search_1_3)
 	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_1_3.log \
 	    || { echo "pace-search: the age check of release 1.3 never held issue"; exit 1; }
 	$(call run_stage,pace_search_1_3_pattern,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),20,+pattern +release_spacing=0))
@@ -44,10 +59,12 @@ pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(call wrap_files,$
 # The same streams must stall the block of release 1.2 without the release
 # spacing of rule 2 (DR-33), the random ones and the pattern ones, and the
 # pattern streams when the pace count is read before the held costs of the
-# cycle are added (DR-34). The runs end normally, so their summaries are
-# checked.
+# cycle are added (DR-34). Under the earlier readings of rules 1 and 3 the
+# narrow streams must drop words and stall on a dropped release, and the
+# first-header streams must drop words. The runs end normally, so their
+# summaries are checked.
 pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
-	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+release_spacing=0))
+	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+streams=plain +release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing.log \
 	    || { echo "pace-search-fault: no stall without the release spacing"; exit 1; }
@@ -59,3 +76,11 @@ pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_early.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_early.log \
 	    || { echo "pace-search-fault: no stall with the pace count read early"; exit 1; }
+	$(call run_stage,pace_search_row_cost,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=narrow $(PACE_OLD_ROW)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_row_cost.log
+	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_row_cost.log \
+	    || { echo "pace-search-fault: no stall with row starts at their own cost"; exit 1; }
+	$(call run_stage,pace_search_header,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=edge $(PACE_OLD_HEADER)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_header.log
+	@grep -Eq '$(PACE_DROPPED)' $(BUILD)/logs/pace_search_header.log \
+	    || { echo "pace-search-fault: no drop with the first header counted a cycle early"; exit 1; }

@@ -5,7 +5,7 @@
 module pace_search_tb;
 
   localparam int BLOCKS      = 200;
-  localparam int WORDS       = 6000;
+  localparam int WORDS       = 24000;
   localparam int STALL_LIMIT = 20000;
 
   logic         clk;
@@ -44,6 +44,9 @@ module pace_search_tb;
   int unsigned seeds;
   int          pace_limit;
   int          release_spacing;
+  int          row_start_cost;
+  int          header_delay;
+  string       stream_option;
   bit          trace;
   bit          pattern;
   bit          pace_before_due;
@@ -113,6 +116,9 @@ module pace_search_tb;
   int          send_percent;
   int          ready_percent;
   int          hold_percent;
+  int          first_flag;
+  bit          narrow;
+  bit          edge_stream;
 
   task automatic make_stream();
     int max_words;
@@ -122,10 +128,27 @@ module pace_search_tb;
     int order;
     int block_mode;
     int count;
-    int shapes [32];
+    int shapes [128];
     int swap;
     int x;
     int y;
+
+    // Kind of stream: narrow pictures, in which most words are row starts, and
+    // streams that send the 17th word as soon as the first header has arrived
+    case (stream_option)
+      "narrow": begin narrow = 1'b1; edge_stream = 1'b0; end
+      "edge":   begin narrow = 1'b0; edge_stream = 1'b1; end
+      "plain":  begin narrow = 1'b0; edge_stream = 1'b0; end
+      default: begin
+        narrow = draw(4) == 0;
+        edge_stream = !narrow && draw(3) == 0;
+      end
+    endcase
+    if (pattern) begin
+      narrow = 1'b0;
+      edge_stream = 1'b0;
+    end
+    first_flag = edge_stream ? 0 : 1;
 
     send_percent  = chance(50) ? 100 : 30 + draw(70);
     ready_percent = chance(40) ? 100 : 20 + draw(80);
@@ -135,9 +158,15 @@ module pace_search_tb;
       ready_percent = 100;
       hold_percent  = 0;
     end
+    if (edge_stream || (narrow && chance(75)))
+      send_percent = 100;
     max_words     = 1 + draw(24);
     heavy_percent = draw(100);
     row_percent   = draw(30);
+    if (narrow) begin
+      row_percent = chance(50) ? 100 : 70 + draw(31);
+      max_words   = chance(50) ? max_words : 40 + draw(80);
+    end
     max_groups    = chance(50) ? 64 : 1 + draw(16);
     order         = draw(3);
     block_mode    = draw(3);
@@ -155,11 +184,17 @@ module pace_search_tb;
     if (pattern)
       for (int block = 1; block <= BLOCKS; block++)
         block_groups[block] = 1;
+
+    // With first = 0 block 1 needs a release. Its epoch costs at most 4, so
+    // that the 17th word may go as soon as the header has arrived, and the
+    // later epochs hold three words or more, so that rule 2 does not hold it.
     word_total = 0;
-    for (int epoch = 2; epoch <= BLOCKS; epoch++) begin
+    for (int epoch = 1 + first_flag; epoch <= BLOCKS; epoch++) begin
       count = pattern ? (epoch % 8 == 2 ? 8 : 1) : 1 + draw(max_words);
+      if (edge_stream)
+        count = epoch == 1 ? 1 + draw(3) : 3 + draw(max_words);
       for (int index = 0; index < count; index++)
-        if (pattern)
+        if (pattern || (edge_stream && epoch == 1))
           shapes[index] = count == 8 ? 9 : 0;
         else
           shapes[index] = chance(heavy_percent) ? CHEAP + draw(SHAPES - CHEAP) : draw(CHEAP);
@@ -182,9 +217,11 @@ module pace_search_tb;
         word_data[word_total][31:29] = log2_of(shape_h[shapes[index]]) - 2;
         word_data[word_total][59:32] = random_word();
         word_data[word_total][60]    = chance(50);
-        word_data[word_total][61]    = chance(row_percent);
+        word_data[word_total][61]    = edge_stream && epoch == 1 ? index == 0 && chance(50) : chance(row_percent);
         word_data[word_total][62]    = index == count - 1;
         word_cost[word_total]        = shape_cost(shapes[index]);
+        if (word_data[word_total][61] && word_cost[word_total] < row_start_cost)
+          word_cost[word_total] = row_start_cost;
         word_epoch[word_total]       = epoch;
         word_total++;
       end
@@ -199,7 +236,7 @@ module pace_search_tb;
     logic [255:0] beat;
     beat           = '0;
     beat[3:0]      = 4'd1;
-    beat[5]        = block == 1;
+    beat[5]        = block == 1 && first_flag == 1;
     beat[15:8]     = 4 * block_groups[block] - 1;
     beat[28:16]    = 64 * (block % 20);
     beat[119:104]  = 16'h0100;
@@ -216,6 +253,8 @@ module pace_search_tb;
   int  header_hold;
   int  ready_low;
   int  headers;
+  int  header_cycle;
+  int  word_cycle;
   int  finished;
   int  releases;
   int  word_index;
@@ -232,25 +271,31 @@ module pace_search_tb;
 
   // Index of the release word of a block, or a huge value before it is sent
   function automatic int release_of(input int block);
-    if (block <= 1)
+    if (block <= first_flag)
       return -1;
-    if (block - 1 > releases)
+    if (block - first_flag > releases)
       return 1 << 30;
     return release_index[block];
+  endfunction
+
+  // The words sent up to header_delay - 1 cycles after the first header's
+  // beat still count as sent before it
+  function automatic bit header_arrived();
+    return headers > 0 && cycle >= header_cycle + header_delay;
   endfunction
 
   function automatic bit word_allowed();
     int released;
     if (pace + (pace_before_due ? 0 : due_held) > pace_limit)
       return 1'b0;
-    if (headers == 0 && word_index >= 16)
+    if (!header_arrived() && word_index >= 16)
       return 1'b0;
     if (finished < BLOCKS && word_index > release_of(finished + 1) + 16)
       return 1'b0;
     if (headers < BLOCKS && word_index > release_of(headers + 1) + 16)
       return 1'b0;
     if (word_data[word_index][62] && release_spacing > 0) begin
-      released = releases + 2;
+      released = releases + 1 + first_flag;
       if (released - release_spacing - 1 > finished)
         return 1'b0;
     end
@@ -286,6 +331,8 @@ module pace_search_tb;
     header_hold = 0;
     ready_low   = 0;
     headers     = 0;
+    header_cycle = 0;
+    word_cycle  = 0;
     finished    = 0;
     releases    = 0;
     word_index  = 0;
@@ -299,13 +346,25 @@ module pace_search_tb;
       held_cost[block] = 0;
 
     forever begin
-      // Ingress, with headers held back at random
+      // Held costs of epoch 1 fall due when the first header has arrived
+      if (first_flag == 0 && headers > 0 && cycle == header_cycle + header_delay) begin
+        due_next    += held_cost[1];
+        held_cost[1] = 0;
+      end
+      due_held = due_next;
+      due      = due_next;
+      due_next = 0;
+
+      // Ingress, with headers held back at random. The first header of an
+      // edge stream waits for every word that may go ahead of it.
       in_valid = 1'b0;
       if (block_sent <= BLOCKS) begin
         if (group_sent < 0 && header_hold == 0 && chance(hold_percent))
           header_hold = draw(200);
         if (header_hold > 0)
           header_hold--;
+        else if (edge_stream && headers == 0 && word_index < word_total && word_allowed())
+          in_valid = 1'b0;
         else begin
           in_valid = 1'b1;
           in_data  = group_sent < 0 ? header_beat(block_sent) : '0;
@@ -325,22 +384,21 @@ module pace_search_tb;
 
       // Feedback under the rules
       fb_valid = 1'b0;
-      due_held = due_next;
-      due      = due_next;
-      due_next = 0;
       sent     = 1'b0;
       if (word_index < word_total && word_allowed() && chance(send_percent)) begin
         fb_valid = 1'b1;
         fb_data  = word_data[word_index];
         sent     = 1'b1;
-        if (finished < word_epoch[word_index] - 1)
+        if (word_epoch[word_index] == 1 ? !header_arrived() : finished < word_epoch[word_index] - 1)
           held_cost[word_epoch[word_index]] += word_cost[word_index];
         else
           due += word_cost[word_index];
         if (word_data[word_index][62]) begin
           releases++;
-          release_index[releases + 1] = word_index;
+          release_index[releases + first_flag] = word_index;
         end
+        if (word_index == 16)
+          word_cycle = cycle;
         word_index++;
       end
 
@@ -357,6 +415,8 @@ module pace_search_tb;
         aged_cycles++;
       if (in_fire) begin
         if (group_sent < 0) begin
+          if (headers == 0)
+            header_cycle = cycle;
           headers++;
           group_sent = 0;
         end
@@ -406,15 +466,30 @@ module pace_search_tb;
     int unsigned stalled_runs;
     int unsigned largest;
     int unsigned full_runs;
+    int unsigned narrow_runs;
+    int unsigned row_words;
+    int unsigned edge_runs;
+    int unsigned edge_earliest;
 
     first_seed      = 1;
     seeds           = 100;
     pace_limit      = 4;
     release_spacing = 7;
+    row_start_cost  = 2;
+    header_delay    = 2;
+    stream_option   = "mixed";
     void'($value$plusargs("first_seed=%d", first_seed));
     void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("pace_limit=%d", pace_limit));
     void'($value$plusargs("release_spacing=%d", release_spacing));
+    void'($value$plusargs("row_start_cost=%d", row_start_cost));
+    void'($value$plusargs("header_delay=%d", header_delay));
+    void'($value$plusargs("streams=%s", stream_option));
+    if (!(stream_option inside {"mixed", "plain", "narrow", "edge"}) || row_start_cost < 1 || header_delay < 1) begin
+      $display("pace search: bad option, streams=%s row_start_cost=%0d header_delay=%0d", stream_option,
+               row_start_cost, header_delay);
+      $fatal(1);
+    end
     trace     = $test$plusargs("trace");
     pattern   = $test$plusargs("pattern");
     pace_before_due = $test$plusargs("pace_before_due");
@@ -424,6 +499,10 @@ module pace_search_tb;
     stalled_runs = 0;
     largest      = 0;
     full_runs    = 0;
+    narrow_runs  = 0;
+    row_words    = 0;
+    edge_runs    = 0;
+    edge_earliest = 0;
     cycle        = 0;
     for (int unsigned seed = first_seed; seed < first_seed + seeds; seed++) begin
       run_seed(seed);
@@ -440,9 +519,21 @@ module pace_search_tb;
         largest = deepest;
       if (deepest == 16)
         full_runs++;
+      if (narrow) begin
+        narrow_runs++;
+        for (int index = 0; index < word_total; index++)
+          row_words += word_data[index][61];
+      end
+      if (edge_stream) begin
+        edge_runs++;
+        if (word_index > 16 && word_cycle == header_cycle + header_delay)
+          edge_earliest++;
+      end
     end
-    $display("pace search: %0d streams from seed %0d, pace limit %0d, release spacing %0d, %0d cycles",
-             seeds, first_seed, pace_limit, release_spacing, cycle);
+    $display("pace search: %0d streams from seed %0d, pace limit %0d, release spacing %0d, row-start cost %0d, header delay %0d, %0d cycles",
+             seeds, first_seed, pace_limit, release_spacing, row_start_cost, header_delay, cycle);
+    $display("pace search: %0d narrow streams with %0d row-start words, %0d first-header streams, %0d with the 17th word at the earliest cycle",
+             narrow_runs, row_words, edge_runs, edge_earliest);
     $display("pace search: %0d streams dropped words, %0d stalled, largest queue %0d (%0d streams reached it)",
              dropped_runs, stalled_runs, largest, full_runs);
     $display("pace search: the bypass age check held issue in %0d cycles", aged_cycles);
