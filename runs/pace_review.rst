@@ -163,8 +163,11 @@ on a copy of the ``overflow`` case whose word 16 was not marked. With
 16, P of 5), because the sender let the held costs fall due a cycle early. With the
 default it flagged none.
 
-5 Open fault: packets ahead of the first header
-================================================
+5 Packets ahead of the first header
+===================================
+
+5.1 Fault
+---------
 
 The arrival of rule 1 at cycle h + 2 is not enough when configuration packets precede the
 first header. The packets pass the scheduler's queue at about one every two cycles even
@@ -188,9 +191,139 @@ up to 12, taken or held                none     none     none     none
 
 With 28 packets and the output held for 200 cycles the word was still dropped when sent
 190 cycles after the header's beat. With the output taken in every cycle four cycles
-were enough, and with the output held no fixed figure is. A rule that counts the header
-as arrived only after the responses of the packets ahead of it have left was not
-verified, and the search sends no packet before the first header.
+were enough, and with the output held no fixed figure is.
+
+5.2 Changed definition
+----------------------
+
+Let R be the cycle in which the response to the last configuration packet taken before
+the first header leaves the output (``out_valid`` and ``out_ready`` high and
+``out_data[3:0]`` = 2). The first header now counts as arrived in cycle h + 2, or in
+cycle max(h, R) + 2 when packets were taken before it. The hold of the words of epoch 1
+under rule 3 ends at the same point, so their costs fall due in that cycle. Rule 1 and
+the rest of rule 3 are unchanged.
+
+5.3 Why the arrival holds
+-------------------------
+
+The scheduler's queue holds 8 headers and packets in stream order and accepts a push in
+every cycle in which it holds fewer than 8. A packet leaves it only with no block in
+flight and fewer than 20 output beats reserved, and never in the cycle after another
+entry has left. Each packet reserves one output beat, which is returned in the cycle
+after its response leaves. The feedback queue lets words go from the cycle after the
+header is pushed (``first_header_known``). Before that no word has left, so a bypass
+entry is free and the release of block 1 leaves at once.
+
+Let p be the cycle in which the last packet ahead of the header leaves the scheduler's
+queue. Every earlier packet has left by then, so the queue holds at most that packet and
+the header, and has room. A header beat taken before p is in the ingress main register
+by cycle p, because the beat ahead of it there is either that packet, pushed at least two
+cycles before p, or a beat of a bad kind, which is dropped in its first cycle. The
+header is therefore pushed by cycle max(h + 1, p) and known by cycle max(h + 2, p + 1).
+The response to the packet is registered in ``ibc_cfg`` in cycle p + 1 and can pass the
+empty FIFO straight into the output register, so R is at least p + 2. The header is thus
+known no later than max(h + 2, R - 1), at least a cycle before max(h, R) + 2 whenever
+R > h, and exactly at h + 2 otherwise, which is the case that the previous change
+settled. The words of epoch 1 leave from that cycle on, so a sender that charges their
+costs only from the arrival overstates the backlog of the write engine and never
+understates it.
+
+5.4 Runs
+--------
+
+A directed sweep, run in a separate testbench, sent stream A with 0 to 40 packets ahead
+of the header: ``ID`` reads, ``CTU`` writes, ``PIC_W`` writes and a random mix of the
+three, sent with the 16 words or after them, with the output taken in every cycle, held
+for the first 20, 60, 200 or 400 cycles, or held in random stretches of up to 119
+cycles. That is 1,968 streams on each release, with the 17th word at the earliest cycle
+of each reading. The results are given in the following table.
+
+===================================  ==========  ==========  ==========
+Reading                              1.0         1.2         1.3
+===================================  ==========  ==========  ==========
+h + 2 (previous)                     1,272       1,272       1,272
+max(h, R) + 2                        0           0           0
+max(h, R) + 1                        not run     83          not run
+===================================  ==========  ==========  ==========
+
+The figures are streams that dropped a word. R came after h in 1,887 of the streams, and
+in those the header was known at least one cycle before the word, so the R term has a
+cycle to spare. All 83 drops of the last row came from streams with R no later than h,
+which are stream A of section 1. The sweep printed lines such as the following with the
+previous reading::
+
+   DROP kind 0 late 0 hold 0 packets 15: header 7945 last response 7962 word 7947 known 7948
+   sweep gap 2 after_responses 0: 1968 runs, 1272 with drops, 1884 with the last response
+   after the header beat, 1272 of them with drops, least cycles from the header known to the
+   17th word among them -608
+
+``tests/pace_search_tb.sv`` now puts 0 to 40 packets (40 in a fifth of them) ahead of the
+first header of half of the first-header streams of a mixed run, ``ID`` reads in 60% and writes of
+``CTU`` or ``PIC_W`` with their reset values in the rest. The packets go from the start
+or once the 16 words are out, and half of these streams hold the output for up to 300
+cycles from the start. The beats after the header wait for the 17th word, so that no
+block finishes and raises P before it. ``+streams=packets`` gives only such streams,
+``+streams=edge`` first-header streams without packets, and ``+header_after_responses=0``
+the previous reading. ``make pace-search`` checks that
+every first-header stream sends its 17th word at the arrival, that some have packets
+ahead, some 14 or more with a response held, and that one has 40. The runs of ``make
+pace-search`` (2,000 streams), the new run of ``make pace-search-fault`` and the same run
+with ``PACE_OLD_PACKETS=`` (new reading) gave the following table.
+
+==================================  =======  =======  =======  ============  ==========  ==========
+Run                                 Streams  Dropped  Stalled  Deepest       Age check   Cycles
+                                                               queue         held issue
+==================================  =======  =======  =======  ============  ==========  ==========
+release 1.0 RTL, rules kept         2,000    0        0        16 (1,441)    0           35,439,189
+release 1.2 RTL, rules kept         2,000    0        0        16 (1,424)    0           35,767,792
+release 1.3 RTL, rules 1 and 3      2,000    0        0        16 (1,537)    57          35,731,618
+release 1.2, packets, new reading   20       0        0        16 (20)       0           259,858
+release 1.2, packets, h + 2         20       9        2        16 (20)       0           300,620
+==================================  =======  =======  =======  ============  ==========  ==========
+
+The 2,000 streams held 454 first-header streams, all with the 17th word at the arrival,
+222 of them behind packets, 116 behind 14 or more with a response held, and up to 40
+packets. Two of the streams with the previous reading lost a release and stalled. The
+cycles of the three long runs moved from 35,423,254, 35,765,376 and 35,729,202, because
+the first-header streams now draw their packets. The plain, narrow and pattern streams
+are unchanged, and so is every other figure of section 3. ``make pace-search
+PACE_SEEDS=400 && make pace-search-fault`` took 41 s.
+
+Each new check was seen to fail on a bad input. ``PACE_OLD_PACKETS=`` gave
+``pace-search-fault: no drop with the first header counted from its beat behind
+packets``. An earlier state of the search, in which blocks after the header could finish
+at the arrival, sent the 17th word at the arrival in 80 of 93 first-header streams and
+gave ``pace-search: pace_search_1_0 lacks narrow, first-header or packet streams``. The
+coverage line with 39 packets at most, with none behind 14 or more, or with none behind
+packets failed the same check, and the summary of the fault run failed the check of
+``make pace-search``.
+
+5.5 Testbench
+-------------
+
+The sender of ``tb/ibc_rate_tb.sv`` counts the packets taken before the first header and
+starts its count to the arrival at the later of h and the response to the last of them.
+The port monitor does the same from the ports, with the kind of each ingress beat and of
+each output beat. ``+header_after_responses=0`` gives the sender the previous reading,
+and ``+header_delay=N`` still shifts the sender alone.
+
+Every case of the lists but ``workload``, ``mixed_feedback`` and ``stall`` sends two to
+six packets ahead of its first header (``config`` sends four, then two beats of bad
+kinds), and in each of them the arrival moved from h + 2 to R + 2, 1 to 9 cycles later.
+No case sends more than two words before the arrival apart from the marked ones of
+``overflow``, so no figure moved. The twelve runs of each list passed with the cycles of
+section 4: ``design.json`` on ``rtl/``, ``design_wrap.json`` on release 1.2's RTL and
+``design_stall.json`` on release 1.3's RTL through ``make stall-probe``, which found no
+probe error and an age check holding issue in 683 cycles of the ``stall`` case. The
+sign-off command's bench passed 15 of 15 items on all three configurations, with
+``throughput_pct`` 105.42 and ``throughput_mixed_pct`` 106.70.
+
+The monitor's new arrival was tried on the copy of ``overflow`` whose word 16 was not
+marked, which has six packets ahead of its first header. With
+``+header_after_responses=0`` it flagged 5 unmarked words against rule 3 (words 12 to
+16, P of 13), because the sender let the held costs of epoch 1 fall due at h + 2. With the
+default it flagged none. The copy fails its ``STATUS`` responses under both readings,
+because they expect word 16 to be dropped ahead of the header.
 
 6 Not checked
 =============
@@ -203,3 +336,12 @@ Verilator) passed 15 of 15 items on all three configurations with the workload f
 above. The testbench was not run on netlists. The stall of stream B after a dropped
 release was seen in the search, not in the review's own stream, in which block 2 did not
 finish on release 1.0 either.
+
+For the packets ahead of the first header, the sweep and the search sent ``ID`` reads and
+writes of ``CTU`` and ``PIC_W`` with their reset values. Writes that change a register, the
+other registers, packets with an unknown address and beats of bad kinds between the
+packets were not sent, and only the ``config`` case puts bad kinds between its packets
+and its first header. A reset among the packets was not tried. The sweep is not kept in
+the project, and the search sends the beats after the first header only once the 17th
+word is out, so blocks that finish at the arrival are met only in the testbench cases.
+The reading max(h, R) + 1 was swept on release 1.2 alone.

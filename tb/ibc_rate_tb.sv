@@ -90,6 +90,7 @@ module ibc_rate_tb;
   string          spacing_option;
   int             row_start_cost;
   int             header_delay;
+  bit             header_after_responses;
   bit             measure;
   bit             mixed_feedback;
   bit             reset_pair;
@@ -314,6 +315,9 @@ module ibc_rate_tb;
   int  start_cycle;
   int  first_header_cycle;
   real first_header_ns;
+  int  packets_taken;
+  int  packets_ahead;
+  int  response_cycle;
   real last_result_ns;
   int  accept_cycle  [BLOCK_DEPTH];
   int  release_cycle [BLOCK_DEPTH];
@@ -344,6 +348,9 @@ module ibc_rate_tb;
     start_cycle        = cycle;
     first_header_cycle = 0;
     first_header_ns    = 0.0;
+    packets_taken      = 0;
+    packets_ahead      = 0;
+    response_cycle     = 0;
     last_result_ns     = 0.0;
     late_decided       = -1;
     late_release       = 1'b0;
@@ -404,9 +411,20 @@ module ibc_rate_tb;
   endfunction
 
   // The first header counts as arrived some cycles after its beat is taken, because the words queued ahead of it
-  // can leave only once it is decoded.
+  // can leave only once it is decoded. Configuration packets ahead of it hold it in the ingress, so the count
+  // starts no earlier than the cycle in which the response to the last of them leaves.
   function automatic bit header_arrived(input int at_cycle);
-    return headers_accepted > 0 && at_cycle >= first_header_cycle + header_delay;
+    int start;
+    if (headers_accepted == 0)
+      return 1'b0;
+    start = first_header_cycle;
+    if (header_after_responses) begin
+      if (responses_taken < packets_ahead)
+        return 1'b0;
+      if (packets_ahead > 0 && response_cycle > start)
+        start = response_cycle;
+    end
+    return at_cycle >= start + header_delay;
   endfunction
 
   // Whether a feedback word may go out now under the pace rules of the interface
@@ -518,6 +536,9 @@ module ibc_rate_tb;
     header_delay   = HEADER_DELAY;
     void'($value$plusargs("row_start_cost=%d", row_start_cost));
     void'($value$plusargs("header_delay=%d", header_delay));
+    header_after_responses = 1'b1;
+    if ($test$plusargs("header_after_responses=0"))
+      header_after_responses = 1'b0;
     random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 64'h2545_f491_4f6c_dd1d;
 
     mixed_feedback = test_name == "mixed_feedback";
@@ -543,11 +564,12 @@ module ibc_rate_tb;
 
     // A reset run plays NAME_a, resets in mid-traffic, then plays NAME_b
     reset_pair = !case_exists(test_name) && case_exists({test_name, "_a"});
-    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns%s%s%s",
+    $display("test %s: valid %s, ready %s, feedback %s, period %0.3f ns%s%s%s%s",
              test_name, valid_policy, ready_policy, feedback_policy, period_ns,
              spacing_rule ? "" : ", release spacing off",
              row_start_cost == ROW_START_COST ? "" : $sformatf(", row-start cost %0d", row_start_cost),
-             header_delay == HEADER_DELAY ? "" : $sformatf(", header delay %0d", header_delay));
+             header_delay == HEADER_DELAY ? "" : $sformatf(", header delay %0d", header_delay),
+             header_after_responses ? "" : ", first header counted from its beat alone");
     if (spacing_option != "on" && spacing_option != "off")
       report($sformatf("release_spacing=%s: the value must be on or off", spacing_option));
     if (row_start_cost < 1 || header_delay < 1)
@@ -702,8 +724,11 @@ module ibc_rate_tb;
           if (headers_accepted == 1) begin
             first_header_cycle = cycle;
             first_header_ns    = $realtime / 1ns;
+            packets_ahead      = packets_taken;
           end
         end
+        else if (headers_accepted == 0 && (in_data[3:0] == 4'd2 || in_data[3:0] == 4'd3))
+          packets_taken++;
         if (blocks_accepted < block_total && ingress_count == block_last_index[blocks_accepted + 1]) begin
           blocks_accepted++;
           accept_cycle[blocks_accepted] = cycle;
@@ -764,6 +789,9 @@ module ibc_rate_tb;
   int          monitor_releases;
   int          monitor_headers;
   int          monitor_header_wait;
+  int          monitor_packets;
+  int          monitor_responses;
+  bit          monitor_counting;
   bit          monitor_arrived;
   int          monitor_finished;
   int          monitor_first;
@@ -786,6 +814,9 @@ module ibc_rate_tb;
     monitor_releases = 0;
     monitor_headers  = 0;
     monitor_header_wait = 0;
+    monitor_packets  = 0;
+    monitor_responses = 0;
+    monitor_counting = 1'b0;
     monitor_arrived  = 1'b0;
     monitor_finished = 0;
     monitor_first    = 0;
@@ -921,7 +952,6 @@ module ibc_rate_tb;
           monitor_groups = (int'(in_data[15:8]) + LANES) / LANES;
           if (monitor_headers == 0) begin
             monitor_first       = int'(in_data[5]);
-            monitor_header_wait = HEADER_DELAY;
             for (int number = 1; number <= monitor_releases; number++)
               if (number + monitor_first > RELEASE_SPACING && spacing_rule)
                 monitor_flag(monitor_release_word[number], 2,
@@ -929,6 +959,16 @@ module ibc_rate_tb;
           end
           monitor_headers++;
         end
+        else if (monitor_headers == 0 && (in_data[3:0] == 4'd2 || in_data[3:0] == 4'd3))
+          monitor_packets++;
+      end
+
+      // Count to arrival from the first header or the response to the last packet ahead of it, whichever is later
+      if (out_valid === 1'b1 && out_ready === 1'b1 && out_data[3:0] == 4'd2)
+        monitor_responses++;
+      if (monitor_headers > 0 && !monitor_counting && monitor_responses >= monitor_packets) begin
+        monitor_counting    = 1'b1;
+        monitor_header_wait = HEADER_DELAY;
       end
 
       // The first header has arrived for the words of the next cycle, and the held costs of epoch 1 fall due there
@@ -990,8 +1030,11 @@ module ibc_rate_tb;
       done_cycle[blocks_done] = cycle;
       last_result_ns          = $realtime / 1ns;
     end
-    if (expected[3:0] == 4'd2)
+    if (expected[3:0] == 4'd2) begin
       responses_taken++;
+      if (headers_accepted == 0 || responses_taken <= packets_ahead)
+        response_cycle = cycle;
+    end
     expected_count++;
   endtask
 

@@ -10,19 +10,23 @@ PACE_SUMMARY  = ^pace search: 0 streams dropped words, 0 stalled, largest queue
 PACE_STALLED  = ^pace search: [0-9]+ streams dropped words, [1-9][0-9]* stalled
 PACE_HELD     = ^pace search: the bypass age check held issue in [1-9][0-9]* cycles
 PACE_DROPPED  = ^pace search: [1-9][0-9]* streams dropped words
-PACE_COVERED  = ^pace search: [1-9][0-9]* narrow streams with [1-9][0-9]* row-start words, ([1-9][0-9]*) first-header streams, \1 with the 17th word
+PACE_COVERED  = ^pace search: [1-9][0-9]* narrow streams with [1-9][0-9]* row-start words, ([1-9][0-9]*) first-header streams, \1 with the 17th word at the earliest cycle, [1-9][0-9]* behind configuration packets, [1-9][0-9]* of them behind 14 or more with a response held, up to 40 packets$$
 
 pace_run = $(call SIMULATOR,pace_search_tb,$(SIMULATOR_TIMESCALE) $(PACE_BENCH) $(1) +seeds=$(2) $(3))
 
-# The earlier readings of the rules, a row start at its own cost and the
-# first header counted as arrived in the cycle after its beat
-PACE_OLD_ROW    ?= +row_start_cost=1
-PACE_OLD_HEADER ?= +header_delay=1
+# The earlier readings of the rules, a row start at its own cost, the first
+# header counted as arrived in the cycle after its beat, and counted from its
+# beat even with configuration packets ahead of it
+PACE_OLD_ROW     ?= +row_start_cost=1
+PACE_OLD_HEADER  ?= +header_delay=1
+PACE_OLD_PACKETS ?= +header_after_responses=0
 
 # The random streams must hold narrow pictures and first-header streams, and
-# the 17th word of each of the latter must go at the earliest cycle
+# the 17th word of each of the latter must go at the earliest cycle. Some of
+# them must have up to 40 configuration packets ahead of the first header,
+# and responses held at the output.
 pace_covered = @grep -Eq '$(PACE_COVERED)' $(BUILD)/logs/$(1).log \
-	    || { echo "pace-search: $(1) lacks narrow or first-header streams"; exit 1; }
+	    || { echo "pace-search: $(1) lacks narrow, first-header or packet streams"; exit 1; }
 
 # Both releases' RTL, every stream keeping the three rules of interface 4.3:
 # no word may drop, no run may stall, the random streams must fill the queue,
@@ -61,8 +65,9 @@ pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(call wrap_files,$
 # pattern streams when the pace count is read before the held costs of the
 # cycle are added (DR-34). Under the earlier readings of rules 1 and 3 the
 # narrow streams must drop words and stall on a dropped release, and the
-# first-header streams must drop words. The runs end normally, so their
-# summaries are checked.
+# first-header streams must drop words, and so must the streams with packets
+# ahead of the first header when it is counted from its beat alone. The runs
+# end normally, so their summaries are checked.
 pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+streams=plain +release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing.log
@@ -84,3 +89,7 @@ pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_header.log
 	@grep -Eq '$(PACE_DROPPED)' $(BUILD)/logs/pace_search_header.log \
 	    || { echo "pace-search-fault: no drop with the first header counted a cycle early"; exit 1; }
+	$(call run_stage,pace_search_packets,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=packets $(PACE_OLD_PACKETS)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_packets.log
+	@grep -Eq '$(PACE_DROPPED)' $(BUILD)/logs/pace_search_packets.log \
+	    || { echo "pace-search-fault: no drop with the first header counted from its beat behind packets"; exit 1; }

@@ -46,6 +46,7 @@ module pace_search_tb;
   int          release_spacing;
   int          row_start_cost;
   int          header_delay;
+  bit          header_after_responses;
   string       stream_option;
   bit          trace;
   bit          pattern;
@@ -119,6 +120,9 @@ module pace_search_tb;
   int          first_flag;
   bit          narrow;
   bit          edge_stream;
+  int          packet_total;
+  bit          packets_late;
+  int          packet_address [64];
 
   task automatic make_stream();
     int max_words;
@@ -136,9 +140,10 @@ module pace_search_tb;
     // Kind of stream: narrow pictures, in which most words are row starts, and
     // streams that send the 17th word as soon as the first header has arrived
     case (stream_option)
-      "narrow": begin narrow = 1'b1; edge_stream = 1'b0; end
-      "edge":   begin narrow = 1'b0; edge_stream = 1'b1; end
-      "plain":  begin narrow = 1'b0; edge_stream = 1'b0; end
+      "narrow":  begin narrow = 1'b1; edge_stream = 1'b0; end
+      "edge":    begin narrow = 1'b0; edge_stream = 1'b1; end
+      "packets": begin narrow = 1'b0; edge_stream = 1'b1; end
+      "plain":   begin narrow = 1'b0; edge_stream = 1'b0; end
       default: begin
         narrow = draw(4) == 0;
         edge_stream = !narrow && draw(3) == 0;
@@ -226,6 +231,19 @@ module pace_search_tb;
         word_total++;
       end
     end
+
+    // Configuration packets ahead of the first header of half the first-header
+    // streams of a mixed run, ID reads and writes of CTU and PIC_W with their reset values,
+    // sent from the start or once the 16 words are out. The beats after the
+    // header wait for the 17th word, so that no block finishes before it.
+    packet_total = 0;
+    packets_late = 1'b0;
+    if (stream_option == "packets" || (edge_stream && stream_option == "mixed" && chance(50))) begin
+      packet_total = chance(20) ? 40 : draw(41);
+      packets_late = chance(50);
+    end
+    for (int packet = 0; packet < packet_total; packet++)
+      packet_address[packet] = chance(60) ? 0 : 1 + draw(2);
   endtask
 
   // ==========================================================================
@@ -243,6 +261,16 @@ module pace_search_tb;
     return beat;
   endfunction
 
+  function automatic logic [255:0] packet_beat(input int packet);
+    logic [255:0] beat;
+    beat          = '0;
+    beat[3:0]     = packet_address[packet] == 0 ? 4'd3 : 4'd2;
+    beat[15:8]    = packet;
+    beat[23:16]   = packet_address[packet];
+    beat[63:32]   = packet_address[packet] == 1 ? 32'd2 : 32'd1920;
+    return beat;
+  endfunction
+
   // ==========================================================================
   // One run
   // ==========================================================================
@@ -254,6 +282,10 @@ module pace_search_tb;
   int  ready_low;
   int  headers;
   int  header_cycle;
+  int  packets_sent;
+  int  responses;
+  int  response_cycle;
+  bit  response_held;
   int  word_cycle;
   int  finished;
   int  releases;
@@ -278,10 +310,25 @@ module pace_search_tb;
     return release_index[block];
   endfunction
 
-  // The words sent up to header_delay - 1 cycles after the first header's
-  // beat still count as sent before it
+  // The first header arrives header_delay cycles after its beat, or after the
+  // response to the last packet ahead of it if that leaves later. Words sent
+  // before then still count as sent before it.
+  function automatic int arrival_cycle();
+    int start;
+    if (headers == 0)
+      return 1 << 30;
+    start = header_cycle;
+    if (header_after_responses && packet_total > 0) begin
+      if (responses < packet_total)
+        return 1 << 30;
+      if (response_cycle > start)
+        start = response_cycle;
+    end
+    return start + header_delay;
+  endfunction
+
   function automatic bit header_arrived();
-    return headers > 0 && cycle >= header_cycle + header_delay;
+    return cycle >= arrival_cycle();
   endfunction
 
   function automatic bit word_allowed();
@@ -304,6 +351,8 @@ module pace_search_tb;
 
   task automatic run_seed(input int unsigned seed);
     bit          in_fire;
+    bit          packet_fire;
+    bit          response_fire;
     bit          out_last;
     bit          sent;
     int          due;
@@ -332,6 +381,10 @@ module pace_search_tb;
     ready_low   = 0;
     headers     = 0;
     header_cycle = 0;
+    packets_sent = 0;
+    responses   = 0;
+    response_cycle = 0;
+    response_held = 1'b0;
     word_cycle  = 0;
     finished    = 0;
     releases    = 0;
@@ -344,10 +397,12 @@ module pace_search_tb;
     stalled     = 1'b0;
     for (int block = 0; block <= BLOCKS + 1; block++)
       held_cost[block] = 0;
+    if (packet_total > 0 && chance(50))
+      ready_low = 1 + draw(300);
 
     forever begin
       // Held costs of epoch 1 fall due when the first header has arrived
-      if (first_flag == 0 && headers > 0 && cycle == header_cycle + header_delay) begin
+      if (first_flag == 0 && cycle == arrival_cycle()) begin
         due_next    += held_cost[1];
         held_cost[1] = 0;
       end
@@ -358,12 +413,20 @@ module pace_search_tb;
       // Ingress, with headers held back at random. The first header of an
       // edge stream waits for every word that may go ahead of it.
       in_valid = 1'b0;
-      if (block_sent <= BLOCKS) begin
+      if (packets_sent < packet_total) begin
+        if (!packets_late || !(word_index < word_total && word_allowed())) begin
+          in_valid = 1'b1;
+          in_data  = packet_beat(packets_sent);
+        end
+      end
+      else if (block_sent <= BLOCKS) begin
         if (group_sent < 0 && header_hold == 0 && chance(hold_percent))
           header_hold = draw(200);
         if (header_hold > 0)
           header_hold--;
         else if (edge_stream && headers == 0 && word_index < word_total && word_allowed())
+          in_valid = 1'b0;
+        else if (packet_total > 0 && headers > 0 && word_index <= 16)
           in_valid = 1'b0;
         else begin
           in_valid = 1'b1;
@@ -403,6 +466,10 @@ module pace_search_tb;
       end
 
       in_fire  = in_valid && in_ready;
+      packet_fire = in_fire && packets_sent < packet_total;
+      response_fire = out_ready && out_valid && out_data[3:0] == 4'd2;
+      if (out_valid && !out_ready && packet_total > 0 && !header_arrived())
+        response_held = 1'b1;
       out_last = out_ready && out_valid && out_data[3:0] == 4'd1 && out_data[4];
       @(posedge clk);
       #0.1;
@@ -413,7 +480,13 @@ module pace_search_tb;
         deepest = dut.u_fb.queue_count;
       if (!dut.u_fb.bypass_age_ok)
         aged_cycles++;
-      if (in_fire) begin
+      if (response_fire) begin
+        responses++;
+        response_cycle = cycle;
+      end
+      if (packet_fire)
+        packets_sent++;
+      else if (in_fire) begin
         if (group_sent < 0) begin
           if (headers == 0)
             header_cycle = cycle;
@@ -441,7 +514,7 @@ module pace_search_tb;
                  dut.u_fb.queue_count, dut.u_fb.bypass_count, pace, sent, word_index, headers, finished, releases,
                  dut.u_fb.feedback_drop_pulse, dut.u_fb.pick_valid, dut.u_fb.pick_epoch, dut.u_fb.done_epoch,
                  dut.u_fb.next_block, dut.u_fb.queue_pop);
-      quiet = in_fire || out_last || sent ? 0 : quiet + 1;
+      quiet = in_fire || out_last || response_fire || sent ? 0 : quiet + 1;
       cycle++;
       if (finished == BLOCKS && word_index == word_total)
         break;
@@ -470,6 +543,9 @@ module pace_search_tb;
     int unsigned row_words;
     int unsigned edge_runs;
     int unsigned edge_earliest;
+    int unsigned packet_runs;
+    int unsigned packet_held_runs;
+    int unsigned packet_most;
 
     first_seed      = 1;
     seeds           = 100;
@@ -485,7 +561,8 @@ module pace_search_tb;
     void'($value$plusargs("row_start_cost=%d", row_start_cost));
     void'($value$plusargs("header_delay=%d", header_delay));
     void'($value$plusargs("streams=%s", stream_option));
-    if (!(stream_option inside {"mixed", "plain", "narrow", "edge"}) || row_start_cost < 1 || header_delay < 1) begin
+    header_after_responses = !$test$plusargs("header_after_responses=0");
+    if (!(stream_option inside {"mixed", "plain", "narrow", "edge", "packets"}) || row_start_cost < 1 || header_delay < 1) begin
       $display("pace search: bad option, streams=%s row_start_cost=%0d header_delay=%0d", stream_option,
                row_start_cost, header_delay);
       $fatal(1);
@@ -503,6 +580,9 @@ module pace_search_tb;
     row_words    = 0;
     edge_runs    = 0;
     edge_earliest = 0;
+    packet_runs  = 0;
+    packet_held_runs = 0;
+    packet_most  = 0;
     cycle        = 0;
     for (int unsigned seed = first_seed; seed < first_seed + seeds; seed++) begin
       run_seed(seed);
@@ -526,14 +606,22 @@ module pace_search_tb;
       end
       if (edge_stream) begin
         edge_runs++;
-        if (word_index > 16 && word_cycle == header_cycle + header_delay)
+        if (word_index > 16 && word_cycle == arrival_cycle())
           edge_earliest++;
       end
+      if (packet_total > 0) begin
+        packet_runs++;
+        if (packet_total >= 14 && response_held)
+          packet_held_runs++;
+        if (packet_total > packet_most)
+          packet_most = packet_total;
+      end
     end
-    $display("pace search: %0d streams from seed %0d, pace limit %0d, release spacing %0d, row-start cost %0d, header delay %0d, %0d cycles",
-             seeds, first_seed, pace_limit, release_spacing, row_start_cost, header_delay, cycle);
-    $display("pace search: %0d narrow streams with %0d row-start words, %0d first-header streams, %0d with the 17th word at the earliest cycle",
-             narrow_runs, row_words, edge_runs, edge_earliest);
+    $display("pace search: %0d streams from seed %0d, pace limit %0d, release spacing %0d, row-start cost %0d, header delay %0d%s, %0d cycles",
+             seeds, first_seed, pace_limit, release_spacing, row_start_cost, header_delay,
+             header_after_responses ? "" : " from the beat alone", cycle);
+    $display("pace search: %0d narrow streams with %0d row-start words, %0d first-header streams, %0d with the 17th word at the earliest cycle, %0d behind configuration packets, %0d of them behind 14 or more with a response held, up to %0d packets",
+             narrow_runs, row_words, edge_runs, edge_earliest, packet_runs, packet_held_runs, packet_most);
     $display("pace search: %0d streams dropped words, %0d stalled, largest queue %0d (%0d streams reached it)",
              dropped_runs, stalled_runs, largest, full_runs);
     $display("pace search: the bypass age check held issue in %0d cycles", aged_cycles);
