@@ -276,13 +276,13 @@ the following table.
    * - DR-33
      - serious
      - On both releases the write engine writes an entry of epoch e only while the last block to finish its map reads is at most e + 6, and block e + 8 issues only once no entry of epoch e is left. With one costly word for each block of four candidates, released up to sixteen blocks ahead as the word bounds allowed, the engine fell eight epochs behind and both waited for good: in pace search seed 159 the entry of epoch 17 was unwritten when block 24 made its last map read, and block 25 never issued.
-     - Rule 2 of interface 4.3 (a release only after the block eight before it has finished) keeps the sender out of it. The hardware is unchanged; an issue check at seven epochs would remove the stall and is left to a hardware release.
-     - ``make pace-search`` (no stall in 4,000 streams) and ``make pace-search-fault`` (the stall without rule 2)
+     - Rule 2 of interface 4.3 (a release only after the block eight before it has finished) keeps a sender to releases 1.0 to 1.2 out of it. Release 1.3 removes it in hardware: a block issues only while no entry is seven or more epochs older, so the engine's window always holds an unwritten entry (specification 4.4), built in metal on eleven spare gates (``runs/eco_stall.rst``). Rule 2 is then not needed.
+     - ``stall`` case (stops release 1.2 for good, ``make stall-fault``; passes on release 1.3), the write-window probe in every run of the release 1.3 list (``make stall-probe``), ``make pace-search`` (release 1.3 with rules 1 and 3 alone: no drop or stall in 2,000 and 20 pattern streams), ``make pace-search-fault`` (the stall of release 1.2 without rule 2), the sign-off of ``signoff/ibc_rate_stall.toml`` (``runs/signoff_release.rst``, release 1.3)
    * - DR-34
      - serious
      - Rule 3 as first written read the pace count at the start of the cycle, so a release sent in the cycle after its block finished went before that block's held costs were counted. Eight words of cost 8 and six one-word epochs held behind a block, then the release of the block eight ahead, stalled the block as in DR-33.
      - Rule 3 adds the held costs that fall due in a cycle before the count is compared.
-     - pattern streams of ``make pace-search`` (no stall) and ``make pace-search-fault`` (17 of 20 stall with the first reading)
+     - pattern streams of ``make pace-search`` (no stall) and ``make pace-search-fault`` (20 of 20 stall with the first reading, 17 of 20 before the streams were made steady, DR-37)
    * - DR-35
      - serious
      - With ``first`` = 1 block 1 has no release, so the word bound after a release did not cover the words sent while block 1 was in flight: 17 words behind a first block of 256 candidates drop the last.
@@ -293,3 +293,52 @@ the following table.
      - The third word bound (16 words after the last release whose header has not arrived) needs the headers, which mode decision does not see, and is implied by the bound after the release of an unfinished block. Specification section 2 named a free bypass entry as a condition of issue, where the condition is the bypass age.
      - The bound was removed from interface 4.3 and section 2 corrected.
      - none needed
+
+8 Findings on release 1.3
+=========================
+
+The stall case, the write-window probe, the hand-made mutants of the age check and an
+independent review of release 1.3's rules, made from the requirements, the
+specification and the interface alone, gave the findings of the following table. The
+review built streams that keep rules 1 and 3 as they then read and ran them on the RTL
+of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-37
+     - serious
+     - A picture one CU wide per CTU row makes every feedback word a row start. Cost-1 words sent at one a cycle, which rule 3 allowed, fill the queue because each row-start word waits until the engine has started the entry before it, so they leave one in two cycles: 85 of 200 words were dropped at CTU 32 and 15 of 60 at CTU 128. Where the dropped word was a release, its block never issued and the block stopped for good. Every release from 1.1 has the wait.
+     - Rule 3 charges a row-start word at least 2 (interface 4.3, derived in specification 4.4). The hardware is unchanged.
+     - narrow streams of ``make pace-search`` (no drop), ``make pace-search-fault`` (drops with the cost of 1), ``runs/pace_review.rst``
+   * - DR-38
+     - serious
+     - Sixteen words before a first header with ``first`` = 0, then a 17th in the cycle after the header's beat was taken: the 16 words leave only once the scheduler has the header, in the second cycle after its beat, so the 17th found a full queue and was dropped. With the header counted two cycles after its beat, the testbench then found that configuration packets ahead of the header delay it further: with 14 or more ID reads ahead the 17th word sent two cycles after the beat was dropped, and with 28 packets and the output held, even 190 cycles after it.
+     - The first header counts as arrived two cycles after the cycle in which its beat is taken, or, with configuration packets ahead of it, two cycles after the later of that cycle and the cycle in which the last of their responses leaves the output (interface 4.3).
+     - first-header streams of ``make pace-search``, with and without packets ahead, and ``make pace-search-fault`` (both earlier readings drop), ``runs/pace_review.rst``
+   * - DR-39
+     - minor
+     - The rules did not say from which cycle after reset they count. A word sent before the core reset ends is ignored (interface 8), and a lost release stops the block for good.
+     - The rules count from the first cycle after the core reset ends, and say that a word sent earlier is lost.
+     - testbench sender and monitor, which start after the reset edges
+   * - DR-40
+     - minor
+     - The pattern streams of the pace search set their output and header-hold percentages before drawing them again, so they were not the steady streams that their description gave.
+     - The percentages are set after the draws. The corrected streams stall release 1.2 in all 20 runs with the first reading of rule 3 and without rule 2, and pass with the rules.
+     - ``make pace-search``, ``make pace-search-fault`` (``runs/stall_case.rst``)
+   * - DR-41
+     - minor
+     - Of sixteen hand-made mutants of the age check, two (the issue lookahead removed or swapped) let a block issue one epoch early beside an entry seven epochs older, and no run of the testbench list showed it at the ports, because the engine wrote the entry before the block's last map read.
+     - The stall probe checks the age register against the rule of release 1.3 in every cycle and catches both. The ports alone do not show them.
+     - ``make stall-probe``, ``tests/stall_mutants.sh`` (``runs/stall_case.rst``, section 7)
+   * - DR-42
+     - minor
+     - The ``ID`` register reads 0x4942_0104 on every release, so a sender cannot tell release 1.3, which needs no release spacing, from the earlier ones.
+     - Open. A change of the constant in metal was not made. A sender that serves every release keeps rule 2 (integration notes, section 11).
+     - none

@@ -266,3 +266,74 @@ same way until the header arrives.
 The block still flags and counts a dropped word in ``STATUS.fb_overflow`` and
 ``FB_DROPS``. A parent that keeps the rules can check both at the end of a picture.
 
+
+11 Release 1.3
+==============
+
+Release 1.3 closes design review DR-33 in hardware. A block now issues only while no
+bypass entry is seven or more epochs older than it, one epoch sooner than before, so the
+write engine and the issue of blocks can no longer wait on each other for good
+(specification 4.3 and 4.4). The frozen RTL stays as released, and the build applies the
+change as a second patch (``eco/write_stall.patch``) after the generation-wrap patch. The
+layout is the delivered database of release 1.1 with eleven more spare gates wired in,
+in metal alone (``runs/eco_stall.rst``).
+
+The following table lists what changes for the integrator.
+
+=======================  ===============================================================
+Item                     Change
+=======================  ===============================================================
+Feedback pace            rules 1 and 3 of the interface, section 4.3. Rule 2 (release
+                         spacing) is needed by releases 1.0 to 1.2 only; a sender that
+                         keeps it works with every release. Rules 1 and 3 were also
+                         tightened for every release: a row-start word costs at least
+                         2, the first header counts as arrived two cycles after its
+                         beat or after the last response to the packets ahead of it,
+                         and the counts start when the core reset ends
+Results                  unchanged: every run of the testbench list gives release
+                         1.2's beats and cycle counts with rule 2 kept
+Throughput and latency   unchanged with rule 2 kept. Without it the workload measures
+                         105.85% (105.42% with it), with the same latency margin of 9
+                         cycles, and the workload with a word for every CU 106.53%
+                         (106.70%) (``runs/stall_case.rst``)
+Pins, outline, LEF       the same die, pins and pin order (sign-off frozen check)
+Netlist                  eleven spare cells of the group ``lanes0`` now carry logic;
+                         no cell was added, moved, resized or removed, and 18 nets
+                         were rerouted
+Scan and clock           unchanged: no spare flip-flop is used, and the 16 chains and
+                         the tree are release 1.0's
+Timing models            port arcs within 0.02 ps of release 1.1 at SS and FF. The SS
+                         model's minimum period is 0.25 ps longer (+12.2 ps of
+                         internal setup slack left)
+Identification           ``ID`` still reads 0x4942_0104, so the block does not tell
+                         release 1.3 from the earlier ones. A sender that must serve
+                         every release keeps rule 2
+=======================  ===============================================================
+
+A sender to release 1.3 needs the state of the following table. It drops the count of
+blocks in flight and the release check of section 10, but without rule 2 up to 17 blocks
+can be released and not finished (16 words after the release of the oldest, each of
+them a release), so its block record is deeper.
+
+=====================  ========  ===========================================================
+State                  Width     Use
+=====================  ========  ===========================================================
+block record           17 x 13   one entry for each block whose release was sent (block 1
+                       bits      counts when its header has ``first`` = 1) and which has
+                                 not finished, oldest first: the words sent since its
+                                 release (5 bits, at most 16 for the oldest) and the cost
+                                 of the words of the next epoch (8 bits). The entry is
+                                 removed when the block finishes
+P                      8 bits    pace count of rule 3, at most 4 + 16 x 8
+packets ahead          8 bits    configuration packets taken before the first header after
+                                 reset whose responses have not left; the header counts as
+                                 arrived two cycles after its beat and after this count
+                                 reaches zero
+=====================  ========  ===========================================================
+
+The cycle is that of section 10 without the check of blocks in flight: the sender adds
+to P the cost recorded for the block that finished in the previous cycle, and may then
+send a word if P is at most 4 and the oldest block's word count is below 16. A word
+with ``row_start`` = 1 adds at least 2. The counts start in the first cycle after the
+core reset ends (section 8 of the interface), and a sender to an earlier release keeps
+the same packet count and row-start cost beside the state of section 10.

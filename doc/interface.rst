@@ -187,24 +187,32 @@ order.
 4.3 Feedback pace
 -----------------
 
-Words are never dropped if mode decision keeps the three rules below. They use only its
-own words, the cycle count, the first header and the result beats that leave the
-output. A result beat leaves in the cycle in which ``out_valid`` and ``out_ready`` are
-both high, and a block has finished when its last beat has left.
+Words are never dropped if mode decision keeps the rules below (rules 1 and 3 for
+release 1.3, all three for the earlier releases). They use only its own words, the
+cycle count, the first header and the result beats that leave the output. The cycles
+count from the first cycle after the core reset ends (section 8), and a word sent
+earlier is lost. A result beat leaves in the cycle in which ``out_valid`` and
+``out_ready`` are both high, and a block has finished when its last beat has left. The
+first header after reset counts as arrived two cycles after the cycle in which its beat
+is taken (``in_valid`` and ``in_ready`` high), or, if configuration packets were taken
+before it, two cycles after the later of that cycle and the cycle in which the response
+to the last of those packets leaves the output.
 
 1. Word bounds. At most 16 words are sent before the first header after reset has
    arrived, and at most 16 after the release of a block that has not finished. When the
    first header has ``first`` = 1, block 1 counts as released before the first word.
-2. Release spacing. The release of block k is sent only after block k - 8 has finished.
+2. Release spacing (releases 1.0 to 1.2). The release of block k is sent only after
+   block k - 8 has finished. Release 1.3 needs no release spacing, and a sender to it
+   keeps rules 1 and 3 alone.
 3. Write cycles. Each word has a cost c, the number of 32 x 32 map tiles (aligned to
    multiples of 32 luma samples) that the CU overlaps without covering them, or 1 when
-   there is none. A word of epoch k is held until block k - 1 has finished (a word of
-   epoch 1 until the first header has arrived). A word falls due in the cycle in which
-   it is sent, or, if it is held then, in the cycle after the one that ends its hold.
-   Mode decision keeps a count P, zero after reset, which in every cycle rises by the
-   costs of the words that fall due in it and then falls by one unless it is zero. A
-   word may be sent only in a cycle in which P, with the costs of the held words that
-   fall due in that cycle added, is at most 4.
+   there is none. A word with ``row_start`` = 1 costs at least 2. A word of epoch k is
+   held until block k - 1 has finished (a word of epoch 1 until the first header has
+   arrived). A word falls due in the cycle in which it is sent, or, if it is held then,
+   in the cycle after the one that ends its hold. Mode decision keeps a count P, zero
+   after reset, which in every cycle rises by the costs of the words that fall due in it
+   and then falls by one unless it is zero. A word may be sent only in a cycle in which
+   P, with the costs of the held words that fall due in that cycle added, is at most 4.
 
 The costs of the usual CU shapes are given in the following table. Positions are
 offsets inside the CTU.
@@ -224,7 +232,9 @@ CU                                               Cost c       Words a cycle at m
 
 The costliest shapes (cost 8) can be sent at one word in eight cycles, 132.5 million
 words a second at 1.0604 GHz, which is the rate at which the block writes them. A mix
-of shapes is sent at one cost unit a cycle on average. The count lets a word go out
+of shapes is sent at one cost unit a cycle on average. Row-start words leave the queue
+at most one in two cycles, because each waits for the write engine to start the entry
+before it (specification 4.3), so in pictures one CU wide they go at one in two cycles. The count lets a word go out
 while up to four cost units of earlier words are still due, and held words, which add
 to P only when their hold ends, can go out one a cycle within the word bounds. Rule 3
 needs, beside the word counts of rule 1, the sum of the costs of the words sent since
@@ -232,9 +242,15 @@ each unfinished block's release, so that the costs of the held words can be adde
 the block finishes. The integration notes give the counter in port terms.
 
 The rules are derived in specification 4.4. A stream that breaks them can lose words:
-an epoch of sixteen ternary CUs sent as early as rule 1 allows drops words, and a stream
-of one costly word for each block of four candidates, released sixteen blocks ahead,
-stops the block for good (design review DR-32 and DR-33).
+an epoch of sixteen ternary CUs sent as early as rule 1 allows drops words, and so do
+row-start words of a picture one CU wide sent at one a cycle, and a 17th word sent
+before the first header has arrived, for example in the cycle after its beat or behind
+configuration packets whose responses are held (design review DR-32, DR-37 and
+DR-38). A lost
+release word stops the block for good. In releases 1.0 to 1.2 a stream of one costly
+word for each block of four candidates, released sixteen blocks ahead, also stops the
+block for good (DR-33). Release 1.3 holds the issue of a block instead, and the stream
+goes through.
 
 5 Output beats
 ==============

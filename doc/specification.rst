@@ -58,7 +58,7 @@ beats are written to the candidate ring and wait there. Mode decision sends feed
 words in coding order, at the pace of interface 4.3, and marks the last CU before each
 block with a release. When a block's candidates are all in the ring, its release has
 arrived, the egress FIFO has room for its results and no bypass entry is eight or more
-epochs older than the block (4.3), the scheduler issues it: it reads one ring word (four
+epochs older than the block (seven from release 1.3, 4.3), the scheduler issues it: it reads one ring word (four
 candidates) a cycle, and the predictor builder forms the block's predictors from the
 history table and the neighbour vectors in the header.
 
@@ -290,7 +290,7 @@ generation counter, the entered-region register and the history table at once, b
 no block that must not see it can still read those (each took its snapshot at issue),
 and it enters the bypass with its CU rectangle, its tag and its epoch number (4 bits).
 
-In release 1.1 a word with ``row_start`` = 1 also waits while the write engine has an
+From release 1.1 a word with ``row_start`` = 1 also waits while the write engine has an
 entry left to start and the entry that it started last is not of the current generation
 G. The register that holds that entry's generation is loaded with each tile the engine
 starts, and is reset with the generation counter. Without this rule, in pictures of one or two CUs a CTU row, several
@@ -314,7 +314,8 @@ previous picture at the same position from matching. Where V1 to V4 hold, the un
 less than 1,024 samples behind the block, so the bypass and the tagged map together give
 exactly the state of 3.1. The tile state (valid, full, tag) is sampled in the read cycle
 with the word. A block issues only if no bypass entry is eight or more epochs older
-than the block, which keeps the modular compare exact.
+than the block, which keeps the modular compare exact. In release 1.3 the limit is
+seven epochs, so that the write engine and the issue cannot wait on each other (4.4).
 
 4.4 Derived sizes
 -----------------
@@ -366,20 +367,56 @@ The sizes and margins below are derived from the pipeline of 4.1.
   queue holds at most 15 of them and a due word ahead of them leaves for the bypass
   within a cycle. A row-start word that waits (4.3) waits only for due entries ahead of
   it, at most 8 write cycles, or for held ones, in which case it and all words behind it
-  are held. No word is dropped.
+  are held. Behind another row-start word it waits until the engine has started that
+  word's entry, which enters the bypass in the cycle after the word leaves and is
+  started at the earliest in that cycle, so row-start words leave at most one in two
+  cycles. Rule 3 charges a row-start word at least 2, so that P also covers those
+  cycles (design review DR-37). The words sent before the first header leave the queue
+  once the scheduler has taken the header, in the second cycle after its beat is taken
+  at the earliest. Configuration packets ahead of it pass the scheduler's queue one at a
+  time and only while their responses can leave, so the header reaches the scheduler
+  no later than the response to the last packet ahead of it leaves the output. Rule 1
+  counts the header from two cycles after the later of the two, and a 17th word cannot
+  reach a queue that still holds all 16 (DR-38). No word is dropped.
 * Write gate and release spacing. The engine writes an entry of epoch e only while the
-  last block that has made its last map read is at most e + 6 (a 4-bit compare of the
-  epoch with that block's number plus one), and block e + 8 issues only once no entry of
-  epoch e is left. An entry of epoch e that is still unwritten when block e + 7 makes its
-  last map read therefore stops the engine, and with it the issue of every later block,
-  for good (design review DR-33). Rule 2 sends the release of block k only after block
-  k - 8 has finished, when every word of epochs up to k - 7 is due and, by rule 3, at
-  most 7 write cycles of due work are left. Block k makes its last map read and passes
-  it to the engine no earlier than about seven cycles after its release word is sent
-  (port register, queue, release count, issue, three pipeline stages to the map read,
-  and the registered done epoch), so those entries are written by then. The margin is
-  a cycle or two, so rule 2 rests also on the search below, which found no stall with
+  last block that has made its last map read, d, is at most e + 6 (a 4-bit compare of
+  the epoch with d + 1). In releases 1.0 to 1.2 block e + 8 issues only once no entry of
+  epoch e is left. An entry of epoch e that is still unwritten when block e + 7 makes
+  its last map read therefore stops the engine, and with it the issue of every later
+  block, for good (design review DR-33). Rule 2 sends the release of block k only after
+  block k - 8 has finished, when every word of epochs up to k - 7 is due and, by rule 3,
+  at most 7 write cycles of due work are left. Block k makes its last map read and
+  passes it to the engine no earlier than about seven cycles after its release word is
+  sent (port register, queue, release count, issue, three pipeline stages to the map
+  read, and the registered done epoch), so those entries are written by then. The margin
+  is a cycle or two, so rule 2 rests also on the search below, which found no stall with
   the rules kept and found the stall without rule 2.
+* Write gate and issue (release 1.3). Block e + 7 issues only once no entry of epoch e
+  is left. While an entry of epoch e is unwritten, no block after e + 6 has issued, and
+  blocks make their last map reads in order, so d is at most e + 6 and the engine's
+  compare admits the entry as soon as d reaches e - 1. The entry waits for nothing
+  else. The engine takes the entries in order, one partly covered tile a cycle, and
+  block e - 1, which issued before the entry left the queue, makes its map reads
+  without waiting for the queue, the bypass or the engine, since its output beats were
+  reserved at issue. The issue of a block waits for its release word to leave the
+  queue, for room in the egress FIFO, for its candidates and for the age check. The
+  release word leaves once the previous block has issued and the bypass has a free
+  entry, which the engine frees, and the age check waits only for the engine. No wait
+  therefore closes a cycle between the engine, the issue, the queue and the bypass,
+  whatever the release spacing, and the words of the queue move while the output is
+  taken. The stall needs no rule of the sender in release 1.3, so rule 2 binds only
+  releases 1.0 to 1.2. The wait side of the compare is exact as before, because the
+  change only holds blocks back.
+* Pace rules of release 1.3. The argument of the feedback pace above uses rules 1 and 3
+  alone once the engine admits every due entry, so for release 1.3 a sender keeps
+  rules 1 and 3, and no word is dropped. The age check of seven epochs can hold a block
+  that the earlier releases issued, in the cycles in which the engine is seven epochs
+  behind. With rule 2 kept no figure of the testbench list moves, and the check never
+  holds a block there. Without rule 2 the workload measures 105.85% with a latency
+  margin of 9 cycles, and the workload with a word for every CU 106.53%. The check
+  holds issue in 5 cycles of the workload, in 684 of the 1,013 cycles of the ``stall``
+  case, and in 210 cycles of 2,000 random streams of the search below
+  (``runs/stall_case.rst``).
 * Pace and throughput. Rule 3 allows one cost unit a cycle on average, the rate of the
   write engine, so the costliest CUs (cost 8) go at one word in eight cycles and a CU of
   cost 1 at one a cycle. Held words add to P only when their block has finished, so a
@@ -394,11 +431,13 @@ The sizes and margins below are derived from the pipeline of 4.1.
   every CU 106.70% against 107.04% (``runs/feedback_pace.rst``).
 * Margin of rule 3. Random streams that keep the rules (``make pace-search``: held
   headers, long output stalls, long blocks ahead of short ones, mixes of costly and cheap
-  words) gave no drop and no stall on either release's RTL, while the queue reached 16
-  words in most of them. With the limit of P raised, 2,000 such streams still gave none
-  up to 15, and at 16 eight of them dropped words and three stalled. The limit of 4 is
-  the largest that the argument above covers, so the rule keeps eleven cost units of
-  margin against the search.
+  words, pictures one CU wide, and 16 words ahead of a first header with configuration
+  packets before it) gave no drop and no stall on any release's RTL, while the queue
+  reached 16 words in most of them (``runs/pace_review.rst``). With the limit of P
+  raised, the 2,000 streams of release 1.2's search, which held neither pictures one CU
+  wide nor packets ahead of the first header, still gave none up to 15, and at 16 eight
+  of them dropped words and three stalled. The limit of 4 is the largest that the
+  argument above covers. The newer streams were not run with a raised limit.
 
 5 Memories
 ==========
@@ -504,9 +543,11 @@ Cell                        Per group       Use
 ``TIELOx1``                 3               ties the group's inputs
 ==========================  ==============  =====================================
 
-Release 1.1 uses nine gates of the group ``lanes2``, the nearest to the feedback unit,
-for the row-start rule of section 4.3 (``runs/eco_wrap.rst``). No spare flip-flop is
-used, so the clock tree and the scan chains are unchanged.
+Release 1.1 uses twelve gates of the group ``lanes2``, the nearest to the feedback
+unit, for the row-start rule of section 4.3 (``runs/eco_wrap.rst``). Release 1.3 uses
+eleven gates of the group ``lanes0``, 62 um below the age check of section 4.3, for its
+increment of the block number (``runs/eco_stall.rst``). No spare flip-flop is used, so
+the clock tree and the scan chains are unchanged.
 
 Cell rails are on M1 and M2, straps on M5 and M6, narrow M7 straps for the via stacks,
 and a mesh on M8 and M9 carries the supply pins on M9. Signals use M1 to M7. The static
@@ -569,6 +610,9 @@ feedback    headers for about half of them, which measures ``throughput_mixed_pc
 narrow      pictures of one or two CUs a CTU row at all three CTU sizes, with slow
             blocks ahead of several rows of words, both sides of the row-start rule of
             4.3, a picture start behind a narrow picture, and random narrow pictures
+stall       120 blocks of four candidates, each released by one CU word of cost 8,
+            the releases up to sixteen blocks ahead under rules 1 and 3 and against
+            rule 2, which stops releases 1.0 to 1.2 for good (release 1.3 only)
 ==========  ==========================================================================
 
 Every run sends its feedback under the pace rules of interface 4.3, and a monitor in the
@@ -579,14 +623,17 @@ timing (sent at once, after a pause, or with the ingress held until they have go
 
 The release 1.1 design runs ``narrow`` in place of the ``random2`` run with late feedback
 and steady valid and ready, because a bench holds twelve runs at most. The other
-``random2`` run keeps the late feedback.
+``random2`` run keeps the late feedback. The release 1.3 design runs ``stall`` in place
+of the ``reset`` run with late feedback. The ``stall`` case marks its releases as
+breaking rule 2, and the monitor accepts that break alone on them.
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
 survive and are listed here, since no test can show them at the ports: the map read
 enable of one lane held on (only the macro's idle pins change), the bypass age check
-held true (under the rules of interface 4.3 no entry is ever eight epochs older than
-the next block, and ``make pace-search`` checks that the check never holds a block;
-without rule 2 it binds, design review DR-33), and
+held true on releases 1.0 to 1.2 (under the rules of interface 4.3 no entry is ever
+eight epochs older than the next block, and ``make pace-search`` checks that the check
+never holds a block; without rule 2 it binds, design review DR-33, and the ``stall``
+case of release 1.3 catches it), and
 the tile-full update that ignores a matching tag on a full tile (no legal stream writes
 a full tile again within one picture since the picture-start clear). The known limits
 of the design are the feedback rate and the pace rules of section 4.4. The generation wrap of design review

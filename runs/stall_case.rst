@@ -139,6 +139,10 @@ Run                                                                       Cycles
 ``+test=mixed_feedback``                                                  7,881   0
 ========================================================================  ======  ===========
 
+These are the cycles of commit 6541adc. The later changes of rules 1 and 3
+(``pace_review.rst``) moved the cycles of ``directed``, ``config`` and ``narrow`` by up
+to 54 cycles, and the stall case's age check held issue in 683 cycles.
+
 Each target was seen to fail on a bad input. ``stall-probe`` on release 1.2's RTL
 (``STALL_PROBE_RTL``) failed on the stall run, testbench and probe both, and
 ``stall-fault`` on release 1.3's RTL failed with ``the run passed, so the RTL did not
