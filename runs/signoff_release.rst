@@ -6,6 +6,61 @@
 Run record: releases 1.2, 1.1 and 1.0
 ========================================
 
+Release 1.3
+===========
+
+Release 1.3 adds the stall ECO (``eco_stall.rst``) on the delivered database of release
+1.1, its configuration ``signoff/ibc_rate_stall.toml``, the stall case, the write-window
+probe and the tightened pace rules in the testbench and the pace search
+(``stall_case.rst``, ``pace_review.rst``). The ECO's figures were recorded by ``make
+signoff-stall SIGNOFF_FLAGS=--record`` on the layout of commit 539c69e (commit 34a1dbf,
+SIGNOFF PASS with 30 checks passed). The rule changes after the record moved no bench
+figure.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder,
+in a fresh clone of commit b90a4d1 that stood beside the locked limits, so the lock check
+ran. It ended with exit status 0 in 67 minutes. The four sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_stall: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the stall ECO's run::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_cycles=8630 bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             bench_throughput_mixed_pct=106.7 setup_slack_ns=0.012152
+             hold_slack_ns=0.005854 power_mw=69.462 nets_rerouted=18
+
+The layouts of releases 1.0 and 1.1 are unchanged. The DEFs of the closed block, the
+leakage-recovery ECO and the generation-wrap ECO, the netlists written with them and the
+synthesized netlists of the frozen and the patched RTL are byte for byte those of the
+release 1.2 build (commit e1c01c6), compared with ``cmp``. The stall ECO's DEF and the
+twice-patched synthesis are byte for byte those of the record build. The other three
+configurations' figures are those of release 1.2.
+
+Every own check of the run passed: insertion and skew of the four databases (308.0 /
+233.1 / 193.7 ps, skew 44.2 / 33.2 / 28.0 ps for the delivered one), the Vt shares
+(SLVT 2.90 %, RVT 30.00 % delivered), the floorplan and chains, the equivalence of each
+functional ECO with its patched RTL, the narrow-picture fault and probe runs as in
+release 1.2 (the probe now gives 5,856 cycles for ``narrow``), the stall case's stop on
+release 1.2's RTL and the twelve probe runs of release 1.3 (no window, epoch or age
+check error; the age check held issue in 683 cycles of the stall case), the pace search
+(2,000 streams on each of releases 1.0, 1.2 and 1.3, no drop, no stall, queue at 16 in
+1,441, 1,424 and 1,537 streams; the 1.3 search with rules 1 and 3 alone) and its six
+runs beyond the rules, which dropped or stalled as expected, the hand-off views of
+the stall ECO and their read-back (within 0.6 ps) and model checks (within 0.3 ps), and
+scan shift and four-state reset on the final and both functional ECOs' netlists.
+
 Release 1.2
 ===========
 
