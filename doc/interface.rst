@@ -410,4 +410,5 @@ behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of
 3 cycles on release 1.0, and the run takes 5,628 cycles against 5,475
 (``runs/wrap_fault.rst``). The epochs of that case also hold several rows of words, more
 than the condition above allows. From release 1.2 the testbench sends every case under
-the pace rules of 4.3, and the ``narrow`` run takes 5,830 cycles.
+the pace rules of 4.3, and the ``narrow`` run takes 5,830 cycles, and 5,864 with the
+row-start cost of release 1.3's rules.
