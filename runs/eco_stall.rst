@@ -26,6 +26,14 @@ one that may issue next, so that an unwritten entry of epoch e holds block e + 7
 (specification 4.3 and 4.4). The cause and the case that shows the stall on release
 1.2 are in ``stall_case.rst``.
 
+The other side of the wait, the engine's window (``pick_lag < 8``), could have been
+widened to take an entry while the last map read is e + 7. Its 4-bit compare then tells
+a due entry from one that waits only while at most seven blocks lie between issue and
+their last map read, one fewer than now, and its go signal drives about fifty loads
+with 86 ps of setup slack at SS. The age check ends at a register with 313 ps of slack,
+and holding it one epoch sooner only narrows the range of ages that its compare and the
+lanes' bypass compare see, so the change was made there.
+
 In the netlist the four bits of ``age_block`` are existing nets, each with nine loads:
 the next-block register's input and one input of each of the eight entries' age
 subtractors (an OR2, two MAJ2 and a full adder each). Their functions of the
