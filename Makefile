@@ -9,9 +9,19 @@ include tools/tools.mk
 # Physical flow
 # ============================================================================
 
-DESIGN_JSON ?= design.json
 BUILD       ?= build
 THREADS     := 8
+
+# GRADE=fast builds the 1.2 GHz speed grade from its own design description
+# and constraints, in a build folder of its own (make fast-TARGET).
+GRADE ?=
+ifeq ($(GRADE),fast)
+DESIGN_JSON := design_fast.json
+CONSTRAINTS := constraints/ibc_rate_fast
+else
+DESIGN_JSON ?= design.json
+CONSTRAINTS := constraints/ibc_rate
+endif
 
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
 TOP         := $(call design_field,top)
@@ -26,7 +36,7 @@ FINAL       := $(BUILD)/final/$(TOP).odb
 FINAL_DEF   := $(BUILD)/final/$(TOP).def
 FINAL_GDS   := $(BUILD)/final/$(TOP).gds
 PICTURE     := $(BUILD)/final/layout.png
-SDC_FILES   := $(wildcard constraints/*.sdc)
+SDC_FILES   := constraints/ibc_rate_common.sdc $(CONSTRAINTS)_func.sdc $(CONSTRAINTS)_shift.sdc
 FLOW_COMMON := flow/views.tcl flow/setup.tcl $(SDC_FILES)
 
 export FLOW_HOME    ?= /opt/orfs/flow
@@ -34,6 +44,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_TOP     := $(TOP)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_RESULTS := $(BUILD)
+export FLOW_CONSTRAINTS := $(CONSTRAINTS)
 
 .PHONY: synth floorplan place cts route final gds picture ci-flow FORCE
 
@@ -57,13 +68,13 @@ ci-flow: $(call flow_input,$(PLACED))
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage keeps a digest of its inputs and settings, which is rewritten
 # only when it differs.
-$(BUILD)/%/inputs: FORCE
+%/inputs: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(TOP) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/inputs:     $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
-$(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+$(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SLOT_DEF)
 $(BUILD)/place/inputs:     $(FLOORPLAN) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
 $(BUILD)/cts/inputs:       $(PLACED) $(FLOW_COMMON) flow/cts.tcl
 $(BUILD)/route/inputs:     $(CLOCKED) $(FLOW_COMMON) flow/route.tcl
@@ -84,7 +95,7 @@ $(NETLIST): $(BUILD)/synth/inputs
 	$(call run_stage,synth,$(SYNTHESIS) $(BUILD)/synth $(TOP) $(THREADS) $(RTL_FILES))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs
-	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(if $(SLOT_DEF),FLOW_SLOT_DEF=$(SLOT_DEF)) $(LAYOUT) flow/floorplan.tcl)
 
 $(PLACED): $(BUILD)/place/inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
@@ -159,8 +170,11 @@ check-vt: $(call flow_input,$(FINAL))
 
 .PHONY: floorplan-check
 
-floorplan-check: $(PLACED)
-	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
+# A speed grade is held to the outline, pins and macros of its slot, and its
+# utilization is only reported.
+floorplan-check: $(call flow_input,$(PLACED))
+	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def $(if $(SLOT_DEF),CHECK_SLOT_DEF=$(SLOT_DEF)) \
+	    openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
 	@grep -h '^floorplan:' $(BUILD)/logs/floorplan_check.log
 
 # ============================================================================
@@ -510,30 +524,44 @@ signoff:
 	exit $$status
 
 # ============================================================================
-# Hand-off views of the delivered block, the stall ECO
+# Hand-off views of the delivered block
 # ============================================================================
 
 .PHONY: handoff handoff-check model-check
+
+# The 1.06 GHz block is delivered as its stall ECO, the speed grade as its
+# leakage recovery.
+ifeq ($(GRADE),fast)
+DELIVERED_DIR   := $(ECO_DIR)
+DELIVERED_NAME  := $(TOP)_fast_leak
+ECO_CHANGES     :=
+else
+DELIVERED_DIR   := $(STALL_ECO_DIR)
+DELIVERED_NAME  := $(TOP)_stall
+ECO_CHANGES     := $(WRAP_ECO_DIR)/changes.txt $(STALL_ECO_DIR)/changes.txt
+endif
+DELIVERED_DB    := $(DELIVERED_DIR)/$(TOP).odb
+DELIVERED_GDS   := $(DELIVERED_DIR)/$(TOP).gds
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
-HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(STALL_ECO_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(DELIVERED_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Parasitics first, which the views of each corner and the stand-alone
 # constraints of each mode then read.
-handoff: $(STALL_ECO_DB) $(STALL_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
+handoff: $(DELIVERED_DB) $(DELIVERED_GDS) flow/handoff_spef.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff_spef,HANDOFF_DEF=$(STALL_ECO_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call run_stage,handoff_spef,HANDOFF_DEF=$(DELIVERED_DIR)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR) \
 	    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl)
 	$(call run_stage,handoff_ss,$(HANDOFF_RUN) HANDOFF_CORNER=SS $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_ff,$(HANDOFF_RUN) HANDOFF_CORNER=FF $(LAYOUT) flow/handoff.tcl)
 	$(call run_stage,handoff_sdc_func,$(HANDOFF_RUN) HANDOFF_MODE=func $(LAYOUT) flow/handoff_sdc.tcl)
 	$(call run_stage,handoff_sdc_shift,$(HANDOFF_RUN) HANDOFF_MODE=shift $(LAYOUT) flow/handoff_sdc.tcl)
-	cp $(STALL_ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(DELIVERED_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
-	cat $(WRAP_ECO_DIR)/changes.txt $(STALL_ECO_DIR)/changes.txt > $(HANDOFF_DIR)/eco_changes.txt
+	$(if $(ECO_CHANGES),cat $(ECO_CHANGES) > $(HANDOFF_DIR)/eco_changes.txt)
 	@rm -f $(HANDOFF_DIR)/$(TOP)_common.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -542,7 +570,7 @@ handoff: $(STALL_ECO_DB) $(STALL_ECO_GDS) flow/handoff_spef.tcl flow/handoff.tcl
 # tolerance. The reference is the report of the delivered block's sign-off
 # where it exists, else REFERENCE_SLACK from the command line, as the words
 # MODE CORNER SETUP HOLD (ps) for each mode and corner.
-SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(TOP)_stall/report.json
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/$(DELIVERED_NAME)/report.json
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 CHECK_DIR       := $(BUILD)/handoff_check
 TOLERANCE_PS    ?= 3
@@ -553,7 +581,7 @@ report_slack  = $(shell python3 -c 'import json, sys; figures = json.load(open(s
     $(SIGNOFF_REPORT) $(HANDOFF_MODES))
 report_layout = $(shell python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"].values(); \
     digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
-    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(STALL_ECO_DIR)/$(TOP).def)
+    print("of this layout" if digest in inputs else "of another layout")' $(SIGNOFF_REPORT) $(DELIVERED_DIR)/$(TOP).def)
 HANDOFF_SLACK = $(if $(wildcard $(SIGNOFF_REPORT)),$(report_slack),$(REFERENCE_SLACK))
 
 handoff-check: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc) signoff/checks/handoff_timing.tcl
@@ -599,3 +627,35 @@ model-check: $(HANDOFF_DIR)/$(TOP)_func.sdc signoff/checks/timing_model.tcl
 	    echo "timing_model: $$corner $$(( $$(date +%s) - start )) s, see $(CHECK_DIR)/model_$${lower}_*.log"; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Speed grade at 1.2 GHz
+# ============================================================================
+
+.PHONY: signoff-fast signoff-fast-leak lef-check
+
+# make fast-TARGET makes TARGET of the speed grade in $(BUILD)/fast. The
+# grade has the RTL of release 1.3 and takes the slot of the 1.06 GHz block,
+# whose floorplan gives it the outline, the pins and the macro places.
+FAST_BUILD := $(BUILD)/fast
+SLOT_DEF   ?=
+SLOT_LEF   ?=
+
+fast-%: $(call flow_input,$(FLOORPLAN))
+	@$(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) STALL_DIR=$(STALL_DIR) \
+	    SLOT_DEF=$(BUILD)/floorplan/$(TOP).def SLOT_LEF=$(BUILD)/handoff/$(TOP).lef $*
+
+# The grade's abstract against the 1.06 GHz block's: the same footprint and
+# the same pin shapes.
+lef-check: signoff/checks/lef_slot.py
+	@test -n "$(SLOT_LEF)" || { echo "lef_slot: no slot abstract given (make fast-lef-check)"; exit 1; }
+	$(call run_stage,lef_slot,python3 signoff/checks/lef_slot.py $(SLOT_LEF) $(HANDOFF_DIR)/$(TOP).lef)
+	@grep -h '^lef_slot:' $(BUILD)/logs/lef_slot.log
+
+signoff-fast: fast-gds
+	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(FAST_BUILD)/signoff/$(TOP)_fast
+
+signoff-fast-leak: fast-eco-leak-gds
+	signoff run signoff/$(TOP)_fast_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(FAST_BUILD)/signoff/$(TOP)_fast_leak

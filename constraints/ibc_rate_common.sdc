@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # ibc_rate_common.sdc : clock, margins and port budgets of both modes
 # ----------------------------------------------------------------------------
-# Times in ps, capacitances in fF. The mode file sets clock_period_ps and
-# scan_enable_value before it sources this file.
+# Times in ps, capacitances in fF. The mode file sets clock_period_ps,
+# scan_enable_value and the budgets of the grade before it sources this file.
 
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -53,26 +53,26 @@ set outside [at_mean_arrival clk]
 # Ingress stream (west)
 # ============================================================================
 
-set_input_delay  {*}$outside -max 376 [get_ports {in_valid in_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {in_valid in_data[*]}]
-set_output_delay {*}$outside -max 376 [get_ports in_ready]
-set_output_delay {*}$outside -min 0   [get_ports in_ready]
+set_input_delay  {*}$outside -max $ingress_budget_ps [get_ports {in_valid in_data[*]}]
+set_input_delay  {*}$outside -min 0                  [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$outside -max $ingress_budget_ps [get_ports in_ready]
+set_output_delay {*}$outside -min 0                  [get_ports in_ready]
 
 # ============================================================================
 # Ranked output stream (east)
 # ============================================================================
 
-set_output_delay {*}$outside -max 424 [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {out_valid out_data[*]}]
-set_input_delay  {*}$outside -max 424 [get_ports out_ready]
-set_input_delay  {*}$outside -min 0   [get_ports out_ready]
+set_output_delay {*}$outside -max $output_budget_ps [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$outside -min 0                 [get_ports {out_valid out_data[*]}]
+set_input_delay  {*}$outside -max $output_budget_ps [get_ports out_ready]
+set_input_delay  {*}$outside -min 0                 [get_ports out_ready]
 
 # ============================================================================
 # Decision feedback (north)
 # ============================================================================
 
-set_input_delay  {*}$outside -max 518 [get_ports {fb_valid fb_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {fb_valid fb_data[*]}]
+set_input_delay  {*}$outside -max $feedback_budget_ps [get_ports {fb_valid fb_data[*]}]
+set_input_delay  {*}$outside -min 0                   [get_ports {fb_valid fb_data[*]}]
 
 # ============================================================================
 # Reset (south)
@@ -81,7 +81,7 @@ set_input_delay  {*}$outside -min 0   [get_ports {fb_valid fb_data[*]}]
 # rst_n is asynchronous and reaches only the first stage of the reset
 # synchronizer. Its delay is bounded to half the functional period so that
 # the stage sits near the pin, and hold has no meaning for it.
-set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_budget_ps -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ============================================================================

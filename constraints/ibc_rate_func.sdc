@@ -2,8 +2,16 @@
 # ibc_rate_func.sdc : functional mode constraints
 # ----------------------------------------------------------------------------
 
-set clock_period_ps   943
-set scan_enable_value 0
+# ============================================================================
+# Clock and port budgets, 1.06 GHz
+# ============================================================================
+
+set clock_period_ps     943
+set scan_enable_value   0
+set ingress_budget_ps   376
+set output_budget_ps    424
+set feedback_budget_ps  518
+set reset_budget_ps     470
 source [file join [file dirname [info script]] ibc_rate_common.sdc]
 
 # ============================================================================

@@ -2,7 +2,15 @@
 # ibc_rate_shift.sdc : scan shift mode constraints
 # ----------------------------------------------------------------------------
 
-set clock_period_ps   4000
-set scan_enable_value 1
-source [file join [file dirname [info script]] ibc_rate_common.sdc]
+# ============================================================================
+# Clock and port budgets, 1.06 GHz
+# ============================================================================
 
+# The port budgets and the reset bound are those of the functional mode.
+set clock_period_ps     4000
+set scan_enable_value   1
+set ingress_budget_ps   376
+set output_budget_ps    424
+set feedback_budget_ps  518
+set reset_budget_ps     470
+source [file join [file dirname [info script]] ibc_rate_common.sdc]

@@ -198,8 +198,8 @@ reorder_scan_chains
 # ============================================================================
 
 set ::clock_tree_built 1
-read_sdc -mode func  constraints/ibc_rate_func.sdc
-read_sdc -mode shift constraints/ibc_rate_shift.sdc
+read_sdc -mode func  $::env(FLOW_CONSTRAINTS)_func.sdc
+read_sdc -mode shift $::env(FLOW_CONSTRAINTS)_shift.sdc
 set_mode func
 
 estimate_parasitics -placement

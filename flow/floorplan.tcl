@@ -65,7 +65,12 @@ foreach inst [$block getInsts] {
 set rows      [expr {round($core_height / $row_height)}]
 set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
 set used      [expr {($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]
-if {abs($used - $utilization) > $tolerance} {
+
+# A speed grade takes the slot of the 1.06 GHz block (FLOW_SLOT_DEF, its
+# floorplan): the outline and the pins are kept, and the utilization that
+# follows is only reported.
+set slot_def [expr {[info exists ::env(FLOW_SLOT_DEF)] ? $::env(FLOW_SLOT_DEF) : ""}]
+if {$slot_def eq "" && abs($used - $utilization) > $tolerance} {
     error [format "floorplan: the netlist fills %.1f%% of the fixed %.2f x %.2f um core, outside %.0f%% +/- %.0f points; the outline was fixed at RTL freeze and is not grown" \
         [expr {100 * $used}] $core_width $core_height [expr {100 * $utilization}] [expr {100 * $tolerance}]]
 }
@@ -156,30 +161,84 @@ foreach macro [concat $banks $maps] {
 # Pins
 # ============================================================================
 
-# The clock enters on M7 at the southwest corner.
-place_pin -pin_name clk -layer M7 -location [list [expr {$west + 1.5}] 0] -force_to_die_boundary
-
-# One scan_in and scan_out pair for each of the 16 chain stripes, along the
-# south edge east of the lower bank.
-set scan_west [expr {$west + $bank_width + $halo + 2}]
-set stripe [expr {($east - $scan_west) / 16}]
-for {set chain 0} {$chain < 16} {incr chain} {
-    set x [expr {$scan_west + ($chain + 0.5) * $stripe}]
-    place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
+# Signal pins of a DEF, as {name layer x0 y0 x1 y1 status} in database
+# units, for pins placed in orientation N.
+proc def_pins {file} {
+    set pins {}
+    set input [open $file]
+    set text [read $input]
+    close $input
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text match section]} {
+        error "floorplan: $file has no PINS section"
+    }
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*- (\S+) } $entry match name] || [string match {*+ SPECIAL*} $entry]} {
+            continue
+        }
+        set pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$}
+        if {![regexp $pattern $entry match layer x0 y0 x1 y1 status x y]} {
+            error "floorplan: pin $name of $file is not one placed N shape"
+        }
+        lappend pins [list $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $status]
+    }
+    return $pins
 }
 
-set gap_south [expr {$south + $clock_strip + $bank_height}]
-set gap_north [expr {$north - $bank_height}]
-set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] \
-    -region left:[format %.2f $gap_south]-[format %.2f $gap_north]
-set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*]}] \
-    -region right:[format %.2f [expr {$south + $core_height * 20 / 123}]]-[format %.2f [expr {$south + $core_height * 100 / 123}]]
-set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*]}] \
-    -region top:[format %.2f $lanes_west]-[format %.2f $lanes_east]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en}] \
-    -region bottom:[format %.2f $scan_west]-[format %.2f [expr {$scan_west + $stripe}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+if {$slot_def ne ""} {
+    set input [open $slot_def]
+    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} [read $input] match slot_width slot_height
+    close $input
+    set die [$block getDieArea]
+    if {[$die xMax] != $slot_width || [$die yMax] != $slot_height} {
+        error "floorplan: die [$die xMax] x [$die yMax] differs from the slot's $slot_width x $slot_height"
+    }
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach pin [def_pins $slot_def] {
+        lassign $pin name layer x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: the slot has pin $name, which the netlist lacks"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        # DEF's FIXED is FIRM in the database.
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no pin in the slot"
+        }
+    }
+    puts "floorplan: $copied pins taken from [file tail $slot_def]"
+} else {
+
+    # The clock enters on M7 at the southwest corner.
+    place_pin -pin_name clk -layer M7 -location [list [expr {$west + 1.5}] 0] -force_to_die_boundary
+
+    # One scan_in and scan_out pair for each of the 16 chain stripes, along the
+    # south edge east of the lower bank.
+    set scan_west [expr {$west + $bank_width + $halo + 2}]
+    set stripe [expr {($east - $scan_west) / 16}]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set x [expr {$scan_west + ($chain + 0.5) * $stripe}]
+        place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
+    }
+
+    set gap_south [expr {$south + $clock_strip + $bank_height}]
+    set gap_north [expr {$north - $bank_height}]
+    set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] \
+        -region left:[format %.2f $gap_south]-[format %.2f $gap_north]
+    set_io_pin_constraint -pin_names [get_ports {out_valid out_ready out_data[*]}] \
+        -region right:[format %.2f [expr {$south + $core_height * 20 / 123}]]-[format %.2f [expr {$south + $core_height * 100 / 123}]]
+    set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*]}] \
+        -region top:[format %.2f $lanes_west]-[format %.2f $lanes_east]
+    set_io_pin_constraint -pin_names [get_ports {rst_n scan_en}] \
+        -region bottom:[format %.2f $scan_west]-[format %.2f [expr {$scan_west + $stripe}]]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+}
 
 # ============================================================================
 # Scan flops and power grid

@@ -28,7 +28,7 @@ read_db $::env(HANDOFF_DATABASE)
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/ibc_rate_func.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)_func.sdc
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
 

@@ -32,7 +32,7 @@ read_spef $results/$top.spef
 # ============================================================================
 
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)_$mode.sdc
 
 set written $results/${top}_$mode.sdc.body
 write_sdc -digits 4 $written

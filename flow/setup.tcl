@@ -41,12 +41,12 @@ if {[file extension $design_input] eq ".odb"} {
 # The functional mode owns the ss and ff scenes. The shift mode gets scenes
 # of its own at the same corners.
 set_mode func
-read_sdc constraints/ibc_rate_func.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)_func.sdc
 
 set_mode shift
 define_scene shift_ss -mode shift -liberty [liberty_files SS]
 define_scene shift_ff -mode shift -liberty [liberty_files FF]
-read_sdc constraints/ibc_rate_shift.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)_shift.sdc
 
 set_mode func
 

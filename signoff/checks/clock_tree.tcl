@@ -22,7 +22,7 @@ read_db $::env(FLOW_DATABASE)
 
 set ::clock_tree_built 1
 set_mode func
-read_sdc constraints/ibc_rate_func.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 

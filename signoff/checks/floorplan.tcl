@@ -75,7 +75,11 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - $frozen_used) > $used_tolerance} {
+
+# A speed grade takes the slot of the 1.06 GHz block (CHECK_SLOT_DEF): its
+# utilization is only reported, and its pins and macros must be the slot's.
+set slot_def [expr {[info exists ::env(CHECK_SLOT_DEF)] ? $::env(CHECK_SLOT_DEF) : ""}]
+if {$slot_def eq "" && abs($utilization - $frozen_used) > $used_tolerance} {
     lappend faults [format "utilization %.1f%%, more than one point from the frozen %.0f%%" [expr {100 * $utilization}] [expr {100 * $frozen_used}]]
 }
 
@@ -161,6 +165,77 @@ foreach net {VDD VSS} {
             }
         }
     }
+}
+
+# ============================================================================
+# Pins and macros of the slot
+# ============================================================================
+
+if {$slot_def ne ""} {
+    set input [open $slot_def]
+    set text [read $input]
+    close $input
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text match section]} {
+        lappend faults "slot $slot_def has no PINS section"
+        set section ""
+    }
+    set slot_pins {}
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*- (\S+) } $entry match name] || [string match {*+ SPECIAL*} $entry]} {
+            continue
+        }
+        set pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$}
+        if {![regexp $pattern $entry match layer x0 y0 x1 y1 x y]} {
+            lappend faults "slot pin $name is not one shape placed N"
+            continue
+        }
+        dict set slot_pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+    set compared 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $slot_pins $name]} {
+            lappend faults "pin $name is not in the slot"
+            continue
+        }
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$shapes ne [list [dict get $slot_pins $name]]} {
+            lappend faults "pin $name at {$shapes}, the slot's at {[dict get $slot_pins $name]}"
+        }
+        dict unset slot_pins $name
+        incr compared
+    }
+    foreach name [dict keys $slot_pins] {
+        lappend faults "slot pin $name is missing"
+    }
+    set slot_macros 0
+    foreach {match name master x y orient} [regexp -all -inline {\n\s*- (\S+) (fakeram\S*|fakeregfile\S*) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} $text] {
+        incr slot_macros
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "slot macro $name is missing"
+            continue
+        }
+        # A DEF location is the lower left corner of the placed outline.
+        set inst_x [[$inst getBBox] xMin]
+        set inst_y [[$inst getBBox] yMin]
+        set inst_orient [string map {MY FN MX FS R180 S R0 N} [$inst getOrient]]
+        if {$inst_x != $x || $inst_y != $y || $inst_orient ne $orient} {
+            lappend faults "macro $name at $inst_x $inst_y $inst_orient, the slot's at $x $y $orient"
+        }
+    }
+    if {$slot_macros != 6} {
+        lappend faults "slot has $slot_macros macros, not 6"
+    }
+    puts [format "floorplan: slot %s, %d pins and %d macros compared" [file tail $slot_def] $compared $slot_macros]
 }
 
 # ============================================================================
