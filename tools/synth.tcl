@@ -31,7 +31,7 @@ set_keep_registers
 # ============================================================================
 
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/ibc_rate_func.sdc
+read_sdc -read_dir /opt/signoff $::env(FLOW_CONSTRAINTS)_func.sdc
 synthesize -stages $output_dir/stages
 
 # ============================================================================
