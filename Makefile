@@ -16,8 +16,9 @@ THREADS     := 8
 # and constraints, in a build folder of its own (make fast-TARGET).
 GRADE ?=
 ifeq ($(GRADE),fast)
-DESIGN_JSON := design_fast.json
-CONSTRAINTS := constraints/ibc_rate_fast
+DESIGN_JSON  := design_fast.json
+CONSTRAINTS  := constraints/ibc_rate_fast
+SIGNOFF_TOML := signoff/ibc_rate_fast.toml
 else
 DESIGN_JSON ?= design.json
 CONSTRAINTS := constraints/ibc_rate
@@ -498,20 +499,22 @@ signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
 	signoff run signoff/$(TOP)_stall.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_stall
 
-# Every level from a clean checkout: the layout and its three ECOs, the
-# sign-off runs of the closed block and the recovery side by side, then the
-# two functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
-# side by side would not fit in 47 GB), the project's own checks, and the
-# hand-off views with their checks against the delivered block's sign-off.
-# Each step runs even when an earlier one failed, and the target fails if any
-# did.
+# Every level from a clean checkout: the layout and its three ECOs and the
+# speed grade with its recovery, the sign-off runs of each closed block and
+# its recovery side by side, the two functional ECOs' one at a time (one run
+# took 18 GB at ten jobs, so three side by side would not fit in 47 GB), the
+# project's own checks, and the hand-off views of both grades with their
+# checks against the delivered databases' sign-off. Each step runs even when
+# an earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) \
 	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-fast signoff-fast-leak SIGNOFF_PREBUILT=1 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
@@ -521,6 +524,12 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_stall RESET_RTL=stall || status=1; \
+	for target in check-clock-tree check-vt floorplan-check equivalence vt-share-eco check-clock-tree-eco \
+	              handoff lef-check handoff-check model-check; do \
+	    $(MAKE) --no-print-directory fast-$$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=eco_leak || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -534,10 +543,12 @@ signoff:
 ifeq ($(GRADE),fast)
 DELIVERED_DIR   := $(ECO_DIR)
 DELIVERED_NAME  := $(TOP)_fast_leak
+LIBRARY_NAME    := $(TOP)_fast
 ECO_CHANGES     :=
 else
 DELIVERED_DIR   := $(STALL_ECO_DIR)
 DELIVERED_NAME  := $(TOP)_stall
+LIBRARY_NAME    := $(TOP)
 ECO_CHANGES     := $(WRAP_ECO_DIR)/changes.txt $(STALL_ECO_DIR)/changes.txt
 endif
 DELIVERED_DB    := $(DELIVERED_DIR)/$(TOP).odb
@@ -547,7 +558,8 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
-HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(DELIVERED_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_RUN      = FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DATABASE=$(DELIVERED_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+                   HANDOFF_LIBRARY=$(LIBRARY_NAME)
 
 # Parasitics first, which the views of each corner and the stand-alone
 # constraints of each mode then read.
@@ -652,10 +664,13 @@ lef-check: signoff/checks/lef_slot.py
 	$(call run_stage,lef_slot,python3 signoff/checks/lef_slot.py $(SLOT_LEF) $(HANDOFF_DIR)/$(TOP).lef)
 	@grep -h '^lef_slot:' $(BUILD)/logs/lef_slot.log
 
-signoff-fast: fast-gds
+# The sign-off runs of the grade build their databases first, unless
+# SIGNOFF_PREBUILT is set, as make signoff does when it runs them side by
+# side on databases built before.
+signoff-fast: $(if $(SIGNOFF_PREBUILT),,fast-gds)
 	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(FAST_BUILD)/signoff/$(TOP)_fast
 
-signoff-fast-leak: fast-eco-leak-gds
+signoff-fast-leak: $(if $(SIGNOFF_PREBUILT),,fast-eco-leak-gds)
 	signoff run signoff/$(TOP)_fast_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(FAST_BUILD)/signoff/$(TOP)_fast_leak

@@ -44,7 +44,9 @@ read_spef $results/$top.spef
 # Views
 # ============================================================================
 
-write_timing_model -library_name ${top}_[string tolower $corner] $results/${top}_[string tolower $corner].lib
+# The library is named after the grade, so that the views of the two grades
+# can be told apart in a parent's flow.
+write_timing_model -library_name $::env(HANDOFF_LIBRARY)_[string tolower $corner] $results/${top}_[string tolower $corner].lib
 if {$corner eq "SS"} {
     write_abstract_lef $results/$top.lef
     write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/$top.v

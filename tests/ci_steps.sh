@@ -74,17 +74,19 @@ step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat --
 # Function: lock, design, testbench, coverage and mutants
 # ============================================================================
 
-# The released design, the patched design of release 1.1 and the
-# twice-patched design of release 1.3, side by side at five jobs each, which
-# keeps the three within the time of the longest
+# The released design, the patched design of release 1.1, the twice-patched
+# design of release 1.3 and the speed grade with the locked run list, side by
+# side at four jobs each, which keeps the four within the time of the longest
 rm -f build/ci/*.status
 step patches make wrap-rtl stall-rtl
 start_step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_function -j 5
+    --out build/ci/signoff_function -j 4
 start_step wrap-function signoff run signoff/ibc_rate_wrap.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_wrap_function -j 5
+    --out build/ci/signoff_wrap_function -j 4
 start_step stall-function signoff run signoff/ibc_rate_stall.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_stall_function -j 5
+    --out build/ci/signoff_stall_function -j 4
+start_step fast-function signoff run signoff/ibc_rate_fast.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_fast_function -j 4
 collect
 
 # The narrow-picture runs of the frozen and the patched RTL with the probe in
@@ -106,6 +108,16 @@ step equivalence make equivalence
 step early make early
 step scan-shift make scan-shift
 step reset-x make reset-x
+
+# ============================================================================
+# Speed grade through global placement
+# ============================================================================
+
+# The grade's floorplan takes its pins from the 1.06 GHz floorplan above.
+step fast-flow make fast-ci-flow
+step fast-floorplan make fast-floorplan-check
+step fast-equivalence make fast-equivalence
+step fast-early make fast-early
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
