@@ -147,6 +147,20 @@ equivalence: $(PLACED)
 	$(call run_stage,equivalence,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR) $(TOP) \
 	    $(BUILD)/place/$(TOP)_noscan.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES))
 
+# The netlists of the final database and the leakage recovery against the
+# RTL, and the synthesized netlist itself.
+equivalence-final equivalence-eco_leak: equivalence-%: $(call flow_input,$(BUILD)/%/$(TOP).odb)
+	$(call run_stage,equivalence_$*_netlist,FLOW_DATABASE=$(BUILD)/$*/$(TOP).odb FLOW_REMOVE_PORTS='scan_out*' \
+	    FLOW_NETLIST_OUT=$(BUILD)/$*/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
+	$(call run_stage,equivalence_$*,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_$* $(TOP) \
+	    $(BUILD)/$*/$(TOP)_noscan.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES))
+
+equivalence-synth: $(call flow_input,$(NETLIST))
+	$(call run_stage,equivalence_synth_netlist,FLOW_DATABASE=$(NETLIST) FLOW_REMOVE_PORTS='scan_out*' \
+	    FLOW_NETLIST_OUT=$(BUILD)/synth/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
+	$(call run_stage,equivalence_synth,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_synth $(TOP) \
+	    $(BUILD)/synth/$(TOP)_noscan.v $(BUILD)/synth/stages $(THREADS) $(RTL_FILES))
+
 # Constraints and taps of the placed block, before routing.
 early: $(PLACED)
 	signoff run $(SIGNOFF_TOML) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
@@ -524,8 +538,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_stall RESET_RTL=stall || status=1; \
-	for target in check-clock-tree check-vt floorplan-check equivalence vt-share-eco check-clock-tree-eco \
-	              handoff lef-check handoff-check model-check; do \
+	for target in check-clock-tree check-vt floorplan-check equivalence-synth equivalence equivalence-final \
+	              vt-share-eco check-clock-tree-eco equivalence-eco_leak handoff lef-check handoff-check model-check; do \
 	    $(MAKE) --no-print-directory fast-$$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=final || status=1; \
