@@ -342,3 +342,46 @@ of release 1.3.
      - The ``ID`` register reads 0x4942_0104 on every release, so a sender cannot tell release 1.3, which needs no release spacing, from the earlier ones.
      - Open. A change of the constant in metal was not made. A sender that serves every release keeps rule 2 (integration notes, section 11).
      - none
+
+9 Review of the speed grade
+===========================
+
+The plan of the 1.2 GHz speed grade (specification, section 10) was reviewed in the same
+way before the grade was built, from the requirements and the plan alone. The findings
+are given in the following table. No change of the architecture followed from the
+grade's runs, so no further review was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-43
+     - serious
+     - The 1.06 GHz block's worst path, ``out_ready`` through the egress FIFO count, needs about 491 to 507 ps inside the block. Under the grade's ``out_*`` budget of 375 ps it gets 458 ps and would fail by 33 to 49 ps, and a ready input should go straight into a register.
+     - Named first among the grade's binding paths, with an output skid buffer as the fix if its report asked for one. Synthesized and placed for 0.833 ns, the path passed at placement (+30.1 ps) and is the grade's worst path at sign-off (+16.0 ps at SS, ``out_ready`` to ``u_egress.fifo_count[4]``), so no RTL change was made. The ready input still reaches the count through logic, as in the 1.06 GHz block.
+     - first placed run (``runs/grade_first.rst``), sign-off timing of ``ibc_rate_fast`` and ``ibc_rate_fast_leak`` (+16.1 ps on the recovered database, ``runs/signoff_fast.rst``)
+   * - DR-44
+     - minor
+     - The plan quoted the closed block's routed slack wrongly, and a path at the 1.06 GHz block's placed worst (+64 ps) would sit at -46 ps at 0.833 ns, beyond 5% of the period (42 ps).
+     - Quote corrected in the plan. The first placed run at 0.833 ns with SLVT allowed decided the RTL changes (none): its worst slack was -12.3 ps, and the grade's own placement +29.4 ps, both within 42 ps before detailed routing.
+     - ``runs/grade_first.rst``
+   * - DR-45
+     - serious (not adopted in the limits)
+     - The scaled SRAM estimates total 18.1 mW, while the workload run gives several times more in the SRAMs. With the workload figure the drop grows to about 2.9% on VSS.
+     - The limit keeps the specification's estimates scaled with the clock (4.53 and 2.26 mW), because the workload figure rests on typical-only views of placeholder macros. The sign-off drop analysis turned out to compute the drop with the workload's SRAM power already: it adds each estimate to the power that the SRAM's view gives at the workload, 51.5 mW for the six macros, and gives 1.32% on VDD and 1.65% on VSS, not the 2.9% that scaling the 1.06 GHz figure suggested. The figure, an estimate, and the margin of 0.35 points are given to the integrator.
+     - sign-off drop of ``ibc_rate_fast`` and ``ibc_rate_fast_leak`` (``runs/signoff_fast.rst``, integration notes, section 12)
+   * - DR-46
+     - minor
+     - Holding the grade to 54% starting utilization inside the fixed outline fails for any netlist a little larger than the 1.06 GHz one.
+     - The grade keeps the outline, pins and macro places of the 1.06 GHz block, and its utilization is only reported (54.2% at the floorplan, 54.9% placed). The floorplan check of the grade compares every pin and macro with the 1.06 GHz floorplan and fails on a moved pin.
+     - ``make fast-floorplan-check`` in CI, and the abstract check ``make fast-lef-check``, each with a planted moved pin
+   * - DR-47
+     - minor
+     - Scaling the ``fb_*`` budget to 458 ps would take 60 ps from a route across the core that does not get faster with the clock.
+     - ``fb_*`` keeps 518 ps, leaving 315 ps inside the block, where its paths end at the feedback unit's input register.
+     - sign-off port budgets and timing of ``ibc_rate_fast`` and ``ibc_rate_fast_leak``

@@ -337,3 +337,74 @@ send a word if P is at most 4 and the oldest block's word count is below 16. A w
 with ``row_start`` = 1 adds at least 2. The counts start in the first cycle after the
 core reset ends (section 8 of the interface), and a sender to an earlier release keeps
 the same packet count and row-start cost beside the state of section 10.
+
+12 Speed grade at 1.2 GHz
+=========================
+
+The speed grade of release 1.4 is the same block closed at 0.833 ns (specification,
+section 10). It has the function, ports, register map, macros, outline and pin positions
+of release 1.3, so it drops into the same slot of the core. Its delivered database is
+the leakage recovery ``ibc_rate_fast_leak`` on the closed grade ``ibc_rate_fast``, and
+``make fast-handoff`` writes its views under ``build/fast/handoff/`` with the file
+names of section 7. The grade is closed against the budgets of the following table, in
+the functional mode and counted as in section 3.
+
+=========  ==================================  ==================================
+Interface  Input delay max, min (ps)           Output delay max, min (ps)
+=========  ==================================  ==================================
+``in_*``   332, 0                              332, 0
+``out_*``  375, 0                              375, 0
+``fb_*``   518, 0                              none
+=========  ==================================  ==================================
+
+The clock period is 0.833 ns at SS with the uncertainty of the 1.06 GHz block. The shift
+mode is unchanged (4.0 ns). ``fb_*`` keeps its budget, because its route from mode
+decision across the core does not get faster with the clock.
+
+The following table lists what differs from the 1.06 GHz block of section 8. Figures
+come from the sign-off runs of both grade levels and the project's own checks
+(``runs/signoff_fast.rst``).
+
+=======================  ===============================================================
+Item                     Speed grade
+=======================  ===============================================================
+Pins, outline, LEF       identical: every pin shape, the size and the macro class of
+                         the abstract equal release 1.3's (``make fast-lef-check``)
+Netlist                  synthesized anew at 0.833 ns, 49,997 cells (58,849 placed
+                         standard cells with the scan, repair and spare cells)
+Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
+                         ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``
+Worst slack              +16.1 ps setup at SS (``out_ready`` to the egress FIFO count),
+                         +6.4 ps hold at FF
+Vt mix                   SLVT 8.3%, LVT 61.7%, RVT 30.0%
+TT leakage               127.7 uW in the standard cells (147.5 uW before the
+                         recovery), 773.4 uW in the SRAM views
+Power at the workload    79.1 mW at TT and 1.2 GHz, of which 51.5 mW in the SRAMs and
+                         5.8 mW in the clock tree
+Static drop              1.32% on VDD and 1.65% on VSS, with ideal supplies on the M9
+                         pins
+Clock insertion, skew    308.7 and 34.6 ps at SS, 196.9 and 24.3 ps at FF
+Scan                     16 chains of 866 and 867 flip-flops on the same ports; the
+                         chains hold the grade's own flip-flops in their own order
+Spare cells              the nine groups of section 8, none in use
+Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+=======================  ===============================================================
+
+Software cannot tell the grades apart, since the ``ID`` register is release 1.3's in
+both. The integrator tells them apart by the view set, whose Liberty libraries are named
+after the grade, and by the release record, which gives the digest of each grade's GDS.
+The feedback sender keeps the rules of release 1.3 for both.
+
+The drop limit is judged with the specification's SRAM estimates scaled to 1.2 GHz
+(4.53 and 2.26 mW). The sign-off drop analysis adds each estimate to the power that the
+SRAM's own view gives at the workload, 33.4 mW for the six macros, so the drop above is
+computed with the workload's SRAM power and the estimates together, 51.5 mW in all. It
+leaves 0.35 points of the 2% limit on VSS and 0.68 on VDD. The SRAM views are typical
+only, so the figure is an estimate. A production SRAM that draws more than the
+workload figure and the estimate together uses up that margin, first at the map copies,
+where the worst drop lies.
+
+The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the registers,
+288 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
+the edge at ``clk`` instead finds the output paths 19 to 22 ps short at SS, where the
+1.06 GHz block had 56 to 74 ps to spare (``make fast-model-check``).

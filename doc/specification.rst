@@ -625,7 +625,9 @@ The release 1.1 design runs ``narrow`` in place of the ``random2`` run with late
 and steady valid and ready, because a bench holds twelve runs at most. The other
 ``random2`` run keeps the late feedback. The release 1.3 design runs ``stall`` in place
 of the ``reset`` run with late feedback. The ``stall`` case marks its releases as
-breaking rule 2, and the monitor accepts that break alone on them.
+breaking rule 2, and the monitor accepts that break alone on them. The speed grade of
+section 10 runs the twelve runs of ``tb/runs.txt`` and, as a second list of the same
+testbench, ``narrow`` and ``stall``.
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
 survive and are listed here, since no test can show them at the ports: the map read
@@ -640,3 +642,61 @@ of the design are the feedback rate and the pace rules of section 4.4. The gener
 DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in release
 1.1 by the row-start rule of section 4.3.
 
+
+10 Speed grade at 1.2 GHz
+=========================
+
+A faster speed grade of the block serves the higher-end part of the encoder SoC, whose
+core clock runs at 1.2 GHz. It has the function of release 1.3 (the frozen RTL with both
+patches), the same ports, macros, outline and pin positions, so that it drops into the
+slot of the 1.06 GHz block, and it is closed at 0.833 ns at the SS corner. The closed
+grade is ``ibc_rate_fast``, and its leakage recovery on the closed routed database,
+``ibc_rate_fast_leak``, is the delivered database of the grade. The 1.06 GHz block of
+release 1.3 stays as delivered and is rebuilt unchanged.
+
+The grade's budgets differ from those of sections 6 and 7 as given in the following
+table. Every other target of this specification holds unchanged, the insertion delay,
+skew, drop, routing layers, threshold voltage shares, scan, clock gating, throughput and
+latency bound among them.
+
+==========================  ============  ============  ======================================
+Item                        1.06 GHz      1.2 GHz       Derivation
+==========================  ============  ============  ======================================
+``func`` period             0.943 ns      0.833 ns      the grade's clock
+``shift`` period            4.0 ns        4.0 ns        the tester's shift clock
+Uncertainty, setup and      28 ps,        28 ps,        jitter and margin do not shrink with
+hold                        10 ps         10 ps         the period
+``in_*`` delay              376 ps        332 ps        39.9% of the period, as at 1.06 GHz
+``out_*`` delay             424 ps        375 ps        45.0% of the period, as at 1.06 GHz
+``fb_*`` input delay        518 ps        518 ps        the route from mode decision across
+                                                        the core does not scale with the clock
+``rst_n`` bound             470 ps        416 ps        half the functional period
+SRAM power for the drop     4 mW, 2 mW    4.53 mW,      the estimates scaled by 1.2 / 1.06,
+                                          2.26 mW       since SRAM power is mostly switching
+Starting utilization        54%           reported      the outline is kept, not the fill
+==========================  ============  ============  ======================================
+
+The ingress and output neighbours are closed at the same clock as the block, so their
+shares of the period stay as they were. Mode decision sits across the core, and the
+feedback route gets no faster with the clock, so ``fb_*`` keeps its 518 ps and leaves
+315 ps inside the block. Its paths end at the feedback queue's input registers and
+carry little logic.
+
+The grade is synthesized at 0.833 ns from the RTL of release 1.3 with the same scripts,
+LVT and SLVT allowed, and placed in the floorplan of the 1.06 GHz block. The die, core
+and macro places come from the same numbers, and every signal pin is copied from the
+1.06 GHz floorplan (``FLOW_SLOT_DEF``), so the grade's abstract has the footprint and
+pins of release 1.0. The grade's netlist fills 54.2% of the core at the floorplan,
+against 54.0% for the 1.06 GHz netlist, and the floorplan only reports this figure.
+
+The binding paths were expected at the egress output register, whose enable
+``out_ready`` reaches through the FIFO count (design review DR-43), and in the pruning
+and ranker loops. The first placed run at 0.833 ns found neither: its only failing
+endpoints were three cost registers of one lane, 12 ps short with ideal clocks, and the
+flow's own repair after the tree closed them (``runs/grade_first.rst``). No RTL change
+was therefore made for the grade, and the fixed architecture of section 4 holds as it
+stands.
+
+The ``ID`` register reads the value of release 1.3 in both grades, because the locked
+testbench reads it. Software cannot tell the grades apart, and the integration notes
+say how an integrator does.

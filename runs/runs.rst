@@ -33,6 +33,13 @@ cdf4f87  eco_wrap    built      +12.4  0     +5.9   not read            0       
 e696b7b  eco_stall   built      +12.5  0     +5.9   not read            0       13,951    ``eco_stall.rst`` (5)
 539c69e  eco_stall   built      +12.2  0     +5.9   not read            0       13,951    ``eco_stall.rst``,
                                                                                           ``signoff_release.rst``
+77429fe  synth       ideal      -66    -19k  n/a    n/a                 n/a     12,017    ``grade_first.rst`` (6)
+77429fe  place       ideal      -12.3  -27   -8.4   n/a                 n/a     13,416    ``grade_first.rst`` (6)
+7d24b62  place       ideal      +29.4  0     -10.5  n/a                 n/a     13,425    ``grade_first.rst`` (7)
+7d24b62  route       built      +20.5  0     +7.1   7 g-cells (bank 1)  0       14,113    ``grade_first.rst`` (7)
+7d24b62  final       built      +16.0  0     +6.5   7 g-cells (bank 1)  0       14,113    ``signoff_fast.rst`` (7)
+7d24b62  eco_leak    built      +16.1  0     +6.4   unchanged           0       14,113    ``grade_eco_leak.rst``,
+                                                                                          ``signoff_fast.rst`` (7)
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -46,6 +53,12 @@ command's, as the ECO stage reports none.
 (5) ECO stage before 539c69e, without the buffer on bit 3, on each of the groups
 ``lanes0``, ``front1`` and ``front2`` (+12.5, +12.7 and +12.1 ps at the block, +62.5,
 +62.1 and +61.4 ps on the age check). Slacks are the sign-off command's.
+(6) The 1.2 GHz speed grade's first run: a copy of 77429fe with the grade's period and
+budgets set by hand in the constraints, before the grade had its own files. The
+synthesis figures are its estimate with ideal clocks and wires by fan-out.
+(7) The speed grade's build (``make fast-TARGET``) at 0.833 ns. The final and recovered
+slacks are the sign-off command's; the flow's own extracted report gave +20.7 and
++20.7 ps setup, +6.9 and +6.6 ps hold.
 
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout

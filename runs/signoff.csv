@@ -18,6 +18,44 @@ ibc_rate,setup_slack_ns,0.037079
 ibc_rate,synth_cells,49694
 ibc_rate,timed_endpoints,58036
 ibc_rate,wire_length_um,421223
+ibc_rate_fast,bench_cycles,8630
+ibc_rate_fast,bench_latency_margin_cycles,9
+ibc_rate_fast,bench_throughput_mixed_pct,106.7
+ibc_rate_fast,bench_throughput_pct,105.42
+ibc_rate_fast,bench_traffic_end_ns,7135.48
+ibc_rate_fast,bench_traffic_start_ns,6.664
+ibc_rate_fast,cell_area_um2,9783.54
+ibc_rate_fast,core_area_um2,24468.2
+ibc_rate_fast,die_area_um2,25162.6
+ibc_rate_fast,excepted_endpoints,36
+ibc_rate_fast,exceptions,5
+ibc_rate_fast,hold_slack_ns,0.006504
+ibc_rate_fast,max_delays_ns,0.416
+ibc_rate_fast,period_ns,0.833
+ibc_rate_fast,power_mw,79.4509
+ibc_rate_fast,setup_slack_ns,0.016016
+ibc_rate_fast,synth_cells,49997
+ibc_rate_fast,timed_endpoints,58036
+ibc_rate_fast,wire_length_um,420630
+ibc_rate_fast_leak,bench_cycles,8630
+ibc_rate_fast_leak,bench_latency_margin_cycles,9
+ibc_rate_fast_leak,bench_throughput_mixed_pct,106.7
+ibc_rate_fast_leak,bench_throughput_pct,105.42
+ibc_rate_fast_leak,bench_traffic_end_ns,7135.48
+ibc_rate_fast_leak,bench_traffic_start_ns,6.664
+ibc_rate_fast_leak,cell_area_um2,9783.54
+ibc_rate_fast_leak,core_area_um2,24468.2
+ibc_rate_fast_leak,die_area_um2,25162.6
+ibc_rate_fast_leak,excepted_endpoints,36
+ibc_rate_fast_leak,exceptions,5
+ibc_rate_fast_leak,hold_slack_ns,0.006401
+ibc_rate_fast_leak,max_delays_ns,0.416
+ibc_rate_fast_leak,period_ns,0.833
+ibc_rate_fast_leak,power_mw,79.0773
+ibc_rate_fast_leak,setup_slack_ns,0.016067
+ibc_rate_fast_leak,synth_cells,49997
+ibc_rate_fast_leak,timed_endpoints,58036
+ibc_rate_fast_leak,wire_length_um,420630
 ibc_rate_leak,bench_cycles,8630
 ibc_rate_leak,bench_latency_margin_cycles,9
 ibc_rate_leak,bench_throughput_mixed_pct,106.7

@@ -1,0 +1,404 @@
+.. ----------------------------------------------------------------------------
+.. release_notes.rst : releases of ibc_rate and their figures
+.. ----------------------------------------------------------------------------
+
+============================================
+Ullmannite-IBC release notes (``ibc_rate``)
+============================================
+
+1 Block
+=======
+
+``ibc_rate`` is the intra block-copy candidate rate estimator of a screen-content VVC
+encoder, hardened flat in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with about 50,000 cells,
+four rate lanes and six SRAM macros. Its RTL is frozen at commit 7cdcb90. Since then an
+RTL change needs a reason from a report, a review or a failing test, written in its
+commit message. A change of function is a patch in ``eco/`` that the build applies to a
+copy of the frozen RTL, and it is built in metal on spare cells of an earlier release's
+layout. The frozen RTL and scripts therefore still rebuild the database of release 1.0.
+
+2 Releases
+==========
+
+The releases of the 1.06 GHz block are given in the following table. The release run
+named for each is ``make signoff`` from an empty build folder, except where the release
+section says otherwise.
+
+=======  ============================  ===================================  ====================  ========
+Release  Change                        Build                                Sign-off              Release
+                                                                            configurations        run
+=======  ============================  ===================================  ====================  ========
+1.0      closed block and its          design of commit bf05d18, leakage    ``ibc_rate``,         bf05d18
+         leakage recovery              recovery on the closed routed        ``ibc_rate_leak``
+                                       database (``make eco-leak``)
+1.1      generation wrap of the map    ``eco/generation_wrap.patch``,       those of 1.0 and      af70277
+         (DR-21) closed in the         generation-wrap ECO in metal on      ``ibc_rate_wrap``
+         feedback unit                 the layout of release 1.0
+                                       (``make eco-wrap``)
+1.2      feedback pace rules of        no hardware change, the layouts of   those of 1.1          e1c01c6
+         interface 4.3 (DR-32)         release 1.1
+1.3      write engine and issue can    ``eco/write_stall.patch`` after the  those of 1.1 and      b90a4d1
+         no longer stall (DR-33)       first patch, stall ECO in metal on   ``ibc_rate_stall``
+                                       the layout of release 1.1
+                                       (``make eco-stall``)
+=======  ============================  ===================================  ====================  ========
+
+3 Release 1.0
+=============
+
+3.1 Change
+----------
+
+Release 1.0 is the design of commit bf05d18 with the documents that follow it. It
+contains the closed block (``ibc_rate``) and its leakage recovery (``ibc_rate_leak``),
+an ECO on the closed routed database whose layout is the one delivered. The hand-off
+views (``make handoff``) are described in the integration notes, sections 7 and 8.
+
+3.2 Build and sign-off
+----------------------
+
+``make signoff`` from an empty build folder built the layout, passed every own check and
+wrote ``runs/signoff.csv`` in its ``--record`` runs. Those runs failed one item, because
+the planting script of the Vt-share fault stopped on a held spare gate. The script was
+fixed before the release runs, and both configurations then gave SIGNOFF PASS with
+``signoff run --release``. A last ``make signoff`` from another empty build folder
+rebuilt the same layout and passed as a whole, with SIGNOFF PASS on both configurations
+and every own check passed (``signoff_release.rst``).
+
+3.3 Figures
+-----------
+
+The figures of release 1.0 are given in the following table.
+
+==============================  ======================================  ==================================
+Figure                          Release 1.0                             Run, commit
+==============================  ======================================  ==================================
+Setup slack (func, SS)          +37.1 ps                                ``signoff_release.rst``, 83dd972
+Cells (synthesis)               49,694 (57,577 placed, 171 spare)       ``signoff_release.rst``, 83dd972
+Starting utilization            54.0 % (54.5 % placed)                  ``floorplan_check.rst``, 83dd972
+Outline                         191.6 x 127.7 um core                   ``floorplan_check.rst``, 83dd972
+TT leakage, standard cells      119.7 uW before the recovery, 99.8      ``signoff_release.rst``, 83dd972
+                                after
+Narrow pictures                 5,475 cycles on a copy that it passes   ``pace_review.rst``, 59a6246
+Sign-off, both configurations   SIGNOFF PASS (release)                  ``signoff_release.rst``, bf05d18
+==============================  ======================================  ==================================
+
+3.4 Closed and open
+-------------------
+
+Closed in this release: the outline fixed at RTL freeze, the clock trunk's wide-wire
+rule (``clock_trunk.rst``), 171 spare cells for changes in metal alone, stand-alone
+hand-off constraints read back within 3 ps of sign-off, timing models within 0.3 ps of
+the flat block (``handoff_views.rst``), planted faults for every own check
+(``faults.rst``) and a workload with a feedback word for every CU
+(``workload_mixed.rst``).
+
+Open, and listed in the design review table and the specification, section 9:
+
+* DR-19. An epoch with more feedback words than the previous block's groups plus one
+  holds the next block back. The workload with a word for every CU still measures
+  107.04 %, since the ingress sets the pace there.
+* DR-21. Pictures one or two CUs wide per CTU row could wrap the generation tag. No case
+  reached it then, and release 1.1 closes it.
+* Three mutants survive, none of which a port can show.
+* Every timing and power figure that involves the SRAMs rests on the kit's typical-only
+  FakeRAM views, derated by 10 %.
+* Sign-off holds nets with a non-default rule to the LEF's spacing, so the trunk's
+  72 nm spacing is held by the router alone.
+
+4 Release 1.1
+=============
+
+4.1 Change
+----------
+
+Release 1.1 closes design review DR-21 on the delivered layout. In pictures one or two
+CUs wide per CTU row, several row-start feedback words could leave the queue while older
+map writes waited. A block then read a tile written four row starts earlier as coded and
+accepted vectors into its own uncoded area. The ``narrow`` case shows this on the RTL of
+release 1.0, first at result beat 5 (``wrap_fault.rst``). A row-start word now waits
+while the write engine has an entry left to start and the entry that it started last is
+not of the current generation (specification 4.3).
+
+The change is the patch ``eco/generation_wrap.patch``, built in metal on twelve spare
+cells of the lane group nearest the feedback unit, on the layout of release 1.0. No cell
+is added, moved, resized or removed (``eco_wrap.rst``). The first two mappings, of a rule
+on the oldest entry's generation, missed setup by 68.5 and 46.0 ps across the 25 to
+45 um to the spare group. The rule on a register met setup with 12.4 ps to spare. The
+integration notes, section 9, give what changes for the integrator.
+
+4.2 Build and sign-off
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder on commit af70277
+built the layout, both ECOs and their GDS. It gave SIGNOFF PASS in the release sign-off
+of ``ibc_rate``, ``ibc_rate_leak`` and ``ibc_rate_wrap``, and passed every own check of
+both releases' databases and the hand-off views of the delivered block
+(``signoff_release.rst``). A first such run, on ce4822b, had failed only its last step,
+where the design file of the reset check made make rebuild the layout of release 1.0
+from the patched RTL. ``runs/signoff.csv`` holds the record of ``ibc_rate_wrap`` from its
+``--record`` run on commit cdf4f87.
+
+4.3 Figures
+-----------
+
+The figures of release 1.1 are given in the following table.
+
+==============================  ======================================  ==================================
+Figure                          Release 1.1                             Run, commit
+==============================  ======================================  ==================================
+Setup slack (func, SS)          +12.4 ps                                ``signoff_release.rst``, af70277
+Throughput, sustained workload  106.68 %                                ``signoff_release.rst``, af70277
+Throughput, a word for each CU  107.04 %                                ``signoff_release.rst``, af70277
+Narrow pictures                 5,628 cycles                            ``pace_review.rst``, 59a6246
+Cells changed by the ECO        0 added, removed, moved or resized      ``eco_wrap.rst``, af70277
+ECO nets rerouted               29, two of them neighbours              ``eco_wrap.rst``, af70277
+Sign-off, three configurations  SIGNOFF PASS (release)                  ``signoff_release.rst``, af70277
+==============================  ======================================  ==================================
+
+4.4 Closed and open
+-------------------
+
+Closed in this release: the generation wrap (DR-21), with the narrow-picture case and a
+probe in the feedback unit that checks the generation bound in every cycle, and the
+four-state hang of the first version of the change (DR-29).
+
+Open, and listed in the design review table and the specification, section 9:
+
+* DR-32. An epoch of sixteen feedback words from CUs that each write several partly
+  covered tiles fills the queue faster than the bypass empties it. Words are then
+  dropped on both releases, although interface 4.2 promised none. A stress stream found
+  this during the release, and it was not fixed in it.
+* DR-31. The router moved two neighbouring nets by short jogs while routing the ECO's
+  nets.
+* DR-19. An epoch with more feedback words than the previous block's groups plus one
+  holds the next block back (107.04 % with a word for every CU).
+* In pictures one or two CUs wide per CTU row the row-start wait costs throughput and
+  latency. The narrow-picture run takes 2.8 % more cycles, and 20 of its 294 blocks
+  exceed the latency bound by up to 38 cycles (interface 9).
+* Three mutants survive, none of which a port can show. The draw put none in the new
+  logic. Of 21 made by hand there, seven survive that only hold a row start longer.
+* Every timing and power figure that involves the SRAMs rests on the kit's typical-only
+  FakeRAM views, derated by 10 %.
+* Sign-off holds nets with a non-default rule to the LEF's spacing, so the trunk's
+  72 nm spacing is held by the router alone.
+
+5 Release 1.2
+=============
+
+5.1 Change
+----------
+
+Release 1.2 closes design review DR-32 without a change to the hardware. The word bounds
+of release 1.1 counted words, while the write engine takes a cycle for each partly
+covered tile of a CU. An epoch of sixteen ternary CUs therefore kept the bounds and still
+dropped words. Interface 4.3 now gives three rules that mode decision keeps from its own
+words, the cycle count, the first header and the result beats:
+
+1. the word bounds,
+2. a release only after the block eight before it has finished,
+3. a pace count of the partly covered tiles of each word.
+
+The specification, section 4.4, derives them, and the integration notes, section 10,
+give the state that the sender needs in port terms (``feedback_pace.rst``). The
+delivered block keeps the rules as built.
+
+The testbench keeps the rules in every run, and a monitor checks every word against
+them at the ports. The ``directed`` case ends in a stress stream (the ternary picture of
+DR-32, the costliest CUs, long blocks ahead of short ones) that fills the queue to 16
+words with no drop. The ``overflow`` case holds a burst beyond the rules and a word one
+past them, whose drops the queue model predicts and ``FB_DROPS`` counts. Random streams
+under the rules (``make pace-search``) dropped no word on either release.
+
+5.2 Build and sign-off
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder on commit e1c01c6
+gave SIGNOFF PASS on all three configurations with the lock check run, and every own
+check passed. Its DEFs are byte for byte those that the layout stages of release 1.1
+build, so the layouts and their figures are those of release 1.1
+(``signoff_release.rst``). CI passed from a fresh clone of commit 1f2a329 with an empty
+HOME in 14 min 50 s, beside a release build.
+
+5.3 Figures
+-----------
+
+The figures that release 1.2 changed are given in the following table.
+
+==============================  ======================================  ==================================
+Figure                          Release 1.2                             Run, commit
+==============================  ======================================  ==================================
+Throughput, sustained workload  105.42 % under the pace rules           ``signoff_release.rst``, e1c01c6
+Narrow pictures                 5,830 cycles                            ``pace_review.rst``, 59a6246
+Sign-off, three configurations  SIGNOFF PASS (release)                  ``signoff_release.rst``, e1c01c6
+==============================  ======================================  ==================================
+
+5.4 Closed and open
+-------------------
+
+Closed in this release: DR-32, with the stress and beyond-the-rule streams and the
+monitor, and DR-34 and DR-35, two faults of the first text of the rules found by their
+review. Six of the seven surviving hand-made mutants of the row-start rule are now
+caught by a check of the rule in every cycle in the wrap probe. The seventh is
+equivalent.
+
+Open, and listed in the design review table and the specification, section 9:
+
+* DR-33. The write engine and the issue of blocks can wait on each other for good when
+  the engine falls eight epochs behind the map reads, on both releases. Rule 2 keeps a
+  sender out of it. A hardware check at seven epochs is left to a hardware release.
+* The limit of 4 on the pace count is the largest that the derivation covers. Random
+  streams found no drop up to 15.
+* DR-31, DR-19, the narrow-picture cost, the three surviving drawn mutants, the
+  typical-only SRAM views and the trunk's spacing, as in release 1.1.
+
+6 Release 1.3
+=============
+
+6.1 Change
+----------
+
+Release 1.3 closes design review DR-33 in hardware. The write engine starts an entry of
+epoch e only while the last block to make its last map read is at most e + 6. A block
+issued while no entry was eight or more epochs older than it, so an entry still
+unwritten when block e + 7 made its last map read stopped both for good. A block now
+issues only while no entry is seven or more epochs older. The window of the engine
+therefore always holds an unwritten entry, and no wait-for cycle remains (specification
+4.4).
+
+The change is a second patch, ``eco/write_stall.patch``, applied after the first. It is
+built in metal on eleven spare cells of the group ``lanes0`` on the delivered database
+of release 1.1, with no cell added, moved, resized or removed and 18 nets rerouted
+(``eco_stall.rst``). Release 1.3 needs no release spacing, and a sender to it keeps
+rules 1 and 3 of interface 4.3. The integration notes, section 11, give what changes for
+the integrator and the state of the sender.
+
+The ``stall`` case releases one costly word for each block of four candidates up to
+sixteen blocks ahead. It stops release 1.2 for good (``make stall-fault``, where the
+entry of epoch 4 left the window of the engine in cycle 47) and passes on release 1.3,
+whose age check held issue in 683 of its 1,013 cycles. A probe checks the window, the
+epochs and the age register in every cycle of every run of the release 1.3 list
+(``make stall-probe``). With rules 1 and 3 alone, 2,000 random and 20 pattern streams
+gave no drop and no stall (``stall_case.rst``). With rule 2 kept no figure moves.
+
+An independent review of the rules, made from the requirements, the specification and
+the interface alone, found three faults (DR-37, DR-38, DR-39). Rules 1 and 3 as written
+let row-start words of a picture one CU wide per CTU row drop words from release 1.1 on.
+A word sent just after the first header dropped one on every release, and a lost
+release stopped the block. The testbench then found configuration packets ahead of the
+first header delaying it further. The rules now charge a row-start word at least 2,
+count the first header two cycles after its beat or after the last response to the
+packets ahead of it, and count from the end of the core reset. The testbench and the
+pace search keep and check them, and show the earlier readings failing
+(``pace_review.rst``). No hardware changes for them, and they hold for every release.
+
+6.2 Build and sign-off
+----------------------
+
+The layout of the stall ECO was first built on commit 539c69e. Its figures were recorded
+by its sign-off run with ``--record`` (commit 34a1dbf). ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder on commit b90a4d1 then built every
+layout, gave SIGNOFF PASS on ``ibc_rate``, ``ibc_rate_leak``, ``ibc_rate_wrap`` and
+``ibc_rate_stall`` with the lock check run, and passed every own check, in 67 minutes.
+Its DEFs of releases 1.0 and 1.1 are byte for byte those of the build of release 1.2, so
+those layouts are unchanged since commits 83dd972 and af70277 (``signoff_release.rst``).
+CI passed from a fresh clone of commit b90a4d1 with an empty HOME in 9 min, with the
+three function sign-offs side by side.
+
+6.3 Figures
+-----------
+
+The figures of release 1.3, the delivered stall ECO, are given in the following table.
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
+
+==============================  ======================================  ==================================
+Figure                          Release 1.3                             Run, commit
+==============================  ======================================  ==================================
+Setup slack (func, SS)          +12.2 ps                                ``signoff_release.rst``, b90a4d1
+Hold slack (FF)                 +5.9 ps (func and shift)                ``signoff_release.rst``, b90a4d1
+Throughput, sustained workload  105.42 % under the pace rules,          ``signoff_release.rst``, b90a4d1;
+                                105.85 % without rule 2                 ``stall_case.rst``, 6541adc
+Latency margin                  9 cycles, with and without rule 2       ``signoff_release.rst``, b90a4d1
+Throughput, a word for each CU  106.70 %, 106.53 % without rule 2       ``signoff_release.rst``, b90a4d1
+Narrow pictures                 5,864 cycles under the pace rules       ``pace_review.rst``, 59a6246
+Feedback drops, interface 4.3   0 in the testbench list and in 6,000    ``pace_review.rst``, 1d40902
+                                random streams (narrow pictures and
+                                packets ahead of the first header
+                                among them)
+Write engine and issue stall    none with rules 1 and 3 alone (stall    ``stall_case.rst``, 6541adc
+                                case, 2,000 random and 20 pattern
+                                streams)
+Spare cells in use              23 of 171 (12 of release 1.1, 11 of     ``eco_wrap.rst``, af70277;
+                                release 1.3)                            ``eco_stall.rst``, 539c69e
+Die area                        25,163 um2                              ``signoff_release.rst``, b90a4d1
+Clock insertion delay           308.0 ps SS, 233.1 TT, 193.7 FF         ``signoff_release.rst``, b90a4d1
+Clock skew                      44.2 ps SS, 33.2 TT, 28.0 FF            ``signoff_release.rst``, b90a4d1
+Static IR drop                  1.17 % VDD, 1.46 % VSS                  ``signoff_release.rst``, b90a4d1
+SLVT share                      2.9 %                                   ``signoff_release.rst``, b90a4d1
+RVT share                       30.0 %                                  ``signoff_release.rst``, b90a4d1
+Power at the workload, TT       69.5 mW (45.6 mW in the SRAMs)          ``signoff_release.rst``, b90a4d1
+Cells changed by the ECO        0 added, removed, moved or resized      ``eco_stall.rst``, 539c69e
+ECO nets rerouted               18, none of them neighbours             ``eco_stall.rst``, 539c69e
+Sign-off, four configurations   SIGNOFF PASS (release)                  ``signoff_release.rst``, b90a4d1
+==============================  ======================================  ==================================
+
+6.4 Closed and open
+-------------------
+
+Closed in this release: DR-33, with the stall case, the write-window probe and the pace
+search of release 1.3 without rule 2, DR-37 to DR-40 by the tightened rules and the
+steady pattern streams, and DR-41 by the probe's check of the age register. The drawn
+survivor 'bypass age check held true' is now caught by the stall case.
+
+Open, and listed in the design review table and the specification, section 9:
+
+* DR-42. The ``ID`` register does not tell release 1.3 from the earlier ones, so a
+  sender that serves every release keeps rule 2.
+* The lower bound of the probe's window check (eight epochs behind) rests on an argument
+  about the blocks between issue and their last map read, which the runs cover but no
+  proof does.
+* The arrival of the first header behind configuration packets is conservative. The
+  header is known a cycle or more earlier, which the ports do not show.
+* Of the hand-made mutants of the age check, ``== 8`` for ``>= 8`` survives as
+  equivalent, by argument.
+* DR-31, DR-19, the narrow-picture cost, the two surviving drawn mutants, the
+  typical-only SRAM views and the trunk's spacing, as in release 1.2.
+
+7 Release 1.4
+=============
+
+Release 1.4 adds a 1.2 GHz speed grade of the block for the same slot, with the function
+of release 1.3 (levels ``ibc_rate_fast`` and ``ibc_rate_fast_leak``). The 1.06 GHz
+layouts are unchanged.
+
+The grade is release 1.3's RTL, with both patches, synthesized at 0.833 ns with LVT and
+SLVT allowed and laid out by the unchanged scripts in the floorplan of the 1.06 GHz
+block, whose pins it copies. Its constraints (``constraints/ibc_rate_fast_func.sdc``
+and ``_shift.sdc``) set the period and the port budgets of the specification, section
+10, and ``make fast-TARGET`` builds any target of the grade in ``build/fast``. The first
+placed run at 0.833 ns failed by 12.3 ps on three cost registers of one lane, within 5%
+of the period, and the flow's own repair after the tree closed it, so no RTL change was
+made (``runs/grade_first.rst``). The leakage recovery runs unchanged on the grade
+(``runs/grade_eco_leak.rst``).
+
+The figures of the grade are given in the following table (``runs/signoff_fast.rst``).
+
+===============================  ==========================================
+Figure                           Speed grade, delivered database
+===============================  ==========================================
+Setup, hold                      +16.1 ps (func, SS), +6.4 ps (FF)
+Worst path                       ``out_ready`` to the egress FIFO count
+Throughput, latency margin       105.42 %, 9 cycles
+Clock insertion, skew (SS)       308.7 ps, 34.6 ps
+Static drop                      1.32 % VDD, 1.65 % VSS
+Vt mix                           SLVT 8.3 %, LVT 61.7 %, RVT 30.0 %
+TT leakage, standard cells       147.5 uW before the recovery, 127.7 after
+Power at the workload, TT        79.1 mW, 51.5 mW of it in the SRAMs
+Sign-off                         SIGNOFF PASS, ``ibc_rate_fast`` and
+                                 ``ibc_rate_fast_leak``
+===============================  ==========================================
+
+The 1.06 GHz constraints now take their period and budgets from the mode files, with
+the same values, and the floorplan can copy the pins of another floorplan. The
+1.06 GHz block's synthesized netlist and floorplan DEF stay byte for byte those of
+release 1.3's build.
