@@ -179,6 +179,21 @@ check-vt: $(call flow_input,$(FINAL))
 	    $(LAYOUT) signoff/checks/vt_share.tcl)
 	@grep -E '^vt_share' $(BUILD)/logs/vt_share.log
 
+# The layouts of this build against those of another build folder
+# (REFERENCE_BUILD), as a release shows that earlier releases are unchanged:
+# DEF and netlists byte for byte, GDS without the dates that the stream
+# writer stamps.
+REFERENCE_BUILD ?=
+LAYOUT_FILES    := synth/$(TOP).v wrap_synth/$(TOP).v stall_synth/$(TOP).v final/$(TOP).def final/$(TOP).v \
+                   $(foreach stage,final eco_leak eco_wrap eco_stall,$(stage)/$(TOP).gds) \
+                   $(foreach stage,eco_leak eco_wrap eco_stall,$(stage)/$(TOP).def)
+
+.PHONY: layout-same
+
+layout-same:
+	@test -n "$(REFERENCE_BUILD)" || { echo "layout_same: no REFERENCE_BUILD given"; exit 1; }
+	python3 signoff/checks/layout_same.py $(REFERENCE_BUILD) $(BUILD) $(LAYOUT_FILES)
+
 # ============================================================================
 # Floorplan and scan targets of the placed block
 # ============================================================================

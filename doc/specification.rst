@@ -689,13 +689,13 @@ and macro places come from the same numbers, and every signal pin is copied from
 pins of release 1.0. The grade's netlist fills 54.2% of the core at the floorplan,
 against 54.0% for the 1.06 GHz netlist, and the floorplan only reports this figure.
 
-The binding paths were expected at the egress output register, whose enable
-``out_ready`` reaches through the FIFO count (design review DR-43), and in the pruning
-and ranker loops. The first placed run at 0.833 ns found neither: its only failing
-endpoints were three cost registers of one lane, 12 ps short with ideal clocks, and the
-flow's own repair after the tree closed them (``runs/grade_first.rst``). No RTL change
-was therefore made for the grade, and the fixed architecture of section 4 holds as it
-stands.
+The binding paths were expected from ``out_ready`` through the egress FIFO count
+(design review DR-43) and in the pruning and ranker loops. None of them failed in the
+first placed run at 0.833 ns. Its only failing endpoints were three cost registers of
+one lane, 12 ps short with ideal clocks, which the flow's own repair after the tree
+closed (``runs/grade_first.rst``). At sign-off the ``out_ready`` path is the grade's
+worst, at +16.1 ps. No RTL change was therefore made for the grade, and the fixed
+architecture of section 4 holds as it stands.
 
 The ``ID`` register reads the value of release 1.3 in both grades, because the locked
 testbench reads it. Software cannot tell the grades apart, and the integration notes
