@@ -532,14 +532,16 @@ signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
 # speed grade with its recovery, the sign-off runs of each closed block and
 # its recovery side by side, the two functional ECOs' one at a time (one run
 # took 18 GB at ten jobs, so three side by side would not fit in 47 GB), the
-# project's own checks, and the hand-off views of both grades with their
-# checks against the delivered databases' sign-off. Each step runs even when
-# an earlier one failed, and the target fails if any did.
+# project's own checks, and the checks of both grades' hand-off views against
+# the delivered databases' sign-off. The views are written before the sign-off
+# runs, since the grade's recovery plants a fault in its abstract. Each step
+# runs even when an earlier one failed, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) \
 	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
+	$(MAKE) --no-print-directory handoff fast-handoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
@@ -547,14 +549,14 @@ signoff:
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
-	              pace-search pace-search-fault handoff handoff-check model-check; do \
+	              pace-search pace-search-fault handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_stall RESET_RTL=stall || status=1; \
 	for target in check-clock-tree check-vt floorplan-check equivalence-synth equivalence equivalence-final \
-	              vt-share-eco check-clock-tree-eco equivalence-eco_leak handoff lef-check handoff-check model-check; do \
+	              vt-share-eco check-clock-tree-eco equivalence-eco_leak lef-check handoff-check model-check; do \
 	    $(MAKE) --no-print-directory fast-$$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=final || status=1; \

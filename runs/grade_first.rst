@@ -43,8 +43,8 @@ The path is the product of lambda and the bin count, 22 cell outputs deep throug
 full adders and four majority gates, with 3 ps of wire. It is logic depth alone, and
 the timing repair after the clock tree reaches it by sizing and SLVT.
 
-The paths that the plan named were read by class with the same wire estimate, as given
-in the following table.
+The paths expected to bind (specification, section 10) were read by class with the same
+wire estimate, as given in the following table.
 
 =====================================  =========  ==========================================
 Class                                  Worst      Worst path
@@ -59,7 +59,7 @@ Bank read                              +426.8 ps  ``u_bank0.u_mem/rd_out[140]`` 
 Map read                               +230.1 ps  ``u_lane_3.u_map.u_mem/rdata_out[48]`` to ``valid_ok``
 =====================================  =========  ==========================================
 
-DR-43's path passes at placement with 30 ps. The plan's estimate of a 33 to 49 ps miss
+DR-43's path passes at placement with 30 ps. The review's estimate of a 33 to 49 ps miss
 was scaled from the signed-off 1.06 GHz block, whose netlist was synthesized and sized
 for 0.943 ns. This run synthesized it for 0.833 ns.
 
