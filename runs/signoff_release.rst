@@ -2,9 +2,9 @@
 .. signoff_release.rst : release build and sign-off runs
 .. ----------------------------------------------------------------------------
 
-========================================
-Run record: releases 1.2, 1.1 and 1.0
-========================================
+==============================
+Run record: release builds
+==============================
 
 Release 1.3
 ===========
