@@ -391,8 +391,9 @@ Identification           ``ID`` reads 0x4942_0104, as on release 1.3
 =======================  ===============================================================
 
 Software cannot tell the grades apart, since the ``ID`` register is release 1.3's in
-both. The integrator tells them apart by the view set, whose Liberty libraries are named
-after the grade, and by the release record, which gives the digest of each grade's GDS.
+both. The integrator tells them apart by the view set: the grade's Liberty libraries are
+named ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``, against ``ibc_rate_ss`` and
+``ibc_rate_ff`` for the 1.06 GHz block.
 The feedback sender keeps the rules of release 1.3 for both.
 
 The drop limit is judged with the specification's SRAM estimates scaled to 1.2 GHz

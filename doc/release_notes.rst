@@ -398,7 +398,12 @@ Sign-off                         SIGNOFF PASS, ``ibc_rate_fast`` and
                                  ``ibc_rate_fast_leak``
 ===============================  ==========================================
 
+The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit 07837e5 from
+an empty build folder and ended with exit status 0 in 71 minutes, with SIGNOFF PASS on
+all six configurations and every own check passed (``runs/signoff_release.rst``).
+
 The 1.06 GHz constraints now take their period and budgets from the mode files, with
 the same values, and the floorplan can copy the pins of another floorplan. The
 1.06 GHz block's synthesized netlist and floorplan DEF stay byte for byte those of
-release 1.3's build.
+release 1.3's build, and so do the DEFs of the closed block and its three ECOs and
+their GDS files apart from the stream writer's dates (``make layout-same``).

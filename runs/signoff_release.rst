@@ -6,6 +6,62 @@
 Run record: release builds
 ==============================
 
+Release 1.4
+===========
+
+Release 1.4 adds the 1.2 GHz speed grade (``signoff_fast.rst``) and its two
+configurations, ``signoff/ibc_rate_fast.toml`` and ``signoff/ibc_rate_fast_leak.toml``.
+Their figures were recorded by one ``--record`` run each on the layout of commit 7d24b62
+(commit 229c5af, SIGNOFF PASS on both).
+
+The first release run, in a fresh clone of commit f41c680, passed every sign-off and own
+check but one: the planted fault of the grade's abstract, whose clean run found no
+abstracts, because ``make signoff`` wrote the hand-off views after the sign-off runs::
+
+    error moved_pin_abstract: the command fails without the fault: make[3]: ***
+        [Makefile:678: lef-check] Error 1
+    SIGNOFF FAIL ibc_rate_fast_leak (not signed off): 30 passed; failed: faults
+
+``make signoff`` now writes the views first (commit 07837e5). The release run is ``make
+signoff SIGNOFF_FLAGS=--release`` from an empty build folder, in a fresh clone of commit
+07837e5 that stood beside the locked limits, so the lock check ran. It ended with exit
+status 0 in 71 minutes. The six sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_stall: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast_leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the grade's recovery run, the grade's delivered database::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       6 of 6 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             setup_slack_ns=0.016067 hold_slack_ns=0.006401 power_mw=79.077
+
+The layouts of releases 1.0 to 1.3 are unchanged. ``make layout-same`` compared the
+release build with release 1.3's (commit b90a4d1): the synthesized netlists of the
+frozen, patched and twice-patched RTL, the DEF and netlist of the closed block and the
+DEFs of the three ECOs are byte for byte the same, and their four GDS files are the same
+record by record once the dates in their library and structure headers are blanked. The
+grade's synthesized netlist, final and recovered DEF and GDS and abstract are those of
+the record build. Every configuration's figures matched its record.
+
+Every own check of the run passed, those of release 1.3 as before and, on the grade:
+insertion and skew (308.7 / 34.6 ps at SS on both databases), the Vt shares (SLVT
+8.50 % closed; 8.29 %, RVT 30.00 % recovered), the floorplan check against the slot,
+the abstract against release 1.3's, the equivalence of the synthesized, placed, final
+and recovered netlists with the RTL, the hand-off read-back (within 0.9 ps) and model
+checks (within 0.3 ps), and scan shift and four-state reset on both databases.
+
 Release 1.3
 ===========
 
