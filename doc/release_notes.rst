@@ -400,7 +400,8 @@ Sign-off                         SIGNOFF PASS, ``ibc_rate_fast`` and
 
 The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit 07837e5 from
 an empty build folder and ended with exit status 0 in 71 minutes, with SIGNOFF PASS on
-all six configurations and every own check passed (``runs/signoff_release.rst``).
+all six configurations and every own check passed (``runs/signoff_release.rst``). The
+CI command passed its 20 steps in 12.6 minutes from a fresh clone.
 
 The 1.06 GHz constraints now take their period and budgets from the mode files, with
 the same values, and the floorplan can copy the pins of another floorplan. The

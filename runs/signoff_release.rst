@@ -62,6 +62,10 @@ the abstract against release 1.3's, the equivalence of the synthesized, placed, 
 and recovered netlists with the RTL, the hand-off read-back (within 0.9 ps) and model
 checks (within 0.3 ps), and scan shift and four-state reset on both databases.
 
+The CI command (``.ci/run``) passed its 20 steps in 12.6 minutes in a fresh clone of
+commit a9c9f61 with an empty home folder, the grade's function sign-off and its flow
+through placement, floorplan check, equivalence and early sign-off among them.
+
 Release 1.3
 ===========
 
