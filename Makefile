@@ -15,10 +15,21 @@ THREADS     := 8
 # GRADE=fast builds the 1.2 GHz speed grade from its own design description
 # and constraints, in a build folder of its own (make fast-TARGET).
 GRADE ?=
+# GRADE=compact builds the compact derivative for the smaller slot, with the
+# constraints of the 1.06 GHz block and a floorplan of its own whose pins
+# follow the order of release 1.0's (make compact-TARGET).
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOW_SETTINGS    :=
 ifeq ($(GRADE),fast)
 DESIGN_JSON  := design_fast.json
 CONSTRAINTS  := constraints/ibc_rate_fast
 SIGNOFF_TOML := signoff/ibc_rate_fast.toml
+else ifeq ($(GRADE),compact)
+DESIGN_JSON      := design_compact.json
+CONSTRAINTS      := constraints/ibc_rate
+SIGNOFF_TOML     := signoff/ibc_rate_compact.toml
+FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
+FLOW_SETTINGS    := FLOW_PLACE_DENSITY=0.72 FLOW_TRUNK_START=bank_corner
 else
 DESIGN_JSON ?= design.json
 CONSTRAINTS := constraints/ibc_rate
@@ -71,21 +82,22 @@ ci-flow: $(call flow_input,$(PLACED))
 # only when it differs.
 %/inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOP) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(TOP) $(THREADS)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/inputs:     $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
-$(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SLOT_DEF)
+$(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) flow/pdn.tcl flow/scan.tcl $(SLOT_DEF) $(ORDER_DEF)
 $(BUILD)/place/inputs:     $(FLOORPLAN) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
 $(BUILD)/cts/inputs:       $(PLACED) $(FLOW_COMMON) flow/cts.tcl
 $(BUILD)/route/inputs:     $(CLOCKED) $(FLOW_COMMON) flow/route.tcl
 $(BUILD)/final/inputs:     $(ROUTED) $(FLOW_COMMON) flow/finish.tcl
 
-# Runs one stage with its log in $(BUILD)/logs, and prints its time.
+# Runs one stage with its log in $(BUILD)/logs, and prints its time. The
+# settings of a derivative's flow go to every stage.
 define run_stage
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
-	if $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
+	if $(if $(FLOW_SETTINGS),env $(FLOW_SETTINGS)) $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
 	    echo "$(1): $$(( $$(date +%s) - start )) s"; \
 	else \
 	    tail -20 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; \
@@ -96,7 +108,8 @@ $(NETLIST): $(BUILD)/synth/inputs
 	$(call run_stage,synth,$(SYNTHESIS) $(BUILD)/synth $(TOP) $(THREADS) $(RTL_FILES))
 
 $(FLOORPLAN): $(BUILD)/floorplan/inputs
-	$(call run_stage,floorplan,$(if $(SLOT_DEF),FLOW_SLOT_DEF=$(SLOT_DEF)) $(LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(if $(SLOT_DEF),FLOW_SLOT_DEF=$(SLOT_DEF)) $(if $(ORDER_DEF),FLOW_ORDER_DEF=$(ORDER_DEF)) \
+	    $(LAYOUT) $(FLOORPLAN_SCRIPT))
 
 $(PLACED): $(BUILD)/place/inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
@@ -201,9 +214,11 @@ layout-same:
 .PHONY: floorplan-check
 
 # A speed grade is held to the outline, pins and macros of its slot, and its
-# utilization is only reported.
+# utilization is only reported. The compact derivative's outline, pins,
+# macros and utilization are held by its slot check (make compact-slot-check).
 floorplan-check: $(call flow_input,$(PLACED))
 	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def $(if $(SLOT_DEF),CHECK_SLOT_DEF=$(SLOT_DEF)) \
+	    $(if $(filter compact,$(GRADE)),CHECK_OUTLINE_BY_SLOT=1) \
 	    openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
 	@grep -h '^floorplan:' $(BUILD)/logs/floorplan_check.log
 
@@ -576,6 +591,11 @@ DELIVERED_DIR   := $(ECO_DIR)
 DELIVERED_NAME  := $(TOP)_fast_leak
 LIBRARY_NAME    := $(TOP)_fast
 ECO_CHANGES     :=
+else ifeq ($(GRADE),compact)
+DELIVERED_DIR   := $(ECO_DIR)
+DELIVERED_NAME  := $(TOP)_compact_leak
+LIBRARY_NAME    := $(TOP)_compact
+ECO_CHANGES     :=
 else
 DELIVERED_DIR   := $(STALL_ECO_DIR)
 DELIVERED_NAME  := $(TOP)_stall
@@ -705,3 +725,44 @@ signoff-fast: $(if $(SIGNOFF_PREBUILT),,fast-gds)
 signoff-fast-leak: $(if $(SIGNOFF_PREBUILT),,fast-eco-leak-gds)
 	signoff run signoff/$(TOP)_fast_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(FAST_BUILD)/signoff/$(TOP)_fast_leak
+
+# ============================================================================
+# Compact derivative for the smaller slot
+# ============================================================================
+
+.PHONY: signoff-compact signoff-compact-leak slot-check slot-check-lef
+
+# make compact-TARGET makes TARGET of the compact derivative in
+# $(BUILD)/compact. It has the RTL of release 1.3, the constraints of the
+# 1.06 GHz block and an outline of its own, and its pins follow the edges
+# and order of the 1.06 GHz block's floorplan, which are those of release 1.0.
+COMPACT_BUILD := $(BUILD)/compact
+ORDER_DEF     ?=
+SLOT_FILE     := signoff/compact_slot.json
+
+compact-%: $(call flow_input,$(FLOORPLAN))
+	@$(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) STALL_DIR=$(STALL_DIR) \
+	    ORDER_DEF=$(BUILD)/floorplan/$(TOP).def $*
+
+# The derivative's slot on its placed DEF and on its abstract: outline, pins
+# against the slot file and, by edge and order, against release 1.0, macro
+# places and the utilization of the placed cells.
+slot-check: $(call flow_input,$(PLACED)) signoff/checks/compact_slot.py $(SLOT_FILE)
+	@test -n "$(ORDER_DEF)" || { echo "compact_slot: no release 1.0 floorplan given (make compact-slot-check)"; exit 1; }
+	$(call run_stage,slot_check,python3 signoff/checks/compact_slot.py check $(SLOT_FILE) $(ORDER_DEF) \
+	    $(BUILD)/place/$(TOP).def $(LEF_FILES))
+	@grep -h '^compact_slot:' $(BUILD)/logs/slot_check.log
+
+slot-check-lef: signoff/checks/compact_slot.py $(SLOT_FILE)
+	@test -n "$(ORDER_DEF)" || { echo "compact_slot: no release 1.0 floorplan given (make compact-slot-check-lef)"; exit 1; }
+	$(call run_stage,slot_check_lef,python3 signoff/checks/compact_slot.py check $(SLOT_FILE) $(ORDER_DEF) \
+	    $(HANDOFF_DIR)/$(TOP).lef)
+	@grep -h '^compact_slot:' $(BUILD)/logs/slot_check_lef.log
+
+signoff-compact: $(if $(SIGNOFF_PREBUILT),,compact-gds)
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(COMPACT_BUILD)/signoff/$(TOP)_compact
+
+signoff-compact-leak: $(if $(SIGNOFF_PREBUILT),,compact-eco-leak-gds)
+	signoff run signoff/$(TOP)_compact_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(COMPACT_BUILD)/signoff/$(TOP)_compact_leak

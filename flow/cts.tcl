@@ -50,19 +50,46 @@ set root_y [expr {$sum_y / [llength $sinks] / $dbu}]
 
 # Three large buffers share the way from the pin east along the clock strip
 # under the first bank and then north to the root. The third is the root.
+# Where the first bank stands flush with the south edge and has no strip
+# under it (FLOW_TRUNK_START=bank_corner), the pin's wire crosses over the
+# bank to the first buffer at its southeast corner, and the other two share
+# the way from there east and then north to the root.
 lassign [[$block findBTerm clk] getFirstPinLocation] placed pin_x pin_y
 set pin_x [expr {$pin_x / double($dbu)}]
 set strip_y 6.0
+set trunk_start [expr {[info exists ::env(FLOW_TRUNK_START)] ? $::env(FLOW_TRUNK_START) : "strip"}]
+if {$trunk_start eq "bank_corner"} {
+    set corner_bank ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram7_64x256"
+            && ($corner_bank eq "" || [[$inst getBBox] yMin] < [[$corner_bank getBBox] yMin])} {
+            set corner_bank $inst
+        }
+    }
+    set corner_x [expr {[[$corner_bank getBBox] xMax] / double($dbu) + 2.5}]
+    set corner_y [expr {[[$corner_bank getBBox] yMin] / double($dbu) + 1.0}]
+}
 set east_run  [expr {$root_x - $pin_x}]
 set north_run [expr {$root_y - $strip_y}]
 set trunk_buffers {}
 set net $clock_net
 for {set stage 1} {$stage <= 3} {incr stage} {
-    set distance [expr {($east_run + $north_run) * $stage / 3.0}]
-    if {$distance <= $east_run} {
-        set location [list [expr {$pin_x + $distance}] $strip_y]
+    if {$trunk_start eq "bank_corner"} {
+        set run_east  [expr {$root_x - $corner_x}]
+        set run_north [expr {$root_y - $corner_y}]
+        set distance [expr {($run_east + $run_north) * ($stage - 1) / 2.0}]
+        if {$distance <= $run_east} {
+            set location [list [expr {$corner_x + $distance}] $corner_y]
+        } else {
+            set location [list $root_x [expr {$corner_y + $distance - $run_east}]]
+        }
     } else {
-        set location [list $root_x [expr {$strip_y + $distance - $east_run}]]
+        set distance [expr {($east_run + $north_run) * $stage / 3.0}]
+        if {$distance <= $east_run} {
+            set location [list [expr {$pin_x + $distance}] $strip_y]
+        } else {
+            set location [list $root_x [expr {$strip_y + $distance - $east_run}]]
+        }
     }
     set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [$net getName] \
         -location $location -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]

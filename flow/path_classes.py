@@ -5,7 +5,9 @@
 """Reads a report_checks listing with input pins shown, one path for each
 endpoint, and prints the failing endpoints grouped by start and end unit with
 their logic depth, wire share and macro share, and the worst paths of each
-class."""
+class. With a second argument, the endpoints below that slack in ps are
+grouped in place of the failing ones, so that a run that meets timing can
+be read by class too."""
 
 import re
 import sys
@@ -59,15 +61,16 @@ def parse(text):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: path_classes.py REPORT")
+    if len(sys.argv) not in (2, 3):
+        raise SystemExit("usage: path_classes.py REPORT [BELOW_PS]")
+    below = float(sys.argv[2]) if len(sys.argv) == 3 else 0.0
     paths = parse(open(sys.argv[1]).read())
-    failing = [path for path in paths if path["slack"] < 0]
+    failing = [path for path in paths if path["slack"] < below]
     classes = defaultdict(list)
     for path in failing:
         classes[(unit(path["start"]), unit(path["end"]))].append(path)
-    print(f"endpoints listed {len(paths)}, failing {len(failing)}, "
-          f"total negative slack {sum(path['slack'] for path in failing):.1f} ps")
+    print(f"endpoints listed {len(paths)}, " + (f"below {below:g} ps {len(failing)}" if below else
+          f"failing {len(failing)}, total negative slack {sum(path['slack'] for path in failing):.1f} ps"))
     print()
     print(f"{'start unit':28} {'end unit':28} {'ends':>5} {'worst':>8} {'depth':>7} {'wire %':>7} {'macro %':>8}")
     order = sorted(classes.items(), key=lambda item: min(path["slack"] for path in item[1]))

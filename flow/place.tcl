@@ -18,8 +18,11 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # scan_en gets its own tree after the flops have places, so the placer's
 # repair must leave it alone.
+# The density is that of the delivered block, unless a derivative's flow
+# gives its own (FLOW_PLACE_DENSITY).
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -routability_driven -density 0.62
+set density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.62}]
+global_placement -timing_driven -routability_driven -density $density
 
 # The legalizer takes every blockage as hard, also those of the macro pin
 # channels, so these end with global placement.

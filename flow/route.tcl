@@ -39,12 +39,24 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# The router writes a congestion report only where it finds congestion, so
+# an earlier run's report is removed first.
+file delete $reports/congestion.rpt $reports/congestion_repair.rpt
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+
+# A run that judges a floorplan at global route stops here
+# (FLOW_GLOBAL_ONLY), with the first global routes and their paths.
+if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY)} {
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -format full_clock_expanded
+    write_db $reports/$::env(FLOW_TOP)_first_global.odb
+    exit
+}
 
 # ============================================================================
 # Repair on global routes
