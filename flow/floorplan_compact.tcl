@@ -106,9 +106,13 @@ set lanes_east  [expr {$lanes_west + $lane_width}]
 
 # Macro pins are on M4, so a macro stands on the M4 track pitch: rounded up
 # at the south edge and down at the north edge, to stay inside the core.
+# A bank's pin centres stand 1.25 pitches above its lower edge in its view
+# and 975 pitches make its height, so turned R180 its pins are on the M4
+# tracks when its lower edge stands half a pitch off the pitch's multiples;
+# the placer would otherwise round it up, over the core's edge.
 set pin_pitch 0.048
 set bank_bottom [expr {ceil($south / $pin_pitch) * $pin_pitch}]
-set bank_top    [expr {floor(($north - $bank_height) / $pin_pitch) * $pin_pitch}]
+set bank_top    [expr {floor(($north - $bank_height - $pin_pitch / 2) / $pin_pitch) * $pin_pitch + $pin_pitch / 2}]
 set map_top     [expr {floor(($north - $map_height) / $pin_pitch) * $pin_pitch}]
 
 # Both banks sit on the west edge with their pins facing east: bank 0 flush
@@ -126,8 +130,14 @@ place_macro -macro_name [[lindex $banks 0] getName] -orientation MY \
     -location [list $west $bank_bottom]
 place_macro -macro_name [[lindex $banks 1] getName] -orientation R180 \
     -location [list $west $bank_top]
-set gap_south [expr {$bank_bottom + $bank_height}]
-set gap_north $bank_top
+foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$box yMin] < round($south * $dbu) || [$box yMax] > round($north * $dbu)} {
+        error "floorplan: [$bank getName] placed at [$box yMin] to [$box yMax], outside the core"
+    }
+}
+set gap_south [expr {[[[lindex $banks 0] getBBox] yMax] / double($dbu)}]
+set gap_north [expr {[[[lindex $banks 1] getBBox] yMin] / double($dbu)}]
 puts [format "floorplan: ingress gap %.2f um (%.2f to %.2f), lane region %.2f um (%.2f to %.2f)" \
     [expr {$gap_north - $gap_south}] $gap_south $gap_north $lane_width $lanes_west $lanes_east]
 
