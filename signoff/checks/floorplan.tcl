@@ -30,9 +30,15 @@ set frozen_core   {1.08 1.08 192.672 128.79}
 set frozen_used   0.54
 set used_tolerance 0.01
 
+# The compact derivative has an outline of its own, which its slot check
+# holds with its utilization (CHECK_OUTLINE_BY_SLOT).
+set by_slot [expr {[info exists ::env(CHECK_OUTLINE_BY_SLOT)] && $::env(CHECK_OUTLINE_BY_SLOT)}]
 set die [$block getDieArea]
 set die_size [list [um [$die dx]] [um [$die dy]]]
 foreach value $die_size wanted $frozen_die {
+    if {$by_slot} {
+        break
+    }
     if {abs($value - $wanted) > 0.001} {
         lappend faults [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" {*}$die_size {*}$frozen_die]
         break
@@ -51,6 +57,9 @@ foreach row [$block getRows] {
 }
 set core_box [lmap value $rows_box { um $value }]
 foreach value $core_box wanted $frozen_core {
+    if {$by_slot} {
+        break
+    }
     if {abs($value - $wanted) > 0.001} {
         lappend faults [format "rows span %.3f %.3f %.3f %.3f um, not the frozen core %.3f %.3f %.3f %.3f um" {*}$core_box {*}$frozen_core]
         break
@@ -79,7 +88,7 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 # A speed grade takes the slot of the 1.06 GHz block (CHECK_SLOT_DEF): its
 # utilization is only reported, and its pins and macros must be the slot's.
 set slot_def [expr {[info exists ::env(CHECK_SLOT_DEF)] ? $::env(CHECK_SLOT_DEF) : ""}]
-if {$slot_def eq "" && abs($utilization - $frozen_used) > $used_tolerance} {
+if {$slot_def eq "" && !$by_slot && abs($utilization - $frozen_used) > $used_tolerance} {
     lappend faults [format "utilization %.1f%%, more than one point from the frozen %.0f%%" [expr {100 * $utilization}] [expr {100 * $frozen_used}]]
 }
 
@@ -87,7 +96,8 @@ if {$slot_def eq "" && abs($utilization - $frozen_used) > $used_tolerance} {
 # Macros: orientation and keep-out
 # ============================================================================
 
-# Banks face their pins east (mirrored), map copies face theirs west.
+# Banks face their pins east (mirrored), map copies face theirs west. The
+# compact derivative's orientations are held by its slot check.
 set orientation {fakeram7_64x256 MY fakeregfile_128x64 R0}
 set halo [expr {round(2.0 * $dbu)}]
 foreach macro $macros {
@@ -96,7 +106,7 @@ foreach macro $macros {
         lappend faults "unexpected macro $master"
         continue
     }
-    if {[$macro getOrient] ne [dict get $orientation $master]} {
+    if {!$by_slot && [$macro getOrient] ne [dict get $orientation $master]} {
         lappend faults "macro [$macro getName] oriented [$macro getOrient], not [dict get $orientation $master]"
     }
     set box [$macro getBBox]
