@@ -199,7 +199,9 @@ check-vt: $(call flow_input,$(FINAL))
 REFERENCE_BUILD ?=
 LAYOUT_FILES    := synth/$(TOP).v wrap_synth/$(TOP).v stall_synth/$(TOP).v final/$(TOP).def final/$(TOP).v \
                    $(foreach stage,final eco_leak eco_wrap eco_stall,$(stage)/$(TOP).gds) \
-                   $(foreach stage,eco_leak eco_wrap eco_stall,$(stage)/$(TOP).def)
+                   $(foreach stage,eco_leak eco_wrap eco_stall,$(stage)/$(TOP).def) \
+                   fast/synth/$(TOP).v fast/final/$(TOP).def fast/final/$(TOP).v \
+                   $(foreach stage,final eco_leak,fast/$(stage)/$(TOP).gds) fast/eco_leak/$(TOP).def
 
 .PHONY: layout-same
 
@@ -543,24 +545,28 @@ signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
 	signoff run signoff/$(TOP)_stall.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_stall
 
-# Every level from a clean checkout: the layout and its three ECOs and the
-# speed grade with its recovery, the sign-off runs of each closed block and
-# its recovery side by side, the two functional ECOs' one at a time (one run
-# took 18 GB at ten jobs, so three side by side would not fit in 47 GB), the
-# project's own checks, and the checks of both grades' hand-off views against
-# the delivered databases' sign-off. The views are written before the sign-off
-# runs, since the grade's recovery plants a fault in its abstract. Each step
-# runs even when an earlier one failed, and the target fails if any did.
+# Every level from a clean checkout: the layout and its three ECOs, the
+# speed grade and the compact derivative with their recoveries, the sign-off
+# runs of each closed block and its recovery side by side, the two
+# functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
+# side by side would not fit in 47 GB), the project's own checks, and the
+# checks of the three hand-off views against the delivered databases'
+# sign-off. The views are written before the sign-off runs, since the
+# recoveries of the grade and the derivative plant faults in their abstracts.
+# Each step runs even when an earlier one failed, and the target fails if
+# any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) \
 	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
-	$(MAKE) --no-print-directory handoff fast-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-gds compact-eco-leak-gds || status=1; \
+	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-fast signoff-fast-leak SIGNOFF_PREBUILT=1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-compact signoff-compact-leak SIGNOFF_PREBUILT=1 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
@@ -576,6 +582,12 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory fast-scan-shift fast-reset-x DFT_STAGE=eco_leak || status=1; \
+	for target in check-clock-tree check-vt floorplan-check slot-check equivalence-synth equivalence equivalence-final \
+	              vt-share-eco check-clock-tree-eco equivalence-eco_leak slot-check-lef handoff-check model-check; do \
+	    $(MAKE) --no-print-directory compact-$$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compact-scan-shift compact-reset-x DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory compact-scan-shift compact-reset-x DFT_STAGE=eco_leak || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -119,6 +119,18 @@ step fast-floorplan make fast-floorplan-check
 step fast-equivalence make fast-equivalence
 step fast-early make fast-early
 
+# ============================================================================
+# Compact derivative through global placement
+# ============================================================================
+
+# The derivative's floorplan takes the edges and order of its pins from the
+# 1.06 GHz floorplan above; the slot check holds it to its slot file.
+step compact-flow make compact-ci-flow
+step compact-floorplan make compact-floorplan-check
+step compact-slot make compact-slot-check
+step compact-equivalence make compact-equivalence
+step compact-early make compact-early
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
