@@ -18,6 +18,44 @@ ibc_rate,setup_slack_ns,0.037079
 ibc_rate,synth_cells,49694
 ibc_rate,timed_endpoints,58036
 ibc_rate,wire_length_um,421223
+ibc_rate_compact,bench_cycles,8630
+ibc_rate_compact,bench_latency_margin_cycles,9
+ibc_rate_compact,bench_throughput_mixed_pct,106.7
+ibc_rate_compact,bench_throughput_pct,105.42
+ibc_rate_compact,bench_traffic_end_ns,8077.74
+ibc_rate_compact,bench_traffic_start_ns,7.544
+ibc_rate_compact,cell_area_um2,9652.63
+ibc_rate_compact,core_area_um2,20218.8
+ibc_rate_compact,die_area_um2,20850.4
+ibc_rate_compact,excepted_endpoints,36
+ibc_rate_compact,exceptions,5
+ibc_rate_compact,hold_slack_ns,0.005094
+ibc_rate_compact,max_delays_ns,0.47
+ibc_rate_compact,period_ns,0.943
+ibc_rate_compact,power_mw,70.1882
+ibc_rate_compact,setup_slack_ns,0.042764
+ibc_rate_compact,synth_cells,49846
+ibc_rate_compact,timed_endpoints,58036
+ibc_rate_compact,wire_length_um,408197
+ibc_rate_compact_leak,bench_cycles,8630
+ibc_rate_compact_leak,bench_latency_margin_cycles,9
+ibc_rate_compact_leak,bench_throughput_mixed_pct,106.7
+ibc_rate_compact_leak,bench_throughput_pct,105.42
+ibc_rate_compact_leak,bench_traffic_end_ns,8077.74
+ibc_rate_compact_leak,bench_traffic_start_ns,7.544
+ibc_rate_compact_leak,cell_area_um2,9652.63
+ibc_rate_compact_leak,core_area_um2,20218.8
+ibc_rate_compact_leak,die_area_um2,20850.4
+ibc_rate_compact_leak,excepted_endpoints,36
+ibc_rate_compact_leak,exceptions,5
+ibc_rate_compact_leak,hold_slack_ns,0.004862
+ibc_rate_compact_leak,max_delays_ns,0.47
+ibc_rate_compact_leak,period_ns,0.943
+ibc_rate_compact_leak,power_mw,69.8537
+ibc_rate_compact_leak,setup_slack_ns,0.041297
+ibc_rate_compact_leak,synth_cells,49846
+ibc_rate_compact_leak,timed_endpoints,58036
+ibc_rate_compact_leak,wire_length_um,408197
 ibc_rate_fast,bench_cycles,8630
 ibc_rate_fast,bench_latency_margin_cycles,9
 ibc_rate_fast,bench_throughput_mixed_pct,106.7
