@@ -385,3 +385,61 @@ grade's runs, so no further review was needed.
      - Scaling the ``fb_*`` budget to 458 ps would take 60 ps from a route across the core that does not get faster with the clock.
      - ``fb_*`` keeps 518 ps, leaving 315 ps inside the block, where its paths end at the feedback unit's input register.
      - sign-off port budgets and timing of ``ibc_rate_fast`` and ``ibc_rate_fast_leak``
+
+10 Review of the compact derivative
+===================================
+
+The plan of the compact derivative (specification, section 11) was reviewed once before
+the derivative was built, by one review that read only the requirements and the plan
+with the delivered block's measured figures, and looked for faults in the budgets and
+geometry of the smaller slot. The findings were checked against the plan, and the plan
+was fixed where they held. They are given in the following table. No change of the
+architecture followed from the derivative's runs, so no further review was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-48
+     - serious
+     - With a 7 um clock strip under bank 0 the ingress gap shrinks from 20.1 to 15.9 um, so the 258 ingress wires need 26% more tracks per um of gap at the exit that was already over capacity in seven global-route cells of the delivered block, now among 30% more cells.
+     - Bank 0 flush with the south edge, the clock over bank 0 to the first trunk buffer at its southeast corner, and a gap of 22.46 um. At the first global route the gap's exit was over capacity in two cells, at bank 1's corner; the cause was bank 1's read outputs at the gap's end, and with bank 1 turned R180 no cell was over capacity. The router runs the clock's 34 um on M6 along bank 0's lower edge, where the plan named M7.
+     - congestion by region at the first global routes (``runs/compact_first.rst``); insertion delay and skew of ``ibc_rate_compact`` and ``ibc_rate_compact_leak`` (``runs/signoff_compact.rst``)
+   * - DR-49
+     - serious
+     - 9,200 um2 of placed cells over about 13,700 um2 of free area is 67%, above the delivered global placement density of 0.62, which holds only about 8,500 um2 there.
+     - A density of 0.72, judged at the first global route: the kept floorplan placed and routed globally with no cell over capacity, and its detailed route ended with no violation. The fallback of three lanes was not adopted, because it cuts the block's candidate rate by a quarter; the fallback after three missed floorplans, the smallest outline that closes, was not needed.
+     - first placement and global route records (``runs/compact_first.rst``)
+   * - DR-50
+     - serious
+     - The plan called the outline the one change, but the requirements' outline target also sets 54% starting utilization, which only the delivered outline gives.
+     - The outline target is named as the one that changes, with both its parts: the core stays 3:2, and the starting utilization that the slot gives (65.1% on the floorplan DEF) is reported and held within one point by the slot check. The delivered block keeps 54%.
+     - ``make compact-slot-check`` and ``make compact-floorplan-check`` in CI; specification, section 11
+   * - DR-51
+     - minor
+     - A 116.5 um core is 431.5 rows; rounding up to 432 rows gives a 21,042 um2 die, over the slot.
+     - Core of 430 rows by 3,225 sites (174.15 x 116.10 um, exactly 3:2), die 20,850 um2.
+     - slot check (outline) and the sign-off goal ``die_area_um2`` of both derivative levels
+   * - DR-52
+     - minor
+     - Four map copies with 9 um channels and 2 um halos need 77.4 um, while the lane region scaled with the core is 76.0 um.
+     - The lane region keeps 77.44 um, and the front end and ranker give up the 17.4 um. The lane columns under the maps used 15 to 36% of their vertical tracks at the first global route, and none was over capacity.
+     - ``runs/compact_first.rst``
+   * - DR-53
+     - minor (not adopted)
+     - The derivative keeps release 1.3's path from ``out_ready`` through the egress FIFO count, against the plan's rule that a ready input goes straight into a register.
+     - Not adopted. The path keeps release 1.3's logic (DR-43 stays listed) and is timed in every sign-off; it had +52.2 ps at placement.
+     - sign-off timing of ``ibc_rate_compact`` and ``ibc_rate_compact_leak`` (``runs/signoff_compact.rst``)
+
+Found sound on review: the pin capacity of every edge, the banks' fit in height, the
+insertion delay and skew, the static drop, the SLVT cap, the scan chain lengths and the
+spare cells.
+
+The outcome of DR-45 at release 1.4 stands as given in section 9: the finding was wrong
+as stated, since the sign-off drop already adds the estimates to each SRAM's own power
+at the workload. The derivative's drop is computed in the same way.

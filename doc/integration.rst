@@ -409,3 +409,87 @@ The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the regi
 288 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
 the edge at ``clk`` instead finds the output paths 19 to 22 ps short at SS, where the
 1.06 GHz block had 56 to 74 ps to spare (``make fast-model-check``).
+
+13 Compact derivative for the smaller slot
+==========================================
+
+The compact derivative of release 1.5 is the block of release 1.3 in the smaller slot
+of the cost-down part (specification, section 11): a 3:2 die of 176.31 x 118.26 um
+(20,850 um2, against a slot of at most 21,000 um2), with the function, ports, register
+map, macros, clock, modes and port budgets of release 1.3 and the four lanes. Its
+delivered database is the leakage recovery ``ibc_rate_compact_leak`` on the closed
+derivative ``ibc_rate_compact``, and ``make compact-handoff`` writes its views under
+``build/compact/handoff/`` with the file names of section 7. The budgets and modes are
+those of section 3, and the clock period is 0.943 ns at SS.
+
+The slot is given in the following table, in um from the die's lower left corner. Every
+pin is on its edge of release 1.0 (section 2), in the same order along that edge, and on
+the same layer with the same shape and the same distance from the edge. Only the places
+along the edges move, since the edges are shorter and the gap between the banks lies
+lower. ``signoff/compact_slot.json`` holds every pin's shape, and the derivative's LEF
+abstract gives the same.
+
+==========================  =====================================================
+Item                        Compact derivative
+==========================  =====================================================
+Die, core                   176.31 x 118.26 um; core 174.15 x 116.10 um at a
+                            margin of 1.08 um, 430 rows of 3,225 sites
+``in_*`` (258 pins, west)   M4 and M6, from 50.26 to 68.56 um, in the 22.44 um
+                            gap between the banks (47.90 to 70.34 um)
+``out_*`` (130 pins, east)  M4 and M6, from 19.98 to 61.71 um
+``fb_*`` (65 pins, north)   M5 and M7, from 78.42 to 155.86 um, over the lanes
+``clk`` (south)             M7 at x = 2.576 um, within 5 um of the southwest
+                            corner, as in release 1.0
+``rst_n``, ``scan_*``       M5 and M7, from 42.16 to 171.42 um, east of the first
+(34 pins, south)            bank
+Supply                      VDD and VSS on the M9 straps of the grid, as in the
+                            1.06 GHz block
+Banks, maps                 banks on the west edge, 0 at the south edge and 1 at
+                            the north edge, with no routing of the parent over
+                            M1 to M4 there; maps in a row on the north edge
+==========================  =====================================================
+
+The following table lists what else differs from the 1.06 GHz block of section 8.
+Figures come from the sign-off runs of both derivative levels and the project's own
+checks (``runs/signoff_compact.rst``).
+
+=======================  ===============================================================
+Item                     Compact derivative
+=======================  ===============================================================
+Netlist                  release 1.3's RTL synthesized anew at 0.943 ns, 49,846 cells
+                         (57,337 placed standard cells with the scan, repair and spare
+                         cells)
+Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
+                         ``ibc_rate_compact_ss`` and ``ibc_rate_compact_ff``
+Worst slack              +41.3 ps setup at SS (``out_ready`` to the egress FIFO count),
+                         +4.9 ps hold at FF (``in_data`` to the ingress skid register)
+Vt mix                   SLVT 3.6%, LVT 66.4%, RVT 30.0%
+TT leakage               108.3 uW in the standard cells (126.9 uW before the
+                         recovery), 773.4 uW in the SRAM views
+Power at the workload    69.9 mW at TT and 1.06 GHz, of which 45.7 mW in the SRAMs and
+                         5.2 mW in the clock tree
+Static drop              1.09% on VDD and 1.04% on VSS, worst at the map copies of
+                         lanes 2 and 3, with ideal supplies on the M9 pins
+Clock insertion, skew    295.4 and 26.3 ps at SS, 187.9 and 19.9 ps at FF
+Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Spare cells              the nine groups of section 8, none in use
+Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+=======================  ===============================================================
+
+Software cannot tell the derivative from the other views, since the ``ID`` register is
+release 1.3's. The integrator tells them apart by the view set: the derivative's LEF
+abstract is 176.31 x 118.26 um, against 193.75 x 129.87 um for the other two, and its
+Liberty libraries are named ``ibc_rate_compact_ss`` and ``ibc_rate_compact_ff``. The
+feedback sender keeps the rules of release 1.3.
+
+The drop limit is judged with the specification's SRAM estimates (4 and 2 mW). As in
+section 12, the sign-off drop analysis adds each estimate to the power that the SRAM's
+own view gives at the workload, so the figure above already holds the workload's SRAM
+power, 45.7 mW for the six macros. It leaves 0.91 points of the 2% limit on VDD and
+0.96 on VSS, more than the delivered block leaves (1.17% and 1.46%); where the maps
+stand against the M9 straps of the smaller grid was not analysed. The SRAM views are typical only, so the figure is an estimate.
+
+The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the registers,
+284 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
+the edge at ``clk`` instead finds 5.6 ps to spare on the output paths at SS, where the
+1.06 GHz block had 56 to 74 ps (``make compact-model-check``).

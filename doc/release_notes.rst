@@ -20,28 +20,35 @@ layout. The frozen RTL and scripts therefore still rebuild the database of relea
 2 Releases
 ==========
 
-The releases of the 1.06 GHz block are given in the following table. The release run
-named for each is ``make signoff`` from an empty build folder, except where the release
-section says otherwise.
+The releases are given in the following table. The release run named for each is
+``make signoff`` from an empty build folder, except where the release section says
+otherwise.
 
-=======  ============================  ===================================  ====================  ========
-Release  Change                        Build                                Sign-off              Release
-                                                                            configurations        run
-=======  ============================  ===================================  ====================  ========
-1.0      closed block and its          design of commit bf05d18, leakage    ``ibc_rate``,         bf05d18
+=======  ============================  ===================================  ==========================  ========
+Release  Change                        Build                                Sign-off                    Release
+                                                                            configurations              run
+=======  ============================  ===================================  ==========================  ========
+1.0      closed block and its          design of commit bf05d18, leakage    ``ibc_rate``,               bf05d18
          leakage recovery              recovery on the closed routed        ``ibc_rate_leak``
                                        database (``make eco-leak``)
-1.1      generation wrap of the map    ``eco/generation_wrap.patch``,       those of 1.0 and      af70277
+1.1      generation wrap of the map    ``eco/generation_wrap.patch``,       those of 1.0 and            af70277
          (DR-21) closed in the         generation-wrap ECO in metal on      ``ibc_rate_wrap``
          feedback unit                 the layout of release 1.0
                                        (``make eco-wrap``)
-1.2      feedback pace rules of        no hardware change, the layouts of   those of 1.1          e1c01c6
+1.2      feedback pace rules of        no hardware change, the layouts of   those of 1.1                e1c01c6
          interface 4.3 (DR-32)         release 1.1
-1.3      write engine and issue can    ``eco/write_stall.patch`` after the  those of 1.1 and      b90a4d1
+1.3      write engine and issue can    ``eco/write_stall.patch`` after the  those of 1.1 and            b90a4d1
          no longer stall (DR-33)       first patch, stall ECO in metal on   ``ibc_rate_stall``
                                        the layout of release 1.1
                                        (``make eco-stall``)
-=======  ============================  ===================================  ====================  ========
+1.4      1.2 GHz speed grade for the   release 1.3's RTL at 0.833 ns in     those of 1.3,               07837e5
+         same slot                     the 1.06 GHz floorplan, with its     ``ibc_rate_fast``,
+                                       leakage recovery (``make fast-``)    ``ibc_rate_fast_leak``
+1.5      compact derivative for the    release 1.3's RTL at 0.943 ns in a   those of 1.4,               RELEASE15
+         smaller slot of the           20,850 um2 floorplan, with its       ``ibc_rate_compact``,
+         cost-down part                leakage recovery                     ``ibc_rate_compact_leak``
+                                       (``make compact-``)
+=======  ============================  ===================================  ==========================  ========
 
 3 Release 1.0
 =============
@@ -408,3 +415,55 @@ the same values, and the floorplan can copy the pins of another floorplan. The
 1.06 GHz block's synthesized netlist and floorplan DEF stay byte for byte those of
 release 1.3's build, and so do the DEFs of the closed block and its three ECOs and
 their GDS files apart from the stream writer's dates (``make layout-same``).
+
+8 Release 1.5
+=============
+
+Release 1.5 adds a compact derivative of the block for the smaller slot of the
+cost-down part, with the function of release 1.3 and four lanes (levels
+``ibc_rate_compact`` and ``ibc_rate_compact_leak``). The layouts of releases 1.0 to 1.4
+are unchanged.
+
+The derivative is release 1.3's RTL, with both patches, synthesized at 0.943 ns by the
+unchanged synthesis script, with the 1.06 GHz constraints, in a floorplan of its own
+(``flow/floorplan_compact.tcl``, specification, section 11): a 3:2 core of 430 rows by
+3,225 sites and a die of 20,850 um2, banks flush with the south and north edges, bank 1
+turned R180, the 77.44 um lane region, and the 488 pins carried over from release 1.0's
+floorplan on their edges and in their order. ``make compact-TARGET`` builds any target of
+the derivative in ``build/compact``. Five floorplan runs were judged at the first global
+route (``runs/compact_first.rst``): the plan's floorplan overflowed in two cells at the
+gap's north end, a half-density channel through the gap made it worse, and turning
+bank 1 R180 so that its read outputs leave at the north edge cleared it. No RTL change
+was made. The leakage recovery runs unchanged on the derivative.
+
+The figures of the derivative are given in the following table
+(``runs/signoff_compact.rst``).
+
+===============================  ==========================================
+Figure                           Compact derivative, delivered database
+===============================  ==========================================
+Die area                         20,850 um2 (slot at most 21,000 um2)
+Setup, hold                      +41.3 ps (func, SS), +4.9 ps (FF)
+Worst path                       ``out_ready`` to the egress FIFO count
+Throughput, latency margin       105.42 %, 9 cycles
+Clock insertion, skew (SS)       295.4 ps, 26.3 ps
+Static drop                      1.09 % VDD, 1.04 % VSS
+Vt mix                           SLVT 3.6 %, LVT 66.4 %, RVT 30.0 %
+TT leakage, standard cells       126.9 uW before the recovery, 108.3 after
+Power at the workload, TT        69.9 mW, 45.7 mW of it in the SRAMs
+Starting utilization             65.1 %, held by the slot check
+Sign-off                         SIGNOFF PASS, ``ibc_rate_compact`` and
+                                 ``ibc_rate_compact_leak``
+===============================  ==========================================
+
+The slot check (``make compact-slot-check``, ``make compact-slot-check-lef``) holds the
+placed DEF and the abstract to the slot file ``signoff/compact_slot.json`` and the pin
+order to release 1.0's floorplan, and fails on a moved pin and on two swapped pins.
+
+The placement density, the start of the clock trunk and the stop after the first global
+route are settings of the derivative's flow, and the route stage removes an earlier
+run's congestion report. With these script changes the synthesized netlists, the
+DEFs and the GDS files of the 1.06 GHz block, its three ECOs and the speed grade stay
+those of release 1.4's build (``make layout-same``).
+
+RELEASE15_RUN

@@ -626,8 +626,8 @@ and steady valid and ready, because a bench holds twelve runs at most. The other
 ``random2`` run keeps the late feedback. The release 1.3 design runs ``stall`` in place
 of the ``reset`` run with late feedback. The ``stall`` case marks its releases as
 breaking rule 2, and the monitor accepts that break alone on them. The speed grade of
-section 10 runs the twelve runs of ``tb/runs.txt`` and, as a second list of the same
-testbench, ``narrow`` and ``stall``.
+section 10 and the compact derivative of section 11 run the twelve runs of
+``tb/runs.txt`` and, as a second list of the same testbench, ``narrow`` and ``stall``.
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
 survive and are listed here, since no test can show them at the ports: the map read
@@ -700,3 +700,106 @@ architecture of section 4 holds as it stands.
 The ``ID`` register reads the value of release 1.3 in both grades, because the locked
 testbench reads it. Software cannot tell the grades apart, and the integration notes
 say how an integrator does.
+
+11 Compact derivative in a smaller slot
+=======================================
+
+The cost-down part of the encoder SoC keeps four encoder cores at the same core clock
+and gives each instance of the block a smaller slot: a 3:2 rectangle of at most
+21,000 um2 of die area, against the 25,163 um2 of the delivered block. The compact
+derivative has the function of release 1.3 (the frozen RTL with both patches), four
+lanes, the same ports, macros, clock, modes, port budgets and pin edges, and is closed
+at 0.943 ns at the SS corner. The closed derivative is ``ibc_rate_compact``, and its
+leakage recovery on the closed routed database, ``ibc_rate_compact_leak``, is the
+delivered database of the derivative. Releases 1.3 and 1.4 stay as delivered and are
+rebuilt unchanged. The lane count stays 4, because three lanes would cut the block's
+candidate rate by a quarter.
+
+The outline is the one target of this specification that changes, with both its parts
+(design review DR-50). The core stays 3:2, and its size is the slot's. The starting
+utilization is the figure that the slot then gives, about 65%, in place of the 54% of
+section 7. It is measured at the derivative's first floorplan, reported, and held by
+the slot check within one point. Every other target holds unchanged: the period of
+0.943 ns, uncertainty of 28 and 10 ps, ``in_*`` 376 ps, ``out_*`` 424 ps, ``fb_*``
+518 ps, insertion delay of at most 350 ps and skew of at most 80 ps at every corner,
+hold at FF in both modes, 2% static drop on each rail with 4 and 2 mW for the macros,
+signals on M1 to M7 and the supply on M8 and M9, full scan and clock gating, the
+threshold voltage shares of section 8 at sign-off, the 171 spare cells in nine groups,
+throughput of at least 100% and latency within occupancy plus 22 cycles.
+
+The core is derived from the slot and the area budget as given in the following table.
+The cell figures are those of the derivative's own synthesis and floorplan (the
+netlist of release 1.3 at 0.943 ns), and the halo and channel figures are estimates.
+
+=====================================  =================  =================================
+Item                                   Delivered block    Compact derivative
+=====================================  =================  =================================
+Core (3:2) in whole rows and sites     191.59 x 127.71    174.15 x 116.10 um, 430 rows of
+                                       um, 473 rows       3,225 sites (design review DR-51)
+Die with the 1.08 um margin            25,163 um2         176.31 x 118.26 um, 20,850 um2
+                                                          (slot at most 21,000 um2)
+Standard cells after scan insertion    8,835 um2          8,853 um2
+Taps                                   138 um2            113 um2
+Macros (2 x 1,556 and 4 x 281 um2)     4,236 um2          4,236 um2
+Starting utilization (cells, taps      54.0%              65.3% by the floorplan's count,
+and macros over the core)                                 65.1% by the slot check's count
+                                                          of the floorplan DEF, held
+Area outside macros, halos and half    about 17,900 um2   about 13,700 um2
+of the pin channels
+Global placement density               0.62               0.72 (design review DR-49)
+=====================================  =================  =================================
+
+A 116.5 um core would be 431.5 rows, and 432 rows would give a 21,042 um2 die, over the
+slot, so the core is 430 rows of 3,225 sites, exactly 3:2 (DR-51). The floorplan
+(``flow/floorplan_compact.tcl``) builds it from these numbers, and the slot file
+(``signoff/compact_slot.json``) holds the die, the core, every signal pin, the macro
+places and the starting utilization as the first floorplan gave them.
+
+Both banks stand on the west edge with their pins facing east: bank 0 flush with the
+south edge (at the first M4 track above it, y = 1.104 um) and bank 1 flush with the
+north edge. There are no rows under bank 0 for the clock, so the ingress gap between
+the banks is 22.46 um, against 20.1 um in the delivered block (DR-48). Bank 0 is
+mirrored, as in the delivered block. Bank 1 is also turned upside down (R180), so that
+both banks face the gap with their address and control pins alone. A bank's view has
+its 256 read outputs in its lowest 12 um and its 256 write inputs above them, and with
+bank 1 mirrored alone, its read outputs met the ingress bus and the write inputs that
+both banks share at the gap's north end, where the first global route overflowed
+(``runs/compact_first.rst``). The map copies stand in a row along the north edge over
+their lanes, pins facing west into 9 um channels, and the lane region keeps 77.44 um
+(DR-52). The front end and the ranker give up the rest of the 17.4 um by which the core
+is narrower, in their shares of the delivered block (52.1 and 22.9 um). The ranker and
+the egress stay at the east pins, and the front end between the banks and the lanes.
+
+``clk`` stays on M7 at the southwest corner, under bank 0. Its wire runs 34 um east
+along bank 0's lower edge to the tree's root buffer and the first trunk buffer at the
+bank's southeast corner, and the trunk goes on east and north to the root. The router
+takes M6 for that run, since M7 runs north to south in this kit, where the plan named
+M7; bank 0 blocks M1 to M4 only. The trunk's wide-wire rule and the rest of section 7's
+tree hold.
+
+Each pin stays on its edge of release 1.0, in the same order along that edge, so that
+the integrator's channel plan carries over. The floorplan takes every pin of the
+1.06 GHz floorplan, whose pins are release 1.0's, with its edge, layer, shape and
+distance from the edge. Its place along the edge follows a piecewise linear map between
+the regions of the two floorplans (the gap on the west edge, the lane region on the
+north edge, the scan stripes on the south edge, the core's height on the east edge),
+rounded to the layer's track. On the shorter edges 82 pins are pushed on by a track, so
+that no two pins of a layer stand closer than a track and the order stays release
+1.0's. The slot check (``signoff/checks/compact_slot.py``) holds the derivative's placed
+DEF and its LEF abstract to the slot file, and the order of the pins along each edge to
+the release 1.0 floorplan.
+
+The derivative was expected to bind on routing, not on logic. At the first global
+route of the kept floorplan no cell was over capacity, and the densest regions were the
+banks' pin faces and the gap's exit (about 60% of the vertical tracks by the route
+guides, against about 31% in the pruning list and 15 to 36% in the lane columns). No
+path class failed at placement: the worst, in the feedback unit, had +50 ps, and
+DR-43's ``out_ready`` path +52 ps. The same power flows through a grid 17% smaller in
+area, and the drop was estimated at the placed database and read at sign-off with the
+grid of section 7 unchanged. No RTL change was made, so the fixed architecture of
+section 4 holds as it stands, and the ``out_ready`` path keeps release 1.3's logic
+(DR-53).
+
+The ``ID`` register reads the value of release 1.3 in the derivative too, because the
+locked testbench reads it. Software cannot tell the derivative from the other views,
+and the integration notes say how an integrator does.
