@@ -10,6 +10,10 @@ cells over capacity that lie in it.
 
 usage: congestion_regions.py GUIDES CONGESTION.rpt DESIGN.def
 
+The route stage writes both inputs when it stops after the first global
+route (FLOW_GLOBAL_ONLY=1 make compact-route): route/first_global.guides and
+route/congestion.rpt, which is empty where the router found no congestion.
+
 The regions are found from the macros and the cells of the DEF: the pin
 channel east of each bank (6 um), the ingress gap's exit into the front end
 (the gap between the banks and 12 um east of their pin face), the pruning

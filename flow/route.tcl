@@ -51,9 +51,16 @@ report_tns -min
 
 # A run that judges a floorplan at global route stops here
 # (FLOW_GLOBAL_ONLY), with the first global routes and their paths.
+# Its route guides and congestion report are read by region with
+# flow/congestion_regions.py; a report with no entry is written where the
+# router found no congestion.
 if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY)} {
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
     report_checks -path_delay max -format full_clock_expanded
+    if {![file exists $reports/congestion.rpt]} {
+        close [open $reports/congestion.rpt w]
+    }
+    write_guides $reports/first_global.guides
     write_db $reports/$::env(FLOW_TOP)_first_global.odb
     exit
 }

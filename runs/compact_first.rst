@@ -19,7 +19,10 @@ flip-flops, clock gates, 5% derates, OCV and 28 ps of uncertainty, with ideal cl
 the placement estimate after placement, and with the built tree and the global routes'
 estimate after global routing. ``flow/paths.tcl`` wrote one path for each endpoint down
 to 150 ps of slack, and ``flow/path_classes.py REPORT 150`` grouped them.
-``flow/congestion_regions.py`` read each run's route guides, congestion report and DEF,
+``flow/congestion_regions.py`` read each run's route guides, congestion report and DEF
+(``FLOW_GLOBAL_ONLY=1 make compact-route``, then ``python3 flow/congestion_regions.py
+build/compact/route/first_global.guides build/compact/route/congestion.rpt
+build/compact/cts/ibc_rate.def`` gives run 5's table again),
 and gives the wire demand of each region named by the plan against its tracks, and the
 global-route cells over capacity in it. Its demand does not take off the power grid, so
 it compares regions and runs, and is no capacity.
