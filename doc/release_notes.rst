@@ -44,7 +44,7 @@ Release  Change                        Build                                Sign
 1.4      1.2 GHz speed grade for the   release 1.3's RTL at 0.833 ns in     those of 1.3,               07837e5
          same slot                     the 1.06 GHz floorplan, with its     ``ibc_rate_fast``,
                                        leakage recovery (``make fast-``)    ``ibc_rate_fast_leak``
-1.5      compact derivative for the    release 1.3's RTL at 0.943 ns in a   those of 1.4,               RELEASE15
+1.5      compact derivative for the    release 1.3's RTL at 0.943 ns in a   those of 1.4,               d763ed1
          smaller slot of the           20,850 um2 floorplan, with its       ``ibc_rate_compact``,
          cost-down part                leakage recovery                     ``ibc_rate_compact_leak``
                                        (``make compact-``)
@@ -466,4 +466,6 @@ run's congestion report. With these script changes the synthesized netlists, the
 DEFs and the GDS files of the 1.06 GHz block, its three ECOs and the speed grade stay
 those of release 1.4's build (``make layout-same``).
 
-RELEASE15_RUN
+The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit d763ed1 from
+an empty build folder and ended with exit status 0 in 98 minutes, with SIGNOFF PASS on
+all eight configurations and every own check passed (``runs/signoff_release.rst``).

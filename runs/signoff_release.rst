@@ -6,6 +6,63 @@
 Run record: release builds
 ==============================
 
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative (``compact_first.rst``, ``signoff_compact.rst``)
+and its two configurations, ``signoff/ibc_rate_compact.toml`` and
+``signoff/ibc_rate_compact_leak.toml``. Their figures were recorded by one ``--record``
+run each on the layout of commit a14dfeb (commits 45eeb67 and aab3711, SIGNOFF PASS on
+both).
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder,
+in a fresh clone of commit d763ed1 that stood beside the locked limits, so the lock
+check ran. It ended with exit status 0 in 98 minutes. The eight sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_stall: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact_leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the derivative's recovery run, the derivative's delivered database::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             setup_slack_ns=0.041297 hold_slack_ns=0.004862 power_mw=69.854
+
+The layouts of releases 1.0 to 1.4 are unchanged. ``make layout-same`` compared the
+release build with release 1.4's (commit 07837e5): the synthesized netlists of the
+frozen, patched and twice-patched RTL and of the speed grade, the DEF and netlist of
+the closed block and of the closed grade, the DEFs of the three ECOs and of the grade's
+recovery are byte for byte the same, and their six GDS files are the same record by
+record once the dates in their library and structure headers are blanked (18 of 18
+files). The derivative's synthesized netlist, floorplan, final and recovered DEF, GDS,
+netlist and abstract are those of the record build (8 of 8 files). Every
+configuration's figures matched its record.
+
+Every own check of the run passed, those of releases 1.3 and 1.4 as before and, on the
+derivative: insertion and skew (295.4 / 26.3 ps at SS on both databases), the Vt shares
+(SLVT 3.63 % closed; 3.62 %, RVT 30.00 % recovered), the floorplan check, the slot check
+of the placed DEF and of the abstract, the equivalence of the synthesized, placed, final
+and recovered netlists with the RTL, the hand-off read-back (within 0.6 ps) and model
+checks (within 0.3 ps), and scan shift and four-state reset on both databases.
+
+The CI command (``.ci/run``) passed its 25 steps in 15.3 minutes in a fresh clone of
+commit d763ed1 with an empty home folder, the derivative's flow through placement,
+floorplan and slot checks, equivalence and early sign-off among them.
+
 Release 1.4
 ===========
 
