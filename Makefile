@@ -15,6 +15,9 @@ THREADS     := 8
 # GRADE=fast builds the 1.2 GHz speed grade from its own design description
 # and constraints, in a build folder of its own (make fast-TARGET).
 GRADE ?=
+# GRADE=lp builds the low-power build of the 1.06 GHz block, whose RTL has
+# the SRAM clock gates of release 1.6, in the slot of release 1.0
+# (make lp-TARGET).
 # GRADE=compact builds the compact derivative for the smaller slot, with the
 # constraints of the 1.06 GHz block and a floorplan of its own whose pins
 # follow the order of release 1.0's (make compact-TARGET).
@@ -30,6 +33,10 @@ CONSTRAINTS      := constraints/ibc_rate
 SIGNOFF_TOML     := signoff/ibc_rate_compact.toml
 FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
 FLOW_SETTINGS    := FLOW_PLACE_DENSITY=0.72 FLOW_TRUNK_START=bank_corner
+else ifeq ($(GRADE),lp)
+DESIGN_JSON  := design_lp.json
+CONSTRAINTS  := constraints/ibc_rate
+SIGNOFF_TOML := signoff/ibc_rate_lp.toml
 else
 DESIGN_JSON ?= design.json
 CONSTRAINTS := constraints/ibc_rate
@@ -332,6 +339,31 @@ $(BUILD)/stall_synth/inputs: $(STALL_RTL_FILES) tools/synth.tcl flow/views.tcl $
 $(STALL_NETLIST): $(BUILD)/stall_synth/inputs
 	$(call run_stage,stall_synth,$(SYNTHESIS) $(BUILD)/stall_synth $(TOP) $(THREADS) $(STALL_RTL_FILES))
 
+# Release 1.6: the SRAM clock gates of the low-power build. Their patch
+# applies after the two release patches, and the design description of the
+# low-power build (design_lp.json) names that copy, which also holds the
+# wrapper of the gate that the patch adds.
+GATED_PATCH     := eco/macro_clock_gate.patch
+GATED_DIR       := $(BUILD)/gated
+GATED_RTL_FILES := $(patsubst rtl/%,$(GATED_DIR)/rtl/%,$(FROZEN_RTL)) $(GATED_DIR)/rtl/ibc_macro_clock_gate.v
+
+.PHONY: gated-rtl
+
+gated-rtl: $(GATED_RTL_FILES)
+
+$(GATED_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH) $(GATED_PATCH)
+
+$(GATED_DIR)/patched: $(GATED_DIR)/inputs
+	@rm -rf $(GATED_DIR)/rtl && mkdir -p $(GATED_DIR)/rtl
+	@cp $(FROZEN_RTL) $(GATED_DIR)/rtl/
+	@patch -s -p1 -d $(GATED_DIR) < $(WRAP_PATCH)
+	@patch -s -p1 -d $(GATED_DIR) < $(STALL_PATCH)
+	@patch -s -p1 -d $(GATED_DIR) < $(GATED_PATCH)
+	@touch $@
+
+$(GATED_RTL_FILES): $(GATED_DIR)/patched
+	@test -f $@
+
 # Runs of the narrow-picture case with a probe in the feedback unit: the
 # fault on the frozen RTL, and the rule that closes it on the patched RTL.
 include tests/wrap_probe.mk
@@ -342,6 +374,11 @@ include tests/pace_search.mk
 # Runs of the stall case with a probe in the feedback unit: the stall on the
 # RTL of release 1.2, and the age check that removes it on release 1.3's
 include tests/stall_probe.mk
+
+# Runs of the workload with a probe at each SRAM clock pin: the duty of each
+# port on release 1.3's RTL, an access at every edge on the gated RTL, and a
+# gate held open
+include tests/gate_activity.mk
 
 # The change is made in metal on the recovered database, which stays the
 # start of the frozen-layout check.
@@ -546,11 +583,12 @@ signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
 	    --out $(BUILD)/signoff/$(TOP)_stall
 
 # Every level from a clean checkout: the layout and its three ECOs, the
-# speed grade and the compact derivative with their recoveries, the sign-off
+# speed grade, the compact derivative and the low-power build with their
+# recoveries, the sign-off
 # runs of each closed block and its recovery side by side, the two
 # functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
 # side by side would not fit in 47 GB), the project's own checks, and the
-# checks of the three hand-off views against the delivered databases'
+# checks of the four hand-off views against the delivered databases'
 # sign-off. The views are written before the sign-off runs, since the
 # recoveries of the grade and the derivative plant faults in their abstracts.
 # Each step runs even when an earlier one failed, and the target fails if
@@ -561,12 +599,14 @@ signoff:
 	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory compact-gds compact-eco-leak-gds || status=1; \
-	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff || status=1; \
+	$(MAKE) --no-print-directory lp-gds lp-eco-leak-gds || status=1; \
+	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff lp-handoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-fast signoff-fast-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-compact signoff-compact-leak SIGNOFF_PREBUILT=1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-lp signoff-lp-leak SIGNOFF_PREBUILT=1 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
@@ -588,6 +628,13 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory compact-scan-shift compact-reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory compact-scan-shift compact-reset-x DFT_STAGE=eco_leak || status=1; \
+	for target in check-clock-tree check-vt floorplan-check equivalence-synth equivalence equivalence-final \
+	              vt-share-eco check-clock-tree-eco equivalence-eco_leak lef-check handoff-check model-check; do \
+	    $(MAKE) --no-print-directory lp-$$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=eco_leak || status=1; \
+	$(MAKE) --no-print-directory gate-activity gate-activity-ungated gate-activity-fault || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -607,6 +654,11 @@ else ifeq ($(GRADE),compact)
 DELIVERED_DIR   := $(ECO_DIR)
 DELIVERED_NAME  := $(TOP)_compact_leak
 LIBRARY_NAME    := $(TOP)_compact
+ECO_CHANGES     :=
+else ifeq ($(GRADE),lp)
+DELIVERED_DIR   := $(ECO_DIR)
+DELIVERED_NAME  := $(TOP)_lp_leak
+LIBRARY_NAME    := $(TOP)_lp
 ECO_CHANGES     :=
 else
 DELIVERED_DIR   := $(STALL_ECO_DIR)
@@ -758,11 +810,11 @@ compact-%: $(call flow_input,$(FLOORPLAN))
 
 # The derivative's slot on its placed DEF and on its abstract: outline, pins
 # against the slot file and, by edge and order, against release 1.0, macro
-# places and the utilization of the placed cells.
+# places, and the starting utilization on the floorplan's DEF.
 slot-check: $(call flow_input,$(PLACED)) signoff/checks/compact_slot.py $(SLOT_FILE)
 	@test -n "$(ORDER_DEF)" || { echo "compact_slot: no release 1.0 floorplan given (make compact-slot-check)"; exit 1; }
 	$(call run_stage,slot_check,python3 signoff/checks/compact_slot.py check $(SLOT_FILE) $(ORDER_DEF) \
-	    $(BUILD)/place/$(TOP).def $(LEF_FILES))
+	    $(BUILD)/place/$(TOP).def --start $(BUILD)/floorplan/$(TOP).def $(LEF_FILES))
 	@grep -h '^compact_slot:' $(BUILD)/logs/slot_check.log
 
 slot-check-lef: signoff/checks/compact_slot.py $(SLOT_FILE)
@@ -778,3 +830,27 @@ signoff-compact: $(if $(SIGNOFF_PREBUILT),,compact-gds)
 signoff-compact-leak: $(if $(SIGNOFF_PREBUILT),,compact-eco-leak-gds)
 	signoff run signoff/$(TOP)_compact_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(COMPACT_BUILD)/signoff/$(TOP)_compact_leak
+
+# ============================================================================
+# Low-power build of the 1.06 GHz block
+# ============================================================================
+
+.PHONY: signoff-lp signoff-lp-leak
+
+# make lp-TARGET makes TARGET of the low-power build in $(BUILD)/lp. It has
+# the RTL of release 1.3 with the SRAM clock gates, the constraints of the
+# 1.06 GHz block, and takes its slot, whose floorplan gives it the outline,
+# the pins and the macro places.
+LP_BUILD := $(BUILD)/lp
+
+lp-%: $(call flow_input,$(FLOORPLAN))
+	@$(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_BUILD) GATED_DIR=$(GATED_DIR) \
+	    SLOT_DEF=$(BUILD)/floorplan/$(TOP).def SLOT_LEF=$(BUILD)/handoff/$(TOP).lef $*
+
+signoff-lp: $(if $(SIGNOFF_PREBUILT),,lp-gds)
+	signoff run signoff/$(TOP)_lp.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(LP_BUILD)/signoff/$(TOP)_lp
+
+signoff-lp-leak: $(if $(SIGNOFF_PREBUILT),,lp-eco-leak-gds)
+	signoff run signoff/$(TOP)_lp_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(LP_BUILD)/signoff/$(TOP)_lp_leak

@@ -16,10 +16,23 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # The SRAM clock pins leave the clock net while the tree is built, so that
 # the builder does not clock them on a branch of their own ahead of the
-# flip-flops.
+# flip-flops. Where an SRAM clock pin sits behind a clock gate of its own,
+# the gate's clock pin leaves the net in its place.
+proc macro_pins_behind {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return {}
+    }
+    lmap load [$gated getITerms] { expr {[[[$load getInst] getMaster] isBlock] ? $load : [continue]} }
+}
+
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [llength [macro_pins_behind $inst]]} {
         lappend macro_clocks $iterm
     }
 }
@@ -179,14 +192,23 @@ proc ungated_leaf_buffers {root} {
 # An SRAM clock pin loads 25 fF, as much as a whole cluster of flip-flops,
 # and made the leaf that took it 100 ps late. Each SRAM therefore gets a
 # leaf buffer of its own on the branch of the nearest leaf, so that it is
-# clocked with those flops.
+# clocked with those flops. An SRAM clock gate takes the place of that
+# buffer: it hangs on the branch of the leaf nearest to its SRAM pin and
+# stands where the buffer would, so that the gated pin arrives as the
+# buffered one did.
 set leaves [ungated_leaf_buffers $root_net]
 set macros {}
 foreach iterm $macro_clocks {
     dict lappend macros [[$iterm getInst] getName] $iterm
 }
 dict for {name pins} $macros {
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    set gate [$block findInst $name]
+    set macro_pins [macro_pins_behind $gate]
+    if {[llength $macro_pins] == 0} {
+        set gate ""
+        set macro_pins $pins
+    }
+    lassign [[lindex $macro_pins 0] getAvgXY] found x y
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
@@ -203,9 +225,18 @@ dict for {name pins} $macros {
     }
 
     # The buffer stands 3 um out from the macro edge that holds the pins.
-    set box [[$block findInst $name] getBBox]
+    set box [[[lindex $macro_pins 0] getInst] getBBox]
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
     set location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]]
+    if {$gate ne ""} {
+        set width [[$gate getMaster] getWidth]
+        set gate_x [expr {round($x + $side * $dbu) - ($side < 0 ? $width : 0)}]
+        $gate setLocation $gate_x [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        puts [format "cts: gate %s of %s on the branch of leaf %s, %.1f um away" $name \
+            [[[lindex $macro_pins 0] getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        continue
+    }
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL \
         -load_pins [lmap iterm $pins { get_pins "$name/[[$iterm getMTerm] getName]" }] \
         -location $location -buffer_name clock_macro -net_name clock_macro

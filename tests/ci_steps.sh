@@ -131,6 +131,19 @@ step compact-slot make compact-slot-check
 step compact-equivalence make compact-equivalence
 step compact-early make compact-early
 
+# ============================================================================
+# Low-power build through global placement
+# ============================================================================
+
+# The low-power build takes the slot of the 1.06 GHz floorplan above. The
+# gate-activity bench counts the SRAM clock edges of its RTL in the workload,
+# and must fail with one gate held open.
+step lp-flow make lp-ci-flow
+step lp-floorplan make lp-floorplan-check
+step lp-equivalence make lp-equivalence
+step lp-early make lp-early
+step gate-activity bash -c 'make gate-activity && make gate-activity-fault'
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
