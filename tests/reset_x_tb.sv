@@ -82,6 +82,14 @@ module reset_x_tb;
     .value (ENA)
   );
 
+  bind ICGx8DC_ASAP7_75t_SL reset_x_probe #(
+    .WIDTH (1),
+    .KIND  ("gate"),
+    .NAMES ("ENA")
+  ) u_reset_x_probe (
+    .value (ENA)
+  );
+
   int macro_count   = 0;
   int gate_count    = 0;
   int unknown_count = 0;
