@@ -47,3 +47,26 @@ report_tns -max
 report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -slack_max $slack_most -fields {input_pins fanout} -format full_clock_expanded > $::env(PATHS_REPORT)
 puts "paths: written to $::env(PATHS_REPORT)"
+
+# ============================================================================
+# SRAM clock gates
+# ============================================================================
+
+# The clock-gating check at the enable of each gate that drives an SRAM
+# clock pin, whatever its slack.
+foreach macro_pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] -filter "direction == input"] {
+    if {![get_property $macro_pin is_clock]} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $macro_pin] -filter "direction == output"] {
+        set gate [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $gate ref_name]]} {
+            with_output_to_variable text {
+                report_checks -path_delay max -to [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] -format end
+            }
+            regexp {\n(\S+/ENA) \(\S+\)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> endpoint required arrival slack
+            puts [format "paths: SRAM gate %-40s for %-28s enable slack %s ps" $endpoint \
+                [get_full_name $macro_pin] $slack]
+        }
+    }
+}
