@@ -132,14 +132,14 @@ name    = "moved_pin"
 build   = "python3 tests/faults/move_pin.py $build/compact/place/ibc_rate.def"
 command = "make compact-slot-check CHECK_ONLY=1 BUILD=$build"
 says    = "compact_slot: pin out_ready at"
-needs   = ["$build/compact/place/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+needs   = ["$build/compact/place/ibc_rate.def", "$build/compact/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
 
 [[fault]]
 name    = "swapped_pins"
 build   = "python3 tests/faults/swap_pins.py $build/compact/place/ibc_rate.def"
 command = "make compact-slot-check CHECK_ONLY=1 BUILD=$build"
 says    = "compact_slot: order on the east edge differs from release 1.0"
-needs   = ["$build/compact/place/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+needs   = ["$build/compact/place/ibc_rate.def", "$build/compact/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
 
 [[fault]]
 name    = "slow_clock_leaf"

@@ -5,7 +5,7 @@
 """Holds the compact derivative to its slot.
 
     compact_slot.py write SLOT.json ORDER.def FLOORPLAN.def LEF...
-    compact_slot.py check SLOT.json ORDER.def DESIGN.def LEF...
+    compact_slot.py check SLOT.json ORDER.def DESIGN.def --start FLOORPLAN.def LEF...
     compact_slot.py check SLOT.json ORDER.def ABSTRACT.lef
 
 'write' records the slot from the derivative's first floorplan: die and
@@ -16,9 +16,12 @@ flip-flops, taps and macros over the core, from the cells' LEF sizes).
 'check' compares a placed or routed DEF, or the LEF abstract, with that
 record, and the order of the pins along each edge with that of ORDER.def,
 the release 1.0 floorplan: each pin on the same edge, in the same order. On
-a DEF it also holds the die area of the slot (at most 21,000 um2), the
-macros, and the utilization within one point of the starting one. Prints
-each difference and 'compact_slot: FAIL', or 'compact_slot: PASS'."""
+a DEF it also holds the die area of the slot (at most 21,000 um2) and the
+macros, and the starting utilization of FLOORPLAN.def, the derivative's
+floorplan, within one point of the slot's, since the requirement stands on
+the starting utilization. The utilization of DESIGN.def, which grows with
+repair and the tree, is reported. Prints each difference and
+'compact_slot: FAIL', or 'compact_slot: PASS'."""
 
 import json
 import re
@@ -230,7 +233,7 @@ def compare_order(found, wanted):
     return faults
 
 
-def check(slot_path, order_path, design_path, lefs):
+def check(slot_path, order_path, design_path, start_path, lefs):
     slot = json.load(open(slot_path))
     reference = read_def(order_path)
     faults = []
@@ -275,14 +278,19 @@ def check(slot_path, order_path, design_path, lefs):
                 faults.append(f"macro {name} at {found}, the slot's at {place}")
         for name in sorted(set(design["macros"]) - set(slot["macros"])):
             faults.append(f"macro {name} is not in the slot")
-        used = utilization(design, lef_sizes(lefs))
-        if abs(used - slot["utilization"]) > UTILIZATION_TOLERANCE:
-            faults.append(f"utilization {100 * used:.1f}%, more than one point from the slot's starting "
-                          f"{100 * slot['utilization']:.1f}%")
+        if start_path is None:
+            fail("a DEF is checked with the floorplan's DEF (--start), which holds the starting utilization")
+        sizes = lef_sizes(lefs)
+        used = utilization(design, sizes)
+        start = utilization(read_def(start_path), sizes)
+        if abs(start - slot["utilization"]) > UTILIZATION_TOLERANCE:
+            faults.append(f"starting utilization {100 * start:.1f}% in {start_path}, more than one point from "
+                          f"the slot's {100 * slot['utilization']:.1f}%")
 
     print(f"compact_slot: {design_path}, die {die[0]} x {die[1]} um ({area:.0f} um2), {len(pins)} pins"
-          + (f", {len(design['macros'])} macros, utilization {100 * used:.1f}% (starting {100 * slot['utilization']:.1f}%)"
-             if is_def else "") + f", against {slot_path} and {order_path}")
+          + (f", {len(design['macros'])} macros, starting utilization {100 * start:.2f}% (slot "
+             f"{100 * slot['utilization']:.2f}%), this DEF {100 * used:.2f}%" if is_def else "")
+          + f", against {slot_path} and {order_path}")
     for fault in faults[:30]:
         print(f"compact_slot: {fault}")
     if faults:
@@ -298,9 +306,14 @@ def main():
     if command == "write":
         write(slot_path, order_path, design_path, lefs)
     else:
+        start_path = None
+        if lefs[:1] == ["--start"]:
+            if len(lefs) < 2:
+                fail("--start names no floorplan DEF")
+            start_path, lefs = lefs[1], lefs[2:]
         if design_path.endswith(".def") and not lefs:
             fail("a DEF is checked with the LEF files of its cells")
-        check(slot_path, order_path, design_path, lefs)
+        check(slot_path, order_path, design_path, start_path, lefs)
 
 
 if __name__ == "__main__":
