@@ -634,7 +634,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=eco_leak || status=1; \
-	$(MAKE) --no-print-directory gate-activity gate-activity-ungated gate-activity-fault || status=1; \
+	$(MAKE) --no-print-directory gate-activity gate-activity-ungated gate-activity-fault gate-activity-mutant || status=1; \
 	exit $$status
 
 # ============================================================================

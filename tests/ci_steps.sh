@@ -142,7 +142,7 @@ step lp-flow make lp-ci-flow
 step lp-floorplan make lp-floorplan-check
 step lp-equivalence make lp-equivalence
 step lp-early make lp-early
-step gate-activity bash -c 'make gate-activity && make gate-activity-fault'
+step gate-activity bash -c 'make gate-activity && make gate-activity-fault && make gate-activity-mutant'
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

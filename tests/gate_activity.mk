@@ -2,7 +2,7 @@
 # gate_activity.mk : SRAM clock pin activity runs of the workload
 # ----------------------------------------------------------------------------
 
-.PHONY: gate-activity gate-activity-ungated gate-activity-fault
+.PHONY: gate-activity gate-activity-ungated gate-activity-fault gate-activity-mutant
 
 GATE_BENCH       := tb/ibc_rate_tb.sv tests/gate_activity_probe.sv $(wildcard sim/*.v)
 GATE_CASE        := $(foreach suffix,len ing fb exp,tests/cases/workload.$(suffix).hex)
@@ -79,21 +79,34 @@ $(GATE_FAULT_DIR)/patched: $(GATE_FAULT_DIR)/inputs
 $(GATE_FAULT_FILES): $(GATE_FAULT_DIR)/patched
 	@test -f $@
 
-# The run must fail, with no pass line, because the probe found an edge
-# without an access on that pin and on no other.
-gate-activity-fault: $(GATE_FAULT_FILES) $(GATE_BENCH) $(GATE_CASE)
+# A faulted run must fail, with no pass line, because the probe found an edge
+# without an access on the faulted pin and on no other. Words: the run's
+# sources, the pin's name as the probe prints it, and the log.
+define gate_fault_check
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); status=0; \
-	$(call gate_run,$(GATE_FAULT_FILES)) > $(GATE_FAULT_LOG) 2>&1 || status=$$?; \
-	echo "gate_activity_fault: exit status $$status, $$(( $$(date +%s) - start )) s, see $(GATE_FAULT_LOG)"; \
-	[ $$status -ne 0 ] || { echo "gate-activity-fault: the run passed"; exit 1; }
-	@! grep -q '^BENCH PASS' $(GATE_FAULT_LOG) || { echo "gate-activity-fault: the testbench's pass line is there"; exit 1; }
-	@grep -m1 'gate activity: $(GATE_FAULT_PIN): clock edge [0-9]*: edge without an access' $(GATE_FAULT_LOG) \
-	    || { echo "gate-activity-fault: the probe did not stop the run on $(GATE_FAULT_PIN)"; exit 1; }
-	@! grep 'gate activity: [^:]*: clock edge' $(GATE_FAULT_LOG) | grep -v 'gate activity: $(GATE_FAULT_PIN):' \
-	    || { echo "gate-activity-fault: the probe faulted another pin"; exit 1; }
-	$(call gate_pin_count,$(GATE_FAULT_LOG))
-	@$(call gate_pin_lines,$(GATE_FAULT_LOG)) | awk -F'|' -v pin='$(GATE_FAULT_PIN)' \
-	    '($$1 == pin) != ($$5 > 0) { print "gate-activity-fault: " $$1 ": " $$5 " edges without an access"; failed = 1 } \
+	$(call gate_run,$(1)) > $(3) 2>&1 || status=$$?; \
+	echo "$(notdir $(basename $(3))): exit status $$status, $$(( $$(date +%s) - start )) s, see $(3)"; \
+	[ $$status -ne 0 ] || { echo "$@: the run passed"; exit 1; }
+	@! grep -q '^BENCH PASS' $(3) || { echo "$@: the testbench's pass line is there"; exit 1; }
+	@grep -m1 'gate activity: $(2): clock edge [0-9]*: edge without an access' $(3) \
+	    || { echo "$@: the probe did not stop the run on $(2)"; exit 1; }
+	@! grep 'gate activity: [^:]*: clock edge' $(3) | grep -v 'gate activity: $(2):' \
+	    || { echo "$@: the probe faulted another pin"; exit 1; }
+	$(call gate_pin_count,$(3))
+	@$(call gate_pin_lines,$(3)) | awk -F'|' -v pin='$(2)' \
+	    '($$1 == pin) != ($$5 > 0) { print "$@: " $$1 ": " $$5 " edges without an access"; failed = 1 } \
 	    END { exit failed }'
-	@grep -h '^gate activity:' $(GATE_FAULT_LOG)
+	@grep -h '^gate activity:' $(3)
+endef
+
+gate-activity-fault: $(GATE_FAULT_FILES) $(GATE_BENCH) $(GATE_CASE)
+	$(call gate_fault_check,$(GATE_FAULT_FILES),$(GATE_FAULT_PIN),$(GATE_FAULT_LOG))
+
+# The survivor of the sign-off mutation check that holds lane 2's read gate
+# open, which the locked testbench cannot see, forced on the gated RTL.
+GATE_MUTANT_FAULT := tests/faults/read_gate_held.sv
+GATE_MUTANT_LOG   := $(BUILD)/logs/gate_activity_mutant.log
+
+gate-activity-mutant: $(GATED_RTL_FILES) $(GATE_BENCH) $(GATE_CASE) $(GATE_MUTANT_FAULT)
+	$(call gate_fault_check,$(GATED_RTL_FILES) $(GATE_MUTANT_FAULT),u_lane_2.u_map read,$(GATE_MUTANT_LOG))
