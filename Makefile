@@ -34,9 +34,10 @@ SIGNOFF_TOML     := signoff/ibc_rate_compact.toml
 FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
 FLOW_SETTINGS    := FLOW_PLACE_DENSITY=0.72 FLOW_TRUNK_START=bank_corner
 else ifeq ($(GRADE),lp)
-DESIGN_JSON  := design_lp.json
-CONSTRAINTS  := constraints/ibc_rate
-SIGNOFF_TOML := signoff/ibc_rate_lp.toml
+DESIGN_JSON   := design_lp.json
+CONSTRAINTS   := constraints/ibc_rate
+SIGNOFF_TOML  := signoff/ibc_rate_lp.toml
+FLOW_SETTINGS := FLOW_ECO_KEEP_SCAN_ENABLE=1
 else
 DESIGN_JSON ?= design.json
 CONSTRAINTS := constraints/ibc_rate

@@ -241,6 +241,13 @@ foreach cell [get_cells *] {
     if {$clocked} {
         continue
     }
+
+    # The scan-enable tree is constant under case analysis in both modes, so
+    # this timer sees no slew on it, while sign-off does. A build that sets
+    # FLOW_ECO_KEEP_SCAN_ENABLE leaves it as closed.
+    if {[info exists ::env(FLOW_ECO_KEEP_SCAN_ENABLE)] && [string match scan_enable_* [get_full_name $cell]]} {
+        continue
+    }
     lappend candidates [list $cell [get_full_name $cell] $master ${stem}R $tag \
                             [cell_slack $cell max] [cell_slack $cell min]]
 }
