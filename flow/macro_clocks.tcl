@@ -30,7 +30,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    set spef [file rootname $::env(FLOW_DATABASE)]_macro_clocks.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
