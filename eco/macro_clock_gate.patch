@@ -1,19 +1,17 @@
-Release 1.6 change of the low-power build. Each SRAM clock pin gets a clock
+Release 1.6 change of the two SRAM wrappers: each macro clock pin gets a clock
 gate of its own, open only in the cycles in which its port is accessed. A
 bank's gate takes the bank enable, and a map copy's read and write gates take
 its read and write enables, each the enable that the macro samples at the same
 edge, with scan_en as the test enable. The gate is an ICGx8DC of SLVT, sized
-like the leaf buffer that it replaces (design review DR-54, DR-55). The
-feedback unit's tile state, 640 flip-flops that change only in a write cycle,
-gets a gate of the block's own kind on its existing enable, write_valid, or
-the reset. The run record "Power at the workload of release 1.3" gives the
-ten clock pins' idle part of the workload power that the SRAM gates remove
-(sections 2 and 3 there) and the tile state's power (section 4 there).
+like the leaf buffer that it replaces (design review DR-54, DR-55). The run
+record "Power at the workload of release 1.3" gives the ten clock pins' part
+of the workload power that this removes in the idle cycles (sections 2 and
+3 there).
 The build applies this patch with patch -p1 to a copy of the frozen RTL,
 after the generation-wrap and write-stall patches.
 diff -ruN a/rtl/ibc_cand_buf.v b/rtl/ibc_cand_buf.v
---- a/rtl/ibc_cand_buf.v
-+++ b/rtl/ibc_cand_buf.v
+--- a/rtl/ibc_cand_buf.v	2026-12-22 03:00:46.775608451 +0000
++++ b/rtl/ibc_cand_buf.v	2026-12-22 03:00:52.033794982 +0000
 @@ -94,6 +94,7 @@
  
    ibc_sram_sp_64x256 u_bank0 (
@@ -30,47 +28,9 @@ diff -ruN a/rtl/ibc_cand_buf.v b/rtl/ibc_cand_buf.v
      .enable       (bank1_enable),
      .write_enable (write_bank1),
      .addr         (bank1_addr),
-diff -ruN a/rtl/ibc_fb.v b/rtl/ibc_fb.v
---- a/rtl/ibc_fb.v
-+++ b/rtl/ibc_fb.v
-@@ -676,6 +676,16 @@
-   reg  [127:0] tile_full;
-   reg  [383:0] tile_tag;
- 
-+  wire         tile_clk;
-+
-+  // Tile state changes only in a write cycle or at reset
-+  ibc_clock_gate u_tile_gate (
-+    .clk         (clk),
-+    .enable      (write_valid || rst),
-+    .test_enable (scan_en),
-+    .clk_gated   (tile_clk)
-+  );
-+
-   // Keep the word when the tile holds this tag, else start it afresh. The
-   // first write of a picture start sees every tile as cleared, because the
-   // clear lands at the end of that same cycle.
-@@ -688,7 +698,7 @@
-   assign map_write_mask   = write_keep ? write_units : {64{1'b1}};
-   assign bypass_free      = write_valid && write_last;
- 
--  always @(posedge clk) begin : tile_valid_state
-+  always @(posedge tile_clk) begin : tile_valid_state
-     integer t;
- 
-     if (rst) begin
-@@ -706,7 +716,7 @@
-     end
-   end
- 
--  always @(posedge clk) begin : tile_data_state
-+  always @(posedge tile_clk) begin : tile_data_state
-     integer t;
- 
-     for (t = 0; t < 128; t = t + 1) begin
 diff -ruN a/rtl/ibc_lane.v b/rtl/ibc_lane.v
---- a/rtl/ibc_lane.v
-+++ b/rtl/ibc_lane.v
+--- a/rtl/ibc_lane.v	2026-12-22 03:00:46.776324742 +0000
++++ b/rtl/ibc_lane.v	2026-12-22 03:00:52.033159392 +0000
 @@ -94,6 +94,7 @@
  
    ibc_sram_tp_128x64 u_map (
@@ -80,8 +40,8 @@ diff -ruN a/rtl/ibc_lane.v b/rtl/ibc_lane.v
      .read_addr    (map_read_addr),
      .read_data    (map_read_data),
 diff -ruN a/rtl/ibc_macro_clock_gate.v b/rtl/ibc_macro_clock_gate.v
---- a/rtl/ibc_macro_clock_gate.v
-+++ b/rtl/ibc_macro_clock_gate.v
+--- a/rtl/ibc_macro_clock_gate.v	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/ibc_macro_clock_gate.v	2026-12-22 03:00:52.034164062 +0000
 @@ -0,0 +1,21 @@
 +// ----------------------------------------------------------------------------
 +// ibc_macro_clock_gate.v : clock gate of an SRAM clock pin
@@ -105,8 +65,8 @@ diff -ruN a/rtl/ibc_macro_clock_gate.v b/rtl/ibc_macro_clock_gate.v
 +
 +endmodule
 diff -ruN a/rtl/ibc_sram_sp_64x256.v b/rtl/ibc_sram_sp_64x256.v
---- a/rtl/ibc_sram_sp_64x256.v
-+++ b/rtl/ibc_sram_sp_64x256.v
+--- a/rtl/ibc_sram_sp_64x256.v	2026-12-22 03:00:46.776859263 +0000
++++ b/rtl/ibc_sram_sp_64x256.v	2026-12-22 03:00:52.033910157 +0000
 @@ -4,6 +4,7 @@
  
  module ibc_sram_sp_64x256 (
@@ -137,8 +97,8 @@ diff -ruN a/rtl/ibc_sram_sp_64x256.v b/rtl/ibc_sram_sp_64x256.v
      .we_in   (write_enable),
      .addr_in (addr),
 diff -ruN a/rtl/ibc_sram_tp_128x64.v b/rtl/ibc_sram_tp_128x64.v
---- a/rtl/ibc_sram_tp_128x64.v
-+++ b/rtl/ibc_sram_tp_128x64.v
+--- a/rtl/ibc_sram_tp_128x64.v	2026-12-22 03:00:46.776917632 +0000
++++ b/rtl/ibc_sram_tp_128x64.v	2026-12-22 03:00:52.034006878 +0000
 @@ -4,6 +4,7 @@
  
  module ibc_sram_tp_128x64 (
