@@ -113,6 +113,44 @@ ibc_rate_leak,setup_slack_ns,0.037062
 ibc_rate_leak,synth_cells,49694
 ibc_rate_leak,timed_endpoints,58036
 ibc_rate_leak,wire_length_um,421223
+ibc_rate_lp,bench_cycles,8630
+ibc_rate_lp,bench_latency_margin_cycles,9
+ibc_rate_lp,bench_throughput_mixed_pct,106.7
+ibc_rate_lp,bench_throughput_pct,105.42
+ibc_rate_lp,bench_traffic_end_ns,8077.74
+ibc_rate_lp,bench_traffic_start_ns,7.544
+ibc_rate_lp,cell_area_um2,9693.91
+ibc_rate_lp,core_area_um2,24468.2
+ibc_rate_lp,die_area_um2,25162.6
+ibc_rate_lp,excepted_endpoints,36
+ibc_rate_lp,exceptions,5
+ibc_rate_lp,hold_slack_ns,0.005916
+ibc_rate_lp,max_delays_ns,0.47
+ibc_rate_lp,period_ns,0.943
+ibc_rate_lp,power_mw,54.7817
+ibc_rate_lp,setup_slack_ns,0.038613
+ibc_rate_lp,synth_cells,49714
+ibc_rate_lp,timed_endpoints,58056
+ibc_rate_lp,wire_length_um,418618
+ibc_rate_lp_leak,bench_cycles,8630
+ibc_rate_lp_leak,bench_latency_margin_cycles,9
+ibc_rate_lp_leak,bench_throughput_mixed_pct,106.7
+ibc_rate_lp_leak,bench_throughput_pct,105.42
+ibc_rate_lp_leak,bench_traffic_end_ns,8077.74
+ibc_rate_lp_leak,bench_traffic_start_ns,7.544
+ibc_rate_lp_leak,cell_area_um2,9693.91
+ibc_rate_lp_leak,core_area_um2,24468.2
+ibc_rate_lp_leak,die_area_um2,25162.6
+ibc_rate_lp_leak,excepted_endpoints,36
+ibc_rate_lp_leak,exceptions,5
+ibc_rate_lp_leak,hold_slack_ns,0.005749
+ibc_rate_lp_leak,max_delays_ns,0.47
+ibc_rate_lp_leak,period_ns,0.943
+ibc_rate_lp_leak,power_mw,54.46
+ibc_rate_lp_leak,setup_slack_ns,0.038679
+ibc_rate_lp_leak,synth_cells,49714
+ibc_rate_lp_leak,timed_endpoints,58056
+ibc_rate_lp_leak,wire_length_um,418618
 ibc_rate_stall,bench_cycles,8630
 ibc_rate_stall,bench_latency_margin_cycles,9
 ibc_rate_stall,bench_throughput_mixed_pct,106.7
