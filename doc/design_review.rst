@@ -418,7 +418,7 @@ architecture followed from the derivative's runs, so no further review was neede
    * - DR-50
      - serious
      - The plan called the outline the one change, but the requirements' outline target also sets 54% starting utilization, which only the delivered outline gives.
-     - The outline target is named as the one that changes, with both its parts: the core stays 3:2, and the starting utilization that the slot gives (65.1% on the floorplan DEF) is reported and held within one point by the slot check. The delivered block keeps 54%.
+     - The outline target is named as the one that changes, with both its parts: the core stays 3:2, and the starting utilization that the slot gives (65.1% on the floorplan DEF) is reported and held within one point by the slot check. The delivered block keeps 54%. Until release 1.6 the slot check held the placed DEF's utilization to that point (66.13% against 65.14%, met with 0.01 points); since the requirement stands on the starting utilization, the check now holds the floorplan DEF's and reports the placed one.
      - ``make compact-slot-check`` and ``make compact-floorplan-check`` in CI; specification, section 11
    * - DR-51
      - minor
@@ -443,3 +443,47 @@ spare cells.
 The outcome of DR-45 at release 1.4 stands as given in section 9: the finding was wrong
 as stated, since the sign-off drop already adds the estimates to each SRAM's own power
 at the workload. The derivative's drop is computed in the same way.
+
+11 Review of the low-power build
+================================
+
+The plan of the low-power build (specification, section 12) was reviewed once before
+the build was made, by one review that read only the requirements and the plan with
+the delivered block's measured figures, the kit's SRAM and clock-gate views and the
+flow's clock step, and looked for faults against the budgets. Both findings held, and
+the plan was fixed. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-54
+     - serious
+     - The block's own gate (ICGx1 of RVT) driving an SRAM clock pin of about 28 fF with its wire gives about 400 ps of rising slew at SS against the views' 227 ps, and 246 ps at TT against sign-off's 60 ps clock slew limit, on all ten pins. A buffer after each gate adds to the delay of DR-55.
+     - Each SRAM gate is an ICGx8DC of SLVT, sized like the BUFx16f leaf buffer that it replaces. The ten pins had 30 to 32 ps of rising slew at SS at the final database of the first run, against 24 to 37 ps behind the buffers of the delivered tree, and both levels passed sign-off's slew checks.
+     - first clock tree run (``runs/lp_first.rst``); electrical and clock checks of ``ibc_rate_lp`` and ``ibc_rate_lp_leak`` (``runs/signoff_lp.rst``)
+   * - DR-55
+     - serious
+     - The clock step takes the SRAM clock pins off the clock net and hangs each behind a leaf buffer. Behind gates the pins are no longer on that net, so the tree builder clocks each gate as a plain sink and the pin arrives a gate later: 437 to 481 ps at SS, at least 173 ps of skew, and 67 ps less hold at FF at the 1,104 macro inputs.
+     - The gates take the place of the leaf buffers: the clock step finds each SRAM pin through its gate, takes the gate off the clock net while the tree is built, and hangs it on the branch of the leaf nearest to its pin, where the buffer stood. The final database had 309.1 ps of insertion delay and 43.9 ps of skew at SS, against 308.0 and 44.2 ps in the delivered tree, the SRAM pins arriving at 286 to 305 ps at SS as before, and 12.0 ps of hold at FF at the macro inputs against 12.4 ps.
+     - first clock tree run (``runs/lp_first.rst``); insertion and skew check and hold at FF in both modes in sign-off (``runs/signoff_lp.rst``)
+
+Found sound on review: the table of power by part, the saving of about 15 mW, the
+clock-gating checks of the three enables, setup from the macro outputs, the static drop,
+and the area, starting utilization and Vt shares, which ten gates hardly move. Two of the
+figures that the review took as sound were not borne out by the counts of the workload
+(``runs/power_workload.rst``). The map copies read in 64.8, 60.7, 55.9 and 51.9% of
+cycles, not about 61% in each lane, and write in 22.6% (1,945 writes for 1,607 feedback
+words), not in at most 19%. The bank gates' enables had 270 to 295 ps of slack at
+placement, not over 500 ps, since the bank enable comes from the ring pointers through
+an 8-bit subtract. None of these moves a target: the saving was 15.42 mW, and the
+enables keep over a quarter of the period.
+
+A trial gate on the feedback unit's tile state moved the SRAM gates off their nearest
+leaves, and was not kept (specification, section 12.2). This is recorded in the run
+record and does not change the review's findings.

@@ -493,3 +493,71 @@ The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the regi
 284 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
 the edge at ``clk`` instead finds 5.6 ps to spare on the output paths at SS, where the
 1.06 GHz block had 56 to 74 ps (``make compact-model-check``).
+
+14 Low-power build
+==================
+
+The low-power build of release 1.6 is the 1.06 GHz block of release 1.3 with a clock
+gate on each SRAM clock pin (specification, section 12). It has the function, ports,
+register map, macros, clock, modes, port budgets, outline and pin positions of release
+1.3, so it drops into the same slot, and its LEF abstract has release 1.0's footprint
+and pins (``make lp-lef-check``). Its delivered database is the leakage recovery
+``ibc_rate_lp_leak`` on the closed block ``ibc_rate_lp``, and ``make lp-handoff``
+writes its views under ``build/lp/handoff/`` with the file names of section 7.
+
+The following table lists what differs from the 1.06 GHz block of section 8. Figures
+come from the sign-off runs of both levels and the project's own checks
+(``runs/signoff_lp.rst``).
+
+=======================  ===============================================================
+Item                     Low-power build
+=======================  ===============================================================
+Netlist                  release 1.3's RTL with the third patch, synthesized at
+                         0.943 ns, 49,714 cells (57,966 placed standard cells with the
+                         scan, repair and spare cells)
+SRAM clocks              each SRAM clock pin behind its own ICGx8DC gate, open only in
+                         the cycles in which its port is accessed, and open while
+                         ``scan_en`` is 1
+Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
+                         ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``
+Worst slack              +38.7 ps setup at SS (a lane's cost path), +5.7 ps hold at FF
+Vt mix                   SLVT 2.8%, LVT 67.2%, RVT 30.0%
+TT leakage               104.9 uW in the standard cells (123.9 uW before the
+                         recovery), 773.4 uW in the SRAM views
+Power at the workload    54.5 mW at TT and 1.06 GHz, of which 30.2 mW in the SRAMs and
+                         5.2 mW in the clock tree
+Static drop              0.70% on VDD and 0.85% on VSS, with ideal supplies on the M9
+                         pins
+Clock insertion, skew    309.1 and 43.9 ps at SS, 197.7 and 34.5 ps at FF
+Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Spare cells              the nine groups of section 8, none in use
+Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+=======================  ===============================================================
+
+The saving at the workload against release 1.3's delivered block is given by part in
+the following table.
+
+====================================  ===========  ===========  ==========
+Part                                  Release 1.3  Low-power    Change
+====================================  ===========  ===========  ==========
+SRAM clock pins, by the SRAM views    28.53 mW     13.10 mW     -15.43 mW
+Other SRAM view power and estimates   17.10 mW     17.10 mW     0
+Clock tree                            4.83 mW      5.14 mW      +0.31 mW
+Other standard cells                  19.01 mW     19.12 mW     +0.11 mW
+Total                                 69.46 mW     54.46 mW     -15.00 mW
+====================================  ===========  ===========  ==========
+
+The SRAM part of the saving rests on the kit's views, which charge the full clock
+energy of 1.345 pJ on each edge of the clock pin, whether the port is accessed or not.
+A production SRAM that stops its own clock when it is not selected already saves part
+of that, so it saves less from the outer gate, and every power figure that touches the
+SRAMs is an estimate. A production SRAM for this build must also hold its read data and
+its state while its clock is stopped between accesses, and accept a clock that stops
+and starts at any cycle boundary (the gate passes whole pulses only).
+
+Software cannot tell the low-power build from the other views, since the ``ID``
+register is release 1.3's. The integrator tells them apart by the Liberty libraries'
+names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``; the abstract is the same size as the
+1.06 GHz block's. The ``out_*`` and ``in_*`` budgets count from the mean clock arrival
+at the registers, 281 ps after the edge at ``clk`` at SS, as in section 3; counted from
+the edge at ``clk``, the output paths keep 68.3 ps at SS (``make lp-model-check``).

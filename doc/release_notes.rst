@@ -469,3 +469,48 @@ those of release 1.4's build (``make layout-same``).
 The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit d763ed1 from
 an empty build folder and ended with exit status 0 in 98 minutes, with SIGNOFF PASS on
 all eight configurations and every own check passed (``runs/signoff_release.rst``).
+
+9 Release 1.6
+=============
+
+Release 1.6 adds a low-power build of the 1.06 GHz block for the cloud part (levels
+``ibc_rate_lp`` and ``ibc_rate_lp_leak``), with release 1.3's function in release 1.0's
+slot. The layouts of releases 1.0 to 1.5 are unchanged.
+
+The power of release 1.3's delivered database at the workload was broken down first
+(``runs/power_workload.rst``, ``flow/power_parts.py``): the ten SRAM clock pins drew
+28.53 of its 69.46 mW, 15.42 mW of it in cycles in which their ports were idle. The third
+patch, ``eco/macro_clock_gate.patch``, applied after the two release patches to a copy
+of the frozen RTL, puts an ICGx8DC gate on each SRAM clock pin, enabled by the access
+enable that the macro samples at the same edge. The clock step hangs each gate where
+the SRAM's leaf buffer stood (design review DR-54, DR-55). ``make lp-TARGET`` builds any
+target of the build in ``build/lp``. A trial gate on the feedback unit's tile state
+saved another 1.04 mW but lengthened the tree by 25 ps, and was not kept
+(``runs/lp_first.rst``). The leakage recovery of this build leaves the scan-enable tree
+as closed, since its own timer sees no slew there under case analysis
+(``FLOW_ECO_KEEP_SCAN_ENABLE``).
+
+The figures of the build are given in the following table (``runs/signoff_lp.rst``).
+
+===============================  ==========================================
+Figure                           Low-power build, delivered database
+===============================  ==========================================
+Power at the workload, TT        54.46 mW (goal at most 60.0), 30.20 mW of
+                                 it in the SRAMs
+Setup, hold                      +38.7 ps (func, SS), +5.7 ps (FF)
+Throughput, latency margin       105.42 %, 9 cycles
+Clock insertion, skew (SS)       309.1 ps, 43.9 ps
+Static drop                      0.70 % VDD, 0.85 % VSS
+Vt mix                           SLVT 2.8 %, LVT 67.2 %, RVT 30.0 %
+TT leakage, standard cells       123.9 uW before the recovery, 104.9 after
+Starting utilization             54.0 %, reported
+Sign-off                         SIGNOFF PASS, ``ibc_rate_lp`` and
+                                 ``ibc_rate_lp_leak``
+===============================  ==========================================
+
+The gate-activity bench (``make gate-activity``) counts the edges at the ten SRAM clock
+pins against their accesses in the workload, and fails with a gate held open and with
+the surviving sign-off mutant that holds lane 2's read gate open. The four-state reset
+check probes the ten new gates. The compact derivative's slot check now holds the
+starting utilization on the derivative's floorplan DEF, where the requirement stands,
+and reports the placed figure.

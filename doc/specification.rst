@@ -626,7 +626,8 @@ and steady valid and ready, because a bench holds twelve runs at most. The other
 ``random2`` run keeps the late feedback. The release 1.3 design runs ``stall`` in place
 of the ``reset`` run with late feedback. The ``stall`` case marks its releases as
 breaking rule 2, and the monitor accepts that break alone on them. The speed grade of
-section 10 and the compact derivative of section 11 run the twelve runs of
+section 10, the compact derivative of section 11 and the low-power build of
+section 12 run the twelve runs of
 ``tb/runs.txt`` and, as a second list of the same testbench, ``narrow`` and ``stall``.
 
 The sign-off command also runs the testbench for coverage and mutants. Three mutants
@@ -637,7 +638,10 @@ eight epochs older than the next block, and ``make pace-search`` checks that the
 never holds a block; without rule 2 it binds, design review DR-33, and the ``stall``
 case of release 1.3 catches it), and
 the tile-full update that ignores a matching tag on a full tile (no legal stream writes
-a full tile again within one picture since the picture-start clear). The known limits
+a full tile again within one picture since the picture-start clear). On the low-power
+build of section 12 a fourth survives: the enable of one map copy's read gate held on,
+which clocks the map in idle cycles and changes no port. The gate-activity bench kills
+it (``make gate-activity-mutant``). The known limits
 of the design are the feedback rate and the pace rules of section 4.4. The generation wrap of design review
 DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in release
 1.1 by the row-start rule of section 4.3.
@@ -718,9 +722,9 @@ candidate rate by a quarter.
 The outline is the one target of this specification that changes, with both its parts
 (design review DR-50). The core stays 3:2, and its size is the slot's. The starting
 utilization is the figure that the slot then gives, about 65%, in place of the 54% of
-section 7. It is measured at the derivative's first floorplan, reported, and held by
-the slot check within one point. Every other target holds unchanged: the period of
-0.943 ns, uncertainty of 28 and 10 ps, ``in_*`` 376 ps, ``out_*`` 424 ps, ``fb_*``
+section 7. It is measured at the derivative's first floorplan, reported, and the slot
+check holds the derivative's floorplan to it within one point. Every other target
+holds unchanged: the period of 0.943 ns, uncertainty of 28 and 10 ps, ``in_*`` 376 ps, ``out_*`` 424 ps, ``fb_*``
 518 ps, insertion delay of at most 350 ps and skew of at most 80 ps at every corner,
 hold at FF in both modes, 2% static drop on each rail with 4 and 2 mW for the macros,
 signals on M1 to M7 and the supply on M8 and M9, full scan and clock gating, the
@@ -803,3 +807,96 @@ section 4 holds as it stands, and the ``out_ready`` path keeps release 1.3's log
 The ``ID`` register reads the value of release 1.3 in the derivative too, because the
 locked testbench reads it. Software cannot tell the derivative from the other views,
 and the integration notes say how an integrator does.
+
+12 Low-power build
+==================
+
+The cloud part of the encoder SoC runs its four instances of the block on every
+streamed frame, so their power at the workload is paid in every server. The low-power
+build is the 1.06 GHz block of release 1.3 with a clock gate on each SRAM clock pin: the
+same function, cycle for cycle at the ports, in the slot of release 1.0 (outline, pins,
+macro places and grid), closed at 0.943 ns at SS. The closed block is ``ibc_rate_lp``,
+and its leakage recovery on the closed routed database, ``ibc_rate_lp_leak``, is the
+delivered database of the build. Releases 1.0 to 1.5 stay as delivered and are rebuilt
+unchanged.
+
+Its power at the workload (TT, the workload run of the locked testbench, 0.943 ns) is at
+most 60.0 mW, against 69.5 mW for release 1.3. Every other target holds unchanged: the
+budgets of sections 6 and 7, insertion delay of at most 350 ps and skew of at most 80 ps
+at every corner, hold at FF in both modes, 2% static drop on each rail with 4 and 2 mW
+for the macros, signals on M1 to M7, full scan and clock gating, the threshold voltage
+shares of section 8 at sign-off, the 171 spare cells, throughput of at least 100% and
+latency within occupancy plus 22 cycles. The outline is kept, so the starting
+utilization is reported, as for the speed grade: the build's netlist fills 54.0% of the
+core at the floorplan (8,848 um2 of cells with scan flip-flops).
+
+12.1 Where the power goes
+-------------------------
+
+Of release 1.3's 69.46 mW at the workload, the ten SRAM clock pins draw 28.53 mW. Each
+pin's view charges 1.345 pJ on the rising and again on the falling clock edge, in every
+cycle, whether or not its port is accessed. The following table gives the parts of the
+total before and after the change, on the delivered databases (run records "Power at
+the workload of release 1.3" and "Sign-off of the low-power build").
+
+===================================  ===========  ===========  =========================
+Part                                 Release 1.3  Low-power    Basis
+===================================  ===========  ===========  =========================
+The specification's SRAM estimates   16.00 mW     16.00 mW     2 x 4 and 4 x 2 mW
+SRAM views, clock pins               28.53 mW     13.10 mW     edges at the ten pins
+SRAM views, other pins and leakage   1.10 mW      1.10 mW
+Clock tree                           4.83 mW      5.14 mW      buffers, gates, nets
+Registers                            10.76 mW     10.73 mW
+Combinational logic and leakage      8.25 mW      8.39 mW
+Total                                69.46 mW     54.46 mW     sign-off ``power_mw``
+===================================  ===========  ===========  =========================
+
+The ports' duties were counted in the workload: each bank is accessed in 68.1% of
+cycles, the map copies read in 64.8, 60.7, 55.9 and 51.9% of cycles (lanes 0 to 3) and
+write in 22.6%. The gates remove the idle cycles' 15.42 mW.
+
+12.2 The SRAM clock gates
+-------------------------
+
+Each SRAM clock pin has a gate of its own in the SRAM wrapper (``ibc_macro_clock_gate``,
+an ICGx8DC of SLVT), enabled by the access enable that the macro samples at the same
+edge, as given in the following table. ``scan_en`` is the gates' test enable, as for
+the block's other gates.
+
+=====================  =====================  =================  ===================
+Pin                    Gate                   Enable             Launched by
+=====================  =====================  =================  ===================
+bank ``clk``           ``u_clock_gate``       ``ce_in``          ring pointers and
+                                                                 an 8-bit subtract
+map copy ``rclk``      ``u_read_gate``        ``ren_in``         ``s3_read``, a
+                                                                 flip-flop
+map copy ``wclk``      ``u_write_gate``       ``wen_in``         two flip-flops and
+                                                                 a gate
+=====================  =====================  =================  ===================
+
+The enable is launched at the previous edge and latched while the clock is low, so the
+macro sees the same enable at the same edge and loses only the edges of its idle
+cycles. The kit's models hold their read data between accesses, so the ports do not
+change. At reset every access enable is low and every gate is closed; while shifting,
+``scan_en`` opens them, and the macros, which are not scanned, are clocked as before.
+The project's gate-activity bench counts every pin's edges against its accesses in the
+workload and fails on an edge without an access.
+
+The gates take the place of the SRAMs' leaf buffers (design review DR-54, DR-55). The
+block's small gate, ICGx1 of RVT, would drive a pin of about 28 fF with about 400 ps of
+rising slew at SS, so each SRAM gate is sized like the BUFx16f that it replaces. The
+clock step finds each SRAM clock pin through its gate, takes the gate's clock pin off
+the clock net while the tree is built, and hangs the gate on the branch of the leaf
+nearest to its pin, 3 um out from the pin, where the leaf buffer stood. The gated pins
+then arrive with the flip-flops, as the buffered ones did. The gates' enables are timed
+by the clock-gating check of the ICG cell, with 270 ps of slack or more at placement.
+
+A gate on the feedback unit's tile state (640 flip-flops that change only in write
+cycles, on their enable ``write_valid``) saved another 1.04 mW in a trial, but it moved
+the map copies' gates onto leaves up to 39 um away and cost 25 ps of insertion delay
+and 21 ps of skew, so it was not kept. No other flip-flop group that the workload
+leaves idle draws over 0.2 mW, and no pipeline stage or work moved between units.
+
+The ``ID`` register reads the value of release 1.3 in the low-power build too, because
+the locked testbench reads it, and the integration notes say how an integrator tells
+the build's views from the others.

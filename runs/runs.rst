@@ -40,6 +40,12 @@ e696b7b  eco_stall   built      +12.5  0     +5.9   not read            0       
 7d24b62  final       built      +16.0  0     +6.5   7 g-cells (bank 1)  0       14,113    ``signoff_fast.rst`` (7)
 7d24b62  eco_leak    built      +16.1  0     +6.4   unchanged           0       14,113    ``grade_eco_leak.rst``,
                                                                                           ``signoff_fast.rst`` (7)
+60e97c1  place       ideal      +33.9  0     -7.6   n/a                 n/a     13,383    ``lp_first.rst`` (8)
+60e97c1  route       built      +29.4  0     +5.1   0                   0       14,024    ``lp_first.rst`` (8)
+60e97c1  final       built      +38.6  0     +5.9   0                   0       14,024    ``lp_first.rst`` (8)
+040035a  final       built      +38.5  0     +5.2   0                   0       n/a       ``lp_first.rst`` (9)
+cab89da  final       built      +38.6  0     +5.9   0                   0       14,024    ``signoff_lp.rst`` (10)
+cab89da  eco_leak    built      +38.7  0     +5.7   unchanged           0       14,024    ``signoff_lp.rst`` (10)
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -59,6 +65,12 @@ synthesis figures are its estimate with ideal clocks and wires by fan-out.
 (7) The speed grade's build (``make fast-TARGET``) at 0.833 ns. The final and recovered
 slacks are the sign-off command's; the flow's own extracted report gave +20.7 and
 +20.7 ps setup, +6.9 and +6.6 ps hold.
+
+(8) The low-power build's first run (``make lp-TARGET``), the SRAM gates alone; the
+first global route had five edges over their adjusted capacity with free tracks. The
+final slack is the sign-off command's. (9) The tile state gated as well, not kept; the
+flow's own final report, whose area was not kept. (10) Run 1's RTL and layout again, with the recovery leaving
+the scan-enable tree as closed (commit ebd6606); the sign-off command's slacks.
 
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout
