@@ -418,7 +418,7 @@ architecture followed from the derivative's runs, so no further review was neede
    * - DR-50
      - serious
      - The plan called the outline the one change, but the requirements' outline target also sets 54% starting utilization, which only the delivered outline gives.
-     - The outline target is named as the one that changes, with both its parts: the core stays 3:2, and the starting utilization that the slot gives (65.1% on the floorplan DEF) is reported and held within one point by the slot check. The delivered block keeps 54%. Until release 1.6 the slot check held the placed DEF's utilization to that point (66.13% against 65.14%, met with 0.01 points); since the requirement stands on the starting utilization, the check now holds the floorplan DEF's and reports the placed one.
+     - The outline target is named as the one that changes, with both its parts: the core stays 3:2, and the starting utilization that the slot gives (65.1% on the floorplan DEF) is reported and held within one point by the slot check. The delivered block keeps 54%. Until release 1.6 the slot check held the placed DEF's utilization to that point (66.13% against 65.14%, met with 0.01 points). Since the requirement stands on the starting utilization, the check now holds the floorplan DEF's and reports the placed one.
      - ``make compact-slot-check`` and ``make compact-floorplan-check`` in CI; specification, section 11
    * - DR-51
      - minor

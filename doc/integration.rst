@@ -557,7 +557,7 @@ and starts at any cycle boundary (the gate passes whole pulses only).
 
 Software cannot tell the low-power build from the other views, since the ``ID``
 register is release 1.3's. The integrator tells them apart by the Liberty libraries'
-names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``; the abstract is the same size as the
-1.06 GHz block's. The ``out_*`` and ``in_*`` budgets count from the mean clock arrival
-at the registers, 281 ps after the edge at ``clk`` at SS, as in section 3; counted from
+names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``, since the abstract is the same size
+as the 1.06 GHz block's. The ``out_*`` and ``in_*`` budgets count from the mean clock arrival
+at the registers, 281 ps after the edge at ``clk`` at SS, as in section 3. Counted from
 the edge at ``clk``, the output paths keep 68.3 ps at SS (``make lp-model-check``).

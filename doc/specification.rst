@@ -877,7 +877,7 @@ map copy ``wclk``      ``u_write_gate``       ``wen_in``         two flip-flops 
 The enable is launched at the previous edge and latched while the clock is low, so the
 macro sees the same enable at the same edge and loses only the edges of its idle
 cycles. The kit's models hold their read data between accesses, so the ports do not
-change. At reset every access enable is low and every gate is closed; while shifting,
+change. At reset every access enable is low and every gate is closed. While shifting,
 ``scan_en`` opens them, and the macros, which are not scanned, are clocked as before.
 The project's gate-activity bench counts every pin's edges against its accesses in the
 workload and fails on an edge without an access.

@@ -18,7 +18,7 @@ whole flow (``make lp-gds lp-eco-leak-gds``) and both sign-off configurations. P
 timing is at SS in the functional mode with scan flip-flops, clock gates, 5% derates,
 OCV and 28 ps of uncertainty, with ideal clocks and the placement estimate
 (``flow/paths.tcl``, one path for each endpoint down to 150 ps of slack, grouped by
-``flow/path_classes.py REPORT 150``); the path report ends with the clock-gating check
+``flow/path_classes.py REPORT 150``), and the path report ends with the clock-gating check
 at the enable of each SRAM gate. The clock tree was read with
 ``signoff/checks/clock_tree.tcl`` (insertion delay and skew) and ``flow/macro_clocks.tcl``
 (arrival, rising slew and the hold of the 1,104 macro inputs), on the tree step's
@@ -60,7 +60,7 @@ as FF to SS)::
       insertion SS / TT / FF      308.0 / 233.1 / 193.7   309.1 / 236.0 / 197.7
       skew SS / TT / FF            44.2 /  33.2 /  28.0    43.9 /  37.3 /  34.5
       SRAM clock slew             14.8 to 36.9            15.7 to 31.8
-      SRAM arrival SS (mean)      286 to 306              286 to 305
+      SRAM arrival SS (mean)      287 to 307              286 to 305
       hold at the macro inputs, FF   12.4                   12.0
 
 The gated SRAM pins arrive with the flip-flops, as the buffered ones did, and their slew
@@ -70,7 +70,7 @@ tree step, and the final database had 12.0 ps at FF. The latest sink is a flip-f
 (``u_fb.pick_sel``), not a macro.
 
 The first global route had five edges over their adjusted capacity, all with free
-tracks, and no overflow; setup +5.2 ps and hold -0.7 ps before its repair. Detailed
+tracks, and no overflow, with setup +5.2 ps and hold -0.7 ps before its repair. Detailed
 routing ended with no violation, and the final report gave +31.9 ps setup and +6.3 ps
 hold. The picture of the final layout shows release 1.0's floorplan filled as before.
 
@@ -84,7 +84,7 @@ failed the slew check: 17 inputs of the scan-enable tree's leaves at 327 ps agai
 320 ps at SS, where the closed database had 271 ps. The recovery had swapped their
 driver, ``scan_enable_branch_2_1`` (BUFx2), to RVT. Under the case analysis of either
 mode the recovery's own timer reads 25 ps there and counts no miss, so its guard did
-not hold; sign-off reads the slew on those nets regardless. The recovery of the
+not hold, while sign-off reads the slew on those nets regardless. The recovery of the
 low-power build therefore leaves the scan-enable tree as closed
 (``FLOW_ECO_KEEP_SCAN_ENABLE``, commit ebd6606). The earlier builds' recoveries swap
 half of their scan-enable cells too and pass sign-off's slew check, and are kept as
@@ -137,5 +137,5 @@ Run    Change                              Power     Insertion,   Setup, hold  K
 3      run 1, recovery keeps scan enable   54.46     309.1, 43.9  +38.7, +5.7  yes
 =====  ==================================  ========  ===========  ===========  ========
 
-Run 1's and run 3's power figures are of the closed and the recovered database; run 2's
+Run 1's and run 3's power figures are of the closed and the recovered database. Run 2's
 is of the closed one, and its slacks are the flow's own.

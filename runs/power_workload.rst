@@ -27,7 +27,7 @@ after the core reset).
 ====================
 
 The parts add up to the sign-off figure with no difference. The specification's SRAM
-estimates are not in the views; the sign-off command adds 4 mW for each bank and 2 mW
+estimates are not in the views. The sign-off command adds 4 mW for each bank and 2 mW
 for each map copy whatever the activity. The ten macro clock pins draw 41% of the
 total, the standard cells 34%.
 
@@ -58,22 +58,22 @@ The registers and combinational logic by unit are given in the following table
 (dynamic power, each combinational cell shared out among the units whose registers and
 macros it drives).
 
-============  ==========  ============  ===========  ========
-Unit          Flip-flops  Registers mW  Logic cells  Logic mW
-============  ==========  ============  ===========  ========
-u_prune       1,982       1.84          8,494        1.83
-u_fb          2,480       1.84          4,961        0.45
-u_lane_0..3   2,815       3.87          14,385       2.81
-u_rank        720         0.99          4,058        0.70
-u_cand_buf    200         0.36          1,618        1.03
-u_ingress     523         0.57          2,167        0.60
-u_egress      2,345       0.41          3,100        0.34
-u_sched       1,243       0.51          1,352        0.26
-u_pred        1,421       0.28          1,677        0.08
-u_cfg         129         0.11          386          0.01
-Other         3           0.00          224          0.04
-Total         13,861      10.76         42,422       8.15
-============  ==========  ============  ===========  ========
+===========  ==========  ============  ===========  ========
+Unit         Flip-flops  Registers mW  Logic cells  Logic mW
+===========  ==========  ============  ===========  ========
+u_prune      1,982       1.84          8,494        1.83
+u_fb         2,480       1.84          4,961        0.45
+u_lane_0..3  2,815       3.87          14,385       2.81
+u_rank       720         0.99          4,058        0.70
+u_cand_buf   200         0.36          1,618        1.03
+u_ingress    523         0.57          2,167        0.60
+u_egress     2,345       0.41          3,100        0.34
+u_sched      1,243       0.51          1,352        0.26
+u_pred       1,421       0.28          1,677        0.08
+u_cfg        129         0.11          386          0.01
+Other        3           0.00          224          0.04
+Total        13,861      10.76         42,422       8.15
+===========  ==========  ============  ===========  ========
 
 3 Access duty of the macro ports
 ================================
@@ -83,18 +83,18 @@ sign-off activity and from the gate-activity bench's count of accesses (the two 
 within 0.1 points). The following table gives the bench's counts, with each port's idle
 part of the clock-pin power from the sign-off activity.
 
-=========================  =========  ========  ========  =========  ===========
-Port                       Enable     Accesses  Duty      Idle edges Idle part mW
-=========================  =========  ========  ========  =========  ===========
-Bank 0                     ``ce_in``  5,874     68.1%     2,748      0.91
-Bank 1                     ``ce_in``  5,872     68.1%     2,750      0.91
-Map copy 0, read           ``ren_in`` 5,588     64.8%     3,034      1.01
-Map copy 1, read           ``ren_in`` 5,230     60.7%     3,392      1.12
-Map copy 2, read           ``ren_in`` 4,818     55.9%     3,804      1.26
-Map copy 3, read           ``ren_in`` 4,473     51.9%     4,149      1.37
-Map copy 0 to 3, write     ``wen_in`` 1,945     22.6%     6,677      2.21 each
-All ten pins                          39,635              46,585     15.42
-=========================  =========  ========  ========  =========  ===========
+======================  ==========  ========  =====  ==========  ============
+Port                    Enable      Accesses  Duty   Idle edges  Idle part mW
+======================  ==========  ========  =====  ==========  ============
+Bank 0                  ``ce_in``   5,874     68.1%  2,748       0.91
+Bank 1                  ``ce_in``   5,872     68.1%  2,750       0.91
+Map copy 0, read        ``ren_in``  5,588     64.8%  3,034       1.01
+Map copy 1, read        ``ren_in``  5,230     60.7%  3,392       1.12
+Map copy 2, read        ``ren_in``  4,818     55.9%  3,804       1.26
+Map copy 3, read        ``ren_in``  4,473     51.9%  4,149       1.37
+Map copy 0 to 3, write  ``wen_in``  1,945     22.6%  6,677       2.21 each
+All ten pins                        39,635           46,585      15.42
+======================  ==========  ========  =====  ==========  ============
 
 The map reads fall from lane 0 to lane 3, and come to 20,109 for 21,160 candidates, so
 a lane does not read its map once for every candidate. The map writes are 1,945 a copy,
@@ -107,21 +107,21 @@ Of the 13,861 flip-flops, 12,064 sit behind the block's 128 clock gates and 1,79
 none. The gates' enable duty by unit is given in the following table, with the power of
 the flip-flops behind them.
 
-==========  =====  ==========  ===========  ==============  ========
-Unit        Gates  Flip-flops  Mean duty    Range           Flops mW
-==========  =====  ==========  ===========  ==============  ========
-u_lane_0..3 28     2,714       68.1%        68.1%           3.71
-u_prune     35     1,890       6.9%         0.0 to 68.1%    1.70
-u_rank      2      702         68.1%        68.1%           0.96
-u_ingress   2      512         48.1%        9.9 to 86.3%    0.55
-u_fb        24     1,352       1.6%         1.2 to 2.3%     0.33
-u_cand_buf  1      180         68.1%        68.1%           0.32
-u_pred      6      1,412       9.1%         4.6 to 18.3%    0.27
-u_sched     9      1,053       4.1%         2.3 to 18.3%    0.25
-u_egress    20     2,200       2.0%         2.0%            0.20
-u_cfg       1      49          0.0%         0.0%            0.00
-Total       128    12,064      20.4%        0.0 to 86.3%    8.30
-==========  =====  ==========  ===========  ==============  ========
+===========  =====  ==========  =========  ============  ========
+Unit         Gates  Flip-flops  Mean duty  Range         Flops mW
+===========  =====  ==========  =========  ============  ========
+u_lane_0..3  28     2,714       68.1%      68.1%         3.71
+u_prune      35     1,890       6.9%       0.0 to 68.1%  1.70
+u_rank       2      702         68.1%      68.1%         0.96
+u_ingress    2      512         48.1%      9.9 to 86.3%  0.55
+u_fb         24     1,352       1.6%       1.2 to 2.3%   0.33
+u_cand_buf   1      180         68.1%      68.1%         0.32
+u_pred       6      1,412       9.1%       4.6 to 18.3%  0.27
+u_sched      9      1,053       4.1%       2.3 to 18.3%  0.25
+u_egress     20     2,200       2.0%       2.0%          0.20
+u_cfg        1      49          0.0%       0.0%          0.00
+Total        128    12,064      20.4%      0.0 to 86.3%  8.30
+===========  =====  ==========  =========  ============  ========
 
 The ungated flip-flops draw 2.50 mW, 1.51 mW of it in the feedback unit (1,128 flops).
 The groups among them that the workload leaves idle in most cycles and that already
@@ -146,13 +146,16 @@ own, is high in 23.7% of cycles, so a gate on it would remove about 0.6 mW. Ever
 group draws under 0.2 mW, and a gate would remove at most 0.15 mW from any of them.
 The 28 lane gates open in 68.1% of cycles, the bank's rate, even in lane 3, which reads
 its map in only 51.9%: a lane's stages are clocked while a group is in flight, and the
-lane has no enable of its own that would close them, so they are left as they are.
+lane has no enable of its own that would close them, so they are left as they are. A
+gate on the tile state was tried in the low-power build's second run and not kept
+(run record "First runs of the low-power build", section 3).
 
 5 The plan against the measurement
 ==================================
 
-The plan's table of specification section 16 holds in its total and its large parts,
-but not in every figure, as the following table shows.
+The plan of the low-power build estimated the parts and duties given in the following
+table before this run. The estimate holds in its total and its large parts, but not in
+every figure.
 
 =========================  =======================  ======================================
 Item                       Plan                     Measured

@@ -66,11 +66,11 @@ synthesis figures are its estimate with ideal clocks and wires by fan-out.
 slacks are the sign-off command's; the flow's own extracted report gave +20.7 and
 +20.7 ps setup, +6.9 and +6.6 ps hold.
 
-(8) The low-power build's first run (``make lp-TARGET``), the SRAM gates alone; the
+(8) The low-power build's first run (``make lp-TARGET``), the SRAM gates alone. The
 first global route had five edges over their adjusted capacity with free tracks. The
-final slack is the sign-off command's. (9) The tile state gated as well, not kept; the
-flow's own final report, whose area was not kept. (10) Run 1's RTL and layout again, with the recovery leaving
-the scan-enable tree as closed (commit ebd6606); the sign-off command's slacks.
+final slack is the sign-off command's. (9) The tile state gated as well, not kept. The
+slacks are the flow's own final report's, whose area was not kept. (10) Run 1's RTL and layout again, with the recovery leaving
+the scan-enable tree as closed (commit ebd6606), with the sign-off command's slacks.
 
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout
