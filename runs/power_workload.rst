@@ -123,6 +123,39 @@ u_cfg        1      49          0.0%       0.0%          0.00
 Total        128    12,064      20.4%      0.0 to 86.3%  8.30
 ===========  =====  ==========  =========  ============  ========
 
+Each gate's enable duty is given in the following table, with the gates of one
+generated array taken together (the ICG cell's name left off).
+
+================================================  =====  ==========  ===========  ========  =========  ========
+Gate                                              Gates  Flip-flops  Mean duty %  Lowest %  Highest %  Flops mW
+================================================  =====  ==========  ===========  ========  =========  ========
+u_cand_buf.u_slots_gate                           1      180         68.1         68.1      68.1       0.32
+u_cfg.u_response_gate                             1      49          0.0          0.0       0.0        0.00
+u_egress.fifo_bank[*].fifo_entry[*].u_gate_entry  20     2200        2.0          2.0       2.0        0.20
+u_fb.g_bypass[*].u_gate                           8      408         2.3          2.3       2.3        0.03
+u_fb.g_queue[*].u_gate                            16     944         1.2          1.2       1.2        0.31
+u_ingress.u_main_gate                             1      256         86.3         86.3      86.3       0.47
+u_ingress.u_skid_gate                             1      256         9.9          9.9       9.9        0.09
+u_lane_*.u_cost.u_gate_bins                       4      402         68.1         68.1      68.1       0.51
+u_lane_*.u_cost.u_gate_diff                       4      778         68.1         68.1      68.1       1.11
+u_lane_*.u_cost.u_gate_least                      4      322         68.1         68.1      68.1       0.44
+u_lane_*.u_cost.u_gate_result                     4      238         68.1         68.1      68.1       0.34
+u_lane_*.u_valid.u_gate_s3                        4      528         68.1         68.1      68.1       0.69
+u_lane_*.u_valid.u_gate_s4                        4      256         68.1         68.1      68.1       0.35
+u_lane_*.u_valid.u_gate_s5                        4      190         68.1         68.1      68.1       0.26
+u_pred.g_fifo[*].u_gate                           4      976         4.6          4.6       4.6        0.11
+u_pred.u_gate_s1                                  1      217         18.3         18.3      18.3       0.08
+u_pred.u_gate_s2                                  1      219         18.3         18.3      18.3       0.08
+u_prune.list_entry[*].u_gate_entry                32     896         2.7          0.0       16.2       0.18
+u_prune.u_gate_context                            1      244         18.3         18.3      18.3       0.09
+u_prune.u_gate_group                              1      532         68.1         68.1      68.1       1.10
+u_prune.u_gate_survivor                           1      218         68.1         68.1      68.1       0.33
+u_rank.u_gate_kept                                1      464         68.1         68.1      68.1       0.55
+u_rank.u_gate_sort                                1      238         68.1         68.1      68.1       0.41
+u_sched.g_queue[*].u_gate                         8      936         2.3          2.3       2.3        0.20
+u_sched.u_selected_gate                           1      117         18.3         18.3      18.3       0.04
+================================================  =====  ==========  ===========  ========  =========  ========
+
 The ungated flip-flops draw 2.50 mW, 1.51 mW of it in the feedback unit (1,128 flops).
 The groups among them that the workload leaves idle in most cycles and that already
 have an enable are given in the following table, with the D pin's toggles per cycle
