@@ -514,3 +514,9 @@ the surviving sign-off mutant that holds lane 2's read gate open. The four-state
 check probes the ten new gates. The compact derivative's slot check now holds the
 starting utilization on the derivative's floorplan DEF, where the requirement stands,
 and reports the placed figure.
+
+The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit 51e4110 from
+an empty build folder and ended with exit status 0 in 126 minutes, with SIGNOFF PASS on
+all ten configurations and every own check passed (``runs/signoff_release.rst``). A
+first try on commit 503d39c had run out of disk space in a planted fault's copy of the
+project.

@@ -6,6 +6,71 @@
 Run record: release builds
 ==============================
 
+Release 1.6
+===========
+
+Release 1.6 adds the low-power build (``power_workload.rst``, ``lp_first.rst``,
+``signoff_lp.rst``) and its two configurations, ``signoff/ibc_rate_lp.toml`` and
+``signoff/ibc_rate_lp_leak.toml``. Their figures were recorded by one ``--record`` run
+each on commit cab89da (SIGNOFF PASS on both).
+
+A first release run, on commit 503d39c, stopped in the generation-wrap configuration's
+planted faults, whose copies of the project found no space left on the disk, with the
+three configurations before it passed. Old build folders were removed, and the release
+run was started again. It is ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder, in a fresh clone of commit 51e4110 (documents only after 503d39c) that
+stood beside the locked limits, so the lock check ran. It ended with exit status 0 in
+126 minutes. The ten sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_stall: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_lp_leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the low-power build's recovery run, its delivered database::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             setup_slack_ns=0.038679 hold_slack_ns=0.005749 power_mw=54.46
+
+The layouts of releases 1.0 to 1.5 are unchanged. ``make layout-same`` compared the
+release build with release 1.5's (commit d763ed1): the 18 files of releases 1.0 to 1.4
+are the same, and so are the compact derivative's synthesized netlist, floorplan,
+final and recovered DEF and GDS, netlist and abstract (8 of 8 files). The low-power
+build's synthesized netlist, final and recovered DEF and GDS, netlist and abstract are
+those of its record build (7 of 7 files). Every configuration's figures matched its
+record.
+
+Every own check of the run passed, those of releases 1.3 to 1.5 as before and, on the
+low-power build: insertion and skew (309.1 / 43.9 ps at SS closed, 309.1 / 44.1 ps
+recovered), the Vt shares (SLVT 2.86 % closed; 2.83 %, RVT 30.00 % recovered), the
+floorplan check against the slot, the abstract against the 1.06 GHz block's, the
+equivalence of the synthesized, placed, final and recovered netlists with the RTL, the
+hand-off read-back and model checks, scan shift and four-state reset on both databases
+(138 clock gates), and the gate-activity bench with its held-open gate and its
+surviving mutant.
+
+The CI command (``.ci/run``) passed its 30 steps in 17.4 minutes in a fresh clone of
+commit a06ce4a with an empty home folder, the low-power build's flow through
+placement, floorplan check, equivalence, early sign-off and the gate-activity bench
+among them.
+
 Release 1.5
 ===========
 
