@@ -18,6 +18,9 @@ GRADE ?=
 # GRADE=lp builds the low-power build of the 1.06 GHz block, whose RTL has
 # the SRAM clock gates of release 1.6, in the slot of release 1.0
 # (make lp-TARGET).
+# GRADE=rf builds the derivative with register-file banks of release 1.7,
+# whose RTL has the fourth patch, with an outline of its own and the pins of
+# release 1.0 in their order along each edge (make rf-TARGET).
 # GRADE=compact builds the compact derivative for the smaller slot, with the
 # constraints of the 1.06 GHz block and a floorplan of its own whose pins
 # follow the order of release 1.0's (make compact-TARGET).
@@ -38,6 +41,16 @@ DESIGN_JSON   := design_lp.json
 CONSTRAINTS   := constraints/ibc_rate
 SIGNOFF_TOML  := signoff/ibc_rate_lp.toml
 FLOW_SETTINGS := FLOW_ECO_KEEP_SCAN_ENABLE=1
+else ifeq ($(GRADE),rf)
+DESIGN_JSON      := design_rf.json
+CONSTRAINTS      := constraints/ibc_rate
+SIGNOFF_TOML     := signoff/ibc_rate_rf.toml
+FLOORPLAN_SCRIPT := flow/floorplan_rf.tcl
+FLOW_SETTINGS    := FLOW_ECO_KEEP_SCAN_ENABLE=1 FLOW_REGFILE_BANKS=1
+SLOT_FILE        := signoff/rf_slot.json
+# The views of the banks' register files, for the recipes that read the
+# views outside a stage
+export FLOW_REGFILE_BANKS := 1
 else
 DESIGN_JSON ?= design.json
 CONSTRAINTS := constraints/ibc_rate
@@ -365,6 +378,31 @@ $(GATED_DIR)/patched: $(GATED_DIR)/inputs
 $(GATED_RTL_FILES): $(GATED_DIR)/patched
 	@test -f $@
 
+# Release 1.7: the register-file banks of the derivative. Their patch applies
+# after the three patches of release 1.6, and the derivative's design
+# description (design_rf.json) names that copy.
+REGFILE_PATCH     := eco/regfile_banks.patch
+REGFILE_DIR       := $(BUILD)/regfile
+REGFILE_RTL_FILES := $(patsubst rtl/%,$(REGFILE_DIR)/rtl/%,$(FROZEN_RTL)) $(REGFILE_DIR)/rtl/ibc_macro_clock_gate.v
+
+.PHONY: regfile-rtl
+
+regfile-rtl: $(REGFILE_RTL_FILES)
+
+$(REGFILE_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH) $(GATED_PATCH) $(REGFILE_PATCH)
+
+$(REGFILE_DIR)/patched: $(REGFILE_DIR)/inputs
+	@rm -rf $(REGFILE_DIR)/rtl && mkdir -p $(REGFILE_DIR)/rtl
+	@cp $(FROZEN_RTL) $(REGFILE_DIR)/rtl/
+	@patch -s -p1 -d $(REGFILE_DIR) < $(WRAP_PATCH)
+	@patch -s -p1 -d $(REGFILE_DIR) < $(STALL_PATCH)
+	@patch -s -p1 -d $(REGFILE_DIR) < $(GATED_PATCH)
+	@patch -s -p1 -d $(REGFILE_DIR) < $(REGFILE_PATCH)
+	@touch $@
+
+$(REGFILE_RTL_FILES): $(REGFILE_DIR)/patched
+	@test -f $@
+
 # Runs of the narrow-picture case with a probe in the feedback unit: the
 # fault on the frozen RTL, and the rule that closes it on the patched RTL.
 include tests/wrap_probe.mk
@@ -661,6 +699,11 @@ DELIVERED_DIR   := $(ECO_DIR)
 DELIVERED_NAME  := $(TOP)_lp_leak
 LIBRARY_NAME    := $(TOP)_lp
 ECO_CHANGES     :=
+else ifeq ($(GRADE),rf)
+DELIVERED_DIR   := $(ECO_DIR)
+DELIVERED_NAME  := $(TOP)_rf_leak
+LIBRARY_NAME    := $(TOP)_rf
+ECO_CHANGES     :=
 else
 DELIVERED_DIR   := $(STALL_ECO_DIR)
 DELIVERED_NAME  := $(TOP)_stall
@@ -803,7 +846,7 @@ signoff-fast-leak: $(if $(SIGNOFF_PREBUILT),,fast-eco-leak-gds)
 # and order of the 1.06 GHz block's floorplan, which are those of release 1.0.
 COMPACT_BUILD := $(BUILD)/compact
 ORDER_DEF     ?=
-SLOT_FILE     := signoff/compact_slot.json
+SLOT_FILE     ?= signoff/compact_slot.json
 
 compact-%: $(call flow_input,$(FLOORPLAN))
 	@$(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) STALL_DIR=$(STALL_DIR) \
@@ -855,3 +898,27 @@ signoff-lp: $(if $(SIGNOFF_PREBUILT),,lp-gds)
 signoff-lp-leak: $(if $(SIGNOFF_PREBUILT),,lp-eco-leak-gds)
 	signoff run signoff/$(TOP)_lp_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(LP_BUILD)/signoff/$(TOP)_lp_leak
+
+# ============================================================================
+# Derivative with register-file banks
+# ============================================================================
+
+.PHONY: signoff-rf signoff-rf-leak
+
+# make rf-TARGET makes TARGET of the derivative in $(BUILD)/rf. It has the
+# RTL of the low-power build with the fourth patch, the constraints of the
+# 1.06 GHz block and an outline of its own, and its pins follow the edges
+# and order of the 1.06 GHz block's floorplan, which are those of release 1.0.
+RF_BUILD := $(BUILD)/rf
+
+rf-%: $(call flow_input,$(FLOORPLAN))
+	@$(MAKE) --no-print-directory GRADE=rf BUILD=$(RF_BUILD) REGFILE_DIR=$(REGFILE_DIR) \
+	    GATED_DIR=$(GATED_DIR) ORDER_DEF=$(BUILD)/floorplan/$(TOP).def $*
+
+signoff-rf: $(if $(SIGNOFF_PREBUILT),,rf-gds)
+	signoff run signoff/$(TOP)_rf.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(RF_BUILD)/signoff/$(TOP)_rf
+
+signoff-rf-leak: $(if $(SIGNOFF_PREBUILT),,rf-eco-leak-gds)
+	signoff run signoff/$(TOP)_rf_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(RF_BUILD)/signoff/$(TOP)_rf_leak

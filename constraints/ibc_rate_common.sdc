@@ -32,11 +32,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views exist at the typical corner only, so they take twice the margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The SRAM views exist at the typical corner only, so they take twice the
+# margin. A build reads the views of its own macros alone.
+foreach master {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
+    set views [get_lib_cells -quiet */$master]
+    if {[llength $views]} {
+        set_timing_derate -early 0.90 -cell_delay $views
+        set_timing_derate -late  1.10 -cell_delay $views
+    }
+}
 
 # ============================================================================
 # Port environment

@@ -110,8 +110,10 @@ for {set stage 1} {$stage <= 3} {incr stage} {
     lappend trunk_buffers $buffer
 }
 set root_net $net
+set trunk_buffers_insts {}
 foreach buffer $trunk_buffers {
     set_dont_touch $buffer
+    lappend trunk_buffers_insts [$block findInst [get_full_name $buffer]]
 }
 puts [format "cts: root at %.1f %.1f um, net %s" $root_x $root_y [$root_net getName]]
 
@@ -201,6 +203,79 @@ set macros {}
 foreach iterm $macro_clocks {
     dict lappend macros [[$iterm getInst] getName] $iterm
 }
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# Register-file slices of the derivative's banks have a read and a write
+# gate each, and slice j of both banks stands at one height, so the nearest
+# leaves would collect four to eight gates on one branch (design review
+# DR-56). Each slice therefore gets a leaf driver of its own beside its
+# gates, on the net that feeds the nearest leaf's driver, so that its gates
+# are clocked at the level of the leaves' inputs, as a single gate is.
+set slice_gates {}
+dict for {name pins} $macros {
+    set gate [$block findInst $name]
+    set macro_pins [macro_pins_behind $gate]
+    if {[llength $macro_pins] == 1 && [[[[lindex $macro_pins 0] getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+        dict lappend slice_gates [[[lindex $macro_pins 0] getInst] getName] [list $gate [lindex $macro_pins 0] $pins]
+        dict unset macros $name
+    }
+}
+dict for {slice entries} $slice_gates {
+    set gate_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+        lassign $entry gate macro_pin pins
+        lassign [$macro_pin getAvgXY] found x y
+        set box [[$macro_pin getInst] getBBox]
+        set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+        set width [[$gate getMaster] getWidth]
+        $gate setLocation [expr {round($x + $side * $dbu) - ($side < 0 ? $width : 0)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        set sum_x [expr {$sum_x + $x + ($side + ($side < 0 ? -2.0 : 2.0)) * $dbu}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend gate_pins {*}$pins
+    }
+    set driver_x [expr {$sum_x / [llength $entries]}]
+    set driver_y [expr {$sum_y / [llength $entries]}]
+    lassign [nearest_leaf $leaves $driver_x $driver_y] leaf leaf_distance
+    set branch [[$leaf findITerm A] getNet]
+    set parent [$branch getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]
+        && [$parent getInst] ni $trunk_buffers_insts} {
+        set branch [[[$parent getInst] findITerm A] getNet]
+    }
+    foreach iterm $gate_pins {
+        $iterm connect $branch
+    }
+    set driver [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL \
+        -load_pins [lmap iterm $gate_pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]] \
+        -buffer_name clock_slice -net_name clock_slice]
+    set driver_inst [$block findInst [get_full_name $driver]]
+    set farthest 0.0
+    foreach iterm $gate_pins {
+        lassign [$iterm getAvgXY] found x y
+        set farthest [expr {max($farthest, (abs($x - $driver_x) + abs($y - $driver_y)) / $dbu)}]
+    }
+    puts [format "cts: slice %s: %d gates on leaf driver %s from net %s, gates within %.1f um, nearest leaf %s %.1f um away" \
+        $slice [llength $gate_pins] [$driver_inst getName] [$branch getName] $farthest [$leaf getName] \
+        [expr {$leaf_distance / double($dbu)}]]
+}
+
 dict for {name pins} $macros {
     set gate [$block findInst $name]
     set macro_pins [macro_pins_behind $gate]

@@ -45,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each SRAM gets M5 straps across the M4 rails of its view, joined to the
 # core's M6 straps above, at half the core's M5 pitch for the current that
 # a map SRAM draws through its narrow width.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
+define_pdn_grid -name sram -macro -cells $macro_masters \
     -voltage_domains CORE -halo 1.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}

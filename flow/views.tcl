@@ -23,6 +23,11 @@ foreach flavor $flavors {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[string map {VT {}} $flavor]_1x_220121a.lef
 }
 set macro_masters {fakeram7_64x256 fakeregfile_128x64}
+# The derivative with register-file banks builds each bank from 64 x 64
+# register files in place of the 64 x 256 SRAM.
+if {[info exists ::env(FLOW_REGFILE_BANKS)] && $::env(FLOW_REGFILE_BANKS)} {
+    set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+}
 set macro_lefs    [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
 
 # ============================================================================

@@ -21,7 +21,15 @@ macros, and the starting utilization of FLOORPLAN.def, the derivative's
 floorplan, within one point of the slot's, since the requirement stands on
 the starting utilization. The utilization of DESIGN.def, which grows with
 repair and the tree, is reported. Prints each difference and
-'compact_slot: FAIL', or 'compact_slot: PASS'."""
+'compact_slot: FAIL', or 'compact_slot: PASS'.
+
+The derivative with register-file banks uses the same check with a slot
+file of its own, written with these options, which the file then holds:
+--die-most UM2 (the die area bar), --utilization TARGET (the starting
+utilization is held within one point of TARGET, not of the recorded figure),
+--core-ratio R (core width over height) and --track-macro MASTER=PITCH (each
+such macro's origin on the PITCH um grid in y, which puts its pins on the
+tracks)."""
 
 import json
 import re
@@ -189,7 +197,7 @@ def order(pins, die):
 # Commands
 # ============================================================================
 
-def write(slot_path, order_path, floorplan_path, lefs):
+def write(slot_path, order_path, floorplan_path, lefs, options):
     design = read_def(floorplan_path)
     reference = read_def(order_path)
     record = {
@@ -200,6 +208,7 @@ def write(slot_path, order_path, floorplan_path, lefs):
         "pins": {name: list(shape) for name, shape in sorted(design["pins"].items())},
         "macros": design["macros"],
     }
+    record.update(options)
     faults = compare_order(order(design["pins"], design["die"]), order(reference["pins"], reference["die"]))
     if faults:
         for fault in faults:
@@ -245,12 +254,17 @@ def check(slot_path, order_path, design_path, start_path, lefs):
     if any(abs(value - wanted) > 0.0005 for value, wanted in zip(die, slot["die_um"])):
         faults.append(f"die {die[0]} x {die[1]} um, the slot's {slot['die_um'][0]} x {slot['die_um'][1]} um")
     area = die[0] * die[1]
-    if area > DIE_AREA_MOST_UM2:
-        faults.append(f"die area {area:.0f} um2, over the slot's {DIE_AREA_MOST_UM2:.0f} um2")
+    die_most = slot.get("die_most_um2", DIE_AREA_MOST_UM2)
+    if area > die_most:
+        faults.append(f"die area {area:.0f} um2, over the slot's {die_most:.0f} um2")
     if is_def:
         core = core_box(design)
         if any(abs(value - wanted) > 0.0005 for value, wanted in zip(core, slot["core_um"])):
             faults.append(f"core {core}, the slot's {slot['core_um']}")
+        if "core_ratio" in slot:
+            ratio = (core[2] - core[0]) / (core[3] - core[1])
+            if abs(ratio - slot["core_ratio"]) > 0.0005:
+                faults.append(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, not {slot['core_ratio']}:1")
 
     # Pins against the slot, and their order against release 1.0
     pins = {name: tuple(round(value, 4) if isinstance(value, float) else value for value in shape)
@@ -278,14 +292,23 @@ def check(slot_path, order_path, design_path, start_path, lefs):
                 faults.append(f"macro {name} at {found}, the slot's at {place}")
         for name in sorted(set(design["macros"]) - set(slot["macros"])):
             faults.append(f"macro {name} is not in the slot")
+        for master, pitch in slot.get("track_macros", {}).items():
+            placed = [(name, place) for name, place in design["macros"].items() if place[0] == master]
+            if not placed:
+                faults.append(f"no macro {master} to hold to the track grid")
+            for name, place in placed:
+                steps = place[2] / pitch
+                if abs(steps - round(steps)) > 1e-6:
+                    faults.append(f"macro {name} at y {place[2]} um, off the {pitch} um track grid")
         if start_path is None:
             fail("a DEF is checked with the floorplan's DEF (--start), which holds the starting utilization")
         sizes = lef_sizes(lefs)
         used = utilization(design, sizes)
         start = utilization(read_def(start_path), sizes)
-        if abs(start - slot["utilization"]) > UTILIZATION_TOLERANCE:
+        target = slot.get("utilization_target", slot["utilization"])
+        if abs(start - target) > UTILIZATION_TOLERANCE:
             faults.append(f"starting utilization {100 * start:.1f}% in {start_path}, more than one point from "
-                          f"the slot's {100 * slot['utilization']:.1f}%")
+                          f"{100 * target:.1f}%")
 
     print(f"compact_slot: {design_path}, die {die[0]} x {die[1]} um ({area:.0f} um2), {len(pins)} pins"
           + (f", {len(design['macros'])} macros, starting utilization {100 * start:.2f}% (slot "
@@ -304,7 +327,23 @@ def main():
         raise SystemExit(__doc__)
     command, slot_path, order_path, design_path, *lefs = sys.argv[1:]
     if command == "write":
-        write(slot_path, order_path, design_path, lefs)
+        options = {}
+        while lefs[:1] and lefs[0].startswith("--"):
+            if len(lefs) < 2:
+                fail(f"{lefs[0]} has no value")
+            option, value, lefs = lefs[0], lefs[1], lefs[2:]
+            if option == "--die-most":
+                options["die_most_um2"] = float(value)
+            elif option == "--utilization":
+                options["utilization_target"] = float(value)
+            elif option == "--core-ratio":
+                options["core_ratio"] = float(value)
+            elif option == "--track-macro" and "=" in value:
+                master, pitch = value.split("=")
+                options.setdefault("track_macros", {})[master] = float(pitch)
+            else:
+                fail(f"unknown option {option} {value}")
+        write(slot_path, order_path, design_path, lefs, options)
     else:
         start_path = None
         if lefs[:1] == ["--start"]:

@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------------
+# ibc_rate_rf.toml : sign-off of the derivative with register-file banks
+# ----------------------------------------------------------------------------
+
+include = "signoff/ibc_rate_rf.limits.toml"
+design  = "design_rf.json"
+
+# The build folder can be given on the command line (-D build=FOLDER).
+[vars]
+build = "build"
+
+# The derivative has the function of the low-power build with its banks built
+# from register files: design_rf.json names the RTL with all four patches,
+# and the build's own synthesis is the reference of the equivalence check.
+[files]
+synth = "$build/rf/synth/ibc_rate.v"
+def   = "$build/rf/final/ibc_rate.def"
+gds   = "$build/rf/final/ibc_rate.gds"
+
+# ============================================================================
+# Runs of release 1.3
+# ============================================================================
+
+# The bench list is the locked one. The two cases that release 1.3 added,
+# the one-CU-wide picture and the stall case, run as a second list of the
+# same testbench, since a bench takes twelve runs at most.
+[[extra_bench]]
+top      = "ibc_rate_tb"
+files    = ["tb/ibc_rate_tb.sv"]
+plusargs = ["+test=narrow", "+test=stall"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ibc_rate_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ibc_rate_shift.sdc"]
+
+# ============================================================================
+# Ports in the shift mode
+# ============================================================================
+
+# The locked budgets name the functional mode only. The same budgets hold
+# while shifting, and the scan pins leave 1.6 ns of the 4 ns shift period
+# outside the block in each direction.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name     = "fb_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.518]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# ============================================================================
+# Scan and reset
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, two-stage synchronizer"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[2]", "out_data[3]", "out_data[7]", "out_data[61]", "out_data[62]", "out_data[63]", "out_data[64]", "out_data[65]", "out_data[66]", "out_data[67]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]"]
+reason = "kind bits 3:2 and bit 7 of an output beat are zero by the interface, and the upper seven bits of each 24-bit cost are zero because no cost reaches 2^17"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
+reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
+
+# ============================================================================
+# Planted faults of the own checks
+# ============================================================================
+
+# As in the 1.06 GHz block's configuration, each in the derivative's folder,
+# and the slot check of the derivative's outline on a moved pin, a swapped
+# pair of pins and a floorplan off 54%.
+[[fault]]
+name    = "missing_port"
+patch   = "tests/faults/missing_port.patch"
+command = "make rf-ci-flow CHECK_ONLY=1 BUILD=$build"
+says    = "check: constraint names nothing"
+needs   = ["$build/rf/place/ibc_rate.odb"]
+
+[[fault]]
+name    = "moved_pin"
+build   = "python3 tests/faults/move_pin.py $build/rf/place/ibc_rate.def"
+command = "make rf-slot-check CHECK_ONLY=1 BUILD=$build"
+says    = "compact_slot: pin out_ready at"
+needs   = ["$build/rf/place/ibc_rate.def", "$build/rf/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+
+[[fault]]
+name    = "swapped_pins"
+build   = "python3 tests/faults/swap_pins.py $build/rf/place/ibc_rate.def"
+command = "make rf-slot-check CHECK_ONLY=1 BUILD=$build"
+says    = "compact_slot: order on the east edge differs from release 1.0"
+needs   = ["$build/rf/place/ibc_rate.def", "$build/rf/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+
+[[fault]]
+name    = "floorplan_off_54"
+build   = "python3 tests/faults/grow_core.py $build/rf/floorplan/ibc_rate.def"
+command = "make rf-slot-check CHECK_ONLY=1 BUILD=$build"
+says    = "compact_slot: starting utilization"
+needs   = ["$build/rf/place/ibc_rate.def", "$build/rf/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "make rf-plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/slow_clock_leaf.tcl FAULT_DATABASE=$build/rf/final/ibc_rate.odb"
+command = "make rf-check-clock-tree CHECK_ONLY=1 BUILD=$build"
+says    = "clock_tree: FAIL"
+needs   = ["$build/rf/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "cells_to_slvt"
+build   = "make rf-plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/cells_to_slvt.tcl FAULT_DATABASE=$build/rf/final/ibc_rate.odb"
+command = "make rf-check-vt CHECK_ONLY=1 BUILD=$build"
+says    = "vt_share: SLVT share"
+needs   = ["$build/rf/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "cut_scan_link"
+build   = "make rf-dft-netlist CHECK_ONLY=1 BUILD=$build DFT_STAGE=final && tclsh tests/faults/cut_scan_link.tcl $build/rf/dft_final/ibc_rate.v"
+command = "make rf-scan-shift CHECK_ONLY=1 BUILD=$build DFT_STAGE=final"
+says    = "scan shift: FAIL"
+needs   = ["$build/rf/final/ibc_rate.odb"]
+
+[[fault]]
+name    = "unreset_ingress_valid"
+patch   = "tests/faults/unreset_ingress_valid.patch"
+command = "make rf-reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=final"
+says    = "reset X: FAIL"
+needs   = ["$build/rf/final/ibc_rate.odb"]
+
+# One SRAM gate held open in the build's copy of the gated RTL, which the
+# gate-activity bench must find in the workload.
+[[fault]]
+name    = "gate_held_open"
+build   = "make gated-rtl BUILD=$build && patch -s -p1 -d $build/gated < tests/faults/gate_held_open.patch"
+command = "make gate-activity BUILD=$build"
+says    = "edge without an access"

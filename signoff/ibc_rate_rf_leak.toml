@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# ibc_rate_rf_leak.toml : sign-off of the register-file derivative's recovery
+# ----------------------------------------------------------------------------
+
+include = "signoff/ibc_rate_rf_leak.limits.toml"
+design  = "design_rf.json"
+
+# The build folder can be given on the command line (-D build=FOLDER).
+[vars]
+build = "build"
+
+# The recovery changes no function, so the derivative's synthesized netlist
+# stays the reference of the equivalence check.
+[files]
+synth = "$build/rf/synth/ibc_rate.v"
+def   = "$build/rf/eco_leak/ibc_rate.def"
+gds   = "$build/rf/eco_leak/ibc_rate.gds"
+
+# ============================================================================
+# Runs of release 1.3
+# ============================================================================
+
+# As in the closed block's configuration: the locked list, and the two cases
+# of release 1.3 as a second list.
+[[extra_bench]]
+top      = "ibc_rate_tb"
+files    = ["tb/ibc_rate_tb.sv"]
+plusargs = ["+test=narrow", "+test=stall"]
+
+# ============================================================================
+# Frozen design
+# ============================================================================
+
+# Only masters change, each to its RVT twin of the same footprint and pins,
+# so every cell keeps its place and every wire and via stays. The clock tree
+# is left out of the swaps.
+[frozen]
+start  = "$build/rf/final/ibc_rate.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "leakage recovery swaps cells of the closed derivative to RVT in place, with no placement or routing change"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ibc_rate_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ibc_rate_shift.sdc"]
+
+# ============================================================================
+# Ports in the shift mode
+# ============================================================================
+
+# The same budgets as in the closed block's configuration.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name     = "fb_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.518]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# ============================================================================
+# Scan and reset
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, two-stage synchronizer"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[2]", "out_data[3]", "out_data[7]", "out_data[61]", "out_data[62]", "out_data[63]", "out_data[64]", "out_data[65]", "out_data[66]", "out_data[67]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]"]
+reason = "kind bits 3:2 and bit 7 of an output beat are zero by the interface, and the upper seven bits of each 24-bit cost are zero because no cost reaches 2^17"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
+reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
+
+# ============================================================================
+# Planted faults of the own checks
+# ============================================================================
+
+# As in the closed block's configuration, on the recovered database where a
+# check reads one, and a pin moved and a pair swapped in the build's abstract
+# against the slot's.
+[[fault]]
+name    = "missing_port"
+patch   = "tests/faults/missing_port.patch"
+command = "make rf-ci-flow CHECK_ONLY=1 BUILD=$build"
+says    = "check: constraint names nothing"
+needs   = ["$build/rf/place/ibc_rate.odb"]
+
+[[fault]]
+name    = "moved_pin_abstract"
+build   = "python3 tests/faults/move_pin.py $build/rf/handoff/ibc_rate.lef"
+command = "make rf-slot-check-lef CHECK_ONLY=1 BUILD=$build"
+says    = "compact_slot: pin out_ready at"
+needs   = ["$build/rf/handoff/ibc_rate.lef", "$build/floorplan/ibc_rate.def"]
+
+[[fault]]
+name    = "swapped_pins_abstract"
+build   = "python3 tests/faults/swap_pins.py $build/rf/handoff/ibc_rate.lef"
+command = "make rf-slot-check-lef CHECK_ONLY=1 BUILD=$build"
+says    = "compact_slot: order on the east edge differs from release 1.0"
+needs   = ["$build/rf/handoff/ibc_rate.lef", "$build/floorplan/ibc_rate.def"]
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "make rf-plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/slow_clock_leaf.tcl FAULT_DATABASE=$build/rf/eco_leak/ibc_rate.odb"
+command = "make rf-check-clock-tree-eco CHECK_ONLY=1 BUILD=$build"
+says    = "clock_tree: FAIL"
+needs   = ["$build/rf/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "cells_to_slvt"
+build   = "make rf-plant-fault BUILD=$build FAULT_SCRIPT=tests/faults/cells_to_slvt.tcl FAULT_DATABASE=$build/rf/eco_leak/ibc_rate.odb"
+command = "make rf-vt-share-eco CHECK_ONLY=1 BUILD=$build"
+says    = "vt_share: SLVT share"
+needs   = ["$build/rf/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "cut_scan_link"
+build   = "make rf-dft-netlist CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak && tclsh tests/faults/cut_scan_link.tcl $build/rf/dft_eco_leak/ibc_rate.v"
+command = "make rf-scan-shift CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak"
+says    = "scan shift: FAIL"
+needs   = ["$build/rf/eco_leak/ibc_rate.odb"]
+
+[[fault]]
+name    = "unreset_ingress_valid"
+patch   = "tests/faults/unreset_ingress_valid.patch"
+command = "make rf-reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=eco_leak"
+says    = "reset X: FAIL"
+needs   = ["$build/rf/eco_leak/ibc_rate.odb"]
+
+# As in the closed block's configuration.
+[[fault]]
+name    = "gate_held_open"
+build   = "make gated-rtl BUILD=$build && patch -s -p1 -d $build/gated < tests/faults/gate_held_open.patch"
+command = "make gate-activity BUILD=$build"
+says    = "edge without an access"
