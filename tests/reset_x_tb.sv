@@ -66,6 +66,16 @@ module reset_x_tb;
     .value ({ce_in, we_in})
   );
 
+  // Banks of the register-file derivative. In a build without them the
+  // bind has no target, which is only a warning.
+  bind fakeregfile_64x64 reset_x_probe #(
+    .WIDTH (2),
+    .KIND  ("macro"),
+    .NAMES ("{ren_in, wen_in}")
+  ) u_reset_x_probe (
+    .value ({ren_in, wen_in})
+  );
+
   bind fakeregfile_128x64 reset_x_probe #(
     .WIDTH (2),
     .KIND  ("macro"),
