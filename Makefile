@@ -100,11 +100,14 @@ ci-flow: $(call flow_input,$(PLACED))
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage keeps a digest of its inputs and settings, which is rewritten
-# only when it differs.
+# only when it differs. The new digest goes to a file of this make's own, so
+# that two builds that share a stage (CI runs two side by side) can check it
+# at once.
 %/inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOP) $(THREADS)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ echo "$(TOP) $(THREADS)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/synth/inputs:     $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
 $(BUILD)/floorplan/inputs: $(NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) flow/pdn.tcl flow/scan.tcl $(SLOT_DEF) $(ORDER_DEF)
@@ -237,11 +240,12 @@ layout-same:
 .PHONY: floorplan-check
 
 # A speed grade is held to the outline, pins and macros of its slot, and its
-# utilization is only reported. The compact derivative's outline, pins,
-# macros and utilization are held by its slot check (make compact-slot-check).
+# utilization is only reported. The outline, pins, macros and utilization of
+# the two derivatives are held by their slot checks (make compact-slot-check,
+# make rf-slot-check).
 floorplan-check: $(call flow_input,$(PLACED))
 	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def $(if $(SLOT_DEF),CHECK_SLOT_DEF=$(SLOT_DEF)) \
-	    $(if $(filter compact,$(GRADE)),CHECK_OUTLINE_BY_SLOT=1) \
+	    $(if $(filter compact rf,$(GRADE)),CHECK_OUTLINE_BY_SLOT=1) $(if $(filter rf,$(GRADE)),CHECK_MACRO_COUNT=12) \
 	    openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
 	@grep -h '^floorplan:' $(BUILD)/logs/floorplan_check.log
 
@@ -418,6 +422,7 @@ include tests/stall_probe.mk
 # port on release 1.3's RTL, an access at every edge on the gated RTL, and a
 # gate held open
 include tests/gate_activity.mk
+include tests/regfile.mk
 
 # The change is made in metal on the recovered database, which stays the
 # start of the frozen-layout check.
@@ -622,8 +627,8 @@ signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
 	    --out $(BUILD)/signoff/$(TOP)_stall
 
 # Every level from a clean checkout: the layout and its three ECOs, the
-# speed grade, the compact derivative and the low-power build with their
-# recoveries, the sign-off
+# speed grade, the compact derivative, the low-power build and the derivative
+# with register-file banks with their recoveries, the sign-off
 # runs of each closed block and its recovery side by side, the two
 # functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
 # side by side would not fit in 47 GB), the project's own checks, and the
@@ -639,13 +644,15 @@ signoff:
 	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory compact-gds compact-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory lp-gds lp-eco-leak-gds || status=1; \
-	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff lp-handoff || status=1; \
+	$(MAKE) --no-print-directory rf-gds rf-eco-leak-gds || status=1; \
+	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff lp-handoff rf-handoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
 	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-fast signoff-fast-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-compact signoff-compact-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-lp signoff-lp-leak SIGNOFF_PREBUILT=1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-rf signoff-rf-leak SIGNOFF_PREBUILT=1 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
 	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
 	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
@@ -674,6 +681,13 @@ signoff:
 	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory lp-scan-shift lp-reset-x DFT_STAGE=eco_leak || status=1; \
 	$(MAKE) --no-print-directory gate-activity gate-activity-ungated gate-activity-fault gate-activity-mutant || status=1; \
+	for target in check-clock-tree check-vt floorplan-check slot-check equivalence-synth equivalence equivalence-final \
+	              vt-share-eco check-clock-tree-eco equivalence-eco_leak slot-check-lef handoff-check model-check; do \
+	    $(MAKE) --no-print-directory rf-$$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory rf-scan-shift rf-reset-x DFT_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory rf-scan-shift rf-reset-x DFT_STAGE=eco_leak || status=1; \
+	$(MAKE) --no-print-directory rf-compare rf-slice-fault rf-gate-activity rf-gate-activity-fault || status=1; \
 	exit $$status
 
 # ============================================================================

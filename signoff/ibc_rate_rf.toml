@@ -176,10 +176,18 @@ command = "make rf-reset-x CHECK_ONLY=1 BUILD=$build DFT_STAGE=final"
 says    = "reset X: FAIL"
 needs   = ["$build/rf/final/ibc_rate.odb"]
 
-# One SRAM gate held open in the build's copy of the gated RTL, which the
-# gate-activity bench must find in the workload.
+# One slice gate held open in the build's copy of the derivative's RTL, which
+# the derivative's gate-activity bench must find in the workload.
 [[fault]]
 name    = "gate_held_open"
-build   = "make gated-rtl BUILD=$build && patch -s -p1 -d $build/gated < tests/faults/gate_held_open.patch"
-command = "make gate-activity BUILD=$build"
+build   = "make regfile-rtl BUILD=$build && patch -s -p1 -d $build/regfile < tests/faults/slice_gate_held_open.patch"
+command = "make rf-gate-activity BUILD=$build"
 says    = "edge without an access"
+
+# The slices read in write cycles too, in the build's copy of the
+# derivative's RTL, which the wrapper's assertion must stop.
+[[fault]]
+name    = "slice_read_write"
+build   = "make regfile-rtl BUILD=$build && patch -s -p1 -d $build/regfile < tests/faults/slice_read_write.patch"
+command = "make rf-gate-activity BUILD=$build"
+says    = "slice read and written in one cycle"

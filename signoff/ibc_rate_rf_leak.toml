@@ -181,6 +181,6 @@ needs   = ["$build/rf/eco_leak/ibc_rate.odb"]
 # As in the closed block's configuration.
 [[fault]]
 name    = "gate_held_open"
-build   = "make gated-rtl BUILD=$build && patch -s -p1 -d $build/gated < tests/faults/gate_held_open.patch"
-command = "make gate-activity BUILD=$build"
+build   = "make regfile-rtl BUILD=$build && patch -s -p1 -d $build/regfile < tests/faults/slice_gate_held_open.patch"
+command = "make rf-gate-activity BUILD=$build"
 says    = "edge without an access"

@@ -132,17 +132,43 @@ step compact-equivalence make compact-equivalence
 step compact-early make compact-early
 
 # ============================================================================
-# Low-power build through global placement
+# Low-power build and register-file derivative through global placement
 # ============================================================================
 
-# The low-power build takes the slot of the 1.06 GHz floorplan above. The
-# gate-activity bench counts the SRAM clock edges of its RTL in the workload,
-# and must fail with one gate held open.
-step lp-flow make lp-ci-flow
-step lp-floorplan make lp-floorplan-check
-step lp-equivalence make lp-equivalence
-step lp-early make lp-early
-step gate-activity bash -c 'make gate-activity && make gate-activity-fault && make gate-activity-mutant'
+# A step of a chain that runs in the background, its steps one after the
+# other, each leaving its status in a file for collect.
+chain_step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    timeout 3600 "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+}
+
+# The two builds have folders of their own and run side by side. The
+# low-power build takes the slot of the 1.06 GHz floorplan above, and the
+# derivative the edges and order of its pins. Each gate-activity bench counts
+# the SRAM clock edges of its RTL in the workload, and must fail with one
+# gate held open; the derivative's also with a slice read and written at once.
+rm -f build/ci/*.status
+started+=(lp-flow lp-floorplan lp-equivalence lp-early gate-activity)
+(
+    chain_step lp-flow make lp-ci-flow
+    chain_step lp-floorplan make lp-floorplan-check
+    chain_step lp-equivalence make lp-equivalence
+    chain_step lp-early make lp-early
+    chain_step gate-activity bash -c 'make gate-activity && make gate-activity-fault && make gate-activity-mutant'
+) &
+started+=(rf-flow rf-floorplan rf-slot rf-equivalence rf-early rf-gate-activity)
+(
+    chain_step rf-flow make rf-ci-flow
+    chain_step rf-floorplan make rf-floorplan-check
+    chain_step rf-slot make rf-slot-check
+    chain_step rf-equivalence make rf-equivalence
+    chain_step rf-early make rf-early
+    chain_step rf-gate-activity bash -c 'make rf-gate-activity && make rf-gate-activity-fault && make rf-slice-fault'
+) &
+collect
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

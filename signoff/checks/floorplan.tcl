@@ -30,8 +30,9 @@ set frozen_core   {1.08 1.08 192.672 128.79}
 set frozen_used   0.54
 set used_tolerance 0.01
 
-# The compact derivative has an outline of its own, which its slot check
-# holds with its utilization (CHECK_OUTLINE_BY_SLOT).
+# The compact derivative and the derivative with register-file banks have
+# outlines of their own, which their slot checks hold with their utilization
+# (CHECK_OUTLINE_BY_SLOT).
 set by_slot [expr {[info exists ::env(CHECK_OUTLINE_BY_SLOT)] && $::env(CHECK_OUTLINE_BY_SLOT)}]
 set die [$block getDieArea]
 set die_size [list [um [$die dx]] [um [$die dy]]]
@@ -97,8 +98,10 @@ if {$slot_def eq "" && !$by_slot && abs($utilization - $frozen_used) > $used_tol
 # ============================================================================
 
 # Banks face their pins east (mirrored), map copies face theirs west. The
-# compact derivative's orientations are held by its slot check.
-set orientation {fakeram7_64x256 MY fakeregfile_128x64 R0}
+# derivatives' orientations are held by their slot checks, and the register
+# files of the banks stand in both orientations.
+set orientation {fakeram7_64x256 MY fakeregfile_64x64 MY fakeregfile_128x64 R0}
+set macro_count [expr {[info exists ::env(CHECK_MACRO_COUNT)] ? $::env(CHECK_MACRO_COUNT) : 6}]
 set halo [expr {round(2.0 * $dbu)}]
 foreach macro $macros {
     set master [[$macro getMaster] getName]
@@ -121,8 +124,8 @@ foreach macro $macros {
         }
     }
 }
-if {[llength $macros] != 6} {
-    lappend faults "[llength $macros] macros, not 6"
+if {[llength $macros] != $macro_count} {
+    lappend faults "[llength $macros] macros, not $macro_count"
 }
 
 # ============================================================================
