@@ -151,6 +151,44 @@ ibc_rate_lp_leak,setup_slack_ns,0.038679
 ibc_rate_lp_leak,synth_cells,49714
 ibc_rate_lp_leak,timed_endpoints,58056
 ibc_rate_lp_leak,wire_length_um,418618
+ibc_rate_rf,bench_cycles,8630
+ibc_rate_rf,bench_latency_margin_cycles,9
+ibc_rate_rf,bench_throughput_mixed_pct,106.7
+ibc_rate_rf,bench_throughput_pct,105.42
+ibc_rate_rf,bench_traffic_end_ns,8077.74
+ibc_rate_rf,bench_traffic_start_ns,7.544
+ibc_rate_rf,cell_area_um2,9752.37
+ibc_rate_rf,core_area_um2,22143.4
+ibc_rate_rf,die_area_um2,22804.1
+ibc_rate_rf,excepted_endpoints,36
+ibc_rate_rf,exceptions,5
+ibc_rate_rf,hold_slack_ns,0.005798
+ibc_rate_rf,max_delays_ns,0.47
+ibc_rate_rf,period_ns,0.943
+ibc_rate_rf,power_mw,67.1918
+ibc_rate_rf,setup_slack_ns,0.035844
+ibc_rate_rf,synth_cells,49697
+ibc_rate_rf,timed_endpoints,58276
+ibc_rate_rf,wire_length_um,419513
+ibc_rate_rf_leak,bench_cycles,8630
+ibc_rate_rf_leak,bench_latency_margin_cycles,9
+ibc_rate_rf_leak,bench_throughput_mixed_pct,106.7
+ibc_rate_rf_leak,bench_throughput_pct,105.42
+ibc_rate_rf_leak,bench_traffic_end_ns,8077.74
+ibc_rate_rf_leak,bench_traffic_start_ns,7.544
+ibc_rate_rf_leak,cell_area_um2,9752.37
+ibc_rate_rf_leak,core_area_um2,22143.4
+ibc_rate_rf_leak,die_area_um2,22804.1
+ibc_rate_rf_leak,excepted_endpoints,36
+ibc_rate_rf_leak,exceptions,5
+ibc_rate_rf_leak,hold_slack_ns,0.00575
+ibc_rate_rf_leak,max_delays_ns,0.47
+ibc_rate_rf_leak,period_ns,0.943
+ibc_rate_rf_leak,power_mw,66.8816
+ibc_rate_rf_leak,setup_slack_ns,0.035525
+ibc_rate_rf_leak,synth_cells,49697
+ibc_rate_rf_leak,timed_endpoints,58276
+ibc_rate_rf_leak,wire_length_um,419513
 ibc_rate_stall,bench_cycles,8630
 ibc_rate_stall,bench_latency_margin_cycles,9
 ibc_rate_stall,bench_throughput_mixed_pct,106.7
