@@ -487,3 +487,47 @@ enables keep over a quarter of the period.
 A trial gate on the feedback unit's tile state moved the SRAM gates off their nearest
 leaves, and was not kept (specification, section 12.2). This is recorded in the run
 record and does not change the review's findings.
+
+12 Review of the derivative with register-file banks
+====================================================
+
+The plan of the derivative with register-file banks (specification, section 13) was
+reviewed once before the derivative was built, by one review that read only the
+requirements and the plan with the low-power build's measured figures, the kit's
+register-file views and the flow's clock step, and looked for faults against the
+budgets. Its three findings are given in the following table, with what the first runs
+found (``runs/rf_first.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-56
+     - serious
+     - The clock step hangs an SRAM gate on the branch of the nearest ungated leaf. In the strip nearly every register sits behind the ingress, skid or slot gate, so about 31 ungated flip-flops remain there, one or two leaves, and slice j of both banks stands at one height. Four to eight slice gates would share a branch, as in the low-power build's trial with four gates on one branch (334.2 ps of insertion delay and 64.7 ps of skew at SS, arrivals up to 49 ps late, taken from hold at FF at the slice inputs). A gate behind the skid gate would also lose writes.
+     - The clock step gives each slice a leaf driver of its own in the strip, a BUFx4f between the slice's two gates on the net that feeds the nearest leaf driver, so that a branch carries that slice's read and write gates alone. At the first tree every branch had two gates within 0.9 um of its driver. The final database had 307.2 ps of insertion delay and 40.9 ps of skew at SS, against 309.1 and 43.9 ps in the low-power build, the 16 slice pins arriving at 321.8 to 326.4 ps at SS, and 9.5 ps of hold at FF at the 1,712 macro inputs, worst at a map copy.
+     - first clock tree run (``runs/rf_first.rst``); insertion and skew check and hold at FF in both modes in sign-off (``runs/signoff_rf.rst``)
+   * - DR-57
+     - minor
+     - A slice is 28.000 um tall, 583.33 M4 pitches, so abutted slices have their pins 16 and 32 nm off the track grid.
+     - The plan stacked the slices at 28.032 um (584 pitches). At that pitch the slices' M4 obstructions, which cover their whole height, stand 32 nm apart, and detailed routing left six M4 spacing violations, one between each pair of neighbouring slices. The slices stand at 28.080 um (585 pitches, 80 nm apart), and the columns are 112.24 um tall. The router then left no violation, and the slot check holds every slice on the 48 nm grid in y.
+     - slot check of the derivative (``make rf-slot-check``); router violations at detailed route (``runs/rf_first.rst``, runs 1 and 2)
+   * - DR-58
+     - minor
+     - The plan said only the ingress pins and the read word cross a column. The ingress register's header and configuration fields and the ring control also cross bank 1's column, about 470 nets against the 180 bits named.
+     - Counted as M6 crossings at the first global route: 244 nets over bank 0's column and 306 over bank 1's, of 1,754 M6 tracks over each (13.9 and 17.4%), with no global-route cell over capacity and the strip at 19.3% of its horizontal and 18.6% of its vertical tracks. The west pins are M6 pins, since the slices block M4 under the west edge.
+     - congestion by region at the first global route (``flow/congestion_regions_rf.py``, ``runs/rf_first.rst``)
+
+Found sound on review and borne out by the runs: the area and the outline (8,850 um2 of
+cells, 131 um2 of taps, 2,996 um2 of macros, a 182.25 x 121.50 um core and a 22,804 um2
+die), the regions' widths, the strip's capacity, the power estimate (67.05 mW by part
+against 66.88 mW measured on the delivered database), the static drop with 1 mW a
+slice, the bank read and write timing and the clock-gating checks of the slice enables
+(255.5 to 535.3 ps at placement). The count of crossings over bank 1's column came out
+lower than the plan's 470, because the route guides count only the nets that cross on
+M6 from side to side.

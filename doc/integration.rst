@@ -561,3 +561,116 @@ names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``, since the abstract is the same
 as the 1.06 GHz block's. The ``out_*`` and ``in_*`` budgets count from the mean clock arrival
 at the registers, 281 ps after the edge at ``clk`` at SS, as in section 3. Counted from
 the edge at ``clk``, the output paths keep 68.3 ps at SS (``make lp-model-check``).
+
+15 Derivative with register-file banks
+======================================
+
+The derivative of release 1.7 is the low-power build of section 14 with each candidate
+bank built from four 64 x 64 two-port register files (specification, section 13), for
+the parts of the SoC whose memory library has no 64 x 256 SRAM. It has the function,
+ports, register map, clock, modes and port budgets of the low-power build, cycle for
+cycle at the ports, and a smaller outline of its own. Its delivered database is the
+leakage recovery ``ibc_rate_rf_leak`` on the closed derivative ``ibc_rate_rf``, and
+``make rf-handoff`` writes its views under ``build/rf/handoff/`` with the file names of
+section 7.
+
+The outline and pins are given in the following table, in um from the die's lower left
+corner. Every pin is on its edge of release 1.0 (section 2), in the same order along
+that edge, with the shape of release 1.0's pins on its layer. The west pins are all on
+M6, since the slices under the west edge block M1 to M4. ``signoff/rf_slot.json`` holds
+every pin's shape, and the derivative's LEF abstract gives the same.
+
+==========================  =====================================================
+Item                        Derivative
+==========================  =====================================================
+Die, core                   184.41 x 123.66 um (22,804 um2); core 182.25 x
+                            121.50 um at a margin of 1.08 um, 450 rows of 3,375
+                            sites
+``in_*`` (258 pins, west)   M6, from 23.63 to 112.02 um, over bank 0's column
+``out_*`` (130 pins, east)  M4 and M6, from 20.84 to 64.53 um
+``fb_*`` (65 pins, north)   M5 and M7, from 83.54 to 160.91 um, over the lanes
+``clk`` (south)             M7 at x = 2.96 um, within 5 um of the southwest corner
+``rst_n``, ``scan_*``       M5 and M7, from 47.68 to 179.44 um, east of the banks
+(34 pins, south)
+Supply                      VDD and VSS on the M9 straps of the grid
+Macros                      two columns of four register files on the west edge,
+                            from x = 1.08 to 39.79 um and y = 10.32 to 122.56 um,
+                            with no routing of the parent over M1 to M4 there; map
+                            copies in a row on the north edge
+==========================  =====================================================
+
+The macros are listed in the following table.
+
+==============================  ======================  =========  =============
+Instance                        Macro                   Count      Size (um)
+==============================  ======================  =========  =============
+``u_cand_buf.u_bank0`` and      ``fakeregfile_64x64``   8          8.36 x 28.00
+``u_bank1``, ``u_slice0`` to 3
+``u_lane_0`` to ``3.u_map``     ``fakeregfile_128x64``  4          8.36 x 33.60
+==============================  ======================  =========  =============
+
+The following table lists what else differs from the low-power build. Figures come
+from the sign-off runs of both levels and the project's own checks
+(``runs/signoff_rf.rst``).
+
+=======================  ===============================================================
+Item                     Derivative
+=======================  ===============================================================
+Netlist                  the low-power build's RTL with the fourth patch, synthesized at
+                         0.943 ns, 49,697 cells (59,063 placed standard cells with the
+                         scan, repair and spare cells)
+SRAM clocks              each of the 24 register-file clock pins behind its own ICGx8DC
+                         gate, open only in the cycles in which its port is accessed,
+                         and open while ``scan_en`` is 1
+Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
+                         ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``
+Worst slack              +35.5 ps setup at SS (a lane's cost path), +5.8 ps hold at FF
+Vt mix                   SLVT 2.8%, LVT 67.2%, RVT 30.0%
+TT leakage               110.1 uW in the standard cells (127.7 uW before the
+                         recovery), 1,546.8 uW in the register-file views
+Power at the workload    66.9 mW at TT and 1.06 GHz, of which 42.5 mW in the macros
+                         and 5.6 mW in the clock tree
+Static drop              0.78% on VDD and 0.71% on VSS, worst over the slices, with
+                         ideal supplies on the M9 pins
+Clock insertion, skew    307.2 and 40.9 ps at SS, 200.7 and 35.1 ps at FF
+Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Spare cells              the nine groups of section 8, none in use
+Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+=======================  ===============================================================
+
+The power at the workload by part is given in the following table.
+
+====================================  ===========  ===========
+Part                                  Low-power    Derivative
+====================================  ===========  ===========
+Register-file and SRAM clock pins,    13.10 mW     24.75 mW
+by the views (16 slice pins 15.53,
+8 map pins 9.22 mW)
+Other view power and the estimates    17.10 mW     17.76 mW
+Clock tree                            5.14 mW      5.55 mW
+Other standard cells                  19.12 mW     18.82 mW
+Total                                 54.46 mW     66.88 mW
+====================================  ===========  ===========
+
+The macros' part is by the kit's views, which charge 2.69 pJ for each cycle in which a
+clock pin is clocked, whatever the macro's size, so a beat written into four slices
+costs four times a beat written into one SRAM. A production register file's access
+energy falls with its size, so the macros' part is an estimate that a production
+register file would lower. The static drop is judged with 1 mW for each 64 x 64
+register file and 2 mW for each map copy, the plan's estimates. A production register
+file for this derivative must hold its read data between reads and its state while its
+clocks are stopped, and accept clocks that stop and start at any cycle boundary.
+
+Software cannot tell the derivative from the other views, since the ``ID`` register is
+release 1.3's. The integrator tells it apart by the view set: its LEF abstract is
+184.41 x 123.66 um, against 193.75 x 129.87 um for the 1.06 GHz block, the grade and
+the low-power build and 176.31 x 118.26 um for the compact derivative, and its Liberty
+libraries are named ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``.
+
+The timing models of the derivative are 13.3 ps optimistic on the setup of a falling
+``out_ready`` at SS (3.6 ps at FF), against flat timing of the delivered netlist and
+SPEF, where the low-power build's models came within 0.3 ps (``make rf-model-check``,
+a listed miss). A parent that times the
+block by its model should take 14 ps off the ``out_ready`` budget at SS, or time the
+``out_*`` interface flat. The ``out_*`` and ``in_*`` budgets count from the mean clock
+arrival at the registers, 280 ps after the edge at ``clk`` at SS, as in section 3.

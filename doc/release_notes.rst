@@ -48,6 +48,13 @@ Release  Change                        Build                                Sign
          smaller slot of the           20,850 um2 floorplan, with its       ``ibc_rate_compact``,
          cost-down part                leakage recovery                     ``ibc_rate_compact_leak``
                                        (``make compact-``)
+1.6      low-power build of the        SRAM clock gates (third patch) on    those of 1.5,               51e4110
+         1.06 GHz block for the cloud  release 1.3's RTL in the 1.06 GHz    ``ibc_rate_lp``,
+         part                          floorplan, with its leakage          ``ibc_rate_lp_leak``
+                                       recovery (``make lp-``)
+1.7      derivative with register-     register-file banks (fourth patch)   those of 1.6,               see 10
+         file banks                    in a 22,804 um2 floorplan, with its  ``ibc_rate_rf``,
+                                       leakage recovery (``make rf-``)      ``ibc_rate_rf_leak``
 =======  ============================  ===================================  ==========================  ========
 
 3 Release 1.0
@@ -520,3 +527,51 @@ an empty build folder and ended with exit status 0 in 126 minutes, with SIGNOFF 
 all ten configurations and every own check passed (``runs/signoff_release.rst``). A
 first try on commit 503d39c had run out of disk space in a planted fault's copy of the
 project.
+
+10 Release 1.7
+==============
+
+Release 1.7 adds a derivative with register-file banks for the parts of the SoC whose
+memory library has no 64 x 256 SRAM (levels ``ibc_rate_rf`` and ``ibc_rate_rf_leak``),
+with the low-power build's function and a smaller outline of its own. The layouts of
+releases 1.0 to 1.6 are unchanged.
+
+The fourth patch, ``eco/regfile_banks.patch``, applied after the three patches of
+release 1.6 to a copy of the frozen RTL, builds each bank from four 64 x 64 register
+files, one for each candidate slot of a word, behind the bank wrapper's single-port
+interface, with a clock gate on each slice clock pin. An assertion in the wrapper stops
+a simulation in which a slice is read and written in one cycle. ``make rf-TARGET``
+builds any target of the derivative in ``build/rf``. Its floorplan
+(``flow/floorplan_rf.tcl``) sets a 3:2 core of 450 rows at 54.0% of its netlist, stands
+the slices in two columns at the west edge at a pitch of 28.080 um (design review
+DR-57), and carries release 1.0's pins over by edge and order. The clock step gives each
+slice a leaf driver of its own (DR-56). The plan's pitch of 28.032 um left six M4
+spacing violations between the slices (``runs/rf_first.rst``).
+
+The figures of the derivative are given in the following table (``runs/signoff_rf.rst``).
+
+===============================  ==========================================
+Figure                           Derivative, delivered database
+===============================  ==========================================
+Power at the workload, TT        66.88 mW (goal at most 69.5), 42.51 mW of
+                                 it in the macros
+Setup, hold                      +35.5 ps (func, SS), +5.8 ps (FF)
+Throughput, latency margin       105.42 %, 9 cycles
+Clock insertion, skew (SS)       307.2 ps, 40.9 ps
+Static drop                      0.78 % VDD, 0.71 % VSS
+Vt mix                           SLVT 2.8 %, LVT 67.2 %, RVT 30.0 %
+TT leakage, standard cells       127.7 uW before the recovery, 110.1 after
+Die, starting utilization        22,804 um2 (at most 23,200), 54.0 %
+Sign-off                         SIGNOFF PASS, ``ibc_rate_rf`` and
+                                 ``ibc_rate_rf_leak``
+===============================  ==========================================
+
+The derivative's benches compare every port with the low-power build's in every cycle
+of 14 runs (``make rf-compare``), count the 24 gated pins against their accesses in the
+workload (``make rf-gate-activity``), and fail on a slice gate held open and on slices
+read in write cycles. The slot check of the compact derivative takes the derivative's
+slot file, which holds the starting utilization at 54% and the slices on the M4 track
+grid. The timing models of the derivative miss the model check by 8.3 ps at SS on the
+``out_*`` inputs and are listed (integration notes, section 15). The SRAM derates of
+the constraints name the macros of each build, and a stage's input digest is written
+through a file of its own make, so that CI can run two builds side by side.

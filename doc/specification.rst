@@ -900,3 +900,140 @@ leaves idle draws over 0.2 mW, and no pipeline stage or work moved between units
 The ``ID`` register reads the value of release 1.3 in the low-power build too, because
 the locked testbench reads it, and the integration notes say how an integrator tells
 the build's views from the others.
+
+13 Derivative with register-file banks
+======================================
+
+Some parts of the encoder SoC are built with a memory library that offers small
+two-port register files and no 64 x 256 SRAM. The derivative with register-file banks
+builds each candidate bank from four 64 x 64 two-port register files
+(``fakeregfile_64x64``, 8.36 x 28.00 um, one read and one write port). It has the
+function of the low-power build of section 12, cycle for cycle at the ports, with four
+lanes and the same ports, clock, modes and port budgets, and it is closed at 0.943 ns at
+the SS corner. The closed derivative is ``ibc_rate_rf``, and its leakage recovery on the
+closed routed database, ``ibc_rate_rf_leak``, is the delivered database of the
+derivative. Releases 1.0 to 1.6 stay as delivered and are rebuilt unchanged.
+
+Every target of this specification holds, the outline included. The core is a 3:2
+rectangle at 54% starting utilization, set anew from the derivative's own netlist, and
+the die may be at most 23,200 um2. The pins stay on release 1.0's edges in the same order
+along each edge, as for the compact derivative. Power at the workload (TT, the workload
+run of the locked testbench) is at most 69.5 mW, the delivered block's figure, so that
+the derivative draws no more than the block that it replaces. For the static drop each
+64 x 64 register file is given 1 mW, the 0.25 mW a kilobit of the two estimates of
+section 4, so the twelve macros carry the same 16 mW as the delivered six. The other
+targets are those of section 12.
+
+13.1 Banks
+----------
+
+The bank wrapper ``ibc_sram_sp_64x256`` keeps its single-port interface. Slice j
+(``u_slice0`` to ``u_slice3``) holds candidate slot j of each word, bits 64j + 63 to 64j.
+A cycle with the bank enabled is a write when its write enable is set, and drives the
+write ports of all four slices with the word's four candidates. Any other enabled cycle
+is a read and drives their read ports. The ring, its even and odd interleave, the read
+priority and the one-cycle wait of a colliding write are kept, so no slice is read and
+written in one cycle, and an assertion in the wrapper stops a simulation in which one
+is. The write masks are tied high. A slice holds its read data between reads, as the
+SRAM does, and the ring reads a word only in the cycle after its read, so a write
+cycle, which the SRAM answered with the old word and a slice does not answer at all,
+changes no port. The macros are listed in the following table.
+
+==============================  ======================  ==========  ======  =========
+Instance                        Macro                   Words x     Ports   Size (um)
+                                                        bits
+==============================  ======================  ==========  ======  =========
+``u_cand_buf.u_bank0``,         ``fakeregfile_64x64``   64 x 64     1R, 1W  8.36 x
+``u_bank1``, ``u_slice0`` to 3                                              28.00
+``u_lane_0`` to ``3.u_map``     ``fakeregfile_128x64``  128 x 64    1R, 1W  8.36 x
+                                                                            33.60
+==============================  ======================  ==========  ======  =========
+
+Each slice clock pin has an SRAM clock gate of its own (``ibc_macro_clock_gate``, an
+ICGx8DC of SLVT, as in section 12.2), 16 for the banks and 8 for the map copies. The
+read gate is enabled by the bank enable without the write enable and the write gate by
+the write enable, each the enable that its pin samples at the same edge, with
+``scan_en`` as the test enable. In the workload each slice port is accessed in 34.0% of
+cycles, a bank's 68.1% split evenly into reads and writes.
+
+13.2 Outline and floorplan
+--------------------------
+
+The outline was set at the derivative's first synthesis, as given in the following
+table, against the delivered block's.
+
+=====================================  =================  ==============================
+Item                                   Delivered block    Derivative
+=====================================  =================  ==============================
+Core (3:2) in whole rows and sites     191.59 x 127.71    182.25 x 121.50 um, 450 rows of
+                                       um, 473 rows       3,375 sites
+Die with the 1.08 um margin            25,163 um2         184.41 x 123.66 um, 22,804 um2
+                                                          (at most 23,200 um2)
+Standard cells after scan insertion    8,835 um2          8,850 um2
+Taps                                   138 um2            131 um2
+Macros                                 4,236 um2 (2 x     2,996 um2 (8 x 234 and 4 x
+                                       1,556 and 4 x      281 um2)
+                                       281 um2)
+Starting utilization (cells, taps      54.0%              54.09% by the floorplan's count,
+and macros over the core)                                 53.99% by the slot check's
+=====================================  =================  ==============================
+
+The 450-row core is the 3:2 core in whole rows and sites whose fill is nearest 54%.
+The floorplan (``flow/floorplan_rf.tcl``) stops on a netlist that fills it outside one
+point of 54%, and the slot file (``signoff/rf_slot.json``) holds the die, the core,
+every signal pin, the macro places, the slices on the M4 track grid and the starting
+utilization within one point of 54%.
+
+The eight slices stand in two columns of four along the west edge, flush with the north
+edge. Bank 0's column is at the edge with its pins facing east, and bank 1's column
+faces it with its pins facing west, across a strip of 21.99 um that holds the ingress
+and skid registers, the write data fanout and the bank read register. A column is
+stacked at 28.080 um, 585 M4 pitches, so that every slice pin lies on the M4 tracks
+(design review DR-57) and the M4 obstructions of neighbouring slices stand 80 nm apart.
+The clock enters at the southwest corner and its trunk runs east in the 9.2 um under
+the columns. The front end (41.71 um), the lane region (77.44 um, with the map copies
+along the north edge) and the ranker and egress (22.39 um) follow section 7 in the
+narrower core.
+
+Each pin keeps its edge of release 1.0 and its order along that edge, and its place
+along the edge follows a piecewise linear map between the regions of the two
+floorplans, as in section 11 (the ingress pins spread along bank 0's column, 2 um inside
+its ends). The slices block M1 to M4 under the west edge, so every west pin is an M6 pin
+of release 1.0's M6 shape, and the ingress nets cross bank 0's column on M6, as the
+ingress register's fields, the read word and the ring control cross bank 1's (DR-58).
+
+The clock step gives each slice a leaf driver of its own in the strip, a BUFx4f between
+the slice's two gates on the net that feeds the nearest leaf driver, so that a branch
+carries only that slice's read and write gates, within 1 um of its driver (DR-56). The
+slice pins then arrive with the map copies' pins and the flip-flops.
+
+13.3 Power
+----------
+
+The following table gives the power at the workload by part on the delivered databases
+of the low-power build and of the derivative, against the estimate of the plan, which
+starts from the low-power build's figures (run record "Sign-off of the register-file
+derivative").
+
+===================================  ===========  ===========  ===========
+Part                                 Low-power    Estimate     Derivative
+===================================  ===========  ===========  ===========
+The specification's SRAM estimates   16.00 mW     16.00 mW     16.00 mW
+SRAM views, clock pins               13.10 mW     24.75 mW     24.75 mW
+SRAM views, other pins and leakage   1.10 mW      1.87 mW      1.76 mW
+Clock tree (buffers, gates, nets)    5.14 mW      5.31 mW      5.55 mW
+Registers                            10.73 mW     10.73 mW     10.71 mW
+Combinational logic and leakage      8.39 mW      8.39 mW      8.11 mW
+Total                                54.46 mW     67.05 mW     66.88 mW
+===================================  ===========  ===========  ===========
+
+In the kit's views every macro clock pin costs 2.69 pJ a cycle in which it is clocked,
+whatever the macro's size, so a beat written to four slices costs four times a beat
+written to one SRAM. The 16 slice pins draw 15.53 mW at the workload, against 3.89 mW
+for the two gated bank pins of the low-power build. A production register file's
+access energy falls with its size, so this part is an estimate of the views, and the
+integration notes give it as such.
+
+The ``ID`` register reads the value of release 1.3 in the derivative too, because the
+locked testbench reads it, and the integration notes say how an integrator tells the
+derivative's views from the others.

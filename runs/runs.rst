@@ -46,6 +46,11 @@ e696b7b  eco_stall   built      +12.5  0     +5.9   not read            0       
 040035a  final       built      +38.5  0     +5.2   0                   0       n/a       ``lp_first.rst`` (9)
 cab89da  final       built      +38.6  0     +5.9   0                   0       14,024    ``signoff_lp.rst`` (10)
 cab89da  eco_leak    built      +38.7  0     +5.7   unchanged           0       14,024    ``signoff_lp.rst`` (10)
+ca3b9d2  route       built      +8.8   0     +7.5   5 edges             6       n/a       ``rf_first.rst`` (11)
+ca3b9d2  place       ideal      +45.2  0     -7.5   n/a                 n/a     12,198    ``rf_first.rst`` (12)
+ca3b9d2  route       built      +27.4  0     +7.9   0                   0       12,857    ``rf_first.rst`` (12)
+ca3b9d2  final       built      +35.8  0     +5.8   0                   0       12,857    ``signoff_rf.rst`` (12)
+ca3b9d2  eco_leak    built      +35.5  0     +5.8   unchanged           0       12,857    ``signoff_rf.rst`` (12)
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -71,6 +76,12 @@ first global route had five edges over their adjusted capacity with free tracks.
 final slack is the sign-off command's. (9) The tile state gated as well, not kept. The
 slacks are the flow's own final report's, whose area was not kept. (10) Run 1's RTL and layout again, with the recovery leaving
 the scan-enable tree as closed (commit ebd6606), with the sign-off command's slacks.
+(11) The register-file derivative's first run (``make rf-TARGET``) with the slices
+stacked at 28.032 um, before commit ca3b9d2 moved them to 28.080 um. The first global
+route had five edges over their adjusted capacity with free tracks, and detailed
+routing left six M4 spacing violations between neighbouring slices. (12) The kept
+floorplan. The route row gives the flow's report after the repair on global routes
+(+0.8 ps setup before it); the final and recovered slacks are the sign-off command's.
 
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout
