@@ -99,40 +99,17 @@ step stall-probe bash -c 'make stall-fault && make stall-probe'
 step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fault'
 
 # ============================================================================
-# Flow through global placement, equivalence, early sign-off
+# Flow through global placement, equivalence, scan and reset
 # ============================================================================
 
 step flow make ci-flow
 step floorplan make floorplan-check
 step equivalence make equivalence
-step early make early
 step scan-shift make scan-shift
 step reset-x make reset-x
 
 # ============================================================================
-# Speed grade through global placement
-# ============================================================================
-
-# The grade's floorplan takes its pins from the 1.06 GHz floorplan above.
-step fast-flow make fast-ci-flow
-step fast-floorplan make fast-floorplan-check
-step fast-equivalence make fast-equivalence
-step fast-early make fast-early
-
-# ============================================================================
-# Compact derivative through global placement
-# ============================================================================
-
-# The derivative's floorplan takes the edges and order of its pins from the
-# 1.06 GHz floorplan above; the slot check holds it to its slot file.
-step compact-flow make compact-ci-flow
-step compact-floorplan make compact-floorplan-check
-step compact-slot make compact-slot-check
-step compact-equivalence make compact-equivalence
-step compact-early make compact-early
-
-# ============================================================================
-# Low-power build and register-file derivative through global placement
+# Early sign-off and the derivatives, side by side
 # ============================================================================
 
 # A step of a chain that runs in the background, its steps one after the
@@ -145,14 +122,30 @@ chain_step() {
     echo "$? $((SECONDS - start))" > "build/ci/$name.status"
 }
 
-# The two builds have folders of their own and run side by side. The
-# low-power build takes the slot of the 1.06 GHz floorplan above, and the
-# derivative the edges and order of its pins. Each gate-activity bench counts
-# the SRAM clock edges of its RTL in the workload, and must fail with one
-# gate held open; the derivative's also with a slice read and written at once.
+# Three chains in build folders of their own, each about a third of the
+# work. The derivatives' floorplans take their slot, or the edges and order
+# of their pins, from the 1.06 GHz floorplan above; the slot checks hold the
+# compact and register-file derivatives to their slot files. Each
+# gate-activity bench counts the SRAM clock edges of its RTL in the workload,
+# and must fail with one gate held open; the register-file derivative's also
+# with a slice read and written at once.
 rm -f build/ci/*.status
+started+=(early fast-flow fast-floorplan fast-equivalence fast-early)
+(
+    chain_step early make early
+    chain_step fast-flow make fast-ci-flow
+    chain_step fast-floorplan make fast-floorplan-check
+    chain_step fast-equivalence make fast-equivalence
+    chain_step fast-early make fast-early
+) &
+started+=(compact-flow compact-floorplan compact-slot compact-equivalence compact-early)
 started+=(lp-flow lp-floorplan lp-equivalence lp-early gate-activity)
 (
+    chain_step compact-flow make compact-ci-flow
+    chain_step compact-floorplan make compact-floorplan-check
+    chain_step compact-slot make compact-slot-check
+    chain_step compact-equivalence make compact-equivalence
+    chain_step compact-early make compact-early
     chain_step lp-flow make lp-ci-flow
     chain_step lp-floorplan make lp-floorplan-check
     chain_step lp-equivalence make lp-equivalence
