@@ -510,7 +510,7 @@ found (``runs/rf_first.rst``).
    * - DR-56
      - serious
      - The clock step hangs an SRAM gate on the branch of the nearest ungated leaf. In the strip nearly every register sits behind the ingress, skid or slot gate, so about 31 ungated flip-flops remain there, one or two leaves, and slice j of both banks stands at one height. Four to eight slice gates would share a branch, as in the low-power build's trial with four gates on one branch (334.2 ps of insertion delay and 64.7 ps of skew at SS, arrivals up to 49 ps late, taken from hold at FF at the slice inputs). A gate behind the skid gate would also lose writes.
-     - The clock step gives each slice a leaf driver of its own in the strip, a BUFx4f between the slice's two gates on the net that feeds the nearest leaf driver, so that a branch carries that slice's read and write gates alone. At the first tree every branch had two gates within 0.9 um of its driver. The final database had 307.2 ps of insertion delay and 40.9 ps of skew at SS, against 309.1 and 43.9 ps in the low-power build, the 16 slice pins arriving at 321.8 to 326.4 ps at SS, and 9.5 ps of hold at FF at the 1,712 macro inputs, worst at a map copy.
+     - The clock step gives each slice a leaf driver of its own in the strip, a BUFx4f between the slice's two gates on the net that feeds the nearest leaf driver, so that a branch carries that slice's read and write gates alone. At the first tree every branch had two gates within 0.9 um of its driver. The final database had 307.2 ps of insertion delay and 40.9 ps of skew at SS, against 309.1 and 43.9 ps in the low-power build, the 16 slice pins arriving at 321.8 to 326.4 ps at SS, and 14.2 ps of hold at FF at the 1,136 slice inputs (9.5 ps at all 1,712 macro inputs, worst at a map copy).
      - first clock tree run (``runs/rf_first.rst``); insertion and skew check and hold at FF in both modes in sign-off (``runs/signoff_rf.rst``)
    * - DR-57
      - minor

@@ -120,8 +120,11 @@ the range of the map copies' pins (322.1 to 334.1 ps), and their rising slew is 
 to 29.4 ps at SS. The latest sink at SS is lane 2's map, and at TT and FF bank 0's
 slice 0. Hold at the 1,712 macro inputs was repaired to the flow's 5 ps margin at the
 tree step, and the final database had 9.5 ps at FF, worst at a map copy's write
-address, so the slice inputs have more.
+address. The 1,136 slice inputs alone had 8.4 ps at FF at the tree step and 14.2 ps at
+the final database (86.8 ps at SS).
 
+The picture of the final layout shows the two columns along the west edge with the
+strip between them filled, and the map copies along the north edge over their lanes.
 The leakage recovery kept 17,591 swaps and reached 30.0% RVT and 2.8% SLVT, with TT
 leakage of the standard cells from 127.71 to 110.11 uW. The picture of the final layout
 is ``layout_rf.png``. Both levels were then signed off (``signoff_rf.rst``).
