@@ -52,7 +52,7 @@ Release  Change                        Build                                Sign
          1.06 GHz block for the cloud  release 1.3's RTL in the 1.06 GHz    ``ibc_rate_lp``,
          part                          floorplan, with its leakage          ``ibc_rate_lp_leak``
                                        recovery (``make lp-``)
-1.7      derivative with register-     register-file banks (fourth patch)   those of 1.6,               see 10
+1.7      derivative with register-     register-file banks (fourth patch)   those of 1.6,               4c2964a
          file banks                    in a 22,804 um2 floorplan, with its  ``ibc_rate_rf``,
                                        leakage recovery (``make rf-``)      ``ibc_rate_rf_leak``
 =======  ============================  ===================================  ==========================  ========
@@ -575,3 +575,9 @@ grid. The timing models of the derivative miss the model check by 8.3 ps at SS o
 ``out_*`` inputs and are listed (integration notes, section 15). The SRAM derates of
 the constraints name the macros of each build, and a stage's input digest is written
 through a file of its own make, so that CI can run two builds side by side.
+
+The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit 4c2964a from
+an empty build folder in 151 minutes, with SIGNOFF PASS on all twelve configurations,
+the layouts of releases 1.0 to 1.6 unchanged, and every own check passed but the
+derivative's listed timing model check, so the run ended with exit status 2
+(``runs/signoff_release.rst``). It needed 31.1 GB of disk in its build folder.

@@ -6,6 +6,83 @@
 Run record: release builds
 ==============================
 
+Release 1.7
+===========
+
+Release 1.7 adds the derivative with register-file banks (``rf_first.rst``,
+``signoff_rf.rst``) and its two configurations, ``signoff/ibc_rate_rf.toml`` and
+``signoff/ibc_rate_rf_leak.toml``. Their figures were recorded by one ``--record`` run
+each on commit 75395dd (SIGNOFF PASS on both).
+
+Before the release run, the layouts of release 1.6 were built from an empty build
+folder in a clone of its release commit eca29af, as the reference of the layout
+comparison. The release run is ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder, in a fresh clone of commit 4c2964a (documents, CI and README only after
+it) that stood beside the locked limits, so the lock check ran. It ended after 151
+minutes with exit status 2, because one own check failed: the derivative's timing
+model check (``make rf-model-check``), the listed miss of ``signoff_rf.rst``. The
+twelve sign-off runs gave::
+
+    SIGNOFF PASS ibc_rate: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_wrap: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_stall: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_fast_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_compact_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_lp_leak: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_rf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_rf_leak: 31 passed; not applicable: antenna, rebuilt, levels
+
+Excerpts of the derivative's recovery run, its delivered database::
+
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       8 of 8 items passed
+    PASS  record       21 of 21 items passed
+    figures: bench_throughput_pct=105.42 bench_latency_margin_cycles=9
+             setup_slack_ns=0.035525 hold_slack_ns=0.00575 power_mw=66.88
+
+The layouts of releases 1.0 to 1.6 are unchanged. ``make layout-same`` compared the
+release build with the reference build of commit eca29af: the 18 files of releases 1.0
+to 1.4 are the same, and so are the compact derivative's synthesized netlist,
+floorplan, final and recovered DEF and GDS, netlist and abstract (8 of 8 files), the
+low-power build's synthesized netlist, final and recovered DEF and GDS, netlist and
+abstract (7 of 7), and the hand-off netlists and abstracts of the 1.06 GHz block and
+the grade (4 of 4), compared with ``signoff/checks/layout_same.py`` on those lists.
+The derivative's synthesized netlist, floorplan, final and recovered DEF and GDS,
+netlist and abstract are those of its record build (8 of 8). Every configuration's
+figures matched its record.
+
+Every other own check of the run passed, those of releases 1.3 to 1.6 as before and,
+on the derivative: insertion and skew (307.2 / 40.9 ps at SS on both databases), the
+Vt shares (SLVT 2.80 % closed; 2.80 %, RVT 30.00 % recovered), the floorplan check and
+the slot check on the placed DEF and the abstract, the equivalence of the synthesized,
+placed, final and recovered netlists with the RTL, the hand-off read-back within
+0.5 ps of sign-off, scan shift and four-state reset on both databases (12 macros, 152
+clock gates), the port comparison with the low-power build (14 of 14 runs the same),
+the wrapper's assertion on its fault (5,873 messages) and the gate-activity bench with
+its slice gate held open (74,873 edges for 74,873 accesses).
+
+The release build needed 31.1 GB of disk in its build folder at its peak, at the end of
+the run, with nothing left outside it (the free space was sampled each minute; the
+planted faults' copies of the project stand inside the build folder). A release run
+should start with at least 40 GB free, beside the space of other build folders.
+
+The CI command (``.ci/run``) passed its 36 steps in 15.0 minutes in a fresh clone of
+commit 8d0746f with an empty home folder, while the release run went on beside it. With
+the derivatives' flows in sequence it had taken 20.0 minutes on commit b93228d, and CI
+now runs the base block's early sign-off and the derivatives' flows as three chains.
+
 Release 1.6
 ===========
 
