@@ -19,8 +19,8 @@ GRADE ?=
 # the SRAM clock gates of release 1.6, in the slot of release 1.0
 # (make lp-TARGET).
 # GRADE=rf builds the derivative with register-file banks of release 1.7,
-# whose RTL has the fourth patch, with an outline of its own and the pins of
-# release 1.0 in their order along each edge (make rf-TARGET).
+# whose RTL has the register-file bank patch, with an outline of its own and
+# the pins of release 1.0 in their order along each edge (make rf-TARGET).
 # GRADE=compact builds the compact derivative for the smaller slot, with the
 # constraints of the 1.06 GHz block and a floorplan of its own whose pins
 # follow the order of release 1.0's (make compact-TARGET).
@@ -59,7 +59,6 @@ endif
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
 TOP         := $(call design_field,top)
 RTL_FILES   := $(call design_field,files)
-FROZEN_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST     := $(BUILD)/synth/$(TOP).v
 FLOORPLAN   := $(BUILD)/floorplan/$(TOP).odb
 PLACED      := $(BUILD)/place/$(TOP).odb
@@ -221,9 +220,8 @@ check-vt: $(call flow_input,$(FINAL))
 # DEF and netlists byte for byte, GDS without the dates that the stream
 # writer stamps.
 REFERENCE_BUILD ?=
-LAYOUT_FILES    := synth/$(TOP).v wrap_synth/$(TOP).v stall_synth/$(TOP).v final/$(TOP).def final/$(TOP).v \
-                   $(foreach stage,final eco_leak eco_wrap eco_stall,$(stage)/$(TOP).gds) \
-                   $(foreach stage,eco_leak eco_wrap eco_stall,$(stage)/$(TOP).def) \
+LAYOUT_FILES    := synth/$(TOP).v final/$(TOP).def final/$(TOP).v \
+                   $(foreach stage,final eco_leak,$(stage)/$(TOP).gds) eco_leak/$(TOP).def \
                    fast/synth/$(TOP).v fast/final/$(TOP).def fast/final/$(TOP).v \
                    $(foreach stage,final eco_leak,fast/$(stage)/$(TOP).gds) fast/eco_leak/$(TOP).def
 
@@ -295,87 +293,32 @@ vt-share-eco: $(call flow_input,$(ECO_DB))
 	@grep -E '^vt_share' $(BUILD)/logs/vt_share_eco.log
 
 # ============================================================================
-# Release 1.1: the generation-wrap change as an ECO in metal
+# Patched RTL
 # ============================================================================
 
-.PHONY: wrap-rtl wrap-synth
+# The generation-wrap and write-stall ECOs of releases 1.1 and 1.3 run at
+# commit a1c74cd (release 1.7).
 
-# The frozen RTL stays as released. The change is a patch, applied to a copy
-# of the RTL in the build folder, which the patched design's description
-# (design_wrap.json) names.
-WRAP_PATCH     := eco/generation_wrap.patch
-WRAP_DIR       := $(BUILD)/wrap
-WRAP_RTL_FILES := $(patsubst rtl/%,$(WRAP_DIR)/rtl/%,$(FROZEN_RTL))
-WRAP_NETLIST   := $(BUILD)/wrap_synth/$(TOP).v
+.PHONY: gated-rtl regfile-rtl feedback-1.1-rtl feedback-1.0-rtl
 
-wrap-rtl:   $(WRAP_RTL_FILES)
-wrap-synth: $(WRAP_NETLIST)
+# The files of rtl/, whatever the grade
+BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(WRAP_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH)
-
-$(WRAP_DIR)/patched: $(WRAP_DIR)/inputs
-	@rm -rf $(WRAP_DIR)/rtl && mkdir -p $(WRAP_DIR)/rtl
-	@cp $(FROZEN_RTL) $(WRAP_DIR)/rtl/
-	@patch -s -p1 -d $(WRAP_DIR) < $(WRAP_PATCH)
-	@touch $@
-
-$(WRAP_RTL_FILES): $(WRAP_DIR)/patched
-	@test -f $@
-
-$(BUILD)/wrap_synth/inputs: $(WRAP_RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
-
-$(WRAP_NETLIST): $(BUILD)/wrap_synth/inputs
-	$(call run_stage,wrap_synth,$(SYNTHESIS) $(BUILD)/wrap_synth $(TOP) $(THREADS) $(WRAP_RTL_FILES))
-
-# Release 1.3: the write-engine and issue stall removed. Its patch applies to
-# a copy of the frozen RTL after the generation-wrap patch, and the twice
-# patched design's description (design_stall.json) names that copy.
-STALL_PATCH     := eco/write_stall.patch
-STALL_DIR       := $(BUILD)/stall
-STALL_RTL_FILES := $(patsubst rtl/%,$(STALL_DIR)/rtl/%,$(FROZEN_RTL))
-STALL_NETLIST   := $(BUILD)/stall_synth/$(TOP).v
-
-.PHONY: stall-rtl stall-synth
-
-stall-rtl:   $(STALL_RTL_FILES)
-stall-synth: $(STALL_NETLIST)
-
-$(STALL_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH)
-
-$(STALL_DIR)/patched: $(STALL_DIR)/inputs
-	@rm -rf $(STALL_DIR)/rtl && mkdir -p $(STALL_DIR)/rtl
-	@cp $(FROZEN_RTL) $(STALL_DIR)/rtl/
-	@patch -s -p1 -d $(STALL_DIR) < $(WRAP_PATCH)
-	@patch -s -p1 -d $(STALL_DIR) < $(STALL_PATCH)
-	@touch $@
-
-$(STALL_RTL_FILES): $(STALL_DIR)/patched
-	@test -f $@
-
-$(BUILD)/stall_synth/inputs: $(STALL_RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC_FILES)
-
-$(STALL_NETLIST): $(BUILD)/stall_synth/inputs
-	$(call run_stage,stall_synth,$(SYNTHESIS) $(BUILD)/stall_synth $(TOP) $(THREADS) $(STALL_RTL_FILES))
-
-# Release 1.6: the SRAM clock gates of the low-power build. Their patch
-# applies after the two release patches, and the design description of the
-# low-power build (design_lp.json) names that copy, which also holds the
-# wrapper of the gate that the patch adds.
+# Release 1.6: the SRAM clock gates of the low-power build, a patch applied
+# to a copy of rtl/. The design description of the low-power build
+# (design_lp.json) names that copy, which also holds the wrapper of the gate
+# that the patch adds.
 GATED_PATCH     := eco/macro_clock_gate.patch
 GATED_DIR       := $(BUILD)/gated
-GATED_RTL_FILES := $(patsubst rtl/%,$(GATED_DIR)/rtl/%,$(FROZEN_RTL)) $(GATED_DIR)/rtl/ibc_macro_clock_gate.v
-
-.PHONY: gated-rtl
+GATED_RTL_FILES := $(patsubst rtl/%,$(GATED_DIR)/rtl/%,$(BLOCK_RTL)) $(GATED_DIR)/rtl/ibc_macro_clock_gate.v
 
 gated-rtl: $(GATED_RTL_FILES)
 
-$(GATED_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH) $(GATED_PATCH)
+$(GATED_DIR)/inputs: $(BLOCK_RTL) $(GATED_PATCH)
 
 $(GATED_DIR)/patched: $(GATED_DIR)/inputs
 	@rm -rf $(GATED_DIR)/rtl && mkdir -p $(GATED_DIR)/rtl
-	@cp $(FROZEN_RTL) $(GATED_DIR)/rtl/
-	@patch -s -p1 -d $(GATED_DIR) < $(WRAP_PATCH)
-	@patch -s -p1 -d $(GATED_DIR) < $(STALL_PATCH)
+	@cp $(BLOCK_RTL) $(GATED_DIR)/rtl/
 	@patch -s -p1 -d $(GATED_DIR) < $(GATED_PATCH)
 	@touch $@
 
@@ -383,23 +326,19 @@ $(GATED_RTL_FILES): $(GATED_DIR)/patched
 	@test -f $@
 
 # Release 1.7: the register-file banks of the derivative. Their patch applies
-# after the three patches of release 1.6, and the derivative's design
-# description (design_rf.json) names that copy.
+# after the SRAM clock gate patch, and the derivative's design description
+# (design_rf.json) names that copy.
 REGFILE_PATCH     := eco/regfile_banks.patch
 REGFILE_DIR       := $(BUILD)/regfile
-REGFILE_RTL_FILES := $(patsubst rtl/%,$(REGFILE_DIR)/rtl/%,$(FROZEN_RTL)) $(REGFILE_DIR)/rtl/ibc_macro_clock_gate.v
-
-.PHONY: regfile-rtl
+REGFILE_RTL_FILES := $(patsubst rtl/%,$(REGFILE_DIR)/rtl/%,$(BLOCK_RTL)) $(REGFILE_DIR)/rtl/ibc_macro_clock_gate.v
 
 regfile-rtl: $(REGFILE_RTL_FILES)
 
-$(REGFILE_DIR)/inputs: $(FROZEN_RTL) $(WRAP_PATCH) $(STALL_PATCH) $(GATED_PATCH) $(REGFILE_PATCH)
+$(REGFILE_DIR)/inputs: $(BLOCK_RTL) $(GATED_PATCH) $(REGFILE_PATCH)
 
 $(REGFILE_DIR)/patched: $(REGFILE_DIR)/inputs
 	@rm -rf $(REGFILE_DIR)/rtl && mkdir -p $(REGFILE_DIR)/rtl
-	@cp $(FROZEN_RTL) $(REGFILE_DIR)/rtl/
-	@patch -s -p1 -d $(REGFILE_DIR) < $(WRAP_PATCH)
-	@patch -s -p1 -d $(REGFILE_DIR) < $(STALL_PATCH)
+	@cp $(BLOCK_RTL) $(REGFILE_DIR)/rtl/
 	@patch -s -p1 -d $(REGFILE_DIR) < $(GATED_PATCH)
 	@patch -s -p1 -d $(REGFILE_DIR) < $(REGFILE_PATCH)
 	@touch $@
@@ -407,106 +346,65 @@ $(REGFILE_DIR)/patched: $(REGFILE_DIR)/inputs
 $(REGFILE_RTL_FILES): $(REGFILE_DIR)/patched
 	@test -f $@
 
+# Copies of rtl/ with the feedback unit of an earlier release, for the runs
+# that show its fault: release 1.1's with the write-stall patch taken out in
+# reverse, release 1.0's with the generation-wrap patch out as well. A hunk
+# that no longer comes out exactly, with no fuzz, fails the copy, since a
+# fault shown on some other RTL would prove nothing.
+WRAP_PATCH       := eco/generation_wrap.patch
+STALL_PATCH      := eco/write_stall.patch
+FEEDBACK_1_1_DIR := $(BUILD)/feedback_1_1
+FEEDBACK_1_0_DIR := $(BUILD)/feedback_1_0
+
+# Words: the copy's folder and the patch
+define reverse_patch
+	@patch -R -f -F0 -s -p1 --no-backup-if-mismatch -r - -d $(1) < $(2) \
+	    || { echo "$(notdir $(1)): $(2) no longer comes out of rtl/ in reverse"; exit 1; }
+endef
+
+feedback-1.1-rtl: $(FEEDBACK_1_1_DIR)/patched
+feedback-1.0-rtl: $(FEEDBACK_1_0_DIR)/patched
+
+$(FEEDBACK_1_1_DIR)/inputs: $(BLOCK_RTL) $(STALL_PATCH)
+$(FEEDBACK_1_0_DIR)/inputs: $(BLOCK_RTL) $(STALL_PATCH) $(WRAP_PATCH)
+
+$(FEEDBACK_1_1_DIR)/patched: $(FEEDBACK_1_1_DIR)/inputs
+	@rm -rf $(FEEDBACK_1_1_DIR)/rtl $@ && mkdir -p $(FEEDBACK_1_1_DIR)/rtl
+	@cp $(BLOCK_RTL) $(FEEDBACK_1_1_DIR)/rtl/
+	$(call reverse_patch,$(FEEDBACK_1_1_DIR),$(STALL_PATCH))
+	@touch $@
+
+$(FEEDBACK_1_0_DIR)/patched: $(FEEDBACK_1_0_DIR)/inputs
+	@rm -rf $(FEEDBACK_1_0_DIR)/rtl $@ && mkdir -p $(FEEDBACK_1_0_DIR)/rtl
+	@cp $(BLOCK_RTL) $(FEEDBACK_1_0_DIR)/rtl/
+	$(call reverse_patch,$(FEEDBACK_1_0_DIR),$(STALL_PATCH))
+	$(call reverse_patch,$(FEEDBACK_1_0_DIR),$(WRAP_PATCH))
+	@touch $@
+
+$(patsubst rtl/%,$(FEEDBACK_1_1_DIR)/rtl/%,$(BLOCK_RTL)): $(FEEDBACK_1_1_DIR)/patched
+	@test -f $@
+
+$(patsubst rtl/%,$(FEEDBACK_1_0_DIR)/rtl/%,$(BLOCK_RTL)): $(FEEDBACK_1_0_DIR)/patched
+	@test -f $@
+
 # Runs of the narrow-picture case with a probe in the feedback unit: the
-# fault on the frozen RTL, and the rule that closes it on the patched RTL.
+# fault on release 1.0's feedback unit, and the rule that closes it on the
+# RTL.
 include tests/wrap_probe.mk
 
-# Random streams that keep the feedback pace rules, on both releases' RTL
+# Random streams that keep the feedback pace rules on the RTL, and those that
+# break them on release 1.1's feedback unit
 include tests/pace_search.mk
 
-# Runs of the stall case with a probe in the feedback unit: the stall on the
-# RTL of release 1.2, and the age check that removes it on release 1.3's
+# Runs of the stall case with a probe in the feedback unit: the stall on
+# release 1.1's feedback unit, and the age check that removes it on the RTL
 include tests/stall_probe.mk
 
 # Runs of the workload with a probe at each SRAM clock pin: the duty of each
-# port on release 1.3's RTL, an access at every edge on the gated RTL, and a
-# gate held open
+# port on the RTL, an access at every edge on the gated RTL, and a gate held
+# open
 include tests/gate_activity.mk
 include tests/regfile.mk
-
-# The change is made in metal on the recovered database, which stays the
-# start of the frozen-layout check.
-WRAP_ECO_DIR := $(BUILD)/eco_wrap
-WRAP_ECO_DB  := $(WRAP_ECO_DIR)/$(TOP).odb
-WRAP_ECO_GDS := $(WRAP_ECO_DIR)/$(TOP).gds
-
-.PHONY: eco-wrap eco-wrap-gds
-
-eco-wrap:     $(WRAP_ECO_DB)
-eco-wrap-gds: $(WRAP_ECO_GDS)
-
-$(WRAP_ECO_DIR)/inputs: $(ECO_DB) $(FLOW_COMMON) flow/eco_wrap.tcl
-
-$(WRAP_ECO_DB): $(WRAP_ECO_DIR)/inputs
-	$(call run_stage,eco_wrap,FLOW_ECO_START=$(ECO_DB) $(LAYOUT) flow/eco_wrap.tcl)
-	@tail -1 $(BUILD)/logs/eco_wrap.log
-
-$(WRAP_ECO_GDS): $(WRAP_ECO_DB) flow/gds.py
-	$(call run_stage,eco_wrap_gds,klayout -zz -rd def_file=$(WRAP_ECO_DIR)/$(TOP).def -rd out=$@ \
-	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
-	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
-
-.PHONY: check-clock-tree-wrap vt-share-wrap equivalence-wrap
-
-check-clock-tree-wrap: $(call flow_input,$(WRAP_ECO_DB))
-	$(call run_stage,clock_tree_wrap,FLOW_DATABASE=$(WRAP_ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
-	    $(LAYOUT) signoff/checks/clock_tree.tcl)
-	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_wrap.log
-
-vt-share-wrap: $(call flow_input,$(WRAP_ECO_DB))
-	$(call run_stage,vt_share_wrap,FLOW_DATABASE=$(WRAP_ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
-	    $(LAYOUT) signoff/checks/vt_share.tcl)
-	@grep -E '^vt_share' $(BUILD)/logs/vt_share_wrap.log
-
-# The netlist of the generation-wrap ECO against the patched RTL.
-equivalence-wrap: $(WRAP_ECO_DB) $(WRAP_NETLIST)
-	$(call run_stage,equivalence_wrap_netlist,FLOW_DATABASE=$(WRAP_ECO_DB) FLOW_REMOVE_PORTS='scan_out*' \
-	    FLOW_NETLIST_OUT=$(WRAP_ECO_DIR)/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
-	$(call run_stage,equivalence_wrap,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_wrap $(TOP) \
-	    $(WRAP_ECO_DIR)/$(TOP)_noscan.v $(BUILD)/wrap_synth/stages $(THREADS) $(WRAP_RTL_FILES))
-
-# ============================================================================
-# Release 1.3: the write-engine and issue stall change as an ECO in metal
-# ============================================================================
-
-# The change is made in metal on the delivered database of release 1.1, which
-# is the start of the frozen-layout check.
-STALL_ECO_DIR := $(BUILD)/eco_stall
-STALL_ECO_DB  := $(STALL_ECO_DIR)/$(TOP).odb
-STALL_ECO_GDS := $(STALL_ECO_DIR)/$(TOP).gds
-
-.PHONY: eco-stall eco-stall-gds check-clock-tree-stall vt-share-stall equivalence-stall
-
-eco-stall:     $(STALL_ECO_DB)
-eco-stall-gds: $(STALL_ECO_GDS)
-
-$(STALL_ECO_DIR)/inputs: $(WRAP_ECO_DB) $(FLOW_COMMON) flow/eco_stall.tcl
-
-$(STALL_ECO_DB): $(STALL_ECO_DIR)/inputs
-	$(call run_stage,eco_stall,FLOW_ECO_START=$(WRAP_ECO_DB) $(LAYOUT) flow/eco_stall.tcl)
-	@tail -1 $(BUILD)/logs/eco_stall.log
-
-$(STALL_ECO_GDS): $(STALL_ECO_DB) flow/gds.py
-	$(call run_stage,eco_stall_gds,klayout -zz -rd def_file=$(STALL_ECO_DIR)/$(TOP).def -rd out=$@ \
-	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(LEF_FILES)' -rd gds='$(CELL_GDS)' \
-	    -rd black_boxes='fakeram* fakeregfile*' -r flow/gds.py)
-
-check-clock-tree-stall: $(call flow_input,$(STALL_ECO_DB))
-	$(call run_stage,clock_tree_stall,FLOW_DATABASE=$(STALL_ECO_DB) INSERTION_MOST_PS=350 SKEW_MOST_PS=80 \
-	    $(LAYOUT) signoff/checks/clock_tree.tcl)
-	@grep -E '^clock_tree' $(BUILD)/logs/clock_tree_stall.log
-
-vt-share-stall: $(call flow_input,$(STALL_ECO_DB))
-	$(call run_stage,vt_share_stall,FLOW_DATABASE=$(STALL_ECO_DB) SLVT_MOST_PCT=32 RVT_LEAST_PCT=30 \
-	    $(LAYOUT) signoff/checks/vt_share.tcl)
-	@grep -E '^vt_share' $(BUILD)/logs/vt_share_stall.log
-
-# The netlist of the stall ECO against the twice-patched RTL.
-equivalence-stall: $(STALL_ECO_DB) $(STALL_NETLIST)
-	$(call run_stage,equivalence_stall_netlist,FLOW_DATABASE=$(STALL_ECO_DB) FLOW_REMOVE_PORTS='scan_out*' \
-	    FLOW_NETLIST_OUT=$(STALL_ECO_DIR)/$(TOP)_noscan.v $(LAYOUT) flow/netlist.tcl)
-	$(call run_stage,equivalence_stall,EQUIV_LIBERTY='$(LIBERTY_SS)' $(EQUIVALENCE) $(EQUIV_DIR)_stall $(TOP) \
-	    $(STALL_ECO_DIR)/$(TOP)_noscan.v $(BUILD)/stall_synth/stages $(THREADS) $(STALL_RTL_FILES))
 
 # ============================================================================
 # Own sign-off checks
@@ -553,15 +451,9 @@ scan-shift: $(NETLIST_SIM) tests/scan_shift_tb.sv
 	@grep -h 'scan shift:' $(BUILD)/logs/scan_shift.log
 
 # Control outputs after a reset from unknown state, in the RTL and the netlist.
-# RESET_RTL=wrap takes the patched RTL of release 1.1, and RESET_RTL=stall
-# the twice-patched RTL of release 1.3. It is a variable of its own, since
-# another design description would also change the RTL that the layout of
-# release 1.0 is synthesized from, and so rebuild it.
-RESET_RTL_FILES = $(if $(filter wrap,$(RESET_RTL)),$(WRAP_RTL_FILES),$(if $(filter stall,$(RESET_RTL)),$(STALL_RTL_FILES),$(RTL_FILES)))
-
-reset-x: $(NETLIST_SIM) $(RESET_RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
+reset-x: $(NETLIST_SIM) $(RTL_FILES) tests/reset_x_tb.sv tests/reset_x_probe.sv
 	$(call run_stage,reset_x_rtl,$(call SIMULATOR,reset_x_tb,tests/reset_x_tb.sv tests/reset_x_probe.sv \
-	    $(RESET_RTL_FILES) $(wildcard sim/*.v)))
+	    $(RTL_FILES) $(wildcard sim/*.v)))
 	@grep -h 'reset X:' $(BUILD)/logs/reset_x_rtl.log
 	$(call run_stage,reset_x_netlist,$(call SIMULATOR,reset_x_tb,$(SIMULATOR_NETLIST) \
 	    tests/reset_x_tb.sv tests/reset_x_probe.sv $(NETLIST_SIM) \
@@ -601,7 +493,7 @@ test:
 # Sign-off of the closed block and of the leakage recovery
 # ============================================================================
 
-.PHONY: signoff signoff-block signoff-leak signoff-wrap signoff-stall
+.PHONY: signoff signoff-block signoff-leak
 
 SIGNOFF_JOBS  ?= 7
 SIGNOFF_FLAGS ?=
@@ -618,50 +510,34 @@ signoff-leak: $(ECO_GDS)
 	signoff run signoff/$(TOP)_leak.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(TOP)_leak
 
-signoff-wrap: $(WRAP_ECO_GDS) $(WRAP_NETLIST) $(WRAP_RTL_FILES)
-	signoff run signoff/$(TOP)_wrap.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/$(TOP)_wrap
-
-signoff-stall: $(STALL_ECO_GDS) $(STALL_NETLIST) $(STALL_RTL_FILES)
-	signoff run signoff/$(TOP)_stall.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/$(TOP)_stall
-
-# Every level from a clean checkout: the layout and its three ECOs, the
+# Every level from a clean checkout: the layout of the 1.06 GHz block, the
 # speed grade, the compact derivative, the low-power build and the derivative
-# with register-file banks with their recoveries, the sign-off
-# runs of each closed block and its recovery side by side, the two
-# functional ECOs' one at a time (one run took 18 GB at ten jobs, so three
-# side by side would not fit in 47 GB), the project's own checks, and the
-# checks of the four hand-off views against the delivered databases'
+# with register-file banks with their recoveries, the sign-off runs of each
+# closed block and its recovery side by side, the project's own checks, and
+# the checks of the five hand-off views against the delivered databases'
 # sign-off. The views are written before the sign-off runs, since the
-# recoveries of the grade and the derivative plant faults in their abstracts.
-# Each step runs even when an earlier one failed, and the target fails if
-# any did.
+# recoveries of the grade and the derivatives plant faults in their
+# abstracts. Each step runs even when an earlier one failed, and the target
+# fails if any did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) $(WRAP_ECO_GDS) $(WRAP_NETLIST) \
-	    $(STALL_ECO_GDS) $(STALL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(ECO_GDS) || status=1; \
 	$(MAKE) --no-print-directory fast-gds fast-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory compact-gds compact-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory lp-gds lp-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory rf-gds rf-eco-leak-gds || status=1; \
 	$(MAKE) --no-print-directory handoff fast-handoff compact-handoff lp-handoff rf-handoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-block signoff-leak || status=1; \
-	$(MAKE) --no-print-directory signoff-wrap SIGNOFF_JOBS=14 || status=1; \
-	$(MAKE) --no-print-directory signoff-stall SIGNOFF_JOBS=14 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-fast signoff-fast-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-compact signoff-compact-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-lp signoff-lp-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-rf signoff-rf-leak SIGNOFF_PREBUILT=1 || status=1; \
-	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco \
-	              vt-share-wrap check-clock-tree-wrap equivalence-wrap wrap-fault wrap-probe \
-	              vt-share-stall check-clock-tree-stall equivalence-stall stall-fault stall-probe \
-	              pace-search pace-search-fault handoff-check model-check; do \
+	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco equivalence-eco_leak \
+	              wrap-fault wrap-probe stall-fault stall-probe pace-search pace-search-fault handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_wrap RESET_RTL=wrap || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_stall RESET_RTL=stall || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=eco_leak || status=1; \
 	for target in check-clock-tree check-vt floorplan-check equivalence-synth equivalence equivalence-final \
 	              vt-share-eco check-clock-tree-eco equivalence-eco_leak lef-check handoff-check model-check; do \
 	    $(MAKE) --no-print-directory fast-$$target || status=1; \
@@ -696,34 +572,11 @@ signoff:
 
 .PHONY: handoff handoff-check model-check
 
-# The 1.06 GHz block is delivered as its stall ECO, the speed grade as its
-# leakage recovery.
-ifeq ($(GRADE),fast)
+# The 1.06 GHz block, the speed grade and each derivative are delivered as
+# their leakage recovery.
 DELIVERED_DIR   := $(ECO_DIR)
-DELIVERED_NAME  := $(TOP)_fast_leak
-LIBRARY_NAME    := $(TOP)_fast
-ECO_CHANGES     :=
-else ifeq ($(GRADE),compact)
-DELIVERED_DIR   := $(ECO_DIR)
-DELIVERED_NAME  := $(TOP)_compact_leak
-LIBRARY_NAME    := $(TOP)_compact
-ECO_CHANGES     :=
-else ifeq ($(GRADE),lp)
-DELIVERED_DIR   := $(ECO_DIR)
-DELIVERED_NAME  := $(TOP)_lp_leak
-LIBRARY_NAME    := $(TOP)_lp
-ECO_CHANGES     :=
-else ifeq ($(GRADE),rf)
-DELIVERED_DIR   := $(ECO_DIR)
-DELIVERED_NAME  := $(TOP)_rf_leak
-LIBRARY_NAME    := $(TOP)_rf
-ECO_CHANGES     :=
-else
-DELIVERED_DIR   := $(STALL_ECO_DIR)
-DELIVERED_NAME  := $(TOP)_stall
-LIBRARY_NAME    := $(TOP)
-ECO_CHANGES     := $(WRAP_ECO_DIR)/changes.txt $(STALL_ECO_DIR)/changes.txt
-endif
+LIBRARY_NAME    := $(TOP)$(if $(GRADE),_$(GRADE))
+DELIVERED_NAME  := $(LIBRARY_NAME)_leak
 DELIVERED_DB    := $(DELIVERED_DIR)/$(TOP).odb
 DELIVERED_GDS   := $(DELIVERED_DIR)/$(TOP).gds
 
@@ -746,7 +599,6 @@ handoff: $(DELIVERED_DB) $(DELIVERED_GDS) flow/handoff_spef.tcl flow/handoff.tcl
 	$(call run_stage,handoff_sdc_shift,$(HANDOFF_RUN) HANDOFF_MODE=shift $(LAYOUT) flow/handoff_sdc.tcl)
 	cp $(DELIVERED_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ECO_DIR)/leakage.txt $(HANDOFF_DIR)/eco_leakage.txt
-	$(if $(ECO_CHANGES),cat $(ECO_CHANGES) > $(HANDOFF_DIR)/eco_changes.txt)
 	@rm -f $(HANDOFF_DIR)/$(TOP)_common.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -820,14 +672,14 @@ model-check: $(HANDOFF_DIR)/$(TOP)_func.sdc signoff/checks/timing_model.tcl
 .PHONY: signoff-fast signoff-fast-leak lef-check
 
 # make fast-TARGET makes TARGET of the speed grade in $(BUILD)/fast. The
-# grade has the RTL of release 1.3 and takes the slot of the 1.06 GHz block,
-# whose floorplan gives it the outline, the pins and the macro places.
+# grade has the RTL of the 1.06 GHz block and takes its slot, whose floorplan
+# gives it the outline, the pins and the macro places.
 FAST_BUILD := $(BUILD)/fast
 SLOT_DEF   ?=
 SLOT_LEF   ?=
 
 fast-%: $(call flow_input,$(FLOORPLAN))
-	@$(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) STALL_DIR=$(STALL_DIR) \
+	@$(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) \
 	    SLOT_DEF=$(BUILD)/floorplan/$(TOP).def SLOT_LEF=$(BUILD)/handoff/$(TOP).lef $*
 
 # The grade's abstract against the 1.06 GHz block's: the same footprint and
@@ -855,15 +707,15 @@ signoff-fast-leak: $(if $(SIGNOFF_PREBUILT),,fast-eco-leak-gds)
 .PHONY: signoff-compact signoff-compact-leak slot-check slot-check-lef
 
 # make compact-TARGET makes TARGET of the compact derivative in
-# $(BUILD)/compact. It has the RTL of release 1.3, the constraints of the
-# 1.06 GHz block and an outline of its own, and its pins follow the edges
-# and order of the 1.06 GHz block's floorplan, which are those of release 1.0.
+# $(BUILD)/compact. It has the RTL and the constraints of the 1.06 GHz
+# block and an outline of its own, and its pins follow the edges and order
+# of the 1.06 GHz block's floorplan, which are those of release 1.0.
 COMPACT_BUILD := $(BUILD)/compact
 ORDER_DEF     ?=
 SLOT_FILE     ?= signoff/compact_slot.json
 
 compact-%: $(call flow_input,$(FLOORPLAN))
-	@$(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) STALL_DIR=$(STALL_DIR) \
+	@$(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) \
 	    ORDER_DEF=$(BUILD)/floorplan/$(TOP).def $*
 
 # The derivative's slot on its placed DEF and on its abstract: outline, pins
@@ -896,9 +748,9 @@ signoff-compact-leak: $(if $(SIGNOFF_PREBUILT),,compact-eco-leak-gds)
 .PHONY: signoff-lp signoff-lp-leak
 
 # make lp-TARGET makes TARGET of the low-power build in $(BUILD)/lp. It has
-# the RTL of release 1.3 with the SRAM clock gates, the constraints of the
-# 1.06 GHz block, and takes its slot, whose floorplan gives it the outline,
-# the pins and the macro places.
+# the RTL of the 1.06 GHz block with the SRAM clock gates and its
+# constraints, and takes its slot, whose floorplan gives it the outline, the
+# pins and the macro places.
 LP_BUILD := $(BUILD)/lp
 
 lp-%: $(call flow_input,$(FLOORPLAN))
@@ -920,9 +772,10 @@ signoff-lp-leak: $(if $(SIGNOFF_PREBUILT),,lp-eco-leak-gds)
 .PHONY: signoff-rf signoff-rf-leak
 
 # make rf-TARGET makes TARGET of the derivative in $(BUILD)/rf. It has the
-# RTL of the low-power build with the fourth patch, the constraints of the
-# 1.06 GHz block and an outline of its own, and its pins follow the edges
-# and order of the 1.06 GHz block's floorplan, which are those of release 1.0.
+# RTL of the low-power build with the register-file banks, the constraints
+# of the 1.06 GHz block and an outline of its own, and its pins follow the
+# edges and order of the 1.06 GHz block's floorplan, which are those of
+# release 1.0.
 RF_BUILD := $(BUILD)/rf
 
 rf-%: $(call flow_input,$(FLOORPLAN))

@@ -103,6 +103,7 @@ module ibc_fb (
   wire [16*WORD_BITS-1:0] queue_flat;
   wire                  queue_push;
   wire                  queue_pop;
+  wire                  row_hold;
 
   assign queue_push = port_valid && (queue_count != 5'd16);
 
@@ -180,7 +181,7 @@ module ibc_fb (
   wire [3:0] next_block_plus = next_block + 4'd1;
   wire       epoch_open      = (next_block == head_epoch) || (issue_valid && (next_block_plus == head_epoch));
 
-  assign queue_pop = (queue_count != 5'd0) && first_header_known && (bypass_count != 4'd8) && epoch_open;
+  assign queue_pop = (queue_count != 5'd0) && first_header_known && (bypass_count != 4'd8) && epoch_open && !row_hold;
 
   // The scheduler counts this pulse in a register, so the word has taken
   // effect before any block can issue on it
@@ -441,11 +442,20 @@ module ibc_fb (
   wire [3:0] age_block = issue_valid ? next_block_plus : next_block;
   reg  [7:0] bypass_aged;
 
+  // A block issues only while no entry is seven or more epochs older than it:
+  // the age is taken against the block after it. The write engine starts an
+  // entry of epoch e only while the last block to make its last map read is
+  // at most e + 6, so an unwritten entry of epoch e now holds block e + 7,
+  // and that block's last map read can no longer close the engine's window
+  // on the entry (DR-33). An entry is never later than the block, so the
+  // compare holds for every age that can occur.
+  wire [3:0] age_limit = age_block + 4'd1;
+
   always @* begin : age_check
     integer t;
 
     for (t = 0; t < 8; t = t + 1) begin
-      bypass_aged[t] = bypass_valid[t] && ((age_block - bypass_epoch[t*4 +: 4]) >= 4'd8);
+      bypass_aged[t] = bypass_valid[t] && ((age_limit - bypass_epoch[t*4 +: 4]) >= 4'd8);
     end
   end
 
@@ -624,6 +634,15 @@ module ibc_fb (
   reg  [31:0] write_full_cols;
   reg  [3:0]  write_full_rows;
 
+  // A row-start word leaves the queue only while the write engine has no
+  // entry left to start, or the entry that it started last holds the current
+  // generation. The entries that it has still to write are then of this
+  // generation or the one before, so the entries and tiles that a block can
+  // see span at most four generations and the two-bit tag cannot wrap
+  // (DR-21). The generation of the last start is reset with the generation
+  // counter, so the rule holds nothing before the first start.
+  assign row_hold = head_row && pick_valid && (write_tag[2:1] != generation);
+
   always @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
@@ -647,6 +666,9 @@ module ibc_fb (
         write_full_cols <= 32'd0;
         write_full_rows <= 4'd0;
       end
+    end
+    if (rst) begin
+      write_tag[2:1] <= 2'd0;
     end
   end
 

@@ -9,9 +9,9 @@ design  = "design_compact.json"
 [vars]
 build = "build"
 
-# The derivative has the function of release 1.3: design_compact.json names
-# the twice-patched RTL, and the derivative's own synthesis is the reference
-# of the equivalence check.
+# The derivative has the function of the 1.06 GHz block: design_compact.json
+# names the files of rtl/, and the derivative's own synthesis is the
+# reference of the equivalence check.
 [files]
 synth = "$build/compact/synth/ibc_rate.v"
 def   = "$build/compact/final/ibc_rate.def"

@@ -9,8 +9,8 @@ design  = "design_fast.json"
 [vars]
 build = "build"
 
-# The grade has the function of release 1.3: design_fast.json names the
-# twice-patched RTL, and the grade's own synthesis is the reference of the
+# The grade has the function of the 1.06 GHz block: design_fast.json names
+# the files of rtl/, and the grade's own synthesis is the reference of the
 # equivalence check.
 [files]
 synth = "$build/fast/synth/ibc_rate.v"

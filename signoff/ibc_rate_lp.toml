@@ -9,9 +9,9 @@ design  = "design_lp.json"
 [vars]
 build = "build"
 
-# The low-power build has the function of release 1.3 with the SRAM clock
-# gates: design_lp.json names the RTL with all three patches, and the build's
-# own synthesis is the reference of the equivalence check.
+# The low-power build has the function of the 1.06 GHz block with the SRAM
+# clock gates: design_lp.json names the copy of rtl/ with the gate patch, and
+# the build's own synthesis is the reference of the equivalence check.
 [files]
 synth = "$build/lp/synth/ibc_rate.v"
 def   = "$build/lp/final/ibc_rate.def"

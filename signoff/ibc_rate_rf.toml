@@ -10,8 +10,9 @@ design  = "design_rf.json"
 build = "build"
 
 # The derivative has the function of the low-power build with its banks built
-# from register files: design_rf.json names the RTL with all four patches,
-# and the build's own synthesis is the reference of the equivalence check.
+# from register files: design_rf.json names the copy of rtl/ with the gate
+# and bank patches, and the build's own synthesis is the reference of the
+# equivalence check.
 [files]
 synth = "$build/rf/synth/ibc_rate.v"
 def   = "$build/rf/final/ibc_rate.def"

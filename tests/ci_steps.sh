@@ -74,28 +74,23 @@ step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat --
 # Function: lock, design, testbench, coverage and mutants
 # ============================================================================
 
-# The released design, the patched design of release 1.1, the twice-patched
-# design of release 1.3 and the speed grade with the locked run list, side by
-# side at four jobs each, which keeps the four within the time of the longest
+# The released design and the speed grade with the locked run list, side by
+# side at four jobs each, which keeps the two within the time of the longer
 rm -f build/ci/*.status
-step patches make wrap-rtl stall-rtl
 start_step function signoff run signoff/ibc_rate.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_function -j 4
-start_step wrap-function signoff run signoff/ibc_rate_wrap.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_wrap_function -j 4
-start_step stall-function signoff run signoff/ibc_rate_stall.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_stall_function -j 4
 start_step fast-function signoff run signoff/ibc_rate_fast.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_fast_function -j 4
 collect
 
-# The narrow-picture runs of the frozen and the patched RTL with the probe in
-# the feedback unit, and the stall case on the RTL of releases 1.2 and 1.3
+# The narrow-picture and stall cases with the probes in the feedback unit,
+# on the RTL and on copies with the feedback unit of releases 1.0 and 1.1
 step wrap-probe bash -c 'make wrap-fault && make wrap-probe'
 step stall-probe bash -c 'make stall-fault && make stall-probe'
 
-# Random streams under the feedback pace rules on each release, fewer than
-# make signoff runs, and the two streams that break rules 2 and 3
+# Random streams under the feedback pace rules on the RTL, fewer than make
+# signoff runs, and the streams that break them on release 1.1's feedback
+# unit
 step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fault'
 
 # ============================================================================

@@ -44,13 +44,13 @@ gate-activity: $(GATED_RTL_FILES) $(GATE_BENCH) $(GATE_CASE)
 	@grep -h '^gate activity:' $(GATE_LOG)
 
 # ============================================================================
-# Release 1.3 RTL
+# Ungated RTL
 # ============================================================================
 
-# Every pin sees every edge here, so the edges without an access are those
+# Every pin of rtl/ sees every edge, so the edges without an access are those
 # that the gates remove, and the accesses give each port's duty.
-gate-activity-ungated: $(STALL_RTL_FILES) $(GATE_BENCH) $(GATE_CASE)
-	$(call run_stage,gate_activity_ungated,$(call gate_run,$(STALL_RTL_FILES),+ungated))
+gate-activity-ungated: $(BLOCK_RTL) $(GATE_BENCH) $(GATE_CASE)
+	$(call run_stage,gate_activity_ungated,$(call gate_run,$(BLOCK_RTL),+ungated))
 	@grep -q '^BENCH PASS' $(GATE_UNGATED_LOG) || { echo "gate-activity-ungated: the testbench did not pass"; exit 1; }
 	$(call gate_pin_count,$(GATE_UNGATED_LOG))
 	@$(call gate_pin_lines,$(GATE_UNGATED_LOG)) | awk -F'|' '$$2 == 0 || $$4 != $$2 || $$5 != $$2 - $$3 { \

@@ -28,68 +28,65 @@ PACE_OLD_PACKETS ?= +header_after_responses=0
 pace_covered = @grep -Eq '$(PACE_COVERED)' $(BUILD)/logs/$(1).log \
 	    || { echo "pace-search: $(1) lacks narrow, first-header or packet streams"; exit 1; }
 
-# Both releases' RTL, every stream keeping the three rules of interface 4.3:
-# no word may drop, no run may stall, the random streams must fill the queue,
-# and the bypass age check must never hold a block, which is why its mutant
-# survives. The pattern streams are the case of design review DR-34. Release
-# 1.3's RTL must take the same streams with rules 1 and 3 alone, where its
-# age check must hold issue in some cycles.
-pace-search: $(RTL_FILES) $(call wrap_files,$(WRAP_DIR)/rtl) $(call wrap_files,$(STALL_DIR)/rtl) $(PACE_BENCH)
-	$(call run_stage,pace_search_1_0,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS)))
-	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_0.log
-	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_0.log
-	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_0.log
-	$(call pace_covered,pace_search_1_0)
-	$(call run_stage,pace_search_1_1,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),$(PACE_SEEDS)))
-	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_1.log
-	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search_1_1.log
-	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search_1_1.log
-	$(call pace_covered,pace_search_1_1)
-	$(call run_stage,pace_search_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern))
+# The RTL, every stream keeping the three rules of interface 4.3: no word
+# may drop, no run may stall, the random streams must fill the queue, and
+# the bypass age check must never hold a block, which is why its mutant
+# survives. The pattern streams are the case of design review DR-34. The
+# same streams with rules 1 and 3 alone must pass too, with the age check
+# holding issue in some cycles.
+pace-search: $(RTL_FILES) $(PACE_BENCH)
+	$(call run_stage,pace_search,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS)))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search.log
+	@grep -q '$(PACE_SUMMARY) 16 ([1-9]' $(BUILD)/logs/pace_search.log
+	@grep -q '^pace search: the bypass age check held issue in 0 cycles' $(BUILD)/logs/pace_search.log
+	$(call pace_covered,pace_search)
+	$(call run_stage,pace_search_pattern,$(call pace_run,$(RTL_FILES),20,+pattern))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_pattern.log
 	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_pattern.log
-	$(call run_stage,pace_search_1_3,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),$(PACE_SEEDS),+release_spacing=0))
-	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_3.log
-	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_1_3.log
-	$(call pace_covered,pace_search_1_3)
-	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_1_3.log \
-	    || { echo "pace-search: the age check of release 1.3 never held issue"; exit 1; }
-	$(call run_stage,pace_search_1_3_pattern,$(call pace_run,$(call wrap_files,$(STALL_DIR)/rtl),20,+pattern +release_spacing=0))
-	@grep -h '^pace search:' $(BUILD)/logs/pace_search_1_3_pattern.log
-	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_1_3_pattern.log
-	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_1_3_pattern.log \
-	    || { echo "pace-search: the age check of release 1.3 never held issue"; exit 1; }
+	$(call run_stage,pace_search_unspaced,$(call pace_run,$(RTL_FILES),$(PACE_SEEDS),+release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_unspaced.log
+	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_unspaced.log
+	$(call pace_covered,pace_search_unspaced)
+	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_unspaced.log \
+	    || { echo "pace-search: the age check never held issue"; exit 1; }
+	$(call run_stage,pace_search_unspaced_pattern,$(call pace_run,$(RTL_FILES),20,+pattern +release_spacing=0))
+	@grep -h '^pace search:' $(BUILD)/logs/pace_search_unspaced_pattern.log
+	@grep -q '$(PACE_SUMMARY)' $(BUILD)/logs/pace_search_unspaced_pattern.log
+	@grep -Eq '$(PACE_HELD)' $(BUILD)/logs/pace_search_unspaced_pattern.log \
+	    || { echo "pace-search: the age check never held issue"; exit 1; }
 
-# The same streams must stall the block of release 1.2 without the release
-# spacing of rule 2 (DR-33), the random ones and the pattern ones, and the
-# pattern streams when the pace count is read before the held costs of the
-# cycle are added (DR-34). Under the earlier readings of rules 1 and 3 the
-# narrow streams must drop words and stall on a dropped release, and the
-# first-header streams must drop words, and so must the streams with packets
-# ahead of the first header when it is counted from its beat alone. The runs
-# end normally, so their summaries are checked.
-pace-search-fault: $(call wrap_files,$(WRAP_DIR)/rtl) $(PACE_BENCH)
-	$(call run_stage,pace_search_spacing,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),500,+streams=plain +release_spacing=0))
+# The same streams must stall release 1.1's feedback unit without the
+# release spacing of rule 2 (DR-33), the random ones and the pattern ones,
+# and the pattern streams when the pace count is read before the held costs
+# of the cycle are added (DR-34). Under the earlier readings of rules 1 and
+# 3 the narrow streams must drop words and stall on a dropped release, and
+# the first-header streams must drop words, and so must the streams with
+# packets ahead of the first header when it is counted from its beat alone.
+# The runs end normally, so their summaries are checked.
+PACE_FAULT_RTL = $(call wrap_files,$(FEEDBACK_1_1_DIR)/rtl)
+
+pace-search-fault: $(PACE_FAULT_RTL) $(PACE_BENCH)
+	$(call run_stage,pace_search_spacing,$(call pace_run,$(PACE_FAULT_RTL),500,+streams=plain +release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing.log \
 	    || { echo "pace-search-fault: no stall without the release spacing"; exit 1; }
-	$(call run_stage,pace_search_spacing_pattern,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern +release_spacing=0))
+	$(call run_stage,pace_search_spacing_pattern,$(call pace_run,$(PACE_FAULT_RTL),20,+pattern +release_spacing=0))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_spacing_pattern.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_spacing_pattern.log \
 	    || { echo "pace-search-fault: no stall of the pattern streams without the release spacing"; exit 1; }
-	$(call run_stage,pace_search_early,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+pattern +pace_before_due))
+	$(call run_stage,pace_search_early,$(call pace_run,$(PACE_FAULT_RTL),20,+pattern +pace_before_due))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_early.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_early.log \
 	    || { echo "pace-search-fault: no stall with the pace count read early"; exit 1; }
-	$(call run_stage,pace_search_row_cost,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=narrow $(PACE_OLD_ROW)))
+	$(call run_stage,pace_search_row_cost,$(call pace_run,$(PACE_FAULT_RTL),20,+streams=narrow $(PACE_OLD_ROW)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_row_cost.log
 	@grep -Eq '$(PACE_STALLED)' $(BUILD)/logs/pace_search_row_cost.log \
 	    || { echo "pace-search-fault: no stall with row starts at their own cost"; exit 1; }
-	$(call run_stage,pace_search_header,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=edge $(PACE_OLD_HEADER)))
+	$(call run_stage,pace_search_header,$(call pace_run,$(PACE_FAULT_RTL),20,+streams=edge $(PACE_OLD_HEADER)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_header.log
 	@grep -Eq '$(PACE_DROPPED)' $(BUILD)/logs/pace_search_header.log \
 	    || { echo "pace-search-fault: no drop with the first header counted a cycle early"; exit 1; }
-	$(call run_stage,pace_search_packets,$(call pace_run,$(call wrap_files,$(WRAP_DIR)/rtl),20,+streams=packets $(PACE_OLD_PACKETS)))
+	$(call run_stage,pace_search_packets,$(call pace_run,$(PACE_FAULT_RTL),20,+streams=packets $(PACE_OLD_PACKETS)))
 	@grep -h '^pace search:' $(BUILD)/logs/pace_search_packets.log
 	@grep -Eq '$(PACE_DROPPED)' $(BUILD)/logs/pace_search_packets.log \
 	    || { echo "pace-search-fault: no drop with the first header counted from its beat behind packets"; exit 1; }

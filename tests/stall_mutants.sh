@@ -16,12 +16,11 @@ fi
 
 make_files=(-f Makefile)
 
-make "${make_files[@]}" --no-print-directory BUILD="$build" stall-rtl || exit 1
 work=$build/stall_mutants
 mkdir -p "$work"
 results=$work/results.txt
 
-# Runs the testbench list of release 1.3 with the probe on one RTL folder,
+# Runs the stall probe's list with the probe on one RTL folder,
 # and prints the failed runs
 run_list() {
     local name=$1 rtl=$2 log=$work/$1.log
@@ -33,7 +32,7 @@ run_list() {
 }
 
 # The unchanged RTL must pass, or no mutant would count
-if ! run_list control "$build/stall/rtl" > "$work/control.txt"; then
+if ! run_list control rtl > "$work/control.txt"; then
     echo "stall_mutants: the unchanged RTL fails its list, see $work/control.log"
     exit 1
 fi
@@ -45,7 +44,7 @@ for patch in "${mutants[@]}"; do
     name=$(basename "$patch" .patch)
     rm -rf "$work/$name.rtl"
     mkdir -p "$work/$name.rtl"
-    cp "$build"/stall/rtl/*.v "$work/$name.rtl/"
+    cp rtl/*.v "$work/$name.rtl/"
     if ! patch -s -p2 -d "$work/$name.rtl" < "$patch"; then
         echo "stall_mutants: $patch does not apply"
         exit 1

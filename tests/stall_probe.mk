@@ -4,25 +4,31 @@
 
 .PHONY: stall-fault stall-probe
 
-# RTL of each run, a folder with the files of rtl/
-STALL_FAULT_RTL ?= $(WRAP_DIR)/rtl
-STALL_PROBE_RTL ?= $(STALL_DIR)/rtl
+# RTL of each run, a folder with the files of rtl/. The fault needs the
+# feedback unit of release 1.1.
+STALL_FAULT_RTL ?= $(FEEDBACK_1_1_DIR)/rtl
+STALL_PROBE_RTL ?= rtl
 STALL_LOGS      ?= $(BUILD)/logs/stall_probe
 
-STALL_DESIGN := design_stall.json
+STALL_DESIGN := design.json
+STALL_EXTRA  := +test=narrow +test=stall
+STALL_RUNS   := 14
 STALL_BENCH  := tb/ibc_rate_tb.sv tests/stall_probe.sv $(wildcard sim/*.v)
 STALL_CASE   := $(foreach suffix,len ing fb exp code,tests/cases/stall.$(suffix).hex)
 STALL_LOG    := $(BUILD)/logs/stall_fault.log
 
 stall_run = $(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(STALL_BENCH) $(call wrap_files,$(1)) $(2))
 
-# Plusargs of each run of the twice-patched design's testbench list, a line each
-stall_bench_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1)
+# Plusargs of each run, a line each: the locked list, then the narrow-picture
+# and stall cases
+stall_bench_list = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+    print("\n".join(dict.fromkeys(runs + sys.argv[2:])))' $(1) $(STALL_EXTRA)
 
-# Release 1.2's RTL must stop for good on the stall case: the testbench's
-# watchdog ends the run, and the probe must have seen an entry leave its
-# write window. The run fails by design, so its status is ignored and the
-# log must show the testbench's verdict, the time-out and the probe's report.
+# Release 1.1's feedback unit must stop for good on the stall case: the
+# testbench's watchdog ends the run, and the probe must have seen an entry
+# leave its write window. The run fails by design, so its status is ignored
+# and the log must show the testbench's verdict, the time-out and the
+# probe's report.
 stall-fault: $(call wrap_files,$(STALL_FAULT_RTL)) $(STALL_BENCH) $(STALL_CASE)
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
@@ -37,10 +43,10 @@ stall-fault: $(call wrap_files,$(STALL_FAULT_RTL)) $(STALL_BENCH) $(STALL_CASE)
 	    || { echo "stall-fault: the probe counted no violation"; exit 1; }
 	@grep -h '^stall probe:' $(STALL_LOG)
 
-# The patched RTL must pass every run of its testbench list with the probe
-# bound in, with no entry outside its window, no epoch field wrong and the
-# age check as specified in every cycle. The stall case must have made the
-# age check hold issue.
+# The RTL must pass every run of the list with the probe bound in, with no
+# entry outside its window, no epoch field wrong and the age check as
+# specified in every cycle. The stall case must have made the age check hold
+# issue.
 stall-probe: $(call wrap_files,$(STALL_PROBE_RTL)) $(STALL_BENCH) $(STALL_CASE) $(STALL_DESIGN)
 	@mkdir -p $(STALL_LOGS)
 	@rm -f $(STALL_LOGS)/*.log
@@ -59,7 +65,7 @@ stall-probe: $(call wrap_files,$(STALL_PROBE_RTL)) $(STALL_BENCH) $(STALL_CASE) 
 	    if [ -n "$$result" ]; then result="fail:$$result"; status=1; else result=pass; fi; \
 	    echo "stall_probe: $$args: $$result, $$(( $$(date +%s) - start )) s, $$(grep -h '^FIGURE cycles' $$log)"; \
 	done <<< "$$runs"; \
-	[ $$count -eq 12 ] || { echo "stall-probe: $$count runs in the list, not 12"; status=1; }; \
+	[ $$count -eq $(STALL_RUNS) ] || { echo "stall-probe: $$count runs in the list, not $(STALL_RUNS)"; status=1; }; \
 	grep -h '^stall probe:' $(STALL_LOGS)/test-stall.log; \
 	grep -Eq '^stall probe: the bypass age check held issue in [1-9][0-9]* cycles' $(STALL_LOGS)/test-stall.log \
 	    || { echo "stall-probe: the age check never held issue in the stall case"; status=1; }; \

@@ -4,9 +4,10 @@
 
 .PHONY: wrap-fault wrap-probe
 
-# RTL of each run, a folder with the files of rtl/, and the case
-WRAP_FAULT_RTL ?= rtl
-WRAP_PROBE_RTL ?= $(WRAP_DIR)/rtl
+# RTL of each run, a folder with the files of rtl/, and the case. The fault
+# needs the feedback unit of release 1.0.
+WRAP_FAULT_RTL ?= $(FEEDBACK_1_0_DIR)/rtl
+WRAP_PROBE_RTL ?= rtl
 WRAP_TEST      ?= narrow
 
 wrap_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
@@ -24,10 +25,11 @@ WRAP_STRESS_ARGS := +test=directed +valid=random +ready=random +seed=11
 # The testbench and RTL name no time unit, so SIMULATOR_TIMESCALE gives one.
 wrap_run = $(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(WRAP_BENCH) $(1) +test=$(WRAP_TEST) $(2))
 
-# The frozen RTL must accept a vector that the model rejects, and the probe
-# must see a bypass entry two or more generations behind. The run ends with
-# errors by design, so its status is ignored and the log must show both. The
-# frozen RTL has no row-start rule, so the probe counts that rule broken too.
+# Release 1.0's feedback unit must accept a vector that the model rejects,
+# and the probe must see a bypass entry two or more generations behind. The
+# run ends with errors by design, so its status is ignored and the log must
+# show both. That unit has no row-start rule, so the probe counts that rule
+# broken too.
 wrap-fault: $(call wrap_files,$(WRAP_FAULT_RTL)) $(WRAP_BENCH) $(WRAP_CASE)
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
@@ -39,8 +41,8 @@ wrap-fault: $(call wrap_files,$(WRAP_FAULT_RTL)) $(WRAP_BENCH) $(WRAP_CASE)
 	grep "^wrap state: block $$block " $(WRAP_LOG)
 	@grep -h '^wrap probe:' $(WRAP_LOG)
 
-# The patched RTL must pass with the bound and the row-start rule kept in
-# every cycle and no word dropped, and the case must have sent row-start words
+# The RTL must pass with the bound and the row-start rule kept in every
+# cycle and no word dropped, and the case must have sent row-start words
 # both past an entry of their own generation and into a wait. A second run
 # starts with a slow first block, which reaches the rule before the write
 # engine has started anything. A third run sends the stress pictures within
