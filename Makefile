@@ -406,6 +406,9 @@ include tests/stall_probe.mk
 include tests/gate_activity.mk
 include tests/regfile.mk
 
+# Throughput and latency cases of uneven blocks and long or costly epochs
+include tests/perf_cases.mk
+
 # ============================================================================
 # Own sign-off checks
 # ============================================================================

@@ -7,12 +7,11 @@ like the leaf buffer that it replaces (design review DR-54, DR-55). The run
 record "Power at the workload of release 1.3" gives the ten clock pins' part
 of the workload power that this removes in the idle cycles (sections 2 and
 3 there).
-The build applies this patch with patch -p1 to a copy of the frozen RTL,
-after the generation-wrap and write-stall patches.
+The build applies this patch with patch -p1 to a copy of rtl/.
 diff -ruN a/rtl/ibc_cand_buf.v b/rtl/ibc_cand_buf.v
---- a/rtl/ibc_cand_buf.v	2026-12-22 03:00:46.775608451 +0000
-+++ b/rtl/ibc_cand_buf.v	2026-12-22 03:00:52.033794982 +0000
-@@ -94,6 +94,7 @@
+--- a/rtl/ibc_cand_buf.v
++++ b/rtl/ibc_cand_buf.v
+@@ -126,6 +126,7 @@
  
    ibc_sram_sp_64x256 u_bank0 (
      .clk          (clk),
@@ -20,7 +19,7 @@ diff -ruN a/rtl/ibc_cand_buf.v b/rtl/ibc_cand_buf.v
      .enable       (bank0_enable),
      .write_enable (write_bank0),
      .addr         (bank0_addr),
-@@ -103,6 +104,7 @@
+@@ -135,6 +136,7 @@
  
    ibc_sram_sp_64x256 u_bank1 (
      .clk          (clk),
@@ -29,9 +28,9 @@ diff -ruN a/rtl/ibc_cand_buf.v b/rtl/ibc_cand_buf.v
      .write_enable (write_bank1),
      .addr         (bank1_addr),
 diff -ruN a/rtl/ibc_lane.v b/rtl/ibc_lane.v
---- a/rtl/ibc_lane.v	2026-12-22 03:00:46.776324742 +0000
-+++ b/rtl/ibc_lane.v	2026-12-22 03:00:52.033159392 +0000
-@@ -94,6 +94,7 @@
+--- a/rtl/ibc_lane.v
++++ b/rtl/ibc_lane.v
+@@ -92,6 +92,7 @@
  
    ibc_sram_tp_128x64 u_map (
      .clk          (clk),
@@ -40,8 +39,8 @@ diff -ruN a/rtl/ibc_lane.v b/rtl/ibc_lane.v
      .read_addr    (map_read_addr),
      .read_data    (map_read_data),
 diff -ruN a/rtl/ibc_macro_clock_gate.v b/rtl/ibc_macro_clock_gate.v
---- a/rtl/ibc_macro_clock_gate.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ibc_macro_clock_gate.v	2026-12-22 03:00:52.034164062 +0000
+--- a/rtl/ibc_macro_clock_gate.v
++++ b/rtl/ibc_macro_clock_gate.v
 @@ -0,0 +1,21 @@
 +// ----------------------------------------------------------------------------
 +// ibc_macro_clock_gate.v : clock gate of an SRAM clock pin
@@ -65,8 +64,8 @@ diff -ruN a/rtl/ibc_macro_clock_gate.v b/rtl/ibc_macro_clock_gate.v
 +
 +endmodule
 diff -ruN a/rtl/ibc_sram_sp_64x256.v b/rtl/ibc_sram_sp_64x256.v
---- a/rtl/ibc_sram_sp_64x256.v	2026-12-22 03:00:46.776859263 +0000
-+++ b/rtl/ibc_sram_sp_64x256.v	2026-12-22 03:00:52.033910157 +0000
+--- a/rtl/ibc_sram_sp_64x256.v
++++ b/rtl/ibc_sram_sp_64x256.v
 @@ -4,6 +4,7 @@
  
  module ibc_sram_sp_64x256 (
@@ -97,8 +96,8 @@ diff -ruN a/rtl/ibc_sram_sp_64x256.v b/rtl/ibc_sram_sp_64x256.v
      .we_in   (write_enable),
      .addr_in (addr),
 diff -ruN a/rtl/ibc_sram_tp_128x64.v b/rtl/ibc_sram_tp_128x64.v
---- a/rtl/ibc_sram_tp_128x64.v	2026-12-22 03:00:46.776917632 +0000
-+++ b/rtl/ibc_sram_tp_128x64.v	2026-12-22 03:00:52.034006878 +0000
+--- a/rtl/ibc_sram_tp_128x64.v
++++ b/rtl/ibc_sram_tp_128x64.v
 @@ -4,6 +4,7 @@
  
  module ibc_sram_tp_128x64 (

@@ -10,8 +10,8 @@ unchanged, so no slice is read and written in one cycle, which an assertion
 in the wrapper holds in simulation. Each slice clock pin (rclk, wclk) has an
 SRAM clock gate of its own, enabled by the enable that the pin samples at the
 same edge, with scan_en as the test enable (design review DR-56).
-The build applies this patch with patch -p1 to a copy of the frozen RTL,
-after the generation-wrap, write-stall and SRAM clock gate patches.
+The build applies this patch with patch -p1 to a copy of rtl/, after the
+SRAM clock gate patch.
 diff -ruN a/rtl/ibc_sram_sp_64x256.v b/rtl/ibc_sram_sp_64x256.v
 --- a/rtl/ibc_sram_sp_64x256.v	2026-12-22 14:43:57.318411122 +0000
 +++ b/rtl/ibc_sram_sp_64x256.v	2026-12-22 14:44:51.337981549 +0000

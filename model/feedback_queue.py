@@ -5,13 +5,13 @@
 
 Words arrive at the port one a cycle or slower. Each takes max(1, c) write cycles,
 where c is its count of partly covered tiles. The model holds the registers that
-decide a drop: the port register, the 16-word queue, the 8-entry bypass count and the
+decide a drop: the port register, the 16-word queue, the 16-entry bypass count and the
 write engine, and it assumes that every epoch gate is open and that no row-start word
 is among the words.
 """
 
 QUEUE_WORDS = 16
-BYPASS_ENTRIES = 8
+BYPASS_ENTRIES = 16
 
 
 def tile_cost(x, y, width, height):

@@ -152,6 +152,14 @@ def split_to(size):
     return choose
 
 
+# Quad splits down to the given size, only of the nodes that hold a point
+def split_toward(point, size):
+    def choose(x, y, width, height, allowed, depth):
+        inside = x <= point[0] < x + width and y <= point[1] < y + height
+        return "quad" if inside and width > size and "quad" in allowed else "none"
+    return choose
+
+
 # Every 64 x 64 of a row of CTU 64 split ternary into 16 x 64, 32 x 64, 16 x 64
 def ternary_row(y, ctu_first, ctu_last):
     return [(x + offset, y, width, 64) for x in range(64 * ctu_first, 64 * ctu_last, 64)
@@ -185,7 +193,7 @@ class View:
     def box(self):
         size = self.builder.ctu
         log_size = size.bit_length() - 1
-        reach = (1 << 15) // (size * size)
+        reach = model.left_ctus(size) + 1
         left = ((self.x >> log_size) - (reach - 1)) << log_size
         right = ((self.x >> log_size) + 1) << log_size
         top = (self.y >> log_size) << log_size
@@ -354,7 +362,7 @@ class Builder:
 
     def failing_vector(self, view):
         size = self.ctu
-        reach = (1 << 15) // (size * size)
+        reach = model.left_ctus(size) + 1
         rng = self.rng
         choice = rng.randrange(7)
         if choice == 0:
@@ -623,7 +631,7 @@ MERGE_PATTERNS = {
     "pruned": ("zwBuA", "A", "B", {"z": 5, "w": 4, "u": 2, "B": 1, "A": 0}),
     "same": ("xypqr", "A", "A", {"r": 1, "q": 2, "p": 3, "y": 4, "x": 5, "A": 0}),
     "above": ("xypqr", None, "B", {"r": 1, "q": 2, "p": 3, "y": 4, "x": 5, "B": 0}),
-    "newest": ("pqrst", "t", "s", {"p": 4, "q": 3, "r": 2, "s": 1, "t": 0}),
+    "newest": ("pqrst", "t", "s", {"p": 5, "q": 4, "r": 3, "s": 1, "t": 0}),
 }
 
 
@@ -1030,7 +1038,7 @@ def directed_picture_row_start(builder, width, ctu):
             builder.word(*cu, 1, (-16, -rng.randint(0, 3) * 4))
 
     # second row: stale tiles of the last CTU must read as uncoded
-    reach = (1 << 15) // (ctu * ctu)
+    reach = model.left_ctus(ctu) + 1
 
     def stale_block(view):
         return [((view.width, 0), 1, 1), ((0, view.height), 2, 1), ((0, -ctu), 3, 1), ((-8, 0), 4, 1),
@@ -1076,12 +1084,12 @@ def directed_picture_window(builder):
     for ctu_x in range(0, 1280, 32):
         builder.word(ctu_x, 0, 32, 32, 0)
 
-    # CTU 32 reaches 31 CTUs to the left, the whole 1,024-sample window
+    # CTU 32 reaches 15 CTUs to the left, from the second lap of the window
     def window_block(view):
-        return [((-992, 0), 30, 1), ((-1024, 0), 0, 1), ((-984, 8), 20, 1)]
+        return [((-480, 0), 30, 1), ((-512, 0), 0, 1), ((-472, 8), 20, 1)]
 
     def window_check(survivors):
-        assert {r.vector for r in survivors} == {(-992, 0), (-984, 8)}
+        assert {r.vector for r in survivors} == {(-480, 0), (-472, 8)}
 
     for ctu_x in range(0, 1280, 32):
         if ctu_x == 1024:
@@ -1194,6 +1202,61 @@ def directed_picture_costly(builder):
                     builder.random_block(*cu, 4)
 
 
+# One block in a picture of large CUs. The words before the block are given as
+# (x, y, width, height, ibc, vector), and every other CU of the picture is sent
+# as an intra CU.
+def directed_picture_one_block(builder, width, height, ctu, point, size, words, block, check):
+    assert height <= ctu
+    builder.picture(width, height, ctu)
+    cus = []
+    for ctu_x in range(0, width, ctu):
+        cus += ctu_cus(builder, ctu_x, 0, split_toward(point, size))
+    assert cus[:len(words)] == [cu[:4] for cu in words] and cus[len(words)] == block[0]
+    for cu in words:
+        builder.word(*cu)
+    survivors = builder.block(*block[0], block[1], block[2], None, 256)
+    actual = [(result.vector, result.cost, result.option) for result in survivors]
+    assert actual == check, actual
+    for cu in cus[len(words):]:
+        builder.word(*cu)
+
+
+# Rules of ITU-T H.266 (Versatile video coding) at their edges: ties of the
+# 4-pel rounding, pruning of the history merge candidates, the reach to the
+# left with CTU 64 and 32, and 4 x 4 CUs in the history.
+def directed_pictures_standard(builder):
+
+    # A1 (-58, 2) rounds to R0 = (-56, 0), so the first candidate can't take R0
+    slots = [((-56, 0), 0, 1), ((-60, 4), 100, 1), ((-64, 0), 200, 1)]
+    directed_picture_one_block(
+        builder, 256, 64, 128, (64, 0), 16, [(0, 0, 64, 64)], ((64, 0, 16, 16), slots, (-58, 2)),
+        [((-56, 0), 13, 8), ((-60, 4), 109, 10), ((-64, 0), 209, 10)])
+
+    # History Z, X, Y and A1 = X: only the newest entry is compared, so X comes
+    # back as merge entry 2 and Z is entry 3
+    z, x, y = (-32, -32), (-32, 0), (0, -32)
+    words = [(0, 0, 32, 32, 1, z), (32, 0, 32, 32, 1, x), (0, 32, 32, 32, 1, y)]
+    directed_picture_one_block(
+        builder, 256, 64, 128, (32, 32), 16, words, ((32, 32, 16, 16), [(z, 0, 1), (x, 1, 1), (y, 2, 1)], x),
+        [(x, 3, 0), (z, 5, 3), (y, 5, 1)])
+
+    # three CTUs of 64 to the left, and fifteen of 32
+    words = [(x, 0, 64, 64) for x in range(0, 384, 64)]
+    slots = [(vector, 0, 1) for vector in ((-192, 0), (-256, 0), (-320, 0), (-384, 0), (-200, 8))]
+    directed_picture_one_block(builder, 1024, 64, 64, (384, 0), 32, words, ((384, 0, 32, 32), slots, None),
+                               [((-192, 0), 17, 10)])
+    words = [(x, 0, 32, 32) for x in range(0, 640, 32)]
+    slots = [(vector, 0, 1) for vector in ((-480, 0), (-512, 0), (-544, 0), (-640, 0), (-600, 4))]
+    directed_picture_one_block(builder, 1024, 32, 32, (640, 0), 16, words, ((640, 0, 16, 16), slots, None),
+                               [((-480, 0), 19, 10)])
+
+    # an IBC-coded 4 x 4 leaves the history empty
+    words = [(0, 0, 4, 4), (4, 0, 4, 4), (0, 4, 4, 4), (4, 4, 4, 4, 1, (-8, -8)), (8, 0, 8, 8), (0, 8, 8, 8)]
+    slots = [((-8, -8), 0, 1), ((-8, 0), 0, 1)]
+    directed_picture_one_block(builder, 128, 64, 128, (0, 0), 4, words, ((8, 8, 8, 8), slots, None),
+                               [((-8, 0), 9, 10), ((-8, -8), 13, 10)])
+
+
 def case_directed():
     builder = Builder(101)
     directed_picture_main(builder)
@@ -1205,6 +1268,7 @@ def case_directed():
     directed_picture_tall_cus(builder)
     directed_picture_ternary(builder)
     directed_picture_costly(builder)
+    directed_pictures_standard(builder)
     return builder
 
 
@@ -1263,6 +1327,71 @@ def config_picture_sizes(builder):
         recipe_at((128, 64), references([(0, -64), (64, -64)], [(64, 0)])),
         recipe_at((192, 64), references([(-64, 0), (0, -64), (-64, -64)], [])),
     ])
+
+
+# Words of a picture that are still in the block when the next picture's CTU
+# size takes effect are written with their own picture's size. Picture A of
+# CTU 32 is one column of twenty row starts, whose words after the first all
+# belong to the epoch of the next picture's first block. The testbench holds
+# A's second block until fifteen of them have been sent, so these wait in the
+# feedback queue and the last of them are written after the CTU 128 write has
+# taken effect. The last three rows follow once A's second block has
+# finished. Written as CTU 128, row 16 would tag tile row 0 with the
+# generation of the next picture's first block, which would then read its own
+# CU as coded.
+def config_picture_late_words(builder):
+    rows = 20
+    builder.picture(32, 32 * rows, 32)
+    builder.block(0, 0, 32, 32, [((0, 32), 0, 1), ((0, -32), 0, 1), ((32, 0), 0, 1), ((-32, 0), 0, 1)])
+    builder.word(0, 0, 32, 32)
+    held = len(builder.ingress)
+    builder.block(0, 32, 32, 32, [((0, 0), 0, 1), ((0, -32), 0, 1), ((0, 32), 0, 1), ((4, 4), 0, 1)])
+    for row in range(1, rows):
+        builder.word(0, 32 * row, 32, 32, code=CODE_HOLD | (held << 8) if row == 15 else 0)
+
+    # Picture C: its first block reads before C's own first word, so every
+    # reference is uncoded. The second block's epoch holds that word.
+    builder.picture(128, 128, 128)
+    vectors = [(0, 0), (0, 32), (0, 64), (0, 96), (4, 4), (0, 36), (0, 68), (0, 100), (0, 4)]
+    survivors = builder.block(0, 0, 32, 32, [(vector, 0, 1) for vector in vectors])
+    assert survivors == []
+    first = len(builder.feedback)
+    builder.word(0, 0, 32, 32)
+    survivors = builder.block(32, 0, 32, 32, [((-32, 0), 0, 1), ((0, 32), 0, 1), ((-32, 32), 0, 1)])
+    assert [result.vector for result in survivors] == [(-32, 0)]
+    for cu in ctu_cus(builder, 0, 0, split_toward((0, 0), 32))[1:]:
+        builder.word(*cu)
+
+    # the next picture's writes wait for C's first word
+    builder.codes[first] = CODE_HOLD | (len(builder.ingress) << 8)
+
+
+# The same with A's later rows sent after the CTU 128 write has been
+# answered. A's first word releases A's second block, and the testbench holds
+# the write until that word has been sent, so A keeps CTU 32.
+def config_picture_late_rows(builder):
+    builder.picture(256, 160, 32)
+    builder.block(0, 0, 32, 32, [((0, 32), 0, 1), ((32, 0), 0, 1), ((4, 4), 0, 1), ((-32, 0), 0, 1)])
+    first = len(builder.feedback)
+    builder.word(0, 0, 32, 32)
+    survivors = builder.block(32, 0, 32, 32, [((-32, 0), 0, 1), ((0, 32), 0, 1), ((-28, 4), 0, 1)])
+    assert [result.vector for result in survivors] == [(-32, 0)]
+    for y in range(0, 160, 32):
+        for x in range(32 if y == 0 else 0, 256, 32):
+            builder.word(x, y, 32, 32, code=CODE_PAUSE if (x, y) == (0, 32) else 0)
+
+    builder.codes[first] = CODE_HOLD | (len(builder.ingress) << 8)
+    builder.picture(256, 128, 128)
+    vectors = [(0, 32), (4, 4), (0, 4), (32, 0)]
+    survivors = builder.block(0, 0, 32, 32, [(vector, 0, 1) for vector in vectors])
+    assert survivors == []
+    builder.word(0, 0, 32, 32)
+    survivors = builder.block(32, 0, 32, 32, [((0, 32), 0, 1), ((-32, 32), 0, 1), ((-32, 0), 0, 1)])
+    assert [result.vector for result in survivors] == [(-32, 0)]
+    for ctu_x in (0, 128):
+        for cu in ctu_cus(builder, ctu_x, 0, split_toward((0, 0), 32)):
+            if cu[:2] != (0, 0):
+                builder.word(*cu)
 
 
 def case_config():
@@ -1332,6 +1461,8 @@ def case_config():
     random_picture(builder, 256, 256, 128, 0.4, lambda r: r.choice((2, 6, 12)))
     builder.read(model.ADDRESS_STATUS)
     config_picture_sizes(builder)
+    config_picture_late_words(builder)
+    config_picture_late_rows(builder)
     return builder
 
 
@@ -1395,7 +1526,7 @@ def case_overflow():
     builder.word(*cus[0])
     view = builder.view(*cus[1])
     builder.block(*cus[1], builder.random_slots(view, 256, view.merge(None, None)))
-    burst = cus[1:46]
+    burst = cus[1:61]
     costs = [feedback_queue.tile_cost(*cu) for cu in burst]
     breaks = pace_breaks(costs)
     drops = feedback_queue.burst_drops(costs)
@@ -1403,9 +1534,9 @@ def case_overflow():
     for number, cu in enumerate(burst):
         code = CODE_FREE | (CODE_PAUSE if number == 0 else 0) | (CODE_BEYOND if number in breaks else 0)
         builder.word(*cu, 0, code=code, dropped=number in drops)
-    builder.word(*cus[46], code=CODE_PAUSE)
-    view = builder.view(*cus[47])
-    builder.block(*cus[47], drop_slots(builder, view, burst[drops[0]], burst[drops[0] + 1]), lambda_=256)
+    builder.word(*cus[61], code=CODE_PAUSE)
+    view = builder.view(*cus[62])
+    builder.block(*cus[62], drop_slots(builder, view, burst[drops[-2]], burst[drops[-2] + 1]), lambda_=256)
     builder.read(model.ADDRESS_STATUS)
     builder.read(model.ADDRESS_FB_DROPS)
     builder.write(model.ADDRESS_STATUS, model.STATUS_FB_OVERFLOW)
@@ -1413,20 +1544,20 @@ def case_overflow():
 
     # One word past the edge of rule 1: seventeen words after the release of a
     # block whose header the testbench holds back until the last has gone
-    builder.word(*cus[47], 1, (-64, 0))
-    builder.word(*cus[48])
-    builder.word(*cus[49])
+    builder.word(*cus[62], 1, (-64, 0))
+    builder.word(*cus[63])
+    builder.word(*cus[64])
     withheld = len(builder.ingress)
-    view = builder.view(*cus[50])
-    builder.block(*cus[50], builder.random_slots(view, 4, view.merge(None, None)))
-    waiting = cus[50:66]
+    view = builder.view(*cus[65])
+    builder.block(*cus[65], builder.random_slots(view, 4, view.merge(None, None)))
+    waiting = cus[65:81]
     for number, cu in enumerate(waiting):
         builder.word(*cu, rng.randint(0, 1), (-64, -rng.randint(0, 8) * 4), code=CODE_PAUSE if number == 0 else 0)
-    builder.word(*cus[66], 1, (-128, 0), code=CODE_FREE | CODE_HOLD | CODE_BEYOND | (withheld << 8),
+    builder.word(*cus[81], 1, (-128, 0), code=CODE_FREE | CODE_HOLD | CODE_BEYOND | (withheld << 8),
                  dropped=True)
-    builder.word(*cus[67])
-    view = builder.view(*cus[68])
-    builder.block(*cus[68], drop_slots(builder, view, cus[66], cus[65]), lambda_=256)
+    builder.word(*cus[82])
+    view = builder.view(*cus[83])
+    builder.block(*cus[83], drop_slots(builder, view, cus[81], cus[80]), lambda_=256)
     builder.read(model.ADDRESS_STATUS)
     builder.read(model.ADDRESS_FB_DROPS)
     builder.read(model.ADDRESS_BLOCKS)
@@ -1717,15 +1848,14 @@ def without_drop_registers(beats):
 
 def write_case(name, builder):
     expected = builder.expected
-    for ctu_latch in ("picture", "epoch"):
-        modelled = model.run(builder.ingress, builder.feedback, builder.dropped, ctu_latch=ctu_latch)
+    modelled = model.run(builder.ingress, builder.feedback, builder.dropped)
 
-        # The model counts every drop from reset on. Where a drop follows an access to the drop registers,
-        # their values come from the builder's register model alone.
-        if builder.late_drops:
-            assert without_drop_registers(modelled) == without_drop_registers(expected), name
-        else:
-            assert modelled == expected, name
+    # The model counts every drop from reset on. Where a drop follows an access to the drop registers,
+    # their values come from the builder's register model alone.
+    if builder.late_drops:
+        assert without_drop_registers(modelled) == without_drop_registers(expected), name
+    else:
+        assert modelled == expected, name
 
     # files
     base = os.path.join(CASE_DIR, name)

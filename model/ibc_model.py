@@ -54,6 +54,15 @@ def ctu_size(code):
     return (32, 64, 128, 128)[code & 3]
 
 
+# CTUs left of the current one that a reference may reach, as the reference
+# software of ITU-T H.266 (Versatile video coding) limits it. CTU 128 reaches
+# one, which the 64 x 64 region rule narrows further.
+def left_ctus(ctu):
+    if ctu == 128:
+        return 1
+    return (128 // ctu) ** 2 - 1
+
+
 # ----------------------------------------------------------------------------
 # Beat and word decoding
 # ----------------------------------------------------------------------------
@@ -195,8 +204,9 @@ class State:
             if word.x <= unit_x < x_end and word.y <= unit_y < y_end:
                 self.region_bits |= 1 << region
 
-        # history table
-        if word.ibc:
+        # History table. ITU-T H.266 (Versatile video coding), section 8.6.2.1,
+        # updates it only for CUs larger than 16 samples, so a 4 x 4 stays out.
+        if word.ibc and word.width * word.height > 16:
             if word.vector in self.history:
                 self.history.remove(word.vector)
             if len(self.history) == HISTORY_SIZE:
@@ -225,7 +235,6 @@ class State:
 def failed_rules(header, vector, state, block_generation, registers):
     ctu = ctu_size(registers.ctu)
     log_ctu = ctu.bit_length() - 1
-    reach = (1 << 15) // (ctu * ctu)
     x0, y0 = header.x, header.y
     width, height = header.width, header.height
     xr = x0 + vector[0]
@@ -236,7 +245,7 @@ def failed_rules(header, vector, state, block_generation, registers):
         failed.append("V1")
     if not (yr >> log_ctu == y0 >> log_ctu and (yr + height - 1) >> log_ctu == y0 >> log_ctu):
         failed.append("V2")
-    if not (xr >> log_ctu >= (x0 >> log_ctu) - (reach - 1)):
+    if not (xr >> log_ctu >= (x0 >> log_ctu) - left_ctus(ctu)):
         failed.append("V3")
     if not ((xr + width - 1) >> log_ctu <= x0 >> log_ctu):
         failed.append("V4")
@@ -259,7 +268,8 @@ def failed_rules(header, vector, state, block_generation, registers):
 # ----------------------------------------------------------------------------
 
 # Merge list after ITU-T H.266 (Versatile video coding), section 8.6.2: the
-# spatial candidates A1 and B1, then the history newest first, then zero.
+# spatial candidates A1 and B1, then the history newest first, then zero. Only
+# the newest history entry is compared with A1 and B1 (section 8.6.2.4).
 def merge_list(header, history):
     merge = []
     spatial = []
@@ -274,7 +284,7 @@ def merge_list(header, history):
         if len(merge) >= MERGE_SIZE:
             break
         candidate = history[count - i]
-        if i <= 2 and candidate in spatial:
+        if i == 1 and candidate in spatial:
             continue
         merge.append(candidate)
     while len(merge) < MERGE_SIZE:
@@ -283,11 +293,9 @@ def merge_list(header, history):
 
 
 # Rounding to the 4-pel AMVR grid, ITU-T H.266 (Versatile video coding),
-# section 8.5.2.14: halves round away from zero.
+# section 8.5.2.14: halves round toward zero.
 def round_component(a):
-    if a >= 0:
-        return ((a + 2) >> 2) << 2
-    return -(((-a + 2) >> 2) << 2)
+    return ((a + 2 - (1 if a >= 0 else 0)) >> 2) << 2
 
 
 def round_vector(vector):
@@ -519,12 +527,13 @@ def epochs(words, offset):
     return numbers
 
 
-# The CTU size that tiles a word is latched by the first word of each picture
-# (a row start at y = 0), from the registers of the block that sees it, so the
-# words after the last block of a picture keep the old size. The hardware may
-# write those words after the new size takes effect, which ctu_latch="epoch"
-# models. Cases are generated so that both give the same beats.
-def run(ingress_beats, feedback_words, dropped=(), ctu_latch="picture"):
+# The CTU size that tiles a word is latched by the first word of its picture
+# (a row start at y = 0) and holds up to the next picture's first word, even
+# where the next picture's register writes take effect first. The latch takes
+# the registers of the block that sees that first word, which are the ones in
+# force when it is received, because the testbench sends a picture's first word
+# only after the responses to the writes ahead of that block.
+def run(ingress_beats, feedback_words, dropped=()):
     dropped = set(dropped)
     words = [Feedback(word) for number, word in enumerate(feedback_words) if number not in dropped]
     items = parse_ingress(ingress_beats)
@@ -556,7 +565,7 @@ def run(ingress_beats, feedback_words, dropped=(), ctu_latch="picture"):
         block_number += 1
         while applied < len(words) and word_epochs[applied] <= block_number:
             word = words[applied]
-            if ctu_latch == "epoch" or (word.row_start and word.y == 0):
+            if word.row_start and word.y == 0:
                 state.ctu = ctu_size(registers.ctu)
             state.apply(word)
             applied += 1

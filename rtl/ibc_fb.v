@@ -37,7 +37,7 @@ module ibc_fb (
   input              group_first,
   output     [1:0]   ctx_generation,
   output     [3:0]   ctx_entered,
-  output     [3:0]   ctx_epoch,
+  output     [4:0]   ctx_epoch,
   output     [7:0]   ctx_tag,
 
   // Map write port of all copies
@@ -51,17 +51,15 @@ module ibc_fb (
   output     [19:0]  tile_read_state,
 
   // Bypass entries
-  output reg [7:0]   bypass_valid,
-  output     [87:0]  bypass_x_first,
-  output     [87:0]  bypass_x_last,
-  output     [87:0]  bypass_y_first,
-  output     [87:0]  bypass_y_last,
-  output     [15:0]  bypass_generation,
-  output     [31:0]  bypass_epoch,
+  output reg [15:0]  bypass_visible,
+  output     [175:0] bypass_x_first,
+  output     [79:0]  bypass_x_last,
+  output     [79:0]  bypass_y_first,
+  output     [79:0]  bypass_y_last,
 
   // Last map read of a block
   input              read_done,
-  input      [3:0]   read_done_epoch
+  input      [4:0]   read_done_epoch
 );
 
   genvar i;
@@ -79,10 +77,11 @@ module ibc_fb (
   localparam IBC_BIT     = 56;
   localparam ROW_BIT     = 57;
   localparam RELEASE_BIT = 58;
-  localparam WORD_BITS   = 59;
+  localparam CTU_LSB     = 59;
+  localparam WORD_BITS   = 61;
 
   reg                  port_valid;
-  reg [WORD_BITS-1:0]  port_word;
+  reg [CTU_LSB-1:0]    port_word;
 
   // No logic ahead of the port flops, because the input budget leaves little
   always @(posedge clk) begin
@@ -95,6 +94,22 @@ module ibc_fb (
 
   always @(posedge clk) begin
     port_word <= {fb_data[62:60], fb_data[59:32], fb_data[31:29], fb_data[28:26], fb_data[25:15], fb_data[12:2]};
+  end
+
+  // CTU size of the word's picture, taken at the picture's first word
+  reg                  picture_seen;
+  reg  [1:0]           picture_ctu;
+  wire                 port_picture = port_word[ROW_BIT] && (port_word[X_LSB +: 11] == 11'd0) && (port_word[Y_LSB +: 11] == 11'd0);
+  wire [1:0]           port_ctu     = (port_picture || !picture_seen) ? config_ctu : picture_ctu;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      picture_seen <= 1'b0;
+      picture_ctu  <= 2'd0;
+    end else if (port_valid && port_picture) begin
+      picture_seen <= 1'b1;
+      picture_ctu  <= config_ctu;
+    end
   end
 
   reg  [3:0]            queue_write_ptr;
@@ -120,7 +135,7 @@ module ibc_fb (
       );
 
       always @(posedge entry_clk) begin
-        entry_word <= port_word;
+        entry_word <= {port_ctu, port_word};
       end
 
       assign queue_flat[i*WORD_BITS +: WORD_BITS] = entry_word;
@@ -165,23 +180,24 @@ module ibc_fb (
   wire        head_ibc     = head_word[IBC_BIT];
   wire        head_row     = head_word[ROW_BIT];
   wire        head_release = head_word[RELEASE_BIT];
+  wire [1:0]  head_ctu     = head_word[CTU_LSB +: 2];
 
   // ==========================================================================
   // Epochs and pop
   // ==========================================================================
 
-  reg  [3:0] next_block;
-  reg  [3:0] release_count;
-  reg  [3:0] bypass_count;
-  reg  [3:0] done_epoch;
+  reg  [4:0] next_block;
+  reg  [4:0] release_count;
+  reg  [4:0] bypass_count;
+  reg  [4:0] done_epoch;
 
   // The head word belongs to epoch release_count + 1 + F. It may leave once
   // the block before that epoch has issued, at the latest in this cycle.
-  wire [3:0] head_epoch      = release_count + {3'd0, first_header_flag} + 4'd1;
-  wire [3:0] next_block_plus = next_block + 4'd1;
+  wire [4:0] head_epoch      = release_count + {4'd0, first_header_flag} + 5'd1;
+  wire [4:0] next_block_plus = next_block + 5'd1;
   wire       epoch_open      = (next_block == head_epoch) || (issue_valid && (next_block_plus == head_epoch));
 
-  assign queue_pop = (queue_count != 5'd0) && first_header_known && (bypass_count != 4'd8) && epoch_open && !row_hold;
+  assign queue_pop = (queue_count != 5'd0) && first_header_known && (bypass_count != 5'd16) && epoch_open && !row_hold;
 
   // The scheduler counts this pulse in a register, so the word has taken
   // effect before any block can issue on it
@@ -189,15 +205,15 @@ module ibc_fb (
 
   always @(posedge clk) begin
     if (rst) begin
-      next_block    <= 4'd1;
-      release_count <= 4'd0;
-      done_epoch    <= 4'd0;
+      next_block    <= 5'd1;
+      release_count <= 5'd0;
+      done_epoch    <= 5'd0;
     end else begin
       if (issue_valid) begin
         next_block <= next_block_plus;
       end
       if (queue_pop && head_release) begin
-        release_count <= release_count + 4'd1;
+        release_count <= release_count + 5'd1;
       end
       if (read_done) begin
         done_epoch <= read_done_epoch;
@@ -272,11 +288,14 @@ module ibc_fb (
     history_new_size = history_remove ? history_base : history_base + 3'd1;
   end
 
+  // A 4 x 4 CU does not enter the table, even when it is IBC-coded
+  wire        head_history = head_ibc && ((head_w_log != 3'd0) || (head_h_log != 3'd0));
+
   always @(posedge clk) begin
     if (rst) begin
       history_size <= 3'd0;
     end else if (queue_pop) begin
-      if (head_ibc) begin
+      if (head_history) begin
         history_size <= history_new_size;
       end else begin
         history_size <= history_base;
@@ -288,7 +307,7 @@ module ibc_fb (
     for (i = 0; i < 5; i = i + 1) begin : g_history
       if (i < 4) begin : g_shift
         always @(posedge clk) begin
-          if (queue_pop && head_ibc) begin
+          if (queue_pop && head_history) begin
             if (history_new_size == i + 1) begin
               history_entry[i] <= head_bv;
             end else if (history_shift[i]) begin
@@ -298,7 +317,7 @@ module ibc_fb (
         end
       end else begin : g_newest
         always @(posedge clk) begin
-          if (queue_pop && head_ibc && (history_new_size == i + 1)) begin
+          if (queue_pop && head_history && (history_new_size == i + 1)) begin
             history_entry[i] <= head_bv;
           end
         end
@@ -327,7 +346,7 @@ module ibc_fb (
   wire       issue_region_hit = (region_tag == {issue_generation, issue_x0[12:7]});
   wire [3:0] issue_entered    = (issue_region_hit ? region_bits : 4'd0) | issue_own;
 
-  reg  [17:0] ctx_entry [0:3];
+  reg  [18:0] ctx_entry [0:3];
   reg  [1:0]  ctx_write_ptr;
   reg  [1:0]  ctx_read_ptr;
   wire        ctx_pop = group_valid && group_first;
@@ -354,17 +373,19 @@ module ibc_fb (
 
   assign ctx_generation = ctx_entry[ctx_read_ptr][1:0];
   assign ctx_entered    = ctx_entry[ctx_read_ptr][5:2];
-  assign ctx_epoch      = ctx_entry[ctx_read_ptr][9:6];
-  assign ctx_tag        = ctx_entry[ctx_read_ptr][17:10];
+  assign ctx_epoch      = ctx_entry[ctx_read_ptr][10:6];
+  assign ctx_tag        = ctx_entry[ctx_read_ptr][18:11];
 
   // ==========================================================================
   // Bypass entries
   // ==========================================================================
 
-  reg  [2:0]  bypass_insert_ptr;
-  reg  [2:0]  bypass_free_ptr;
+  reg  [3:0]  bypass_insert_ptr;
+  reg  [3:0]  bypass_free_ptr;
   wire        bypass_free;
 
+  // A CU lies inside one aligned 128 x 128 square, so its last unit
+  // differs from its first in the five low bits alone
   wire [10:0] head_width_units  = (11'd1 << head_w_log) - 11'd1;
   wire [10:0] head_height_units = (11'd1 << head_h_log) - 11'd1;
   wire [10:0] head_x_last       = head_x_unit + head_width_units;
@@ -372,18 +393,23 @@ module ibc_fb (
 
   // Picture start, the row start at (0, 0)
   wire        head_picture = head_row && (head_x_unit == 11'd0) && (head_y_unit == 11'd0);
-  wire [7:0]  bypass_picture;
+  reg  [15:0] bypass_valid;
+  wire [31:0] bypass_generation;
+  wire [79:0] bypass_epoch;
+  wire [15:0] bypass_picture;
+  wire [31:0] bypass_ctu;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_bypass
+    for (i = 0; i < 16; i = i + 1) begin : g_bypass
       wire        entry_clk;
       reg  [10:0] entry_x_first;
-      reg  [10:0] entry_x_last;
-      reg  [10:0] entry_y_first;
-      reg  [10:0] entry_y_last;
+      reg  [4:0]  entry_x_last;
+      reg  [4:0]  entry_y_first;
+      reg  [4:0]  entry_y_last;
       reg  [1:0]  entry_generation;
-      reg  [3:0]  entry_epoch;
+      reg  [4:0]  entry_epoch;
       reg         entry_picture;
+      reg  [1:0]  entry_ctu;
 
       ibc_clock_gate u_gate (
         .clk         (clk),
@@ -394,21 +420,23 @@ module ibc_fb (
 
       always @(posedge entry_clk) begin
         entry_x_first    <= head_x_unit;
-        entry_x_last     <= head_x_last;
-        entry_y_first    <= head_y_unit;
-        entry_y_last     <= head_y_last;
+        entry_x_last     <= head_x_last[4:0];
+        entry_y_first    <= head_y_unit[4:0];
+        entry_y_last     <= head_y_last[4:0];
         entry_generation <= head_generation;
         entry_epoch      <= head_epoch;
         entry_picture    <= head_picture;
+        entry_ctu        <= head_ctu;
       end
 
       assign bypass_x_first[i*11 +: 11]  = entry_x_first;
-      assign bypass_x_last[i*11 +: 11]   = entry_x_last;
-      assign bypass_y_first[i*11 +: 11]  = entry_y_first;
-      assign bypass_y_last[i*11 +: 11]   = entry_y_last;
+      assign bypass_x_last[i*5 +: 5]     = entry_x_last;
+      assign bypass_y_first[i*5 +: 5]    = entry_y_first;
+      assign bypass_y_last[i*5 +: 5]     = entry_y_last;
       assign bypass_generation[i*2 +: 2] = entry_generation;
-      assign bypass_epoch[i*4 +: 4]      = entry_epoch;
+      assign bypass_epoch[i*5 +: 5]      = entry_epoch;
       assign bypass_picture[i]           = entry_picture;
+      assign bypass_ctu[i*2 +: 2]        = entry_ctu;
     end
   endgenerate
 
@@ -416,12 +444,12 @@ module ibc_fb (
     integer t;
 
     if (rst) begin
-      bypass_valid      <= 8'd0;
-      bypass_insert_ptr <= 3'd0;
-      bypass_free_ptr   <= 3'd0;
-      bypass_count      <= 4'd0;
+      bypass_valid      <= 16'd0;
+      bypass_insert_ptr <= 4'd0;
+      bypass_free_ptr   <= 4'd0;
+      bypass_count      <= 5'd0;
     end else begin
-      for (t = 0; t < 8; t = t + 1) begin
+      for (t = 0; t < 16; t = t + 1) begin
         if (queue_pop && (bypass_insert_ptr == t)) begin
           bypass_valid[t] <= 1'b1;
         end else if (bypass_free && (bypass_free_ptr == t)) begin
@@ -429,33 +457,33 @@ module ibc_fb (
         end
       end
       if (queue_pop) begin
-        bypass_insert_ptr <= bypass_insert_ptr + 3'd1;
+        bypass_insert_ptr <= bypass_insert_ptr + 4'd1;
       end
       if (bypass_free) begin
-        bypass_free_ptr <= bypass_free_ptr + 3'd1;
+        bypass_free_ptr <= bypass_free_ptr + 4'd1;
       end
-      bypass_count <= bypass_count + {3'd0, queue_pop} - {3'd0, bypass_free};
+      bypass_count <= bypass_count + {4'd0, queue_pop} - {4'd0, bypass_free};
     end
   end
 
   // Age of the bypass against the block that may issue next cycle
-  wire [3:0] age_block = issue_valid ? next_block_plus : next_block;
-  reg  [7:0] bypass_aged;
+  wire [4:0] age_block = issue_valid ? next_block_plus : next_block;
+  reg  [15:0] bypass_aged;
 
-  // A block issues only while no entry is seven or more epochs older than it:
-  // the age is taken against the block after it. The write engine starts an
-  // entry of epoch e only while the last block to make its last map read is
-  // at most e + 6, so an unwritten entry of epoch e now holds block e + 7,
-  // and that block's last map read can no longer close the engine's window
-  // on the entry (DR-33). An entry is never later than the block, so the
-  // compare holds for every age that can occur.
-  wire [3:0] age_limit = age_block + 4'd1;
+  // A block issues only while no entry is fifteen or more epochs older than
+  // it: the age is taken against the block after it. The write engine starts
+  // an entry of epoch e only while the last block to make its last map read
+  // is at most e + 14, so an unwritten entry of epoch e now holds block
+  // e + 15, and that block's last map read can no longer close the engine's
+  // window on the entry (DR-33). An entry is never later than the block, so
+  // the compare holds for every age that can occur.
+  wire [4:0] age_limit = age_block + 5'd1;
 
   always @* begin : age_check
     integer t;
 
-    for (t = 0; t < 8; t = t + 1) begin
-      bypass_aged[t] = bypass_valid[t] && ((age_limit - bypass_epoch[t*4 +: 4]) >= 4'd8);
+    for (t = 0; t < 16; t = t + 1) begin
+      bypass_aged[t] = bypass_valid[t] && ((age_limit - bypass_epoch[t*5 +: 5]) >= 5'd16);
     end
   end
 
@@ -463,7 +491,33 @@ module ibc_fb (
     if (rst) begin
       bypass_age_ok <= 1'b1;
     end else begin
-      bypass_age_ok <= (bypass_aged == 8'd0);
+      bypass_age_ok <= (bypass_aged == 16'd0);
+    end
+  end
+
+  // Entries that the block in the lanes' stage E+3 may see: its generation,
+  // and an epoch no later than its own. The lanes read the block context in
+  // the same way.
+  reg  [6:0]  visible_hold;
+  reg  [6:0]  visible_stage;
+  wire [6:0]  visible_block = group_first ? {ctx_epoch, ctx_generation} : visible_hold;
+
+  always @(posedge clk) begin
+    if (group_valid && group_first) begin
+      visible_hold <= visible_block;
+    end
+    if (group_valid) begin
+      visible_stage <= visible_block;
+    end
+  end
+
+  always @* begin : visible_check
+    integer t;
+
+    for (t = 0; t < 16; t = t + 1) begin
+      bypass_visible[t] = bypass_valid[t]
+                       && (bypass_generation[t*2 +: 2] == visible_stage[1:0])
+                       && ((visible_stage[6:2] - bypass_epoch[t*5 +: 5]) < 5'd16);
     end
   end
 
@@ -471,52 +525,55 @@ module ibc_fb (
   // Write engine, tile pick
   // ==========================================================================
 
-  reg  [7:0]  pick_sel;
+  reg  [15:0] pick_sel;
   reg  [15:0] pick_done;
 
   // Entry being written, one-hot select
   reg         pick_valid;
   reg  [10:0] pick_x_first;
-  reg  [10:0] pick_x_last;
-  reg  [10:0] pick_y_first;
-  reg  [10:0] pick_y_last;
+  reg  [4:0]  pick_x_last;
+  reg  [4:0]  pick_y_first;
+  reg  [4:0]  pick_y_last;
   reg  [1:0]  pick_generation;
-  reg  [3:0]  pick_epoch;
+  reg  [4:0]  pick_epoch;
   reg         pick_picture;
+  reg  [1:0]  pick_ctu;
 
   always @* begin : pick_select
     integer t;
 
     pick_valid      = 1'b0;
     pick_x_first    = 11'd0;
-    pick_x_last     = 11'd0;
-    pick_y_first    = 11'd0;
-    pick_y_last     = 11'd0;
+    pick_x_last     = 5'd0;
+    pick_y_first    = 5'd0;
+    pick_y_last     = 5'd0;
     pick_generation = 2'd0;
-    pick_epoch      = 4'd0;
+    pick_epoch      = 5'd0;
     pick_picture    = 1'b0;
-    for (t = 0; t < 8; t = t + 1) begin
+    pick_ctu        = 2'd0;
+    for (t = 0; t < 16; t = t + 1) begin
       pick_valid      = pick_valid | (pick_sel[t] & bypass_valid[t]);
       pick_x_first    = pick_x_first | ({11{pick_sel[t]}} & bypass_x_first[t*11 +: 11]);
-      pick_x_last     = pick_x_last | ({11{pick_sel[t]}} & bypass_x_last[t*11 +: 11]);
-      pick_y_first    = pick_y_first | ({11{pick_sel[t]}} & bypass_y_first[t*11 +: 11]);
-      pick_y_last     = pick_y_last | ({11{pick_sel[t]}} & bypass_y_last[t*11 +: 11]);
+      pick_x_last     = pick_x_last | ({5{pick_sel[t]}} & bypass_x_last[t*5 +: 5]);
+      pick_y_first    = pick_y_first | ({5{pick_sel[t]}} & bypass_y_first[t*5 +: 5]);
+      pick_y_last     = pick_y_last | ({5{pick_sel[t]}} & bypass_y_last[t*5 +: 5]);
       pick_generation = pick_generation | ({2{pick_sel[t]}} & bypass_generation[t*2 +: 2]);
-      pick_epoch      = pick_epoch | ({4{pick_sel[t]}} & bypass_epoch[t*4 +: 4]);
+      pick_epoch      = pick_epoch | ({5{pick_sel[t]}} & bypass_epoch[t*5 +: 5]);
       pick_picture    = pick_picture | (pick_sel[t] & bypass_picture[t]);
+      pick_ctu        = pick_ctu | ({2{pick_sel[t]}} & bypass_ctu[t*2 +: 2]);
     end
   end
 
   // Epoch k waits for the last map read of block k - 1
-  wire [3:0]  pick_lag  = done_epoch + 4'd1 - pick_epoch;
-  wire        pick_go   = pick_valid && (pick_lag < 4'd8);
+  wire [4:0]  pick_lag  = done_epoch + 5'd1 - pick_epoch;
+  wire        pick_go   = pick_valid && (pick_lag < 5'd16);
 
-  // Tile rows of the map window follow the CTU size
+  // Tile rows of the map window follow the CTU size of the word's picture
   reg  [1:0]  pick_row_first;
   reg  [1:0]  pick_row_last;
 
   always @* begin
-    case (config_ctu)
+    case (pick_ctu)
       2'd0: begin
         pick_row_first = 2'd0;
         pick_row_last  = 2'd0;
@@ -608,11 +665,11 @@ module ibc_fb (
 
   always @(posedge clk) begin
     if (rst) begin
-      pick_sel  <= 8'd1;
+      pick_sel  <= 16'd1;
       pick_done <= 16'd0;
     end else if (pick_go) begin
       if (pick_last) begin
-        pick_sel  <= {pick_sel[6:0], pick_sel[7]};
+        pick_sel  <= {pick_sel[14:0], pick_sel[15]};
         pick_done <= 16'd0;
       end else begin
         pick_done <= pick_done | pick_onehot;

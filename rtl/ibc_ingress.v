@@ -13,7 +13,6 @@ module ibc_ingress (
   output         in_ready,
 
   output         ring_write_valid,
-  output         ring_write_last,
   output [255:0] ring_write_data,
   input          ring_write_ready,
   output         block_written,
@@ -116,6 +115,7 @@ module ibc_ingress (
   wire         is_bad;
   wire         write_done;
   wire         header_done;
+  wire         ring_write_last;
 
   assign kind = main_data[3:0];
   assign is_candidate = candidates_left != 7'd0;

@@ -27,7 +27,7 @@ module ibc_lane (
   // Block context
   input      [1:0]   ctx_generation,
   input      [3:0]   ctx_entered,
-  input      [3:0]   ctx_epoch,
+  input      [4:0]   ctx_epoch,
   input      [7:0]   ctx_tag,
 
   // Map write port
@@ -41,17 +41,15 @@ module ibc_lane (
   input      [4:0]   tile_read_state,
 
   // Bypass entries
-  input      [7:0]   bypass_valid,
-  input      [87:0]  bypass_x_first,
-  input      [87:0]  bypass_x_last,
-  input      [87:0]  bypass_y_first,
-  input      [87:0]  bypass_y_last,
-  input      [15:0]  bypass_generation,
-  input      [31:0]  bypass_epoch,
+  input      [15:0]  bypass_visible,
+  input      [175:0] bypass_x_first,
+  input      [79:0]  bypass_x_last,
+  input      [79:0]  bypass_y_first,
+  input      [79:0]  bypass_y_last,
 
   // Last map read of a block
   output             read_done,
-  output     [3:0]   read_done_epoch,
+  output     [4:0]   read_done_epoch,
 
   // Validity result
   output             valid_group_valid,
@@ -130,13 +128,11 @@ module ibc_lane (
     .map_read_addr     (map_read_addr),
     .map_read_data     (map_read_data),
     .tile_read_state   (tile_read_state),
-    .bypass_valid      (bypass_valid),
+    .bypass_visible    (bypass_visible),
     .bypass_x_first    (bypass_x_first),
     .bypass_x_last     (bypass_x_last),
     .bypass_y_first    (bypass_y_first),
     .bypass_y_last     (bypass_y_last),
-    .bypass_generation (bypass_generation),
-    .bypass_epoch      (bypass_epoch),
     .read_done         (read_done),
     .read_done_epoch   (read_done_epoch),
     .valid_group_valid (valid_group_valid),

@@ -99,17 +99,15 @@ module ibc_pred (
   wire       above_used = s1_above_avail && !(s1_left_avail && (s1_above == s1_left));
   reg  [4:0] recent_used;
 
-  // The two newest history entries are pruned against the spatial ones
+  // Only the newest history entry is pruned against the spatial ones
   always @* begin : recent_flags
     integer t;
 
     for (t = 0; t < 5; t = t + 1) begin
       recent_used[t] = (t < s1_count);
     end
-    for (t = 0; t < 2; t = t + 1) begin
-      if ((left_used && (s1_recent[t] == s1_left)) || (above_used && (s1_recent[t] == s1_above))) begin
-        recent_used[t] = 1'b0;
-      end
+    if ((left_used && (s1_recent[0] == s1_left)) || (above_used && (s1_recent[0] == s1_above))) begin
+      recent_used[0] = 1'b0;
     end
   end
 
@@ -172,8 +170,8 @@ module ibc_pred (
     end
   end
 
-  // AMVP predictors rounded to the 4-pel grid. Halves round away from zero,
-  // so a negative value adds 1 instead of 2 before the floor.
+  // AMVP predictors rounded to the 4-pel grid. Halves round toward zero, so a
+  // non-negative value adds 1 and a negative one adds 2 before the floor.
   reg  [59:0]  merge_round;
 
   always @* begin : predictor_round
@@ -183,7 +181,7 @@ module ibc_pred (
 
     for (t = 0; t < 4; t = t + 1) begin
       component = merge_list[(t/2)*28 + (t%2)*14 +: 14];
-      biased    = {component[13], component} + (component[13] ? 15'd1 : 15'd2);
+      biased    = {component[13], component} + (component[13] ? 15'd2 : 15'd1);
       merge_round[t*15 +: 15] = {biased[14:2], 2'b00};
     end
   end

@@ -45,7 +45,6 @@ module ibc_rate (
 
   // Ingress to ring and header queue
   wire         ring_write_valid;
-  wire         ring_write_last;
   wire [255:0] ring_write_data;
   wire         ring_write_ready;
   wire         block_written;
@@ -56,7 +55,6 @@ module ibc_rate (
 
   // Scheduler
   wire         ring_read;
-  wire         ring_read_last;
   wire         first_header_known;
   wire         first_header_flag;
   wire         release_pulse;
@@ -104,7 +102,7 @@ module ibc_rate (
   wire [2:0]   history_count;
   wire [1:0]   ctx_generation;
   wire [3:0]   ctx_entered;
-  wire [3:0]   ctx_epoch;
+  wire [4:0]   ctx_epoch;
   wire [7:0]   ctx_tag;
   wire         map_write_enable;
   wire [6:0]   map_write_addr;
@@ -112,15 +110,13 @@ module ibc_rate (
   wire [63:0]  map_write_mask;
   wire [27:0]  tile_read_addr;
   wire [19:0]  tile_read_state;
-  wire [7:0]   bypass_valid;
-  wire [87:0]  bypass_x_first;
-  wire [87:0]  bypass_x_last;
-  wire [87:0]  bypass_y_first;
-  wire [87:0]  bypass_y_last;
-  wire [15:0]  bypass_generation;
-  wire [31:0]  bypass_epoch;
+  wire [15:0]  bypass_visible;
+  wire [175:0] bypass_x_first;
+  wire [79:0]  bypass_x_last;
+  wire [79:0]  bypass_y_first;
+  wire [79:0]  bypass_y_last;
   wire         read_done;
-  wire [3:0]   read_done_epoch;
+  wire [4:0]   read_done_epoch;
 
   // Predictor context
   wire         pred_ctx_valid;
@@ -185,7 +181,6 @@ module ibc_rate (
     .in_data          (in_data),
     .in_ready         (in_ready),
     .ring_write_valid (ring_write_valid),
-    .ring_write_last  (ring_write_last),
     .ring_write_data  (ring_write_data),
     .ring_write_ready (ring_write_ready),
     .block_written    (block_written),
@@ -200,11 +195,9 @@ module ibc_rate (
     .rst         (core_reset),
     .scan_en     (scan_en),
     .write_valid (ring_write_valid),
-    .write_last  (ring_write_last),
     .write_data  (ring_write_data),
     .write_ready (ring_write_ready),
     .read_valid  (ring_read),
-    .read_last   (ring_read_last),
     .group_slots (group_slots)
   );
 
@@ -233,7 +226,6 @@ module ibc_rate (
     .issue_lambda       (issue_lambda),
     .issue_tag          (issue_tag),
     .ring_read          (ring_read),
-    .ring_read_last     (ring_read_last),
     .group_valid        (group_valid),
     .group_first        (group_first),
     .group_last         (group_last),
@@ -309,13 +301,11 @@ module ibc_rate (
     .map_write_mask      (map_write_mask),
     .tile_read_addr      (tile_read_addr),
     .tile_read_state     (tile_read_state),
-    .bypass_valid        (bypass_valid),
+    .bypass_visible      (bypass_visible),
     .bypass_x_first      (bypass_x_first),
     .bypass_x_last       (bypass_x_last),
     .bypass_y_first      (bypass_y_first),
     .bypass_y_last       (bypass_y_last),
-    .bypass_generation   (bypass_generation),
-    .bypass_epoch        (bypass_epoch),
     .read_done           (read_done),
     .read_done_epoch     (read_done_epoch)
   );
@@ -373,13 +363,11 @@ module ibc_rate (
     .map_write_mask       (map_write_mask),
     .tile_read_addr       (tile_read_addr[6:0]),
     .tile_read_state      (tile_read_state[4:0]),
-    .bypass_valid         (bypass_valid),
+    .bypass_visible       (bypass_visible),
     .bypass_x_first       (bypass_x_first),
     .bypass_x_last        (bypass_x_last),
     .bypass_y_first       (bypass_y_first),
     .bypass_y_last        (bypass_y_last),
-    .bypass_generation    (bypass_generation),
-    .bypass_epoch         (bypass_epoch),
     .read_done            (read_done),
     .read_done_epoch      (read_done_epoch),
     .valid_group_valid    (valid_group_valid),
@@ -439,13 +427,11 @@ module ibc_rate (
     .map_write_mask       (map_write_mask),
     .tile_read_addr       (tile_read_addr[13:7]),
     .tile_read_state      (tile_read_state[9:5]),
-    .bypass_valid         (bypass_valid),
+    .bypass_visible       (bypass_visible),
     .bypass_x_first       (bypass_x_first),
     .bypass_x_last        (bypass_x_last),
     .bypass_y_first       (bypass_y_first),
     .bypass_y_last        (bypass_y_last),
-    .bypass_generation    (bypass_generation),
-    .bypass_epoch         (bypass_epoch),
     .read_done            (),
     .read_done_epoch      (),
     .valid_group_valid    (),
@@ -505,13 +491,11 @@ module ibc_rate (
     .map_write_mask       (map_write_mask),
     .tile_read_addr       (tile_read_addr[20:14]),
     .tile_read_state      (tile_read_state[14:10]),
-    .bypass_valid         (bypass_valid),
+    .bypass_visible       (bypass_visible),
     .bypass_x_first       (bypass_x_first),
     .bypass_x_last        (bypass_x_last),
     .bypass_y_first       (bypass_y_first),
     .bypass_y_last        (bypass_y_last),
-    .bypass_generation    (bypass_generation),
-    .bypass_epoch         (bypass_epoch),
     .read_done            (),
     .read_done_epoch      (),
     .valid_group_valid    (),
@@ -571,13 +555,11 @@ module ibc_rate (
     .map_write_mask       (map_write_mask),
     .tile_read_addr       (tile_read_addr[27:21]),
     .tile_read_state      (tile_read_state[19:15]),
-    .bypass_valid         (bypass_valid),
+    .bypass_visible       (bypass_visible),
     .bypass_x_first       (bypass_x_first),
     .bypass_x_last        (bypass_x_last),
     .bypass_y_first       (bypass_y_first),
     .bypass_y_last        (bypass_y_last),
-    .bypass_generation    (bypass_generation),
-    .bypass_epoch         (bypass_epoch),
     .read_done            (),
     .read_done_epoch      (),
     .valid_group_valid    (),

@@ -31,7 +31,6 @@ module ibc_sched (
   output reg [7:0]   issue_tag,
 
   output             ring_read,
-  output             ring_read_last,
 
   output reg         group_valid,
   output reg         group_first,
@@ -389,7 +388,6 @@ module ibc_sched (
   end
 
   assign ring_read = read_active;
-  assign ring_read_last = read_at_last;
 
   // Stage E+1
   reg          frame_valid;

@@ -27,7 +27,7 @@ module ibc_valid (
   // Block context, valid with the first group
   input      [1:0]   ctx_generation,
   input      [3:0]   ctx_entered,
-  input      [3:0]   ctx_epoch,
+  input      [4:0]   ctx_epoch,
   input      [7:0]   ctx_tag,
 
   // Map copy read port
@@ -39,17 +39,15 @@ module ibc_valid (
   input      [4:0]   tile_read_state,
 
   // Bypass entries
-  input      [7:0]   bypass_valid,
-  input      [87:0]  bypass_x_first,
-  input      [87:0]  bypass_x_last,
-  input      [87:0]  bypass_y_first,
-  input      [87:0]  bypass_y_last,
-  input      [15:0]  bypass_generation,
-  input      [31:0]  bypass_epoch,
+  input      [15:0]  bypass_visible,
+  input      [175:0] bypass_x_first,
+  input      [79:0]  bypass_x_last,
+  input      [79:0]  bypass_y_first,
+  input      [79:0]  bypass_y_last,
 
   // Last map read of a block
   output reg         read_done,
-  output reg [3:0]   read_done_epoch,
+  output reg [4:0]   read_done_epoch,
 
   // Result, stage E+5
   output reg         valid_group_valid,
@@ -66,8 +64,8 @@ module ibc_valid (
   // Stage E+2: reference corners and tile address
   // ==========================================================================
 
-  reg  [17:0] block_hold;
-  wire [17:0] block_ctx = group_first ? {ctx_tag, ctx_epoch, ctx_entered, ctx_generation} : block_hold;
+  reg  [18:0] block_hold;
+  wire [18:0] block_ctx = group_first ? {ctx_tag, ctx_epoch, ctx_entered, ctx_generation} : block_hold;
 
   always @(posedge clk) begin
     if (group_valid && group_first) begin
@@ -110,7 +108,7 @@ module ibc_valid (
   reg  [15:0] s3_ref_y_end;
   reg  [12:0] s3_x0;
   reg  [12:0] s3_y0;
-  reg  [17:0] s3_block;
+  reg  [18:0] s3_block;
   reg         s3_candidate;
   reg  [43:0] s3_slot;
 
@@ -154,11 +152,11 @@ module ibc_valid (
   always @(posedge clk) begin
     if (rst) begin
       read_done       <= 1'b0;
-      read_done_epoch <= 4'd0;
+      read_done_epoch <= 5'd0;
     end else begin
       read_done <= group_valid && group_last;
       if (group_valid && group_last) begin
-        read_done_epoch <= block_ctx[9:6];
+        read_done_epoch <= block_ctx[10:6];
       end
     end
   end
@@ -172,7 +170,6 @@ module ibc_valid (
 
   wire [1:0]  s3_generation = s3_block[1:0];
   wire [3:0]  s3_entered    = s3_block[5:2];
-  wire [3:0]  s3_epoch      = s3_block[9:6];
 
   // Rules V2 to V6 are evaluated as if V1 held, which their AND makes safe
   wire [12:0] xr  = s3_ref_x[12:0];
@@ -197,14 +194,14 @@ module ibc_valid (
         ref_ctu  = xr[12:5];
         end_ctu  = xe[12:5];
         cur_ctu  = s3_x0[12:5];
-        reach    = 9'd31;
+        reach    = 9'd15;
       end
       2'd1: begin
         ctu_mask = 13'h1fc0;
         ref_ctu  = {1'b0, xr[12:6]};
         end_ctu  = {1'b0, xe[12:6]};
         cur_ctu  = {1'b0, s3_x0[12:6]};
-        reach    = 9'd7;
+        reach    = 9'd3;
       end
       default: begin
         ctu_mask = 13'h1f80;
@@ -231,20 +228,22 @@ module ibc_valid (
 
   wire rules = rule_picture && rule_row && rule_left && rule_right && rule_entered;
 
-  // Bypass entries that cover the bottom-right unit
+  // Entries visible to the block that cover the bottom-right unit. An
+  // entry's CU lies inside one aligned 128 x 128 square, which the high
+  // bits of x compare. A visible entry lies in the block's CTU row, and
+  // rule V2 holds the unit to that row, so y needs its low bits alone.
   wire [10:0] unit_x = xe[12:2];
   wire [10:0] unit_y = ye[12:2];
-  reg  [7:0]  bypass_match;
+  reg  [15:0] bypass_match;
 
   always @* begin : bypass_compare
     integer t;
 
-    for (t = 0; t < 8; t = t + 1) begin
-      bypass_match[t] = bypass_valid[t]
-                     && (unit_x >= bypass_x_first[t*11 +: 11]) && (unit_x <= bypass_x_last[t*11 +: 11])
-                     && (unit_y >= bypass_y_first[t*11 +: 11]) && (unit_y <= bypass_y_last[t*11 +: 11])
-                     && (bypass_generation[t*2 +: 2] == s3_generation)
-                     && ((s3_epoch - bypass_epoch[t*4 +: 4]) < 4'd8);
+    for (t = 0; t < 16; t = t + 1) begin
+      bypass_match[t] = bypass_visible[t]
+                     && (unit_x[10:5] == bypass_x_first[t*11+5 +: 6])
+                     && (unit_x[4:0] >= bypass_x_first[t*11 +: 5]) && (unit_x[4:0] <= bypass_x_last[t*5 +: 5])
+                     && (unit_y[4:0] >= bypass_y_first[t*5 +: 5]) && (unit_y[4:0] <= bypass_y_last[t*5 +: 5]);
     end
   end
 
@@ -283,11 +282,11 @@ module ibc_valid (
     s4_last      <= s3_last;
     s4_beat      <= s3_beat;
     s4_ok        <= s3_candidate && rules;
-    s4_bypass    <= (bypass_match != 8'd0);
+    s4_bypass    <= (bypass_match != 16'd0);
     s4_tile      <= tile_read_state;
     s4_bit       <= {ye[4:2], xe[4:2]};
     s4_tag       <= {s3_generation, xe[10]};
-    s4_block_tag <= s3_block[17:10];
+    s4_block_tag <= s3_block[18:11];
     s4_slot      <= s3_slot;
   end
 

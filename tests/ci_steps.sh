@@ -93,6 +93,10 @@ step stall-probe bash -c 'make stall-fault && make stall-probe'
 # unit
 step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fault'
 
+# Throughput and latency of uneven blocks and long or costly epochs, and the
+# generated files of those cases against their generator
+step perf-cases bash -c 'make perf-cases-current && make perf-cases'
+
 # ============================================================================
 # Flow through global placement, equivalence, scan and reset
 # ============================================================================

@@ -13,23 +13,24 @@ module stall_probe (
   input         feedback_drop_pulse,
 
   // Bypass entries
-  input  [7:0]  bypass_valid,
-  input  [31:0] bypass_epoch,
-  input  [2:0]  bypass_insert_ptr,
+  input  [15:0] bypass_valid,
+  input  [79:0] bypass_epoch,
+  input  [3:0]  bypass_insert_ptr,
 
   // Write engine
-  input  [7:0]  pick_sel,
+  input  [15:0] pick_sel,
 
   // Blocks
   input         issue_valid,
-  input  [3:0]  next_block,
+  input  [4:0]  next_block,
   input         bypass_age_ok,
   input         read_done,
-  input  [3:0]  read_done_epoch,
-  input  [3:0]  done_epoch
+  input  [4:0]  read_done_epoch,
+  input  [4:0]  done_epoch
 );
 
   localparam int REPORT_LIMIT = 5;
+  localparam int ENTRIES      = 16;
 
   // ==========================================================================
   // Epochs counted without wrap
@@ -40,7 +41,7 @@ module stall_probe (
   int unsigned released;
   int unsigned done_block;
   int unsigned issued;
-  int unsigned entry_epoch [8];
+  int unsigned entry_epoch [ENTRIES];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -65,9 +66,9 @@ module stall_probe (
   // Window of each entry
   // ==========================================================================
 
-  // The engine writes an entry of epoch e while L = done + 1 - e is 0 to 7,
-  // taken in four bits. Every valid entry must keep L within -8 to 7, so
-  // that the four-bit compare is exact and L never reaches 8, where the
+  // The engine writes an entry of epoch e while L = done + 1 - e is 0 to 15,
+  // taken in five bits. Every valid entry must keep L within -16 to 15, so
+  // that the five-bit compare is exact and L never reaches 16, where the
   // window has closed on an unwritten entry for good (DR-33).
   int unsigned cycle;
   int unsigned cycles;
@@ -93,9 +94,9 @@ module stall_probe (
     string text;
     text = $sformatf("done_epoch %0d (block %0d), next block %0d (issued %0d), bypass", done_epoch, done_block,
                      next_block, issued);
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < ENTRIES; t++)
       if (bypass_valid[t])
-        text = {text, $sformatf(" %0d: e%0d (epoch %0d, L %0d)%s", t, bypass_epoch[t * 4 +: 4], entry_epoch[t],
+        text = {text, $sformatf(" %0d: e%0d (epoch %0d, L %0d)%s", t, bypass_epoch[t * 5 +: 5], entry_epoch[t],
                                 lag_of(t), pick_sel[t] ? " next" : "")};
     return text;
   endfunction
@@ -122,8 +123,8 @@ module stall_probe (
         drops++;
 
       // The register fields must agree with the full counts
-      if (done_epoch !== 4'(done_block) || (read_done && read_done_epoch !== 4'(done_block + 1)) ||
-          next_block !== 4'(issued + 1)) begin
+      if (done_epoch !== 5'(done_block) || (read_done && read_done_epoch !== 5'(done_block + 1)) ||
+          next_block !== 5'(issued + 1)) begin
         epoch_errors++;
         if (epoch_errors <= REPORT_LIMIT)
           $error("stall probe: cycle %0d: done_epoch %0d, read_done %b epoch %0d, next block %0d, against block %0d done and %0d issued",
@@ -131,19 +132,19 @@ module stall_probe (
       end
 
       closed = 1'b0;
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t < ENTRIES; t++)
         if (bypass_valid[t]) begin
-          if (bypass_epoch[t * 4 +: 4] !== 4'(entry_epoch[t])) begin
+          if (bypass_epoch[t * 5 +: 5] !== 5'(entry_epoch[t])) begin
             epoch_errors++;
             if (epoch_errors <= REPORT_LIMIT)
               $error("stall probe: cycle %0d: entry %0d holds epoch %0d, its word is of epoch %0d", cycle, t,
-                     bypass_epoch[t * 4 +: 4], entry_epoch[t]);
+                     bypass_epoch[t * 5 +: 5], entry_epoch[t]);
           end
           if (lag_of(t) < least_lag)
             least_lag = lag_of(t);
           if (lag_of(t) > most_lag)
             most_lag = lag_of(t);
-          if (lag_of(t) > 7 || lag_of(t) < -8) begin
+          if (lag_of(t) > 15 || lag_of(t) < -16) begin
             closed = 1'b1;
             if (stuck_slot < 0) begin
               stuck_slot  = t;
@@ -156,7 +157,7 @@ module stall_probe (
       else begin
         age_errors++;
         if (age_errors <= REPORT_LIMIT)
-          $error("stall probe: cycle %0d: bypass_age_ok %b, but an entry seven or more epochs older than the next block %s; %s",
+          $error("stall probe: cycle %0d: bypass_age_ok %b, but an entry fifteen or more epochs older than the next block %s; %s",
                  cycle, bypass_age_ok, expected_ok ? "was not there" : "was there", state_text());
       end
 
@@ -175,7 +176,7 @@ module stall_probe (
   // Age check
   // ==========================================================================
 
-  // A block issues only while no entry is seven or more epochs older than
+  // A block issues only while no entry is fifteen or more epochs older than
   // it. The check is registered, and is taken against the block after the
   // one that issues in the cycle.
   bit expected_ok;
@@ -187,10 +188,10 @@ module stall_probe (
       expected_ok <= 1'b1;
     else begin
       aged = 1'b0;
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t < ENTRIES; t++)
         if (bypass_valid[t]) begin
           age = int'(issued) + 2 + int'(issue_valid) - int'(entry_epoch[t]);
-          if (age >= 8)
+          if (age >= 16)
             aged = 1'b1;
           if (armed && age > largest_age)
             largest_age = age;
@@ -208,7 +209,7 @@ module stall_probe (
     $display("stall probe: the bypass age check held issue in %0d cycles", aged_cycles);
     if (closed_cycle >= 0)
       $display("stall probe: window closed in cycle %0d on entry %0d of epoch %0d (e%0d) with done_epoch %0d (block %0d)",
-               closed_cycle, stuck_slot, stuck_epoch, 4'(stuck_epoch), 4'(stuck_done), stuck_done);
+               closed_cycle, stuck_slot, stuck_epoch, 5'(stuck_epoch), 5'(stuck_done), stuck_done);
     if (closed_cycle >= 0)
       $display("stall probe: at the end, cycle %0d: %s", cycle, state_text());
   end

@@ -16,18 +16,18 @@ module wrap_probe (
   input         head_row,
 
   // Bypass entries
-  input  [7:0]  bypass_valid,
-  input  [3:0]  bypass_count,
-  input  [2:0]  bypass_insert_ptr,
-  input  [87:0] bypass_x_first,
-  input  [87:0] bypass_x_last,
-  input  [87:0] bypass_y_first,
-  input  [87:0] bypass_y_last,
-  input  [15:0] bypass_generation,
-  input  [31:0] bypass_epoch,
+  input  [15:0]  bypass_valid,
+  input  [4:0]   bypass_count,
+  input  [3:0]   bypass_insert_ptr,
+  input  [175:0] bypass_x_first,
+  input  [79:0]  bypass_x_last,
+  input  [79:0]  bypass_y_first,
+  input  [79:0]  bypass_y_last,
+  input  [31:0]  bypass_generation,
+  input  [79:0]  bypass_epoch,
 
   // Write engine
-  input  [7:0]  pick_sel,
+  input  [15:0]  pick_sel,
   input         pick_valid,
   input  [1:0]  pick_generation,
   input         pick_go,
@@ -43,13 +43,14 @@ module wrap_probe (
   input         group_valid,
   input         group_first,
   input  [1:0]  ctx_generation,
-  input  [3:0]  ctx_epoch,
+  input  [4:0]  ctx_epoch,
   input  [7:0]  ctx_tag,
   input  [27:0] tile_read_addr,
   input  [19:0] tile_read_state
 );
 
   localparam int REPORT_LIMIT = 5;
+  localparam int ENTRIES      = 16;
 
   // ==========================================================================
   // Row starts counted without wrap
@@ -59,14 +60,14 @@ module wrap_probe (
   // bits are the generation. Bypass entries, tiles and blocks carry the
   // count of their own word, so the probe sees ages the tag cannot show.
   int unsigned row_count;
-  int unsigned entry_count [8];
-  bit          entry_row   [8];
+  int unsigned entry_count [ENTRIES];
+  bit          entry_row   [ENTRIES];
   int unsigned write_count;
   int unsigned tile_count  [128];
   int unsigned block_queue [$];
 
   function automatic int pick_index();
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < ENTRIES; t++)
       if (pick_sel[t])
         return t;
     return 0;
@@ -115,10 +116,11 @@ module wrap_probe (
     int    x;
     int    y;
     string text;
+    // Entries keep the five low bits of y and of the last unit of x
     x    = 4 * int'(bypass_x_first[t * 11 +: 11]);
-    y    = 4 * int'(bypass_y_first[t * 11 +: 11]);
-    text = $sformatf("%0d: g%0d e%0d (%0d, %0d) %0dx%0d", t, bypass_generation[t * 2 +: 2], bypass_epoch[t * 4 +: 4],
-                     x, y, 4 * int'(bypass_x_last[t * 11 +: 11]) + 4 - x, 4 * int'(bypass_y_last[t * 11 +: 11]) + 4 - y);
+    y    = 4 * int'(bypass_y_first[t * 5 +: 5]);
+    text = $sformatf("%0d: g%0d e%0d (%0d, y mod 128 %0d) %0dx%0d", t, bypass_generation[t * 2 +: 2], bypass_epoch[t * 5 +: 5],
+                     x, y, 4 * int'(bypass_x_last[t * 5 +: 5]) + 4 - (x % 128), 4 * int'(bypass_y_last[t * 5 +: 5]) + 4 - y);
     if (entry_row[t])
       text = {text, " row start"};
     if (pick_sel[t])
@@ -129,7 +131,7 @@ module wrap_probe (
   function automatic string bypass_text();
     string text;
     text = "";
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < ENTRIES; t++)
       if (bypass_valid[t]) begin
         if (text != "")
           text = {text, ", "};
@@ -150,7 +152,7 @@ module wrap_probe (
     else if (armed) begin
       cycles++;
       bad = 1'b0;
-      for (int t = 0; t < 8; t++)
+      for (int t = 0; t < ENTRIES; t++)
         if (bypass_valid[t] && 2'(generation - bypass_generation[t * 2 +: 2]) > 2'd1)
           bad = 1'b1;
       assert (!bad)
@@ -166,7 +168,7 @@ module wrap_probe (
         deepest = queue_count;
 
       // Row-start words held at the head, and those that left past an untaken entry
-      if (head_row && queue_count != 5'd0 && first_header_known && bypass_count != 4'd8 && epoch_open && !queue_pop)
+      if (head_row && queue_count != 5'd0 && first_header_known && bypass_count != 5'd16 && epoch_open && !queue_pop)
         waits++;
       if (queue_pop && head_row && pick_valid) begin
         if (pick_generation == generation)
@@ -199,7 +201,7 @@ module wrap_probe (
     bit row_held;
     if (!rst && armed && queue_count != 5'd0 && head_row) begin
       rule_cycles++;
-      queue_open = first_header_known && bypass_count != 4'd8 && epoch_open;
+      queue_open = first_header_known && bypass_count != 5'd16 && epoch_open;
       row_held   = pick_valid && start_generation != generation;
       assert (queue_pop === (queue_open && !row_held))
       else begin
@@ -221,7 +223,7 @@ module wrap_probe (
   int unsigned block_number;
   int unsigned block_rows;
   logic [1:0]  block_generation;
-  logic [3:0]  block_epoch;
+  logic [4:0]  block_epoch;
   logic [7:0]  block_tag;
 
   initial trace = $test$plusargs("wrap_trace");
