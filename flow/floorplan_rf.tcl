@@ -79,12 +79,12 @@ proc core_used {rows sites} {
 }
 
 # A 3:2 core in whole rows and sites needs an even row count, with 7.5 sites
-# a row. The outline was set from the first synthesis of the derivative: the
-# core of 450 rows, whose fill (54.09%) is the nearest to 54% of any such
-# core, against 53.62% for 452 rows and 54.57% for 448. A netlist that no
-# longer fits within one point of 54% stops the floorplan, so that a later
-# change cannot move the die, the macros or the pins.
-set core_rows  [expr {[info exists ::env(FLOW_RF_ROWS)] ? $::env(FLOW_RF_ROWS) : 450}]
+# a row. The outline was set from the synthesis of the repaired RTL: the core
+# of 452 rows fills 54.6%, and the 454 rows nearer 54% (54.1%) would give a
+# 23,206 um2 die, over the slot's 23,200. A netlist that no longer fits
+# within one point of 54% stops the floorplan, so that a later change cannot
+# move the die, the macros or the pins.
+set core_rows  [expr {[info exists ::env(FLOW_RF_ROWS)] ? $::env(FLOW_RF_ROWS) : 452}]
 set core_sites [expr {$core_rows * 15 / 2}]
 lassign [core_used $core_rows $core_sites] used tap_total
 set nearest_rows 2
