@@ -47,8 +47,11 @@ Interface  Input delay max, min (ps)           Output delay max, min (ps)
 ``fb_*``   518, 0                              none
 =========  ==================================  ==================================
 
-``rst_n`` is asynchronous and passes a two-stage synchronizer. In the shift mode
-(``scan_en`` = 1, 4.0 ns) the scan ports are timed as the shift constraints state.
+``rst_n`` passes a two-stage synchronizer and is sampled on rising edges of ``clk``, so
+``clk`` must run while ``rst_n`` is low, for at least two rising edges. A shorter pulse,
+or a reset given while ``clk`` is stopped, may be lost, and no port shows it (interface,
+section 8). In the shift mode (``scan_en`` = 1, 4.0 ns) the scan ports are timed as the
+shift constraints state.
 
 4 Requirements on the production SRAMs
 ======================================

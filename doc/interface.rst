@@ -30,7 +30,7 @@ The ports are listed in the following table.
 Port           Dir    Width  Edge    Function
 =============  =====  =====  ======  ==============================================
 ``clk``        in     1      south   clock, 1.0604 GHz functional, 250 MHz shift
-``rst_n``      in     1      south   asynchronous reset, active low
+``rst_n``      in     1      south   reset, active low, sampled by ``clk``
 ``in_valid``   in     1      west    ingress beat valid
 ``in_data``    in     256    west    ingress beat
 ``in_ready``   out    1      west    ingress beat accepted when high with in_valid
@@ -44,11 +44,10 @@ Port           Dir    Width  Edge    Function
 ``scan_out``   out    16     south   scan chain outputs
 =============  =====  =====  ======  ==============================================
 
-``in_ready`` and ``out_valid`` come straight from registers, and ``in_valid`` and
-``out_ready`` go straight into registers, so there is no combinational path between
-ports. A beat is transferred in a cycle in which both valid and ready are high. Once
-``out_valid`` is high, ``out_data`` holds until the beat is taken. ``in_valid`` may be
-withdrawn at any time before the beat is accepted.
+``in_ready`` and ``out_valid`` come straight from registers, so no combinational path
+runs from an input port to an output port. A beat is transferred in a cycle in which
+both valid and ready are high. Once ``out_valid`` is high, ``out_data`` holds until the
+beat is taken. ``in_valid`` may be withdrawn at any time before the beat is accepted.
 
 3 Ingress beats
 ===============
@@ -75,7 +74,8 @@ other  none                 beat dropped, ``STATUS.bad_kind`` set
 
 The header fields are given in the following table. The block must lie inside the
 picture, and ``x0`` and ``y0`` must be multiples of the block width and height
-respectively, or of half of them as a ternary split gives.
+respectively, or of half of them as a ternary split gives. The block must also lie
+inside one CTU and, with CTU 128, inside one 64 x 64 region.
 
 ===========  =========  ==============================================================
 Field        Bits       Meaning
@@ -126,8 +126,10 @@ response beat.
 Field      Bits       Meaning
 =========  =========  ====================================================
 kind       [3:0]      2 write, 3 read
+reserved   [7:4]      0
 tag        [15:8]     returned in the response
 address    [23:16]    register address
+reserved   [31:24]    0
 data       [63:32]    write data (ignored by a read)
 reserved   [255:64]   0
 =========  =========  ====================================================
@@ -147,7 +149,8 @@ y            [25:13]    CU position y, luma samples, multiple of 4
 w_log        [28:26]    log2(width) - 2 (width 4 to 128)
 h_log        [31:29]    log2(height) - 2 (height 4 to 128)
 bv           [59:32]    chosen vector: x in [45:32], y in [59:46]
-ibc          [60]       the CU is IBC-coded: load ``bv`` into the history table
+ibc          [60]       the CU is IBC-coded: load ``bv`` into the history table, unless
+                        the CU is 4 x 4
 row_start    [61]       the CU is the first CU of a CTU row
 release      [62]       the CU is the last CU before the next block in coding order
 reserved     [63]       0
@@ -242,15 +245,13 @@ each unfinished block's release, so that the costs of the held words can be adde
 the block finishes. The integration notes give the counter in port terms.
 
 The rules are derived in specification 4.4. A stream that breaks them can lose words:
-an epoch of sixteen ternary CUs sent as early as rule 1 allows drops words, and so do
-row-start words of a picture one CU wide sent at one a cycle, and a 17th word sent
-before the first header has arrived, for example in the cycle after its beat or behind
-configuration packets whose responses are held (design review DR-32, DR-37 and
-DR-38). A lost
-release word stops the block for good. In releases 1.0 to 1.2 a stream of one costly
-word for each block of four candidates, released sixteen blocks ahead, also stops the
-block for good (DR-33). Release 1.3 holds the issue of a block instead, and the stream
-goes through.
+ternary CUs sent one a cycle, 48 of them in a row after a long block has finished, lose
+the 48th, and so do row-start words of a picture one CU wide sent at one a cycle, and a
+17th word sent before the first header has arrived, for example in the cycle after its
+beat or behind configuration packets whose responses are held (design review DR-32,
+DR-37 and DR-38). A lost release word stops the block for good. Where the write engine
+falls behind the blocks, the age check of specification 4.3 holds the issue of a block
+until the engine has caught up (DR-33).
 
 5 Output beats
 ==============
@@ -326,12 +327,20 @@ Address  Name          Access  Reset        Fields
 
 Write data bits beyond a register's fields are ignored, and read as zero. A write to a
 read-only register other than ``FB_DROPS`` is ignored and answered with the register's
-value. ``CTU``,
-``PIC_W`` and ``PIC_H`` are changed only between pictures, after the results of the
-last block and before the first feedback word of the next picture, because the map
-addresses its tiles with the CTU size in force when a word is written. The response
-to a write returns the register value after the write (for ``STATUS`` and
-``FB_DROPS``, after the clear).
+value. The response to a write returns the register value after the write (for
+``STATUS`` and ``FB_DROPS``, after the clear).
+
+The values of ``CTU``, ``PIC_W`` and ``PIC_H`` in force when a picture's first feedback
+word (the word of the CU at (0, 0)) is received are that picture's values. Every
+feedback word up to the next picture's first word is written into the map with that
+picture's CTU size. A write applies to the picture whose first word is received after
+the write's response has left the output. A first word received before the write's
+packet is taken keeps the old values, and in between either may apply. Blocks use the
+values in force when they issue, and a packet takes effect only after every earlier
+block has left the ranker (section 7). The writes for a picture therefore go between
+the last block of the previous picture and the first block of the new one. The first
+word of a picture without blocks must be received before the packets that write the
+next picture's values are taken.
 
 7 Ordering
 ==========
@@ -345,17 +354,30 @@ Requests                                Outcome
 feedback word against a block's map     the block sees exactly the words of its epochs
 read or predictor build                 (4.1), whatever the arrival times
 configuration packet against blocks     the packet takes effect once every earlier
-in flight                               block has left the ranker; later blocks use
-                                        the new values; its response follows the
-                                        earlier blocks' results
+in flight                               block has left the ranker, and before any
+                                        later block issues, so later blocks use the
+                                        new values. The output keeps the ingress
+                                        order of blocks and packets, so the response
+                                        comes after the earlier blocks' results and
+                                        before those of the later blocks. A read of
+                                        ``BLOCKS`` returns the number of blocks
+                                        ahead of the packet since reset
+``CTU``, ``PIC_W`` or ``PIC_H`` write    section 6
+against a picture's feedback words
 candidate-buffer write against read     no visible effect; a write that meets a read
-                                        in the same bank waits one cycle
+                                        in the same bank goes to the next word of the
+                                        other bank (specification 4.2)
 map write against map read of the       the read returns the old word, and the word is
 same word in one cycle                  still seen through the bypass (specification
                                         4.3)
-error event against a ``STATUS`` or     the order is free: the bit or count may read
-``FB_DROPS`` clearing write in the      either way afterwards
-same cycle
+dropped feedback word or bad kind       an event five or more cycles before the
+against a packet that reads or clears   packet is taken is seen by it, so a read
+``STATUS`` or ``FB_DROPS``              returns it and a clearing write removes it.
+                                        An event after the packet's response has
+                                        left is not seen. In between, the order is
+                                        free. An event is timed by the cycle in
+                                        which its word is received or its beat is
+                                        taken
 header and feedback word in the same    independent; the epoch rules decide
 cycle
 reset against traffic                   section 8
@@ -364,9 +386,12 @@ reset against traffic                   section 8
 8 Reset
 =======
 
-``rst_n`` is asynchronous. It passes a two-stage synchronizer whose output is the port
-reset, and one more register gives the core reset. Both act synchronously. There is one
-clock domain, so a reset always resets the whole block.
+``rst_n`` may change at any time, and is sampled on rising edges of ``clk``. It passes
+a two-stage synchronizer whose output is the port reset, and one more register gives
+the core reset. Both act synchronously. ``clk`` must therefore run while ``rst_n`` is
+low, for at least two rising edges. A shorter pulse, or a reset given while ``clk`` is
+stopped, may be lost, and nothing at the ports shows it. There is one clock domain, so
+a reset always resets the whole block.
 
 * ``in_ready`` and ``out_valid`` are registers cleared by the port reset and held low
   while the core reset is asserted. Counting rising edges of ``clk``, they are low from
@@ -393,15 +418,21 @@ These definitions use port events only, so that a testbench can measure them.
   term for the first block after reset.
 * ``o_k``: the cycle in which the last result beat of block k is taken.
 * Latency: ``o_k - e_k``. With ``out_ready`` held high and no configuration packet
-  between the blocks, the latency is at most ``occ_k + 22``.
+  between the blocks, the latency is at most ``occ_k + 22``. The bound can be missed
+  when the epoch of block k holds more words than the candidate beats of block k - 1
+  plus one, or costs (4.3) more than the occupancy of block k - 1, because block k
+  then waits for its release word to leave the feedback queue (design review DR-19).
+  This is a listed miss of the specification's latency bound.
 
 The workload figures are ``throughput_pct`` = 100 x sum(occ_k) / (o_last - h_first + 1),
 where ``h_first`` is the cycle in which the first header of the run is accepted, and
 ``latency_margin_cycles`` = min over k of (occ_k + 22 - (o_k - e_k)). The block
-sustains ``throughput_pct`` of at least 100 when the ingress and output are never
-stalled, every release arrives no later than its block's header, and the feedback words
-of each epoch number at most one more than the previous block's candidate beats and
-cost (4.3) no more than its occupancy (specification 4.4).
+sustains ``throughput_pct`` of at least 100 when ``in_valid`` is high with the next
+beat in every cycle in which ``in_ready`` is high, ``out_ready`` is always high, every
+release arrives no later than its block's header, and the feedback words of each epoch
+number at most one more than the previous block's candidate beats and cost (4.3) no
+more than its occupancy (specification 4.4). Cycles in which the block itself holds
+``in_ready`` low count against the figure.
 
 From release 1.1 the wait of a row-start word (4.2) adds to the latency of the blocks
 behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of the

@@ -57,8 +57,8 @@ The hash-match unit sends a header, then the block's candidate beats. The candid
 beats are written to the candidate ring and wait there. Mode decision sends feedback
 words in coding order, at the pace of interface 4.3, and marks the last CU before each
 block with a release. When a block's candidates are all in the ring, its release has
-arrived, the egress FIFO has room for its results and no bypass entry is eight or more
-epochs older than the block (seven from release 1.3, 4.3), the scheduler issues it: it reads one ring word (four
+arrived, the egress FIFO has room for its results and no bypass entry is fifteen or
+more epochs older than the block (4.3), the scheduler issues it: it reads one ring word (four
 candidates) a cycle, and the predictor builder forms the block's predictors from the
 history table and the neighbour vectors in the header.
 
@@ -119,9 +119,9 @@ in this order.
    ``{G, x >> 7}``, its four bits are cleared and the tag is set to ``{G, x >> 7}``. Then
    bit q is set for every 64 x 64 region q of that CTU whose top-left 4 x 4 unit the CU
    covers.
-4. If ``ibc`` = 1, v enters the history table: if v is in the table it is removed; if
-   the table then holds five vectors the oldest is removed; v is appended as the
-   newest.
+4. If ``ibc`` = 1 and the CU is not 4 x 4, v enters the history table (H.266 8.6.2.1):
+   if v is in the table it is removed; if the table then holds five vectors the oldest
+   is removed; v is appended as the newest.
 
 3.3 What a block sees
 ---------------------
@@ -145,8 +145,8 @@ Rule  Condition
 ====  ========================================================================================
 V1    inside the picture: ``xr >= 0``, ``yr >= 0``, ``xr + w <= PW``, ``yr + h <= PH``
 V2    same CTU row: ``yr >> c == y0 >> c`` and ``(yr + h - 1) >> c == y0 >> c``
-V3    within reach to the left: ``xr >> c >= (x0 >> c) - (K - 1)``, with K = 2^15 / S^2
-      (2 for CTU 128, 8 for 64, 32 for 32)
+V3    within reach to the left: ``xr >> c >= (x0 >> c) - R``, with R = 1 for CTU 128, 3 for
+      CTU 64 and 15 for CTU 32 (the IBC reference buffer of H.266, with V6 for CTU 128)
 V4    not to the right: ``(xr + w - 1) >> c <= x0 >> c``
 V5    coded: the unit at (xr + w - 1, yr + h - 1) reads as coded (3.1) with Gb
 V6    CTU 128 only: no corner P of the reference block (each of its four corner samples)
@@ -174,13 +174,13 @@ entries).
 1. A1, if ``left_avail``.
 2. B1, if ``above_avail``, unless A1 was added and B1 equals A1.
 3. For i = 1 to n, while the list holds fewer than six: ``h = H[n - i]`` (newest first).
-   For i of 1 or 2, h is skipped if it equals a spatial vector added in steps 1 or 2.
-   Otherwise h is appended.
+   For i = 1, the newest entry, h is skipped if it equals a spatial vector added in
+   steps 1 or 2 (H.266 8.6.2.4). Otherwise h is appended.
 4. The vector (0, 0) is appended until the list holds six.
 
 The AMVP predictors P0 and P1 are merge entries 0 and 1. Their 4-pel versions R0 and R1
-are rounded per component as VVC rounds vectors to the AMVR grid:
-``r(a) = ((a + 2) >> 2) << 2`` for ``a >= 0``, and ``r(a) = -(((-a + 2) >> 2) << 2)``
+are rounded per component to the AMVR grid with ties toward zero (H.266 8.5.2.14):
+``r(a) = ((a + 1) >> 2) << 2`` for ``a >= 0``, and ``r(a) = ((a + 2) >> 2) << 2``
 otherwise.
 
 3.6 Coding options and bins
@@ -273,49 +273,65 @@ two cycles (a registered eligibility flag), so the latency bound of occupancy pl
 ------------------
 
 The two 64 x 256 banks form one ring of 128 words, even words in bank 0 and odd words
-in bank 1. A block of N candidates uses n = ceil(N / 4) consecutive words from its
-write pointer. After a block with an even n, one word is skipped, so that every block
-starts in the bank after the one where its predecessor ended. The reads of one block
-and the writes of the next then fall in different banks whenever reads keep pace with
-writes. Reads take priority, and a write that meets a read in the same bank waits one
-cycle in the ingress skid buffer. The ring holds 128 words, so blocks wait there until
-eligible, and the ingress stalls when the ring is full.
+in bank 1. A block of N candidates uses n = ceil(N / 4) words in ring order, and the
+reads of one block run alongside the writes of later ones, one word a cycle each. A
+write whose word lies in the bank that the read of the same cycle uses skips that word,
+which becomes a hole, and writes the next word, which lies in the other bank. The
+positions of the holes wait in order in a queue of 16. When the read reaches the hole
+at the head of that queue it reads the next word in the same cycle, so neither side
+waits for the other. A write meets a read and waits one cycle in the ingress skid
+buffer only while the hole queue is full.
+
+The ring holds 128 words including holes, and one of them is kept free so that a skip
+always finds room, so blocks wait there until eligible. The ingress stalls when 127
+words are in use, and also when eight headers and configuration packets wait unissued
+in the scheduler's queue, however few ring words are then in use.
 
 4.3 Feedback, bypass and map writes
 -----------------------------------
 
-Words wait in the 16-word feedback queue. A word of epoch k leaves the queue when block
-k - 1 has issued and one of the eight bypass entries is free. Leaving, it updates the
-generation counter, the entered-region register and the history table at once, because
-no block that must not see it can still read those (each took its snapshot at issue),
-and it enters the bypass with its CU rectangle, its tag and its epoch number (4 bits).
+Words wait in the 16-word feedback queue. Each takes there the CTU size of its
+picture: the value of the ``CTU`` register when the picture's first word (CU (0, 0))
+was received, or, before the first such word after reset, the value in force. A word
+of epoch k leaves the queue when block k - 1 has issued and one of the 16 bypass
+entries is free. Leaving, it updates the generation counter, the entered-region
+register and the history table at once, because no block that must not see it can
+still read those (each took its snapshot at issue), and it enters the bypass with its
+CU rectangle, its CTU size, its tag and its epoch number (5 bits). An entry keeps x of
+the CU's first unit and the five low bits of its last unit and of y, because a CU lies
+inside one aligned 128 x 128 square.
 
-From release 1.1 a word with ``row_start`` = 1 also waits while the write engine has an
-entry left to start and the entry that it started last is not of the current generation
-G. The register that holds that entry's generation is loaded with each tile the engine
-starts, and is reset with the generation counter. Without this rule, in pictures of one or two CUs a CTU row, several
-row-start words could leave while older entries were still unwritten, and a block of
-generation Gb could read a tile written four generations earlier as coded (design review
-DR-21). With it, every entry that the engine has still to start is of generation G or
-G - 1, so every tile of the block's CTU row was last written in generation Gb - 3 or
-later, and the two-bit tag cannot wrap for the map or the bypass.
+A word with ``row_start`` = 1 also waits while the write engine has an entry left to
+start and the entry that it started last is not of the current generation G. The
+register that holds that entry's generation is loaded with each tile the engine starts,
+and is reset with the generation counter. Without this rule, in pictures of one or two
+CUs a CTU row, several row-start words could leave while older entries were still
+unwritten, and a block of generation Gb could read a tile written four generations
+earlier as coded (design review DR-21). With it, every entry that the engine has still
+to start is of generation G or G - 1, so every tile of the block's CTU row was last
+written in generation Gb - 3 or later, and the two-bit tag cannot wrap for the map or
+the bypass.
 
 The write engine takes bypass entries in order. An entry of epoch k is written only
-once block k - 1 has made its last map read. It sets the full, valid and tag bits of
-all wholly covered tiles in one cycle, then writes each partly covered tile into all
-four map copies at once, one tile a cycle. The entry is freed in the cycle after its
-last write, so that a read that met that write still sees the CU through the bypass.
+once block k - 1 has made its last map read. Its tile rows follow the entry's own CTU
+size, so a change of ``CTU`` never moves the words of an earlier picture. It sets the
+full, valid and tag bits of all wholly covered tiles in one cycle, then writes each
+partly covered tile into all four map copies at once, one tile a cycle. The entry is
+freed in the cycle after its last write, so that a read that met that write still sees
+the CU through the bypass.
 
-In its map-read cycle each lane compares its unit with the bypass entries that cover
-it, hold the block's generation Gb, and whose epoch is not later than the candidate's
-block (a 4-bit modular compare), and reads the tile state of its word. In the next
-cycle it ORs the registered bypass hit with the map bit. The generation keeps a CU of the
-previous picture at the same position from matching. Where V1 to V4 hold, the unit lies
-less than 1,024 samples behind the block, so the bypass and the tagged map together give
-exactly the state of 3.1. The tile state (valid, full, tag) is sampled in the read cycle
-with the word. A block issues only if no bypass entry is eight or more epochs older
-than the block, which keeps the modular compare exact. In release 1.3 the limit is
-seven epochs, so that the write engine and the issue cannot wait on each other (4.4).
+In the lanes' map-read cycle the feedback unit marks the bypass entries that the block
+in that stage may see: those of the block's generation Gb whose epoch is not later than
+the block's (a 5-bit modular compare). Each lane compares its unit with the marked
+entries and reads the tile state of its word. A marked entry lies in the block's CTU
+row, and rule V2 holds the unit to that row, so the lane compares y in its five low
+bits alone. In the next cycle the lane ORs the registered bypass hit with the map bit.
+The generation keeps a CU of the previous picture at the same position from matching.
+Where V1 to V4 hold, the unit lies less than 1,024 samples behind the block, so the
+bypass and the tagged map together give exactly the state of 3.1. The tile state
+(valid, full, tag) is sampled in the read cycle with the word. A block issues only if
+no bypass entry is fifteen or more epochs older than it, which keeps the modular
+compare exact and lets the write engine and the issue never wait on each other (4.4).
 
 4.4 Derived sizes
 -----------------
@@ -330,12 +346,24 @@ The sizes and margins below are derived from the pipeline of 4.1.
   first beat leaving, about n + 13 cycles, plus one block's four beats. Twenty beats
   keep issue from waiting on the FIFO.
 * Feedback queue: 16 words, the word bound of interface 4.3.
-* Bypass: eight entries. A CU writes at most eight partly covered tiles (a 128 x 32 CU
-  at a 16-sample offset); a 32 x 32 CU at a 16-sample offset writes four and its
-  neighbours two, and aligned CUs of 32 x 32 and larger write none. A block of N up to
-  four occupies three cycles and its own CU is at least 8 x 8, which writes at most two
-  tiles, so the write engine keeps pace with one block and one extra small CU a block.
-  Eight entries cover the words that wait while the previous block still reads.
+* Bypass: 16 entries. No word of epoch k is written before block k - 1 has made its
+  last map read, and rule 1 of interface 4.3 allows at most 16 words after the release
+  of a block that has not finished. Sixteen entries therefore hold a whole epoch while
+  the previous block still reads, and its release leaves the queue in the cycle in which
+  the previous block issues. A CU writes at most eight partly covered tiles (a 128 x 32
+  CU at a 16-sample offset), so an epoch can leave the engine many cycles behind the
+  blocks that follow it. The entries then hold the words of the later epochs while the
+  engine catches up, and the age check (below) lets up to 14 blocks pass an unwritten
+  entry. The cases ``long_epoch`` (epochs of 9 to 16 words behind a block of 256
+  candidates) and ``costly_epoch`` (an epoch of 33 write cycles ahead of sixteen
+  blocks of one group) measure the latency bound in these conditions (section 9).
+* Ring holes: 16. A hole is left when a write meets the read, that is when the two
+  streams fall into step, and the read passing a hole puts them into step again while
+  both run, so holes keep their number while both streams run and are added at each
+  header and each gap between blocks. The ``alternate_mixed`` case, in which blocks of
+  129 to 256 candidates are mixed with blocks of 1 to 4, keeps up to 16 holes; with
+  eight a write waited in 81 cycles and the case measured 99.77%, and with a hole bit for
+  every word it measured 100.81%, against 100.78% with 16.
 * Latency: ranked at E + n + 11, fourth beat out at E + n + 16, against n + 24.
 * Feedback rate: words leave the queue one a cycle, from the cycle in which the
   previous block issues, and a block issues one cycle after its release has left. Block
@@ -353,7 +381,7 @@ The sizes and margins below are derived from the pipeline of 4.1.
   about a block's occupancy to every row; the ``narrow`` case measures it
   (``runs/wrap_fault.rst``).
 * Feedback pace (interface 4.3). A word is dropped only when it finds 16 words in the
-  queue, and the queue and the bypass hold 24 words between them. A word of epoch k
+  queue, and the queue and the bypass hold 32 words between them. A word of epoch k
   meets two gates: it leaves the queue once block k - 1 has issued and is written once
   that block has made its last map read, and both come before the block's last result
   beat. A word whose hold has ended (a due word of rule 3) therefore meets no gate, and
@@ -378,45 +406,25 @@ The sizes and margins below are derived from the pipeline of 4.1.
   no later than the response to the last packet ahead of it leaves the output. Rule 1
   counts the header from two cycles after the later of the two, and a 17th word cannot
   reach a queue that still holds all 16 (DR-38). No word is dropped.
-* Write gate and release spacing. The engine writes an entry of epoch e only while the
-  last block that has made its last map read, d, is at most e + 6 (a 4-bit compare of
-  the epoch with d + 1). In releases 1.0 to 1.2 block e + 8 issues only once no entry of
-  epoch e is left. An entry of epoch e that is still unwritten when block e + 7 makes
-  its last map read therefore stops the engine, and with it the issue of every later
-  block, for good (design review DR-33). Rule 2 sends the release of block k only after
-  block k - 8 has finished, when every word of epochs up to k - 7 is due and, by rule 3,
-  at most 7 write cycles of due work are left. Block k makes its last map read and
-  passes it to the engine no earlier than about seven cycles after its release word is
-  sent (port register, queue, release count, issue, three pipeline stages to the map
-  read, and the registered done epoch), so those entries are written by then. The margin
-  is a cycle or two, so rule 2 rests also on the search below, which found no stall with
-  the rules kept and found the stall without rule 2.
-* Write gate and issue (release 1.3). Block e + 7 issues only once no entry of epoch e
-  is left. While an entry of epoch e is unwritten, no block after e + 6 has issued, and
-  blocks make their last map reads in order, so d is at most e + 6 and the engine's
-  compare admits the entry as soon as d reaches e - 1. The entry waits for nothing
-  else. The engine takes the entries in order, one partly covered tile a cycle, and
-  block e - 1, which issued before the entry left the queue, makes its map reads
-  without waiting for the queue, the bypass or the engine, since its output beats were
-  reserved at issue. The issue of a block waits for its release word to leave the
-  queue, for room in the egress FIFO, for its candidates and for the age check. The
-  release word leaves once the previous block has issued and the bypass has a free
-  entry, which the engine frees, and the age check waits only for the engine. No wait
-  therefore closes a cycle between the engine, the issue, the queue and the bypass,
-  whatever the release spacing, and the words of the queue move while the output is
-  taken. The stall needs no rule of the sender in release 1.3, so rule 2 binds only
-  releases 1.0 to 1.2. The wait side of the compare is exact as before, because the
-  change only holds blocks back.
-* Pace rules of release 1.3. The argument of the feedback pace above uses rules 1 and 3
-  alone once the engine admits every due entry, so for release 1.3 a sender keeps
-  rules 1 and 3, and no word is dropped. The age check of seven epochs can hold a block
-  that the earlier releases issued, in the cycles in which the engine is seven epochs
-  behind. With rule 2 kept no figure of the testbench list moves, and the check never
-  holds a block there. Without rule 2 the workload measures 105.85% with a latency
-  margin of 9 cycles, and the workload with a word for every CU 106.53%. The check
-  holds issue in 5 cycles of the workload, in 684 of the 1,013 cycles of the ``stall``
-  case, and in 210 cycles of 2,000 random streams of the search below
-  (``runs/stall_case.rst``).
+* Write gate and issue. The engine writes an entry of epoch e only while the last
+  block that has made its last map read, d, is at most e + 14 (a 5-bit compare of the
+  epoch with d + 1), and block e + 15 issues only once no entry of epoch e is left.
+  While an entry of epoch e is unwritten, no block after e + 14 has issued, and blocks
+  make their last map reads in order, so d is at most e + 14 and the engine's compare
+  admits the entry as soon as d reaches e - 1. The entry waits for nothing else. The
+  engine takes the entries in order, one partly covered tile a cycle, and block e - 1,
+  which issued before the entry left the queue, makes its map reads without waiting
+  for the queue, the bypass or the engine, since its output beats were reserved at
+  issue. The issue of a block waits for its release word to leave the queue, for room
+  in the egress FIFO, for its candidates and for the age check. The release word
+  leaves once the previous block has issued and the bypass has a free entry, which the
+  engine frees, and the age check waits only for the engine. No wait therefore closes a
+  cycle between the engine, the issue, the queue and the bypass, whatever the release
+  spacing, and the words of the queue move while the output is taken (design review
+  DR-33). A sender keeps rules 1 and 3 of interface 4.3, and no word is dropped. With
+  fifteen epochs the age check held issue in no cycle of the workload and of the
+  ``stall`` case, which it held for 684 of 1,013 cycles at seven epochs
+  (``runs/repair_first.rst``).
 * Pace and throughput. Rule 3 allows one cost unit a cycle on average, the rate of the
   write engine, so the costliest CUs (cost 8) go at one word in eight cycles and a CU of
   cost 1 at one a cycle. Held words add to P only when their block has finished, so a
@@ -931,10 +939,9 @@ The bank wrapper ``ibc_sram_sp_64x256`` keeps its single-port interface. Slice j
 (``u_slice0`` to ``u_slice3``) holds candidate slot j of each word, bits 64j + 63 to 64j.
 A cycle with the bank enabled is a write when its write enable is set, and drives the
 write ports of all four slices with the word's four candidates. Any other enabled cycle
-is a read and drives their read ports. The ring, its even and odd interleave, the read
-priority and the one-cycle wait of a colliding write are kept, so no slice is read and
-written in one cycle, and an assertion in the wrapper stops a simulation in which one
-is. The write masks are tied high. A slice holds its read data between reads, as the
+is a read and drives their read ports. The ring, its even and odd interleave and its
+holes (4.2) are kept, so no slice is read and written in one cycle, and an assertion in
+the wrapper stops a simulation in which one is. The write masks are tied high. A slice holds its read data between reads, as the
 SRAM does, and the ring reads a word only in the cycle after its read, so a write
 cycle, which the SRAM answered with the old word and a slice does not answer at all,
 changes no port. The macros are listed in the following table.
