@@ -531,3 +531,89 @@ slice, the bank read and write timing and the clock-gating checks of the slice e
 (255.5 to 535.3 ps at placement). The count of crossings over bank 1's column came out
 lower than the plan's 470, because the route guides count only the nets that cross on
 M6 from side to side.
+
+13 Repair of the function and pace
+==================================
+
+Verification of the delivered function found seven faults in the RTL shared by every
+build. Their repair changed the candidate ring and the feedback unit, and the changed
+plan (specification, sections 4.2 to 4.4) was reviewed once more by one review that
+read only the requirements, the specification and the interface. The seven faults and
+the review's six findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-59
+     - serious
+     - A1 = (-58, 2) rounds to R0 = (-60, 4): ties of the 4-pel rounding went away from zero, where H.266 8.5.2.14 takes them toward zero.
+     - A non-negative component adds 1 and a negative one 2 before the floor.
+     - ``directed`` case, block 289; model unit tests
+   * - DR-60
+     - serious
+     - History Z, X, Y with A1 = X gave the merge list X, Y, Z: the two newest history entries were pruned against A1 and B1, where H.266 8.6.2.4 prunes the newest alone.
+     - Only the newest entry is compared.
+     - ``directed`` case, block 290
+   * - DR-61
+     - serious
+     - With CTU 64 a vector 256 samples to the left was valid: the reach was 7 CTUs with CTU 64 and 31 with CTU 32.
+     - The reach is 3 and 15 CTUs, the IBC reference buffer of H.266.
+     - ``directed`` case, blocks 291 and 292
+   * - DR-62
+     - serious
+     - A 4 x 4 IBC CU entered the history table, where H.266 8.6.2.1 updates it only for CUs larger than 16 samples.
+     - A 4 x 4 CU leaves the table as it is.
+     - ``directed`` case, block 293
+   * - DR-63
+     - serious
+     - Blocks of 64, 1, 1 and 1 candidates in turn measured 91.73%: a ring write that met the read in its bank was refused, and the ingress has one cycle to spare a block.
+     - The write skips the word as a hole in the other bank, and the read passes holes in the same cycle (specification 4.2). Conflicts no longer stall the ingress; a queue of 16 holes, against 8, took the mixed case from 99.77% to 100.78%.
+     - ``make perf-cases`` (five cases of uneven blocks); ring probe
+   * - DR-64
+     - serious
+     - Sixteen words of cost 1 behind a block of 256 candidates: the 9th to 16th waited for bypass entries that the engine frees only after that block's last map read, and the next block missed its bound by 2 cycles. An epoch of 33 write cycles ahead of sixteen small blocks missed it by 8.
+     - 16 bypass entries and 5-bit epochs, with the age check at fifteen epochs; the entries' generation and epoch are checked once for all lanes, and y is compared in its five low bits (specification 4.3), which keeps the area within the fixed outline.
+     - ``long_epoch`` and ``costly_epoch`` cases (``make perf-cases``); stall probe
+   * - DR-65
+     - serious
+     - After a write of ``CTU`` between pictures, words of the previous picture still waiting were written under the new size, and the next picture's first block read them as its own.
+     - Each word carries the CTU size of its picture, taken at the picture's first word, and the engine writes with it. Interface section 6 gives the rule in port terms.
+     - ``config`` case, blocks 374 to 381
+   * - DR-66
+     - serious
+     - A picture whose CU (0, 0) has no header: a ``CTU`` write sent after the previous picture's last block but after that CU's word leaves the picture on the old size, and its first block reads tile rows of the other size.
+     - Interface section 6 requires a picture's writes to have their responses out before its first feedback word is sent, also when that CU has no header. The repaired rule needs it, and the hardware cannot tell which picture a write is meant for.
+     - interface section 6 (input rule)
+   * - DR-67
+     - minor
+     - An epoch of 42 write cycles sent against rule 3 fills the bypass past the next block's release, which then misses the latency bound by 5 cycles, with the bound's other conditions kept.
+     - The bound of interface 9 is stated with rules 1 and 3 kept. Under rule 3 the wait of a release for a free entry is bounded by the due work, which the cases measure rather than derive.
+     - ``long_epoch``, ``costly_epoch``; ``make pace-search``
+   * - DR-68
+     - minor
+     - A dropped first word of a picture: the plan did not say whether it still sets the picture's CTU size.
+     - The size is taken from the port register, whether the word then enters the queue or is dropped. Interface section 6 says so. A drop happens only when the pace rules are broken.
+     - interface section 6
+   * - DR-69
+     - minor
+     - Words received after reset before any picture's first word: the plan did not say when they take the CTU size.
+     - Each takes the value in force when it is received (interface section 6).
+     - interface section 6
+   * - DR-70
+     - minor
+     - The plan gave no area for the change and no figures for the age check.
+     - Specification 4.4 gives the cells, registers and the fill of the fixed core (54.9%), and the age check's cycles in the workload and the ``stall`` case.
+     - floorplan check; stall probe
+
+Found sound by the review: the hole bookkeeping at the ring's wrap, at 126 and 127
+words in use and at block boundaries; holes never adjacent; the 5-bit windows of the
+age check, the write gate and the marks (entries span epochs b - 14 to b + 4 while a
+block reads); no wait cycle between the engine, the issue, the queue and the bypass;
+the five-bit y compare across generation wraps, CTU 32 and pictures one CTU row high;
+and the plan's recomputed figures.

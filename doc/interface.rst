@@ -337,10 +337,13 @@ picture's CTU size. A write applies to the picture whose first word is received 
 the write's response has left the output. A first word received before the write's
 packet is taken keeps the old values, and in between either may apply. Blocks use the
 values in force when they issue, and a packet takes effect only after every earlier
-block has left the ranker (section 7). The writes for a picture therefore go between
-the last block of the previous picture and the first block of the new one. The first
-word of a picture without blocks must be received before the packets that write the
-next picture's values are taken.
+block has left the ranker (section 7). The writes for a picture must therefore be
+taken after the last block of the previous picture, and their responses must have
+left before the picture's first feedback word is sent, also when that CU has no
+header. The first word of a picture without blocks must be received before the
+packets that write the next picture's values are taken. A first word that is dropped
+still fixes its picture's values. Words received after reset and before the first
+word of a picture take the values in force when each is received.
 
 7 Ordering
 ==========
@@ -417,8 +420,9 @@ These definitions use port events only, so that a testbench can measure them.
 * Eligible cycle: ``e_k = max(a_k + 1, r_k + 1, e_(k-1) + occ_(k-1))``, with no third
   term for the first block after reset.
 * ``o_k``: the cycle in which the last result beat of block k is taken.
-* Latency: ``o_k - e_k``. With ``out_ready`` held high and no configuration packet
-  between the blocks, the latency is at most ``occ_k + 22``. The bound can be missed
+* Latency: ``o_k - e_k``. With ``out_ready`` held high, no configuration packet
+  between the blocks and mode decision keeping rules 1 and 3 of 4.3, the latency is at
+  most ``occ_k + 22``. The bound can be missed
   when the epoch of block k holds more words than the candidate beats of block k - 1
   plus one, or costs (4.3) more than the occupancy of block k - 1, because block k
   then waits for its release word to leave the feedback queue (design review DR-19).

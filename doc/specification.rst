@@ -279,7 +279,9 @@ write whose word lies in the bank that the read of the same cycle uses skips tha
 which becomes a hole, and writes the next word, which lies in the other bank. The
 positions of the holes wait in order in a queue of 16. When the read reaches the hole
 at the head of that queue it reads the next word in the same cycle, so neither side
-waits for the other. A write meets a read and waits one cycle in the ingress skid
+waits for the other. The read pointer runs on from block to block, so every hole is
+passed in order. A hole is never the last word written, since the word after it is
+written in the same cycle. A write meets a read and waits one cycle in the ingress skid
 buffer only while the hole queue is full.
 
 The ring holds 128 words including holes, and one of them is kept free so that a skip
@@ -349,14 +351,24 @@ The sizes and margins below are derived from the pipeline of 4.1.
 * Bypass: 16 entries. No word of epoch k is written before block k - 1 has made its
   last map read, and rule 1 of interface 4.3 allows at most 16 words after the release
   of a block that has not finished. Sixteen entries therefore hold a whole epoch while
-  the previous block still reads, and its release leaves the queue in the cycle in which
-  the previous block issues. A CU writes at most eight partly covered tiles (a 128 x 32
+  the previous block still reads, and its words leave the queue one a cycle from the
+  cycle in which the previous block issues, when no older entries are left. Older
+  entries are left only while the engine works off due words, at most P + 3 write
+  cycles of them under rule 3 (feedback pace below), so the wait of a release for a
+  free entry is bounded by rule 3 and not derived further; the cases below measure it.
+  A CU writes at most eight partly covered tiles (a 128 x 32
   CU at a 16-sample offset), so an epoch can leave the engine many cycles behind the
   blocks that follow it. The entries then hold the words of the later epochs while the
   engine catches up, and the age check (below) lets up to 14 blocks pass an unwritten
   entry. The cases ``long_epoch`` (epochs of 9 to 16 words behind a block of 256
   candidates) and ``costly_epoch`` (an epoch of 33 write cycles ahead of sixteen
   blocks of one group) measure the latency bound in these conditions (section 9).
+* Area of the repair: the 16 entries, their compare in each lane, the marks, the
+  hole queue and the CTU size of each word and entry add 1,574 cells and 340 registers
+  to the synthesized netlist (51,056 cells, 12,161 um2 against 49,482 and 11,945 um2),
+  and fill 54.9% of the fixed core (section 7). Of the compare, each lane holds a 6-bit
+  equality and four 5-bit magnitude compares an entry, fed by 432 wires from the
+  feedback unit.
 * Ring holes: 16. A hole is left when a write meets the read, that is when the two
   streams fall into step, and the read passing a hole puts them into step again while
   both run, so holes keep their number while both streams run and are added at each
