@@ -299,7 +299,7 @@ vt-share-eco: $(call flow_input,$(ECO_DB))
 # The generation-wrap and write-stall ECOs of releases 1.1 and 1.3 run at
 # commit a1c74cd (release 1.7).
 
-.PHONY: gated-rtl regfile-rtl feedback-1.1-rtl feedback-1.0-rtl
+.PHONY: gated-rtl regfile-rtl
 
 # The files of rtl/, whatever the grade
 BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -346,58 +346,29 @@ $(REGFILE_DIR)/patched: $(REGFILE_DIR)/inputs
 $(REGFILE_RTL_FILES): $(REGFILE_DIR)/patched
 	@test -f $@
 
-# Copies of rtl/ with the feedback unit of an earlier release, for the runs
-# that show its fault: release 1.1's with the write-stall patch taken out in
-# reverse, release 1.0's with the generation-wrap patch out as well. A hunk
-# that no longer comes out exactly, with no fuzz, fails the copy, since a
-# fault shown on some other RTL would prove nothing.
-WRAP_PATCH       := eco/generation_wrap.patch
-STALL_PATCH      := eco/write_stall.patch
-FEEDBACK_1_1_DIR := $(BUILD)/feedback_1_1
-FEEDBACK_1_0_DIR := $(BUILD)/feedback_1_0
-
+# Copies of rtl/ with a planted fault of tests/faults, for the runs that
+# must see a probe fail. A hunk that does not apply exactly, with no fuzz,
+# fails the copy, since a fault shown on some other RTL would prove nothing.
 # Words: the copy's folder and the patch
-define reverse_patch
-	@patch -R -f -F0 -s -p1 --no-backup-if-mismatch -r - -d $(1) < $(2) \
-	    || { echo "$(notdir $(1)): $(2) no longer comes out of rtl/ in reverse"; exit 1; }
+define fault_copy
+	@rm -rf $(1)/rtl $(1)/patched && mkdir -p $(1)/rtl
+	@cp $(BLOCK_RTL) $(1)/rtl/
+	@patch -f -F0 -s -p1 --no-backup-if-mismatch -r - -d $(1) < $(2) \
+	    || { echo "$(notdir $(1)): $(2) no longer applies to rtl/"; exit 1; }
+	@touch $(1)/patched
 endef
 
-feedback-1.1-rtl: $(FEEDBACK_1_1_DIR)/patched
-feedback-1.0-rtl: $(FEEDBACK_1_0_DIR)/patched
-
-$(FEEDBACK_1_1_DIR)/inputs: $(BLOCK_RTL) $(STALL_PATCH)
-$(FEEDBACK_1_0_DIR)/inputs: $(BLOCK_RTL) $(STALL_PATCH) $(WRAP_PATCH)
-
-$(FEEDBACK_1_1_DIR)/patched: $(FEEDBACK_1_1_DIR)/inputs
-	@rm -rf $(FEEDBACK_1_1_DIR)/rtl $@ && mkdir -p $(FEEDBACK_1_1_DIR)/rtl
-	@cp $(BLOCK_RTL) $(FEEDBACK_1_1_DIR)/rtl/
-	$(call reverse_patch,$(FEEDBACK_1_1_DIR),$(STALL_PATCH))
-	@touch $@
-
-$(FEEDBACK_1_0_DIR)/patched: $(FEEDBACK_1_0_DIR)/inputs
-	@rm -rf $(FEEDBACK_1_0_DIR)/rtl $@ && mkdir -p $(FEEDBACK_1_0_DIR)/rtl
-	@cp $(BLOCK_RTL) $(FEEDBACK_1_0_DIR)/rtl/
-	$(call reverse_patch,$(FEEDBACK_1_0_DIR),$(STALL_PATCH))
-	$(call reverse_patch,$(FEEDBACK_1_0_DIR),$(WRAP_PATCH))
-	@touch $@
-
-$(patsubst rtl/%,$(FEEDBACK_1_1_DIR)/rtl/%,$(BLOCK_RTL)): $(FEEDBACK_1_1_DIR)/patched
-	@test -f $@
-
-$(patsubst rtl/%,$(FEEDBACK_1_0_DIR)/rtl/%,$(BLOCK_RTL)): $(FEEDBACK_1_0_DIR)/patched
-	@test -f $@
-
 # Runs of the narrow-picture case with a probe in the feedback unit: the
-# fault on release 1.0's feedback unit, and the rule that closes it on the
-# RTL.
+# RTL without its row-start rule, and the rule that closes the fault on the
+# RTL
 include tests/wrap_probe.mk
 
 # Random streams that keep the feedback pace rules on the RTL, and those that
-# break them on release 1.1's feedback unit
+# break them
 include tests/pace_search.mk
 
-# Runs of the stall case with a probe in the feedback unit: the stall on
-# release 1.1's feedback unit, and the age check that removes it on the RTL
+# Runs of the stall case with a probe in the feedback unit: the stall with
+# the age check one epoch late, and the age check that removes it on the RTL
 include tests/stall_probe.mk
 
 # Runs of the workload with a probe at each SRAM clock pin: the duty of each
@@ -408,6 +379,9 @@ include tests/regfile.mk
 
 # Throughput and latency cases of uneven blocks and long or costly epochs
 include tests/perf_cases.mk
+
+# Runs with a scoreboard in the candidate ring, and a ring with a planted fault
+include tests/ring_probe.mk
 
 # ============================================================================
 # Own sign-off checks
@@ -536,7 +510,8 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-lp signoff-lp-leak SIGNOFF_PREBUILT=1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-rf signoff-rf-leak SIGNOFF_PREBUILT=1 || status=1; \
 	for target in check-clock-tree check-vt floorplan-check vt-share-eco check-clock-tree-eco equivalence-eco_leak \
-	              wrap-fault wrap-probe stall-fault stall-probe pace-search pace-search-fault handoff-check model-check; do \
+	              wrap-fault wrap-probe stall-fault stall-probe pace-search pace-search-fault perf-cases ring-fault ring-probe \
+	              handoff-check model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift reset-x DFT_STAGE=final || status=1; \

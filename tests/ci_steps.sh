@@ -97,6 +97,10 @@ step pace-search bash -c 'make pace-search PACE_SEEDS=400 && make pace-search-fa
 # generated files of those cases against their generator
 step perf-cases bash -c 'make perf-cases-current && make perf-cases'
 
+# The candidate ring's scoreboard over the run list, the uneven-block cases
+# and the narrow and stall cases, and on a ring that does not pass its holes
+step ring-probe bash -c 'make ring-fault && make ring-probe'
+
 # ============================================================================
 # Flow through global placement, equivalence, scan and reset
 # ============================================================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# stall_mutants.sh : hand-made mutants of the release 1.3 age check
+# stall_mutants.sh : hand-made mutants of the bypass age check
 # ----------------------------------------------------------------------------
 # Usage: tests/stall_mutants.sh BUILD [MUTANT...]
 
@@ -45,7 +45,7 @@ for patch in "${mutants[@]}"; do
     rm -rf "$work/$name.rtl"
     mkdir -p "$work/$name.rtl"
     cp rtl/*.v "$work/$name.rtl/"
-    if ! patch -s -p2 -d "$work/$name.rtl" < "$patch"; then
+    if ! patch -s -F0 -p2 --no-backup-if-mismatch -d "$work/$name.rtl" < "$patch"; then
         echo "stall_mutants: $patch does not apply"
         exit 1
     fi

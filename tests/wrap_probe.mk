@@ -5,10 +5,20 @@
 .PHONY: wrap-fault wrap-probe
 
 # RTL of each run, a folder with the files of rtl/, and the case. The fault
-# needs the feedback unit of release 1.0.
-WRAP_FAULT_RTL ?= $(FEEDBACK_1_0_DIR)/rtl
-WRAP_PROBE_RTL ?= rtl
-WRAP_TEST      ?= narrow
+# takes the row-start rule out of a copy of rtl/, as release 1.0 had none.
+WRAP_FAULT_PATCH := tests/faults/row_start_rule_removed.patch
+WRAP_FAULT_DIR   := $(BUILD)/faults/row_start_rule_removed
+WRAP_FAULT_RTL   ?= $(WRAP_FAULT_DIR)/rtl
+WRAP_PROBE_RTL   ?= rtl
+WRAP_TEST        ?= narrow
+
+$(WRAP_FAULT_DIR)/inputs: $(BLOCK_RTL) $(WRAP_FAULT_PATCH)
+
+$(WRAP_FAULT_DIR)/patched: $(WRAP_FAULT_DIR)/inputs
+	$(call fault_copy,$(WRAP_FAULT_DIR),$(WRAP_FAULT_PATCH))
+
+$(patsubst rtl/%,$(WRAP_FAULT_DIR)/rtl/%,$(BLOCK_RTL)): $(WRAP_FAULT_DIR)/patched
+	@test -f $@
 
 wrap_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES))
 WRAP_BENCH := tb/ibc_rate_tb.sv tests/wrap_probe.sv $(wildcard sim/*.v)
@@ -25,11 +35,10 @@ WRAP_STRESS_ARGS := +test=directed +valid=random +ready=random +seed=11
 # The testbench and RTL name no time unit, so SIMULATOR_TIMESCALE gives one.
 wrap_run = $(call SIMULATOR,ibc_rate_tb,$(SIMULATOR_TIMESCALE) $(WRAP_BENCH) $(1) +test=$(WRAP_TEST) $(2))
 
-# Release 1.0's feedback unit must accept a vector that the model rejects,
-# and the probe must see a bypass entry two or more generations behind. The
-# run ends with errors by design, so its status is ignored and the log must
-# show both. That unit has no row-start rule, so the probe counts that rule
-# broken too.
+# Without the row-start rule the feedback unit must accept a vector that the
+# model rejects, and the probe must see a bypass entry two or more
+# generations behind. The run ends with errors by design, so its status is
+# ignored and the log must show both, and the probe counts the rule broken.
 wrap-fault: $(call wrap_files,$(WRAP_FAULT_RTL)) $(WRAP_BENCH) $(WRAP_CASE)
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
@@ -39,6 +48,8 @@ wrap-fault: $(call wrap_files,$(WRAP_FAULT_RTL)) $(WRAP_BENCH) $(WRAP_CASE)
 	@grep -m1 'result beat [0-9]* (block' $(WRAP_LOG) || { echo "wrap-fault: no wrong result"; exit 1; }
 	@block=$$(sed -n 's/.*result beat [0-9]* (block \([0-9]*\)).*/\1/p' $(WRAP_LOG) | head -1); \
 	grep "^wrap state: block $$block " $(WRAP_LOG)
+	@grep -q '^wrap probe: [1-9][0-9]* row-start rule violations' $(WRAP_LOG) \
+	    || { echo "wrap-fault: the probe saw the row-start rule kept"; exit 1; }
 	@grep -h '^wrap probe:' $(WRAP_LOG)
 
 # The RTL must pass with the bound and the row-start rule kept in every
