@@ -242,7 +242,8 @@ layout-same:
 # the two derivatives are held by their slot checks (make compact-slot-check,
 # make rf-slot-check).
 floorplan-check: $(call flow_input,$(PLACED))
-	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def $(if $(SLOT_DEF),CHECK_SLOT_DEF=$(SLOT_DEF)) \
+	$(call run_stage,floorplan_check,CHECK_DEF=$(BUILD)/place/$(TOP).def CHECK_START_DEF=$(BUILD)/floorplan/$(TOP).def \
+	    $(if $(SLOT_DEF),CHECK_SLOT_DEF=$(SLOT_DEF)) \
 	    $(if $(filter compact rf,$(GRADE)),CHECK_OUTLINE_BY_SLOT=1) $(if $(filter rf,$(GRADE)),CHECK_MACRO_COUNT=12) \
 	    openroad -no_init -no_splash -exit signoff/checks/floorplan.tcl)
 	@grep -h '^floorplan:' $(BUILD)/logs/floorplan_check.log

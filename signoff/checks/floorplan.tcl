@@ -86,11 +86,46 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
+# The target is the starting utilization, so it is taken on the cells and
+# macros that the floorplan's DEF (CHECK_START_DEF) holds, sized from their
+# LEF; the buffers that placement adds or removes count in the placed figure
+# alone.
+set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : ""}]
+set start_used $utilization
+if {$start_def ne ""} {
+    set start_area 0.0
+    set start_count 0
+    set listing 0
+    set handle [open $start_def]
+    while {[gets $handle line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set listing 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            set listing 0
+        } elseif {$listing && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL" || $master eq ""} {
+                lappend faults "master $master_name of the floorplan's DEF is in no LEF"
+                continue
+            }
+            if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+                set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+                incr start_count
+            }
+        }
+    }
+    close $handle
+    if {$start_count == 0} {
+        lappend faults "no component in the floorplan's DEF $start_def"
+    }
+    set start_used [expr {$start_area / ($core_width * $core_height)}]
+}
+
 # A speed grade takes the slot of the 1.06 GHz block (CHECK_SLOT_DEF): its
 # utilization is only reported, and its pins and macros must be the slot's.
 set slot_def [expr {[info exists ::env(CHECK_SLOT_DEF)] ? $::env(CHECK_SLOT_DEF) : ""}]
-if {$slot_def eq "" && !$by_slot && abs($utilization - $frozen_used) > $used_tolerance} {
-    lappend faults [format "utilization %.1f%%, more than one point from the frozen %.0f%%" [expr {100 * $utilization}] [expr {100 * $frozen_used}]]
+if {$slot_def eq "" && !$by_slot && abs($start_used - $frozen_used) > $used_tolerance} {
+    lappend faults [format "starting utilization %.1f%%, more than one point from the frozen %.0f%%" [expr {100 * $start_used}] [expr {100 * $frozen_used}]]
 }
 
 # ============================================================================
@@ -383,8 +418,8 @@ if {!$layer_settings} {
 # Verdict
 # ============================================================================
 
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d macros, chains of %d to %d flip-flops (%d in all)" \
-    $core_width $core_height [expr {100 * $utilization}] [llength $macros] $shortest $longest $stitched]
+puts [format "floorplan: core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%%, %d macros, chains of %d to %d flip-flops (%d in all)" \
+    $core_width $core_height [expr {100 * $start_used}] [expr {100 * $utilization}] [llength $macros] $shortest $longest $stitched]
 foreach fault [lrange $faults 0 29] {
     puts "floorplan: $fault"
 }
