@@ -1,194 +1,194 @@
 name,figure,value
-ibc_rate,bench_cycles,8630
+ibc_rate,bench_cycles,7381
 ibc_rate,bench_latency_margin_cycles,9
-ibc_rate,bench_throughput_mixed_pct,106.7
-ibc_rate,bench_throughput_pct,105.42
-ibc_rate,bench_traffic_end_ns,8077.74
+ibc_rate,bench_throughput_mixed_pct,117.28
+ibc_rate,bench_throughput_pct,116.31
+ibc_rate,bench_traffic_end_ns,6899.93
 ibc_rate,bench_traffic_start_ns,7.544
-ibc_rate,cell_area_um2,9620.63
+ibc_rate,cell_area_um2,9909.73
 ibc_rate,core_area_um2,24468.2
 ibc_rate,die_area_um2,25162.6
 ibc_rate,excepted_endpoints,36
 ibc_rate,exceptions,5
-ibc_rate,hold_slack_ns,0.005859
+ibc_rate,hold_slack_ns,0.006307
 ibc_rate,max_delays_ns,0.47
 ibc_rate,period_ns,0.943
-ibc_rate,power_mw,70.0116
-ibc_rate,setup_slack_ns,0.037079
-ibc_rate,synth_cells,49694
-ibc_rate,timed_endpoints,58036
-ibc_rate,wire_length_um,421223
-ibc_rate_compact,bench_cycles,8630
+ibc_rate,power_mw,72.0129
+ibc_rate,setup_slack_ns,0.029468
+ibc_rate,synth_cells,51050
+ibc_rate,timed_endpoints,59412
+ibc_rate,wire_length_um,435901
+ibc_rate_compact,bench_cycles,7381
 ibc_rate_compact,bench_latency_margin_cycles,9
-ibc_rate_compact,bench_throughput_mixed_pct,106.7
-ibc_rate_compact,bench_throughput_pct,105.42
-ibc_rate_compact,bench_traffic_end_ns,8077.74
+ibc_rate_compact,bench_throughput_mixed_pct,117.28
+ibc_rate_compact,bench_throughput_pct,116.31
+ibc_rate_compact,bench_traffic_end_ns,6899.93
 ibc_rate_compact,bench_traffic_start_ns,7.544
-ibc_rate_compact,cell_area_um2,9652.63
+ibc_rate_compact,cell_area_um2,9846.44
 ibc_rate_compact,core_area_um2,20218.8
 ibc_rate_compact,die_area_um2,20850.4
 ibc_rate_compact,excepted_endpoints,36
 ibc_rate_compact,exceptions,5
-ibc_rate_compact,hold_slack_ns,0.005094
+ibc_rate_compact,hold_slack_ns,0.005185
 ibc_rate_compact,max_delays_ns,0.47
 ibc_rate_compact,period_ns,0.943
-ibc_rate_compact,power_mw,70.1882
-ibc_rate_compact,setup_slack_ns,0.042764
-ibc_rate_compact,synth_cells,49846
-ibc_rate_compact,timed_endpoints,58036
-ibc_rate_compact,wire_length_um,408197
-ibc_rate_compact_leak,bench_cycles,8630
+ibc_rate_compact,power_mw,71.6206
+ibc_rate_compact,setup_slack_ns,0.023774
+ibc_rate_compact,synth_cells,51050
+ibc_rate_compact,timed_endpoints,59412
+ibc_rate_compact,wire_length_um,420954
+ibc_rate_compact_leak,bench_cycles,7381
 ibc_rate_compact_leak,bench_latency_margin_cycles,9
-ibc_rate_compact_leak,bench_throughput_mixed_pct,106.7
-ibc_rate_compact_leak,bench_throughput_pct,105.42
-ibc_rate_compact_leak,bench_traffic_end_ns,8077.74
+ibc_rate_compact_leak,bench_throughput_mixed_pct,117.28
+ibc_rate_compact_leak,bench_throughput_pct,116.31
+ibc_rate_compact_leak,bench_traffic_end_ns,6899.93
 ibc_rate_compact_leak,bench_traffic_start_ns,7.544
-ibc_rate_compact_leak,cell_area_um2,9652.63
+ibc_rate_compact_leak,cell_area_um2,9846.44
 ibc_rate_compact_leak,core_area_um2,20218.8
 ibc_rate_compact_leak,die_area_um2,20850.4
 ibc_rate_compact_leak,excepted_endpoints,36
 ibc_rate_compact_leak,exceptions,5
-ibc_rate_compact_leak,hold_slack_ns,0.004862
+ibc_rate_compact_leak,hold_slack_ns,0.005092
 ibc_rate_compact_leak,max_delays_ns,0.47
 ibc_rate_compact_leak,period_ns,0.943
-ibc_rate_compact_leak,power_mw,69.8537
-ibc_rate_compact_leak,setup_slack_ns,0.041297
-ibc_rate_compact_leak,synth_cells,49846
-ibc_rate_compact_leak,timed_endpoints,58036
-ibc_rate_compact_leak,wire_length_um,408197
-ibc_rate_fast,bench_cycles,8630
+ibc_rate_compact_leak,power_mw,71.2517
+ibc_rate_compact_leak,setup_slack_ns,0.022693
+ibc_rate_compact_leak,synth_cells,51050
+ibc_rate_compact_leak,timed_endpoints,59412
+ibc_rate_compact_leak,wire_length_um,420954
+ibc_rate_fast,bench_cycles,7381
 ibc_rate_fast,bench_latency_margin_cycles,9
-ibc_rate_fast,bench_throughput_mixed_pct,106.7
-ibc_rate_fast,bench_throughput_pct,105.42
-ibc_rate_fast,bench_traffic_end_ns,7135.48
+ibc_rate_fast,bench_throughput_mixed_pct,117.28
+ibc_rate_fast,bench_throughput_pct,116.31
+ibc_rate_fast,bench_traffic_end_ns,6095.06
 ibc_rate_fast,bench_traffic_start_ns,6.664
-ibc_rate_fast,cell_area_um2,9783.54
+ibc_rate_fast,cell_area_um2,9930.74
 ibc_rate_fast,core_area_um2,24468.2
 ibc_rate_fast,die_area_um2,25162.6
 ibc_rate_fast,excepted_endpoints,36
 ibc_rate_fast,exceptions,5
-ibc_rate_fast,hold_slack_ns,0.006504
+ibc_rate_fast,hold_slack_ns,0.005224
 ibc_rate_fast,max_delays_ns,0.416
 ibc_rate_fast,period_ns,0.833
-ibc_rate_fast,power_mw,79.4509
-ibc_rate_fast,setup_slack_ns,0.016016
-ibc_rate_fast,synth_cells,49997
-ibc_rate_fast,timed_endpoints,58036
-ibc_rate_fast,wire_length_um,420630
-ibc_rate_fast_leak,bench_cycles,8630
+ibc_rate_fast,power_mw,81.1364
+ibc_rate_fast,setup_slack_ns,0.023223
+ibc_rate_fast,synth_cells,51195
+ibc_rate_fast,timed_endpoints,59412
+ibc_rate_fast,wire_length_um,430015
+ibc_rate_fast_leak,bench_cycles,7381
 ibc_rate_fast_leak,bench_latency_margin_cycles,9
-ibc_rate_fast_leak,bench_throughput_mixed_pct,106.7
-ibc_rate_fast_leak,bench_throughput_pct,105.42
-ibc_rate_fast_leak,bench_traffic_end_ns,7135.48
+ibc_rate_fast_leak,bench_throughput_mixed_pct,117.28
+ibc_rate_fast_leak,bench_throughput_pct,116.31
+ibc_rate_fast_leak,bench_traffic_end_ns,6095.06
 ibc_rate_fast_leak,bench_traffic_start_ns,6.664
-ibc_rate_fast_leak,cell_area_um2,9783.54
+ibc_rate_fast_leak,cell_area_um2,9930.74
 ibc_rate_fast_leak,core_area_um2,24468.2
 ibc_rate_fast_leak,die_area_um2,25162.6
 ibc_rate_fast_leak,excepted_endpoints,36
 ibc_rate_fast_leak,exceptions,5
-ibc_rate_fast_leak,hold_slack_ns,0.006401
+ibc_rate_fast_leak,hold_slack_ns,0.005171
 ibc_rate_fast_leak,max_delays_ns,0.416
 ibc_rate_fast_leak,period_ns,0.833
-ibc_rate_fast_leak,power_mw,79.0773
-ibc_rate_fast_leak,setup_slack_ns,0.016067
-ibc_rate_fast_leak,synth_cells,49997
-ibc_rate_fast_leak,timed_endpoints,58036
-ibc_rate_fast_leak,wire_length_um,420630
-ibc_rate_leak,bench_cycles,8630
+ibc_rate_fast_leak,power_mw,80.7555
+ibc_rate_fast_leak,setup_slack_ns,0.022772
+ibc_rate_fast_leak,synth_cells,51195
+ibc_rate_fast_leak,timed_endpoints,59412
+ibc_rate_fast_leak,wire_length_um,430015
+ibc_rate_leak,bench_cycles,7381
 ibc_rate_leak,bench_latency_margin_cycles,9
-ibc_rate_leak,bench_throughput_mixed_pct,106.7
-ibc_rate_leak,bench_throughput_pct,105.42
-ibc_rate_leak,bench_traffic_end_ns,8077.74
+ibc_rate_leak,bench_throughput_mixed_pct,117.28
+ibc_rate_leak,bench_throughput_pct,116.31
+ibc_rate_leak,bench_traffic_end_ns,6899.93
 ibc_rate_leak,bench_traffic_start_ns,7.544
-ibc_rate_leak,cell_area_um2,9620.63
+ibc_rate_leak,cell_area_um2,9909.73
 ibc_rate_leak,core_area_um2,24468.2
 ibc_rate_leak,die_area_um2,25162.6
 ibc_rate_leak,excepted_endpoints,36
 ibc_rate_leak,exceptions,5
-ibc_rate_leak,hold_slack_ns,0.005854
+ibc_rate_leak,hold_slack_ns,0.006131
 ibc_rate_leak,max_delays_ns,0.47
 ibc_rate_leak,period_ns,0.943
-ibc_rate_leak,power_mw,69.6767
-ibc_rate_leak,setup_slack_ns,0.037062
-ibc_rate_leak,synth_cells,49694
-ibc_rate_leak,timed_endpoints,58036
-ibc_rate_leak,wire_length_um,421223
-ibc_rate_lp,bench_cycles,8630
+ibc_rate_leak,power_mw,71.6637
+ibc_rate_leak,setup_slack_ns,0.029118
+ibc_rate_leak,synth_cells,51050
+ibc_rate_leak,timed_endpoints,59412
+ibc_rate_leak,wire_length_um,435901
+ibc_rate_lp,bench_cycles,7381
 ibc_rate_lp,bench_latency_margin_cycles,9
-ibc_rate_lp,bench_throughput_mixed_pct,106.7
-ibc_rate_lp,bench_throughput_pct,105.42
-ibc_rate_lp,bench_traffic_end_ns,8077.74
+ibc_rate_lp,bench_throughput_mixed_pct,117.28
+ibc_rate_lp,bench_throughput_pct,116.31
+ibc_rate_lp,bench_traffic_end_ns,6899.93
 ibc_rate_lp,bench_traffic_start_ns,7.544
-ibc_rate_lp,cell_area_um2,9693.91
+ibc_rate_lp,cell_area_um2,9935.91
 ibc_rate_lp,core_area_um2,24468.2
 ibc_rate_lp,die_area_um2,25162.6
 ibc_rate_lp,excepted_endpoints,36
 ibc_rate_lp,exceptions,5
-ibc_rate_lp,hold_slack_ns,0.005916
+ibc_rate_lp,hold_slack_ns,0.00373
 ibc_rate_lp,max_delays_ns,0.47
 ibc_rate_lp,period_ns,0.943
-ibc_rate_lp,power_mw,54.7817
-ibc_rate_lp,setup_slack_ns,0.038613
-ibc_rate_lp,synth_cells,49714
-ibc_rate_lp,timed_endpoints,58056
-ibc_rate_lp,wire_length_um,418618
-ibc_rate_lp_leak,bench_cycles,8630
+ibc_rate_lp,power_mw,57.5123
+ibc_rate_lp,setup_slack_ns,0.040819
+ibc_rate_lp,synth_cells,51138
+ibc_rate_lp,timed_endpoints,59432
+ibc_rate_lp,wire_length_um,436054
+ibc_rate_lp_leak,bench_cycles,7381
 ibc_rate_lp_leak,bench_latency_margin_cycles,9
-ibc_rate_lp_leak,bench_throughput_mixed_pct,106.7
-ibc_rate_lp_leak,bench_throughput_pct,105.42
-ibc_rate_lp_leak,bench_traffic_end_ns,8077.74
+ibc_rate_lp_leak,bench_throughput_mixed_pct,117.28
+ibc_rate_lp_leak,bench_throughput_pct,116.31
+ibc_rate_lp_leak,bench_traffic_end_ns,6899.93
 ibc_rate_lp_leak,bench_traffic_start_ns,7.544
-ibc_rate_lp_leak,cell_area_um2,9693.91
+ibc_rate_lp_leak,cell_area_um2,9935.91
 ibc_rate_lp_leak,core_area_um2,24468.2
 ibc_rate_lp_leak,die_area_um2,25162.6
 ibc_rate_lp_leak,excepted_endpoints,36
 ibc_rate_lp_leak,exceptions,5
-ibc_rate_lp_leak,hold_slack_ns,0.005749
+ibc_rate_lp_leak,hold_slack_ns,0.00597
 ibc_rate_lp_leak,max_delays_ns,0.47
 ibc_rate_lp_leak,period_ns,0.943
-ibc_rate_lp_leak,power_mw,54.46
-ibc_rate_lp_leak,setup_slack_ns,0.038679
-ibc_rate_lp_leak,synth_cells,49714
-ibc_rate_lp_leak,timed_endpoints,58056
-ibc_rate_lp_leak,wire_length_um,418618
-ibc_rate_rf,bench_cycles,8630
+ibc_rate_lp_leak,power_mw,57.1379
+ibc_rate_lp_leak,setup_slack_ns,0.041318
+ibc_rate_lp_leak,synth_cells,51138
+ibc_rate_lp_leak,timed_endpoints,59432
+ibc_rate_lp_leak,wire_length_um,436054
+ibc_rate_rf,bench_cycles,7381
 ibc_rate_rf,bench_latency_margin_cycles,9
-ibc_rate_rf,bench_throughput_mixed_pct,106.7
-ibc_rate_rf,bench_throughput_pct,105.42
-ibc_rate_rf,bench_traffic_end_ns,8077.74
+ibc_rate_rf,bench_throughput_mixed_pct,117.28
+ibc_rate_rf,bench_throughput_pct,116.31
+ibc_rate_rf,bench_traffic_end_ns,6899.93
 ibc_rate_rf,bench_traffic_start_ns,7.544
-ibc_rate_rf,cell_area_um2,9752.37
-ibc_rate_rf,core_area_um2,22143.4
-ibc_rate_rf,die_area_um2,22804.1
+ibc_rate_rf,cell_area_um2,9961.93
+ibc_rate_rf,core_area_um2,22340.6
+ibc_rate_rf,die_area_um2,23004.3
 ibc_rate_rf,excepted_endpoints,36
 ibc_rate_rf,exceptions,5
-ibc_rate_rf,hold_slack_ns,0.005798
+ibc_rate_rf,hold_slack_ns,0.005525
 ibc_rate_rf,max_delays_ns,0.47
 ibc_rate_rf,period_ns,0.943
-ibc_rate_rf,power_mw,67.1918
-ibc_rate_rf,setup_slack_ns,0.035844
-ibc_rate_rf,synth_cells,49697
-ibc_rate_rf,timed_endpoints,58276
-ibc_rate_rf,wire_length_um,419513
-ibc_rate_rf_leak,bench_cycles,8630
+ibc_rate_rf,power_mw,71.0356
+ibc_rate_rf,setup_slack_ns,0.032143
+ibc_rate_rf,synth_cells,51077
+ibc_rate_rf,timed_endpoints,59652
+ibc_rate_rf,wire_length_um,434394
+ibc_rate_rf_leak,bench_cycles,7381
 ibc_rate_rf_leak,bench_latency_margin_cycles,9
-ibc_rate_rf_leak,bench_throughput_mixed_pct,106.7
-ibc_rate_rf_leak,bench_throughput_pct,105.42
-ibc_rate_rf_leak,bench_traffic_end_ns,8077.74
+ibc_rate_rf_leak,bench_throughput_mixed_pct,117.28
+ibc_rate_rf_leak,bench_throughput_pct,116.31
+ibc_rate_rf_leak,bench_traffic_end_ns,6899.93
 ibc_rate_rf_leak,bench_traffic_start_ns,7.544
-ibc_rate_rf_leak,cell_area_um2,9752.37
-ibc_rate_rf_leak,core_area_um2,22143.4
-ibc_rate_rf_leak,die_area_um2,22804.1
+ibc_rate_rf_leak,cell_area_um2,9961.93
+ibc_rate_rf_leak,core_area_um2,22340.6
+ibc_rate_rf_leak,die_area_um2,23004.3
 ibc_rate_rf_leak,excepted_endpoints,36
 ibc_rate_rf_leak,exceptions,5
-ibc_rate_rf_leak,hold_slack_ns,0.00575
+ibc_rate_rf_leak,hold_slack_ns,0.005478
 ibc_rate_rf_leak,max_delays_ns,0.47
 ibc_rate_rf_leak,period_ns,0.943
-ibc_rate_rf_leak,power_mw,66.8816
-ibc_rate_rf_leak,setup_slack_ns,0.035525
-ibc_rate_rf_leak,synth_cells,49697
-ibc_rate_rf_leak,timed_endpoints,58276
-ibc_rate_rf_leak,wire_length_um,419513
+ibc_rate_rf_leak,power_mw,70.6909
+ibc_rate_rf_leak,setup_slack_ns,0.032135
+ibc_rate_rf_leak,synth_cells,51077
+ibc_rate_rf_leak,timed_endpoints,59652
+ibc_rate_rf_leak,wire_length_um,434394
 ibc_rate_stall,bench_cycles,8630
 ibc_rate_stall,bench_latency_margin_cycles,9
 ibc_rate_stall,bench_throughput_mixed_pct,106.7
