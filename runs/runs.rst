@@ -51,6 +51,16 @@ ca3b9d2  place       ideal      +45.2  0     -7.5   n/a                 n/a     
 ca3b9d2  route       built      +27.4  0     +7.9   0                   0       12,857    ``rf_first.rst`` (12)
 ca3b9d2  final       built      +35.8  0     +5.8   0                   0       12,857    ``signoff_rf.rst`` (12)
 ca3b9d2  eco_leak    built      +35.5  0     +5.8   unchanged           0       12,857    ``signoff_rf.rst`` (12)
+9163385  final       built      +29.5  0     +6.3   not read            0       14,146    ``signoff_repair.rst`` (13)
+9163385  eco_leak    built      +29.1  0     +6.1   unchanged           0       14,146    ``signoff_repair.rst`` (13)
+9163385  final       built      +23.2  0     +5.2   not read            0       n/a       ``signoff_repair.rst`` (14)
+9163385  eco_leak    built      +22.8  0     +5.2   unchanged           0       n/a       ``signoff_repair.rst`` (14)
+9163385  final       built      +23.8  0     +5.2   not read            0       n/a       ``signoff_repair.rst`` (15)
+9163385  eco_leak    built      +22.7  0     +5.1   unchanged           0       n/a       ``signoff_repair.rst`` (15)
+9163385  final       built      +40.8  0     +3.7   not read            0       n/a       ``signoff_repair.rst`` (16)
+9163385  eco_leak    built      +41.3  0     +6.0   unchanged           0       n/a       ``signoff_repair.rst`` (16)
+9163385  final       built      +32.1  0     +5.5   not read            0       n/a       ``signoff_repair.rst`` (17)
+9163385  eco_leak    built      +32.1  0     +5.5   unchanged           0       n/a       ``signoff_repair.rst`` (17)
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -86,3 +96,10 @@ floorplan. The route row gives the flow's report after the repair on global rout
 Release 1.2 ran no new layout: its release build of commit e1c01c6 rebuilt the three
 databases from an empty folder, and their DEFs are byte for byte those that the layout
 stages of release 1.1 (commit b994475) build (``signoff_release.rst``).
+
+(13) to (17): release 1.8, every build laid out anew from the repaired RTL of commit
+e371be0 with the flow of commit 9163385 (``repair_first.rst``): the 1.06 GHz block,
+the speed grade, the compact derivative, the low-power build and the register-file
+derivative in its 452-row core. Slacks are the sign-off command's. The area is the
+sign-off command's cell area of the placed 1.06 GHz block (9,910 um2) with its macros;
+the other builds' areas are in their run record.
