@@ -503,14 +503,17 @@ test enable.
 7 Floorplan, clock tree and power grid
 ======================================
 
-The core is a 3:2 rectangle at 54% starting utilization. The frozen RTL gives
-8,835 um2 of standard cells once its 13,861 flip-flops are scan flip-flops, 138 um2 of
-taps and 4,236 um2 of macros, so the core is 191.6 x 127.7 um (24,468 um2) at 54.0%,
-and the die 193.8 x 129.9 um (25,163 um2) with a margin of 1.08 um. This outline was
-fixed at RTL freeze and is written into the floorplan as numbers. A netlist that fills
-the fixed core to more than one point away from 54% stops the floorplan, so that a
-later functional change cannot move the die, the macros or the pins. With port
-buffers, electrical repair and spare cells the placed block fills 54.5%.
+The core is a 3:2 rectangle at 54% starting utilization. The RTL frozen for release
+1.0 gave 8,835 um2 of standard cells once its 13,861 flip-flops were scan flip-flops,
+138 um2 of taps and 4,236 um2 of macros, so the core is 191.6 x 127.7 um (24,468 um2)
+at 54.0%, and the die 193.8 x 129.9 um (25,163 um2) with a margin of 1.08 um. This
+outline was fixed at RTL freeze and is written into the floorplan as numbers. A
+netlist that fills the fixed core to more than one point away from 54% stops the
+floorplan, so that a later change cannot move the die, the macros or the pins. The
+repaired RTL of release 1.8 gives 9,061 um2 of standard cells with 14,201 scan
+flip-flops, 54.9% of the core by the floorplan's count and 54.7% by the floorplan
+check's. With port buffers, electrical repair and spare cells the placed block fills
+55.6%.
 
 The height also holds the west column: 14 um of rows under bank 0 for the clock entry,
 two banks of 46.8 um and the 15 um gap for the ingress pins between them. The regions
@@ -632,8 +635,17 @@ narrow      pictures of one or two CUs a CTU row at all three CTU sizes, with sl
             4.3, a picture start behind a narrow picture, and random narrow pictures
 stall       120 blocks of four candidates, each released by one CU word of cost 8,
             the releases up to sixteen blocks ahead under rules 1 and 3 and against
-            rule 2, which stops releases 1.0 to 1.2 for good (release 1.3 only)
+            rule 2; sent without rule 3 it makes the age check of section 4.3 hold
+            issue
 ==========  ==========================================================================
+
+The cases of uneven blocks and of long and costly epochs (``model/gen_pace_cases.py``,
+``make perf-cases``) run the same testbench with ``+measure``: blocks of 64, 1, 1
+and 1 candidates in turn, of 256 and six of 1, of 32, 4 and 4, of 64, 1 and 1, and a
+random mix of large and small blocks, each held to a throughput of at least 100%, and
+epochs of 9 to 16 words behind a block of 256 candidates and an epoch of 33 write
+cycles ahead of sixteen small blocks, held to the latency bound. A ring probe
+(``make ring-probe``) keeps a scoreboard of the candidate ring in every run.
 
 Every run sends its feedback under the pace rules of interface 4.3, and a monitor in the
 testbench checks every word against them from the ports. A run fails on a word that
@@ -650,18 +662,17 @@ section 10, the compact derivative of section 11 and the low-power build of
 section 12 run the twelve runs of
 ``tb/runs.txt`` and, as a second list of the same testbench, ``narrow`` and ``stall``.
 
-The sign-off command also runs the testbench for coverage and mutants. Three mutants
-survive and are listed here, since no test can show them at the ports: the map read
-enable of one lane held on (only the macro's idle pins change), the bypass age check
-held true on releases 1.0 to 1.2 (under the rules of interface 4.3 no entry is ever
-eight epochs older than the next block, and ``make pace-search`` checks that the check
-never holds a block; without rule 2 it binds, design review DR-33, and the ``stall``
-case of release 1.3 catches it), and
-the tile-full update that ignores a matching tag on a full tile (no legal stream writes
-a full tile again within one picture since the picture-start clear). On the low-power
-build of section 12 a fourth survives: the enable of one map copy's read gate held on,
-which clocks the map in idle cycles and changes no port. The gate-activity bench kills
-it (``make gate-activity-mutant``). The known limits
+The sign-off command also runs the testbench for coverage and mutants. Four mutants
+survive and are listed here, since no test of the locked list can show them at the
+ports: the map read enable of one lane held on (only the macro's idle pins change), the
+tile-full update that ignores a matching tag on a full tile (no legal stream writes a
+full tile again within one picture since the picture-start clear), the ring's full flag
+at 128 words instead of 127 (the ring probe sees a write taken with the ring full), and
+the bypass age check held true (under pace rules 1 and 3 it never holds a block; the
+``stall`` case sent without rule 3 catches it in ``make stall-probe``). On the
+low-power build of section 12 a fifth survives: the enable of one map copy's read gate
+held on, which clocks the map in idle cycles and changes no port. The gate-activity
+bench kills it (``make gate-activity-mutant``). The known limits
 of the design are the feedback rate and the pace rules of section 4.4. The generation wrap of design review
 DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in release
 1.1 by the row-start rule of section 4.3.

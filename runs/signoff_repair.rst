@@ -41,8 +41,10 @@ sooner (116.31% against 105.42%), so the same energy is spent in less time; the
 derivative draws less than that block. The two rows stand in ``signoff/pending``, and
 the derivative is not signed off.
 
-Every bench ran the locked list of twelve runs and the ``narrow`` and ``stall`` cases,
-with lines and branches covered in full. The mutation check caught 27 of 30 drawn
+Every bench ran the locked list of twelve runs, with lines and branches covered in
+full. The grade and the derivatives run the ``narrow`` and ``stall`` cases as a second
+list of the testbench; the 1.06 GHz block's configurations have no second list, and
+``make stall-probe`` and ``make wrap-probe`` run both cases on its RTL. The mutation check caught 27 of 30 drawn
 mutants and 19 of 20 in control logic in each build but the low-power build (26 of 30).
 The survivors are release 1.3's two (lane 0's map ``ren_in`` held at 1, the tile-full
 keep term), the low-power build's lane 2 read gate held open (release 1.6's), and two
