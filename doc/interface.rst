@@ -438,12 +438,9 @@ number at most one more than the previous block's candidate beats and cost (4.3)
 more than its occupancy (specification 4.4). Cycles in which the block itself holds
 ``in_ready`` low count against the figure.
 
-From release 1.1 the wait of a row-start word (4.2) adds to the latency of the blocks
-behind it. It matters only in pictures of one or two CUs a CTU row. On a copy of the
-``narrow`` case whose blocks read no uncoded units, so that release 1.0 passes it too,
-20 of 294 blocks exceed the latency bound, the worst by 38 cycles, against one block by
-3 cycles on release 1.0, and the run takes 5,628 cycles against 5,475
-(``runs/wrap_fault.rst``). The epochs of that case also hold several rows of words, more
-than the condition above allows. From release 1.2 the testbench sends every case under
-the pace rules of 4.3, and the ``narrow`` run takes 5,830 cycles, and 5,864 with the
-row-start cost of release 1.3's rules.
+The wait of a row-start word (4.2) adds to the latency of the blocks behind it. It
+matters only in pictures of one or two CUs a CTU row, whose epochs hold several rows of
+words, more than the condition above allows. On a copy of the ``narrow`` case of release
+1.1 whose blocks read no uncoded units, 20 of 294 blocks exceeded the latency bound, the
+worst by 38 cycles (``runs/wrap_fault.rst``). Sent under the pace rules of 4.3, the
+``narrow`` run of release 1.8 takes 5,796 cycles.
