@@ -84,8 +84,8 @@ open while ``scan_en`` is 1.
 =================
 
 ``make handoff`` writes the views of the delivered block under ``build/handoff/``, as
-the following table lists. From release 1.1 that is the database of the generation-wrap
-ECO (section 9), built in metal on the recovered database of release 1.0.
+the following table lists. The delivered block is the leakage recovery ``ibc_rate_leak``
+on the closed block ``ibc_rate`` (section 8).
 
 =======================  ==============================================================
 File                     Content
@@ -99,7 +99,6 @@ File                     Content
 ``ibc_rate_func.sdc``    stand-alone constraints of the functional mode
 ``ibc_rate_shift.sdc``   stand-alone constraints of the shift mode
 ``eco_leakage.txt``      leakage and Vt shares before and after the recovery
-``eco_changes.txt``      spare cells used and nets rerouted by the generation-wrap ECO
 =======================  ==============================================================
 
 The SPEF is extracted by the same open extractor and rules as in sign-off, so the
@@ -130,16 +129,16 @@ a session, and fails when its setup or hold WNS is more than 3 ps from the sign-
 report, or when the SDC sources a file or uses a variable. ``make model-check`` times
 the ports through each model in a wrapper of one instance and flat on the netlist and
 SPEF, both against the clock at the ``clk`` port, and fails when the worst slack of an
-interface differs by more than 3 ps. The figures are kept in the run record of the
-hand-off views.
+interface differs by more than 3 ps. Both checks pass on the views of every build
+(``runs/signoff_repair.rst``).
 
 8 Delivered block
 =================
 
-The figures of the delivered database of release 1.1 (the generation-wrap ECO on the
-recovered database of release 1.0) are given in the following table. They come from its
-sign-off run and the project's own checks, as listed in the release run record
-(``runs/signoff_release.rst``).
+The delivered block is the leakage recovery ``ibc_rate_leak`` on the closed block
+``ibc_rate``, laid out from the RTL of release 1.8. Its figures are given in the
+following table. They come from its sign-off run and the project's own checks
+(``runs/signoff_repair.rst``).
 
 ===============================  ==========================================================
 Figure                           Value
@@ -148,17 +147,18 @@ Die                              193.752 x 129.870 um (25,163 um2), core 191.592
                                  127.71 um at a margin of 1.08 um
 Pin file                         ``ibc_rate.lef`` (abstract with every pin, its layer and
                                  the blockages of M1 to M9)
-Placed cells                     57,577 standard cells (taps, fill and decap left out),
-                                 of which 171 are spare cells (12 of them wired in by
-                                 the ECO), and six SRAM macros
-Vt mix                           SLVT 2.9%, LVT 67.1%, RVT 30.0%
-TT leakage                       99.8 uW in the standard cells (119.7 uW before the
+Placed cells                     59,304 standard cells (taps, fill and decap left out),
+                                 of which 171 are spare cells, none of them wired in,
+                                 and six SRAM macros
+Scan                             16 chains of 887 and 888 flip-flops, 14,201 in all
+Vt mix                           SLVT 4.4%, LVT 65.6%, RVT 30.0%
+TT leakage                       117.4 uW in the standard cells (136.6 uW before the
                                  recovery), 773.4 uW in the SRAM views
-Power at the workload            69.7 mW at TT (0.7 V, 25 C) and 1.06 GHz, of which
-                                 45.6 mW in the SRAMs and 4.9 mW in the clock tree
+Power at the workload            71.66 mW at TT (0.7 V, 25 C) and 1.06 GHz, of which
+                                 45.63 mW in the SRAMs and 5.62 mW in the clock tree
 Static drop of the block         1.17% on VDD and 1.46% on VSS, with ideal supplies on
                                  the M9 pins
-Clock insertion delay, skew      308.0 and 44.2 ps at SS, 193.6 and 28.0 ps at FF
+Clock insertion delay, skew      300.8 and 37.7 ps at SS, 190.8 and 27.3 ps at FF
 ===============================  ==========================================================
 
 The parent inherits the following limits.
@@ -346,11 +346,11 @@ the same packet count and row-start cost beside the state of section 10.
 
 The speed grade of release 1.4 is the same block closed at 0.833 ns (specification,
 section 10). It has the function, ports, register map, macros, outline and pin positions
-of release 1.3, so it drops into the same slot of the core. Its delivered database is
-the leakage recovery ``ibc_rate_fast_leak`` on the closed grade ``ibc_rate_fast``, and
-``make fast-handoff`` writes its views under ``build/fast/handoff/`` with the file
-names of section 7. The grade is closed against the budgets of the following table, in
-the functional mode and counted as in section 3.
+of the 1.06 GHz block, so it drops into the same slot of the core. Its delivered
+database is the leakage recovery ``ibc_rate_fast_leak`` on the closed grade
+``ibc_rate_fast``, and ``make fast-handoff`` writes its views under
+``build/fast/handoff/`` with the file names of section 7. The grade is closed against
+the budgets of the following table, in the functional mode and counted as in section 3.
 
 =========  ==================================  ==================================
 Interface  Input delay max, min (ps)           Output delay max, min (ps)
@@ -366,38 +366,38 @@ decision across the core does not get faster with the clock.
 
 The following table lists what differs from the 1.06 GHz block of section 8. Figures
 come from the sign-off runs of both grade levels and the project's own checks
-(``runs/signoff_fast.rst``).
+(``runs/signoff_repair.rst``).
 
 =======================  ===============================================================
 Item                     Speed grade
 =======================  ===============================================================
 Pins, outline, LEF       identical: every pin shape, the size and the macro class of
-                         the abstract equal release 1.3's (``make fast-lef-check``)
-Netlist                  synthesized anew at 0.833 ns, 49,997 cells (58,849 placed
+                         the abstract equal the 1.06 GHz block's (``make
+                         fast-lef-check``)
+Netlist                  synthesized anew at 0.833 ns, 51,195 cells (59,193 placed
                          standard cells with the scan, repair and spare cells)
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``
-Worst slack              +16.1 ps setup at SS (``out_ready`` to the egress FIFO count),
-                         +6.4 ps hold at FF
-Vt mix                   SLVT 8.3%, LVT 61.7%, RVT 30.0%
-TT leakage               127.7 uW in the standard cells (147.5 uW before the
+Worst slack              +22.8 ps setup at SS, +5.2 ps hold at FF
+Vt mix                   SLVT 7.2%, LVT 62.8%, RVT 30.0%
+TT leakage               131.1 uW in the standard cells (150.7 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    79.1 mW at TT and 1.2 GHz, of which 51.5 mW in the SRAMs and
-                         5.8 mW in the clock tree
+Power at the workload    80.76 mW at TT and 1.2 GHz, of which 51.54 mW in the SRAMs
+                         and 6.31 mW in the clock tree
 Static drop              1.32% on VDD and 1.65% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    308.7 and 34.6 ps at SS, 196.9 and 24.3 ps at FF
-Scan                     16 chains of 866 and 867 flip-flops on the same ports; the
+Clock insertion, skew    291.5 and 25.4 ps at SS, 184.7 and 20.6 ps at FF
+Scan                     16 chains of 887 and 888 flip-flops on the same ports; the
                          chains hold the grade's own flip-flops in their own order
 Spare cells              the nine groups of section 8, none in use
-Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
 
-Software cannot tell the grades apart, since the ``ID`` register is release 1.3's in
-both. The integrator tells them apart by the view set: the grade's Liberty libraries are
-named ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``, against ``ibc_rate_ss`` and
-``ibc_rate_ff`` for the 1.06 GHz block.
-The feedback sender keeps the rules of release 1.3 for both.
+Software cannot tell the grades apart, since the ``ID`` register reads the same in
+both. The integrator tells them apart by the view set: the grade's Liberty libraries
+are named ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``, against ``ibc_rate_ss`` and
+``ibc_rate_ff`` for the 1.06 GHz block. The feedback sender keeps pace rules 1 and 3 of
+the interface, section 4.3, for both.
 
 The drop limit is judged with the specification's SRAM estimates scaled to 1.2 GHz
 (4.53 and 2.26 mW). The sign-off drop analysis adds each estimate to the power that the
@@ -405,21 +405,15 @@ SRAM's own view gives at the workload, 33.4 mW for the six macros, so the drop a
 computed with the workload's SRAM power and the estimates together, 51.5 mW in all. It
 leaves 0.35 points of the 2% limit on VSS and 0.68 on VDD. The SRAM views are typical
 only, so the figure is an estimate. A production SRAM that draws more than the
-workload figure and the estimate together uses up that margin, first at the map copies,
-where the worst drop lies.
-
-The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the registers,
-288 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
-the edge at ``clk`` instead finds the output paths 19 to 22 ps short at SS, where the
-1.06 GHz block had 56 to 74 ps to spare (``make fast-model-check``).
+workload figure and the estimate together uses up that margin.
 
 13 Compact derivative for the smaller slot
 ==========================================
 
-The compact derivative of release 1.5 is the block of release 1.3 in the smaller slot
-of the cost-down part (specification, section 11): a 3:2 die of 176.31 x 118.26 um
+The compact derivative of release 1.5 is the 1.06 GHz block in the smaller slot of the
+cost-down part (specification, section 11): a 3:2 die of 176.31 x 118.26 um
 (20,850 um2, against a slot of at most 21,000 um2), with the function, ports, register
-map, macros, clock, modes and port budgets of release 1.3 and the four lanes. Its
+map, macros, clock, modes and port budgets of the 1.06 GHz block and its four lanes. Its
 delivered database is the leakage recovery ``ibc_rate_compact_leak`` on the closed
 derivative ``ibc_rate_compact``, and ``make compact-handoff`` writes its views under
 ``build/compact/handoff/`` with the file names of section 7. The budgets and modes are
@@ -437,9 +431,9 @@ Item                        Compact derivative
 ==========================  =====================================================
 Die, core                   176.31 x 118.26 um; core 174.15 x 116.10 um at a
                             margin of 1.08 um, 430 rows of 3,225 sites
-``in_*`` (258 pins, west)   M4 and M6, from 50.26 to 68.56 um, in the 22.44 um
+``in_*`` (258 pins, west)   M4 and M6, from 50.27 to 68.84 um, in the 22.44 um
                             gap between the banks (47.90 to 70.34 um)
-``out_*`` (130 pins, east)  M4 and M6, from 19.98 to 61.71 um
+``out_*`` (130 pins, east)  M4 and M6, from 19.98 to 57.80 um
 ``fb_*`` (65 pins, north)   M5 and M7, from 78.42 to 155.86 um, over the lanes
 ``clk`` (south)             M7 at x = 2.576 um, within 5 um of the southwest
                             corner, as in release 1.0
@@ -454,100 +448,97 @@ Banks, maps                 banks on the west edge, 0 at the south edge and 1 at
 
 The following table lists what else differs from the 1.06 GHz block of section 8.
 Figures come from the sign-off runs of both derivative levels and the project's own
-checks (``runs/signoff_compact.rst``).
+checks (``runs/signoff_repair.rst``).
 
 =======================  ===============================================================
 Item                     Compact derivative
 =======================  ===============================================================
-Netlist                  release 1.3's RTL synthesized anew at 0.943 ns, 49,846 cells
-                         (57,337 placed standard cells with the scan, repair and spare
+Netlist                  the 1.06 GHz block's RTL synthesized at 0.943 ns, 51,050 cells
+                         (58,826 placed standard cells with the scan, repair and spare
                          cells)
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_compact_ss`` and ``ibc_rate_compact_ff``
-Worst slack              +41.3 ps setup at SS (``out_ready`` to the egress FIFO count),
-                         +4.9 ps hold at FF (``in_data`` to the ingress skid register)
-Vt mix                   SLVT 3.6%, LVT 66.4%, RVT 30.0%
-TT leakage               108.3 uW in the standard cells (126.9 uW before the
+Worst slack              +22.7 ps setup at SS, +5.1 ps hold at FF
+Vt mix                   SLVT 3.0%, LVT 67.0%, RVT 30.0%
+TT leakage               101.9 uW in the standard cells (123.3 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    69.9 mW at TT and 1.06 GHz, of which 45.7 mW in the SRAMs and
-                         5.2 mW in the clock tree
-Static drop              1.09% on VDD and 1.04% on VSS, worst at the map copies of
-                         lanes 2 and 3, with ideal supplies on the M9 pins
-Clock insertion, skew    295.4 and 26.3 ps at SS, 187.9 and 19.9 ps at FF
-Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Power at the workload    71.25 mW at TT and 1.06 GHz, of which 45.77 mW in the SRAMs
+                         and 5.25 mW in the clock tree
+Static drop              1.13% on VDD and 1.29% on VSS, with ideal supplies on the M9
+                         pins
+Clock insertion, skew    294.8 and 28.2 ps at SS, 186.0 and 21.5 ps at FF
+Scan                     16 chains of 887 and 888 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
-Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
 
-Software cannot tell the derivative from the other views, since the ``ID`` register is
-release 1.3's. The integrator tells them apart by the view set: the derivative's LEF
-abstract is 176.31 x 118.26 um, against 193.75 x 129.87 um for the other two, and its
-Liberty libraries are named ``ibc_rate_compact_ss`` and ``ibc_rate_compact_ff``. The
-feedback sender keeps the rules of release 1.3.
+Software cannot tell the derivative from the other views, since the ``ID`` register
+reads the same in every build. The integrator tells them apart by the view set: the
+derivative's LEF abstract is 176.31 x 118.26 um, against 193.75 x 129.87 um for the
+1.06 GHz block, the grade and the low-power build and 185.22 x 124.20 um for the
+register-file derivative, and its Liberty libraries are named ``ibc_rate_compact_ss``
+and ``ibc_rate_compact_ff``. The feedback sender keeps pace rules 1 and 3 of the
+interface, section 4.3.
 
 The drop limit is judged with the specification's SRAM estimates (4 and 2 mW). As in
 section 12, the sign-off drop analysis adds each estimate to the power that the SRAM's
 own view gives at the workload, so the figure above already holds the workload's SRAM
-power, 45.7 mW for the six macros. It leaves 0.91 points of the 2% limit on VDD and
-0.96 on VSS, more than the delivered block leaves (1.17% and 1.46%); where the maps
-stand against the M9 straps of the smaller grid was not analysed. The SRAM views are typical only, so the figure is an estimate.
-
-The ``out_*`` and ``in_*`` budgets count from the mean clock arrival at the registers,
-284 ps after the edge at ``clk`` at SS, as in section 3. A parent that counts them from
-the edge at ``clk`` instead finds 5.6 ps to spare on the output paths at SS, where the
-1.06 GHz block had 56 to 74 ps (``make compact-model-check``).
+power, 45.8 mW for the six macros. It leaves 0.87 points of the 2% limit on VDD and
+0.71 on VSS, against 0.83 and 0.54 for the delivered block. Where the maps stand
+against the M9 straps of the smaller grid was not analysed. The SRAM views are typical
+only, so the figure is an estimate.
 
 14 Low-power build
 ==================
 
-The low-power build of release 1.6 is the 1.06 GHz block of release 1.3 with a clock
-gate on each SRAM clock pin (specification, section 12). It has the function, ports,
-register map, macros, clock, modes, port budgets, outline and pin positions of release
-1.3, so it drops into the same slot, and its LEF abstract has release 1.0's footprint
-and pins (``make lp-lef-check``). Its delivered database is the leakage recovery
-``ibc_rate_lp_leak`` on the closed block ``ibc_rate_lp``, and ``make lp-handoff``
-writes its views under ``build/lp/handoff/`` with the file names of section 7.
+The low-power build of release 1.6 is the 1.06 GHz block with a clock gate on each SRAM
+clock pin (specification, section 12). It has the function, ports, register map, macros,
+clock, modes, port budgets, outline and pin positions of the 1.06 GHz block, so it drops
+into the same slot, and its LEF abstract has release 1.0's footprint and pins (``make
+lp-lef-check``). Its delivered database is the leakage recovery ``ibc_rate_lp_leak`` on
+the closed block ``ibc_rate_lp``, and ``make lp-handoff`` writes its views under
+``build/lp/handoff/`` with the file names of section 7.
 
 The following table lists what differs from the 1.06 GHz block of section 8. Figures
 come from the sign-off runs of both levels and the project's own checks
-(``runs/signoff_lp.rst``).
+(``runs/signoff_repair.rst``).
 
 =======================  ===============================================================
 Item                     Low-power build
 =======================  ===============================================================
-Netlist                  release 1.3's RTL with the third patch, synthesized at
-                         0.943 ns, 49,714 cells (57,966 placed standard cells with the
-                         scan, repair and spare cells)
+Netlist                  the 1.06 GHz block's RTL with the clock-gate patch, synthesized
+                         at 0.943 ns, 51,138 cells (59,731 placed standard cells with
+                         the scan, repair and spare cells)
 SRAM clocks              each SRAM clock pin behind its own ICGx8DC gate, open only in
                          the cycles in which its port is accessed, and open while
                          ``scan_en`` is 1
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``
-Worst slack              +38.7 ps setup at SS (a lane's cost path), +5.7 ps hold at FF
-Vt mix                   SLVT 2.8%, LVT 67.2%, RVT 30.0%
-TT leakage               104.9 uW in the standard cells (123.9 uW before the
+Worst slack              +41.3 ps setup at SS, +6.0 ps hold at FF
+Vt mix                   SLVT 6.4%, LVT 63.6%, RVT 30.0%
+TT leakage               124.9 uW in the standard cells (145.9 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    54.5 mW at TT and 1.06 GHz, of which 30.2 mW in the SRAMs and
-                         5.2 mW in the clock tree
-Static drop              0.70% on VDD and 0.85% on VSS, with ideal supplies on the M9
+Power at the workload    57.14 mW at TT and 1.06 GHz, of which 31.33 mW in the SRAMs
+                         and 5.25 mW in the clock tree
+Static drop              0.90% on VDD and 0.91% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    309.1 and 43.9 ps at SS, 197.7 and 34.5 ps at FF
-Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Clock insertion, skew    305.5 and 40.6 ps at SS, 194.4 and 29.1 ps at FF
+Scan                     16 chains of 887 and 888 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
-Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
 
-The saving at the workload against release 1.3's delivered block is given by part in
-the following table.
+The saving at the workload against the delivered 1.06 GHz block of section 8 is given
+by part in the following table. The SRAM part holds the power of the SRAM views and the
+specification's estimates, and the other standard cells are the rest of the total.
 
 ====================================  ===========  ===========  ==========
-Part                                  Release 1.3  Low-power    Change
+Part                                  1.06 GHz     Low-power    Change
 ====================================  ===========  ===========  ==========
-SRAM clock pins, by the SRAM views    28.53 mW     13.10 mW     -15.43 mW
-Other SRAM view power and estimates   17.10 mW     17.10 mW     0
-Clock tree                            4.83 mW      5.14 mW      +0.31 mW
-Other standard cells                  19.01 mW     19.12 mW     +0.11 mW
-Total                                 69.46 mW     54.46 mW     -15.00 mW
+SRAM views and estimates              45.63 mW     31.33 mW     -14.30 mW
+Clock tree                            5.62 mW      5.25 mW      -0.37 mW
+Other standard cells                  20.41 mW     20.56 mW     +0.15 mW
+Total                                 71.66 mW     57.14 mW     -14.52 mW
 ====================================  ===========  ===========  ==========
 
 The SRAM part of the saving rests on the kit's views, which charge the full clock
@@ -559,11 +550,9 @@ its state while its clock is stopped between accesses, and accept a clock that s
 and starts at any cycle boundary (the gate passes whole pulses only).
 
 Software cannot tell the low-power build from the other views, since the ``ID``
-register is release 1.3's. The integrator tells them apart by the Liberty libraries'
-names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``, since the abstract is the same size
-as the 1.06 GHz block's. The ``out_*`` and ``in_*`` budgets count from the mean clock arrival
-at the registers, 281 ps after the edge at ``clk`` at SS, as in section 3. Counted from
-the edge at ``clk``, the output paths keep 68.3 ps at SS (``make lp-model-check``).
+register reads the same in every build. The integrator tells them apart by the Liberty
+libraries' names, ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``, since the abstract is the
+same size as the 1.06 GHz block's.
 
 15 Derivative with register-file banks
 ======================================
@@ -586,18 +575,18 @@ every pin's shape, and the derivative's LEF abstract gives the same.
 ==========================  =====================================================
 Item                        Derivative
 ==========================  =====================================================
-Die, core                   184.41 x 123.66 um (22,804 um2); core 182.25 x
-                            121.50 um at a margin of 1.08 um, 450 rows of 3,375
+Die, core                   185.22 x 124.20 um (23,004 um2); core 183.06 x
+                            122.04 um at a margin of 1.08 um, 452 rows of 3,390
                             sites
-``in_*`` (258 pins, west)   M6, from 23.63 to 112.02 um, over bank 0's column
-``out_*`` (130 pins, east)  M4 and M6, from 20.84 to 64.53 um
-``fb_*`` (65 pins, north)   M5 and M7, from 83.54 to 160.91 um, over the lanes
+``in_*`` (258 pins, west)   M6, from 24.34 to 113.87 um, over bank 0's column
+``out_*`` (130 pins, east)  M4 and M6, from 20.94 to 60.68 um
+``fb_*`` (65 pins, north)   M5 and M7, from 84.05 to 161.49 um, over the lanes
 ``clk`` (south)             M7 at x = 2.96 um, within 5 um of the southwest corner
-``rst_n``, ``scan_*``       M5 and M7, from 47.68 to 179.44 um, east of the banks
+``rst_n``, ``scan_*``       M5 and M7, from 47.72 to 180.20 um, east of the banks
 (34 pins, south)
 Supply                      VDD and VSS on the M9 straps of the grid
 Macros                      two columns of four register files on the west edge,
-                            from x = 1.08 to 39.79 um and y = 10.32 to 122.56 um,
+                            from x = 1.08 to 39.79 um and y = 10.85 to 123.09 um,
                             with no routing of the parent over M1 to M4 there; map
                             copies in a row on the north edge
 ==========================  =====================================================
@@ -614,45 +603,43 @@ Instance                        Macro                   Count      Size (um)
 
 The following table lists what else differs from the low-power build. Figures come
 from the sign-off runs of both levels and the project's own checks
-(``runs/signoff_rf.rst``).
+(``runs/signoff_repair.rst``).
 
 =======================  ===============================================================
 Item                     Derivative
 =======================  ===============================================================
-Netlist                  the low-power build's RTL with the fourth patch, synthesized at
-                         0.943 ns, 49,697 cells (59,063 placed standard cells with the
-                         scan, repair and spare cells)
+Netlist                  the low-power build's RTL with the register-file patch,
+                         synthesized at 0.943 ns, 51,077 cells (60,330 placed standard
+                         cells with the scan, repair and spare cells)
 SRAM clocks              each of the 24 register-file clock pins behind its own ICGx8DC
                          gate, open only in the cycles in which its port is accessed,
                          and open while ``scan_en`` is 1
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``
-Worst slack              +35.5 ps setup at SS (a lane's cost path), +5.8 ps hold at FF
-Vt mix                   SLVT 2.8%, LVT 67.2%, RVT 30.0%
-TT leakage               110.1 uW in the standard cells (127.7 uW before the
+Worst slack              +32.1 ps setup at SS, +5.5 ps hold at FF
+Vt mix                   SLVT 5.0%, LVT 65.0%, RVT 30.0%
+TT leakage               120.8 uW in the standard cells (138.9 uW before the
                          recovery), 1,546.8 uW in the register-file views
-Power at the workload    66.9 mW at TT and 1.06 GHz, of which 42.5 mW in the macros
-                         and 5.6 mW in the clock tree
-Static drop              0.78% on VDD and 0.71% on VSS, worst over the slices, with
-                         ideal supplies on the M9 pins
-Clock insertion, skew    307.2 and 40.9 ps at SS, 200.7 and 35.1 ps at FF
-Scan                     16 chains of 866 and 867 flip-flops on the same ports
+Power at the workload    70.69 mW at TT and 1.06 GHz, of which 44.66 mW in the macros
+                         and 5.85 mW in the clock tree
+Static drop              0.82% on VDD and 0.80% on VSS, with ideal supplies on the M9
+                         pins
+Clock insertion, skew    315.2 and 46.2 ps at SS, 198.4 and 28.5 ps at FF
+Scan                     16 chains of 887 and 888 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
-Identification           ``ID`` reads 0x4942_0104, as on release 1.3
+Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
 
-The power at the workload by part is given in the following table.
+The power at the workload by part is given in the following table, counted as in
+section 14.
 
 ====================================  ===========  ===========
 Part                                  Low-power    Derivative
 ====================================  ===========  ===========
-Register-file and SRAM clock pins,    13.10 mW     24.75 mW
-by the views (16 slice pins 15.53,
-8 map pins 9.22 mW)
-Other view power and the estimates    17.10 mW     17.76 mW
-Clock tree                            5.14 mW      5.55 mW
-Other standard cells                  19.12 mW     18.82 mW
-Total                                 54.46 mW     66.88 mW
+Macro views and estimates             31.33 mW     44.66 mW
+Clock tree                            5.25 mW      5.85 mW
+Other standard cells                  20.56 mW     20.18 mW
+Total                                 57.14 mW     70.69 mW
 ====================================  ===========  ===========
 
 The macros' part is by the kit's views, which charge 2.69 pJ for each cycle in which a
@@ -664,16 +651,64 @@ register file and 2 mW for each map copy, the plan's estimates. A production reg
 file for this derivative must hold its read data between reads and its state while its
 clocks are stopped, and accept clocks that stop and start at any cycle boundary.
 
-Software cannot tell the derivative from the other views, since the ``ID`` register is
-release 1.3's. The integrator tells it apart by the view set: its LEF abstract is
-184.41 x 123.66 um, against 193.75 x 129.87 um for the 1.06 GHz block, the grade and
-the low-power build and 176.31 x 118.26 um for the compact derivative, and its Liberty
-libraries are named ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``.
+The derivative's power goal of at most 69.5 mW, the power of the delivered 1.06 GHz
+block before release 1.8, is missed and listed, so the derivative is not signed off.
+On the same workload it draws 0.97 mW less than the delivered 1.06 GHz block of
+section 8.
 
-The timing models of the derivative are 13.3 ps optimistic on the setup of a falling
-``out_ready`` at SS (3.6 ps at FF), against flat timing of the delivered netlist and
-SPEF, where the low-power build's models came within 0.3 ps (``make rf-model-check``,
-a listed miss). A parent that times the
-block by its model should take 14 ps off the ``out_ready`` budget at SS, or time the
-``out_*`` interface flat. The ``out_*`` and ``in_*`` budgets count from the mean clock
-arrival at the registers, 280 ps after the edge at ``clk`` at SS, as in section 3.
+Software cannot tell the derivative from the other views, since the ``ID`` register
+reads the same in every build. The integrator tells it apart by the view set: its LEF
+abstract is 185.22 x 124.20 um, against 193.75 x 129.87 um for the 1.06 GHz block, the
+grade and the low-power build and 176.31 x 118.26 um for the compact derivative, and its
+Liberty libraries are named ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``.
+
+The derivative's timing models agree with flat timing of the delivered netlist and SPEF
+within 0.5 ps on every interface at SS and within 0.1 ps at FF (``make
+rf-model-check``).
+
+16 Release 1.8
+==============
+
+Release 1.8 repairs seven faults of the RTL that every earlier build shared (design
+review, section 13), and every build is laid out anew from the repaired RTL. The ports,
+the register map and the pin edges and order stay as they were, and the feedback sender
+keeps pace rules 1 and 3 of the interface, section 4.3, as for release 1.3. The
+following table lists what changes for the integrator.
+
+=======================  ===============================================================
+Item                     Change
+=======================  ===============================================================
+Results                  differ from release 1.7 wherever a repair applies. 4-pel
+                         predictors round ties toward zero, only the newest history
+                         entry is pruned against A1 and B1, the reach to the left is 3
+                         CTUs with CTU 64 and 15 with CTU 32, a 4 x 4 CU leaves the
+                         history table as it is, and each feedback word is written
+                         into the map with its own picture's CTU size
+Register writes          the writes of ``CTU``, ``PIC_W`` and ``PIC_H`` for a picture
+                         must be taken after the last block of the previous picture,
+                         and their responses must have left before the picture's first
+                         feedback word is sent, also when CU (0, 0) has no header
+                         (interface, section 6)
+Throughput and latency   the sustained workload measures 116.31% against 105.42%, with
+                         a latency margin of 9 cycles. Ring bank conflicts no longer
+                         stall the ingress, so uneven blocks and long or costly epochs
+                         keep 100.78% to 120.30% and margins of 6 to 9 cycles
+                         (``runs/repair_first.rst``)
+Power                    71.66 mW at the workload for the delivered 1.06 GHz block,
+                         against 69.5 mW for release 1.7's, because the same work ends
+                         9.4% sooner. The other builds' figures are in sections 12 to
+                         15
+Views                    every build has a new GDS, netlist, SPEF, LEF abstract,
+                         timing models and stand-alone SDC. The 1.06 GHz block, the
+                         grade and the low-power build keep their die, macros and pins
+Compact derivative       the same die and macros. The pins keep their edges, order,
+                         layers and shapes and move along the edges (section 13)
+Register-file            a die of 185.22 x 124.20 um (23,004 um2) against 184.41 x
+derivative               123.66 um (22,804 um2). The pins keep their edges and order
+                         and move along the edges (section 15)
+Spare cells              none in use in any build. The generation-wrap and stall
+                         changes of releases 1.1 and 1.3 are in the RTL, and their
+                         ECOs are no longer delivered
+Identification           ``ID`` still reads 0x4942_0104, so software cannot tell release
+                         1.8 from the earlier ones (DR-42)
+=======================  ===============================================================

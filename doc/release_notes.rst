@@ -11,11 +11,14 @@ Ullmannite-IBC release notes (``ibc_rate``)
 
 ``ibc_rate`` is the intra block-copy candidate rate estimator of a screen-content VVC
 encoder, hardened flat in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) with about 50,000 cells,
-four rate lanes and six SRAM macros. Its RTL is frozen at commit 7cdcb90. Since then an
-RTL change needs a reason from a report, a review or a failing test, written in its
-commit message. A change of function is a patch in ``eco/`` that the build applies to a
-copy of the frozen RTL, and it is built in metal on spare cells of an earlier release's
-layout. The frozen RTL and scripts therefore still rebuild the database of release 1.0.
+four rate lanes and six SRAM macros. An RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. Releases 1.1 to 1.7 changed the
+function by patches in ``eco/`` that the build applied to a copy of the RTL frozen at
+commit 7cdcb90, built in metal on spare cells of an earlier release's layout. Release
+1.8 repairs faults of the RTL that every build shared, so ``rtl/`` holds the changes of
+releases 1.1 and 1.3 with the repairs, and every build is laid out anew from it. The
+generation-wrap and stall ECOs and their configurations stay in the tree and run at
+commit a1c74cd.
 
 2 Releases
 ==========
@@ -55,6 +58,9 @@ Release  Change                        Build                                Sign
 1.7      derivative with register-     register-file banks (fourth patch)   those of 1.6,               4c2964a
          file banks                    in a 22,804 um2 floorplan, with its  ``ibc_rate_rf``,
                                        leakage recovery (``make rf-``)      ``ibc_rate_rf_leak``
+1.8      seven faults of function and  the repaired ``rtl/``, every build   ten: those of 1.7 but       record runs,
+         pace repaired in every build  laid out anew, each delivered as     ``ibc_rate_wrap`` and       9163385 to
+         (DR-59 to DR-70)              its leakage recovery                 ``ibc_rate_stall``          e3ff392
 =======  ============================  ===================================  ==========================  ========
 
 3 Release 1.0
@@ -572,7 +578,7 @@ workload (``make rf-gate-activity``), and fail on a slice gate held open and on 
 read in write cycles. The slot check of the compact derivative takes the derivative's
 slot file, which holds the starting utilization at 54% and the slices on the M4 track
 grid. The timing models of the derivative miss the model check by 8.3 ps at SS on the
-``out_*`` inputs and are listed (integration notes, section 15). The SRAM derates of
+``out_*`` inputs and are listed. The SRAM derates of
 the constraints name the macros of each build, and a stage's input digest is written
 through a file of its own make, so that CI can run two builds side by side.
 
@@ -581,3 +587,146 @@ an empty build folder in 151 minutes, with SIGNOFF PASS on all twelve configurat
 the layouts of releases 1.0 to 1.6 unchanged, and every own check passed but the
 derivative's listed timing model check, so the run ended with exit status 2
 (``runs/signoff_release.rst``). It needed 31.1 GB of disk in its build folder.
+
+11 Release 1.8
+==============
+
+11.1 Change
+-----------
+
+Release 1.8 repairs seven faults of the RTL that every earlier build shared, found in
+verification of the delivered function (design review, section 13, DR-59 to DR-65).
+Four are faults of function. 4-pel rounding now takes ties toward zero, only the newest
+history entry is pruned against A1 and B1, the reach to the left is 3 CTUs with CTU 64
+and 15 with CTU 32, and a 4 x 4 CU no longer enters the history table. The fifth is a
+fault of order. Each feedback word carries the CTU size of its picture, taken at the
+picture's first word, and the write engine takes its tile rows from it, so a write of
+``CTU`` between pictures no longer moves the earlier picture's remaining words.
+
+The other two are faults of pace. A ring write that meets the read in its bank skips
+the word, which is kept as a hole in a queue of 16, and the read passes over holes in
+the same cycle, so bank conflicts no longer stall the ingress (specification 4.2). The
+bypass has 16 entries, enough for the 16 words that pace rule 1 allows after an
+unfinished block's release, and epochs are 5 bits wide, with the age check at fifteen
+epochs (specification 4.3). The feedback unit marks the entries that a block may see
+once for all four lanes, and the lanes compare y in its five low bits, which keeps the
+netlist within the fixed outline (54.9% of the core after synthesis). Cases of uneven
+blocks and of long or costly epochs (``make perf-cases``) measured 91.73% to 95.61% and
+latency margins of -2 and -8 cycles before the repair, and 100.78% to 120.30% with
+margins of 6 to 9 cycles after it (``runs/repair_first.rst``).
+
+The review of the repair found that a ``CTU`` write can still reach a picture after its
+first word when CU (0, 0) has no header (DR-66). The interface, section 6, therefore
+requires the writes for a picture to be taken after the last block of the previous
+picture, and their responses to have left before the picture's first feedback word is
+sent. The latency bound of interface section 9 is stated with pace rules 1 and 3 kept
+(DR-67).
+
+``rtl/`` holds the generation-wrap and stall changes of releases 1.1 and 1.3 with the
+repairs, so the 1.06 GHz block, the speed grade and the compact derivative build from
+it directly, and the low-power build and the register-file derivative apply only their
+own patches. Every build is laid out anew and delivered as its leakage recovery. The
+generation-wrap and stall ECOs are no longer built. Their patches, scripts and
+configurations (``ibc_rate_wrap``, ``ibc_rate_stall``) stay in the tree and run at
+commit a1c74cd. ``make handoff`` writes the views of the recovered 1.06 GHz block,
+``ibc_rate_leak``, and no list of ECO changes.
+
+The repaired netlist filled 55.1% of the register-file derivative's 450-row core,
+outside 54% plus or minus one point, so its core grows to 452 rows of 3,390 sites
+(183.06 x 122.04 um) and its die to 185.22 x 124.20 um (23,004 um2, at most 23,200).
+The compact derivative keeps its outline, die and macros, and fills 66.2% of its core by
+the slot check's count, against 65.1%. The slot files of both derivatives are written
+again from their first floorplans of the repaired RTL, with the pins placed anew on
+release 1.0's edges in release 1.0's order (integration notes, sections 13 and 15). The
+floorplan check now takes the starting utilization on the floorplan's DEF, as the
+derivatives' slot checks do, and reports the placed figure (54.7% at the start and
+55.6% placed for the 1.06 GHz block).
+
+11.2 Build and sign-off
+-----------------------
+
+Every build was laid out from the RTL of commit e371be0 with the flow of commit 9163385
+(``runs/repair_first.rst``). The ten configurations were signed off with ``--record`` on
+commits 9163385 to e3ff392, whose sign-off configurations are the same, and these runs
+are the record of the release (``runs/signoff_repair.rst``). Eight gave SIGNOFF PASS.
+The register-file derivative's two levels passed every check but the power goal of
+69.5 mW, with 71.04 mW on the closed database and 70.69 mW on the recovery, so the
+derivative is not signed off (section 11.4). Every own check of ``make signoff`` passed
+on the same databases, the hand-off views of all five builds among them. The
+register-file derivative's timing models now agree with flat timing within 0.5 ps at SS
+and 0.1 ps at FF (``make rf-model-check``), with the view scripts of release 1.7 on the
+new layout.
+
+11.3 Figures
+------------
+
+The figures of the delivered databases, the leakage recoveries, are given in the
+following table (``runs/signoff_repair.rst``). Insertion delay and skew are those of the
+project's clock-tree check. The grade's power is at 1.2 GHz. Figures that involve the
+SRAMs and register files rest on their typical-only views and are estimates.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          1.06 GHz    Speed       Compact     Low-power   Register
+                                block       grade       derivative  build       files
+==============================  ==========  ==========  ==========  ==========  ==========
+Setup, func SS (ps)             +29.1       +22.8       +22.7       +41.3       +32.1
+Hold, FF (ps)                   +6.1        +5.2        +5.1        +6.0        +5.5
+Throughput, workload            116.31 %    116.31 %    116.31 %    116.31 %    116.31 %
+Latency margin (cycles)         9           9           9           9           9
+Power at the workload, TT (mW)  71.66       80.76       71.25       57.14       70.69
+Of which in the macros (mW)     45.63       51.54       45.77       31.33       44.66
+Clock insertion, SS (ps)        300.8       291.5       294.8       305.5       315.2
+Clock skew, SS (ps)             37.7        25.4        28.2        40.6        46.2
+Static drop, VDD and VSS (%)    1.17, 1.46  1.32, 1.65  1.13, 1.29  0.90, 0.91  0.82, 0.80
+SLVT and RVT share (%)          4.4, 30.0   7.2, 30.0   3.0, 30.0   6.4, 30.0   5.0, 30.0
+TT leakage, cells, before (uW)  136.6       150.7       123.3       145.9       138.9
+TT leakage, cells, after (uW)   117.4       131.1       101.9       124.9       120.8
+Die (um2)                       25,163      25,163      20,850      25,163      23,004
+Sign-off, both levels           PASS        PASS        PASS        PASS        FAIL, power
+                                                                                goal alone
+==============================  ==========  ==========  ==========  ==========  ==========
+
+11.4 Closed and open
+--------------------
+
+Closed in this release: the seven faults DR-59 to DR-65, each with a directed or perf
+case that failed on the RTL before the repair and passes on it, DR-66 by the input rule
+of interface section 6, DR-67 by the latency bound stated with pace rules 1 and 3 kept,
+DR-68 to DR-70 in the specification and the interface, and the register-file
+derivative's timing model miss of release 1.7.
+
+The following items are open. Those of sign-off stand in its pending list.
+
+* The register-file derivative's power goal of 69.5 mW was the delivered block's power
+  at the workload before the repair, standing for no more than the block that it
+  replaces. The repaired delivered block draws 71.66 mW on the same workload, which now
+  ends 9.4% sooner, and the derivative 70.69 mW, less than that block but over the
+  locked bar. The bar no longer states its requirement, so the miss is listed and the
+  derivative is not signed off.
+* The placed 1.06 GHz block fills 55.6% of the fixed core, against 54.5% in release 1.7,
+  because the repair adds 1,568 cells. Three reductions of them left the starting
+  utilization at 54.7%, which the floorplan check holds.
+* The age check of fifteen epochs holds issue in no run that keeps pace rules 1 and 3,
+  and that it cannot be reached under the rules rests on an argument. A stream beyond
+  rule 3 exercises it (``make stall-probe``).
+* The latency bound of interface section 9 under pace rule 3 rests on the directed
+  cases and random streams, not on a derivation (DR-67).
+* Four sign-off mutants survive the locked testbench in each build: the ring's full
+  flag at 128 words instead of 127, which ``make ring-probe`` catches in a trial, the
+  age check's output held at 1, which ``make stall-probe``'s run beyond rule 3 catches,
+  and release 1.3's two, lane 0's map ``ren_in`` held at 1 and the tile-full keep term.
+  Of the feedback unit's own mutants the age compare at equal to 16 survives as
+  equivalent, by argument.
+* The low-power build's sign-off mutant that holds lane 2's map read gate open changes
+  no port. The gate-activity bench kills it (``make gate-activity-mutant``), which the
+  sign-off mutation check does not run.
+* The leakage recoveries of the 1.06 GHz block, the grade and the compact derivative
+  swap scan-enable cells whose slew their own timer cannot see under case analysis.
+  They pass sign-off's slew check.
+* The low-power build's SRAM saving rests on the kit's typical-only SRAM views
+  (integration notes, section 14).
+* DR-42, DR-31, DR-19, DR-43, the narrow-picture cost, the typical-only SRAM and
+  register-file views, the lower bound of the probe's window check, the conservative
+  arrival of the first header, and the patch folders of the low-power build and the
+  register-file derivative, which make patches again with the same content when it
+  alternates between a build's own level and the top level.

@@ -989,27 +989,28 @@ cycles, a bank's 68.1% split evenly into reads and writes.
 13.2 Outline and floorplan
 --------------------------
 
-The outline was set at the derivative's first synthesis, as given in the following
+The outline was set at the synthesis of the repaired RTL, as given in the following
 table, against the delivered block's.
 
 =====================================  =================  ==============================
 Item                                   Delivered block    Derivative
 =====================================  =================  ==============================
-Core (3:2) in whole rows and sites     191.59 x 127.71    182.25 x 121.50 um, 450 rows of
-                                       um, 473 rows       3,375 sites
-Die with the 1.08 um margin            25,163 um2         184.41 x 123.66 um, 22,804 um2
+Core (3:2) in whole rows and sites     191.59 x 127.71    183.06 x 122.04 um, 452 rows of
+                                       um, 473 rows       3,390 sites
+Die with the 1.08 um margin            25,163 um2         185.22 x 124.20 um, 23,004 um2
                                                           (at most 23,200 um2)
-Standard cells after scan insertion    8,835 um2          8,850 um2
-Taps                                   138 um2            131 um2
+Standard cells after scan insertion    9,061 um2          9,080 um2
+Taps                                   138 um2            132 um2
 Macros                                 4,236 um2 (2 x     2,996 um2 (8 x 234 and 4 x
                                        1,556 and 4 x      281 um2)
                                        281 um2)
-Starting utilization (cells, taps      54.0%              54.09% by the floorplan's count,
-and macros over the core)                                 53.99% by the slot check's
+Starting utilization (cells, taps      54.9%              54.65% by the floorplan's count,
+and macros over the core)                                 54.54% by the slot check's
 =====================================  =================  ==============================
 
-The 450-row core is the 3:2 core in whole rows and sites whose fill is nearest 54%.
-The floorplan (``flow/floorplan_rf.tcl``) stops on a netlist that fills it outside one
+Of the 3:2 cores in whole rows and sites, 454 rows would be filled nearest 54% (54.17%)
+but make a die of 23,206 um2, over the slot's 23,200, so the core has 452 rows. The
+floorplan (``flow/floorplan_rf.tcl``) stops on a netlist that fills it outside one
 point of 54%, and the slot file (``signoff/rf_slot.json``) holds the die, the core,
 every signal pin, the macro places, the slices on the M4 track grid and the starting
 utilization within one point of 54%.
