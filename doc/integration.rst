@@ -700,7 +700,9 @@ Power                    71.66 mW at the workload for the delivered 1.06 GHz blo
                          15
 Views                    every build has a new GDS, netlist, SPEF, LEF abstract,
                          timing models and stand-alone SDC. The 1.06 GHz block, the
-                         grade and the low-power build keep their die, macros and pins
+                         grade and the low-power build keep their die and macros, and
+                         their pins keep their edges and order; take each pin's place
+                         from the new abstract
 Compact derivative       the same die and macros. The pins keep their edges, order,
                          layers and shapes and move along the edges (section 13)
 Register-file            a die of 185.22 x 124.20 um (23,004 um2) against 184.41 x
