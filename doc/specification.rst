@@ -446,9 +446,8 @@ The sizes and margins below are derived from the pipeline of 4.1.
   words cost more than the previous block's occupancy also slows the issue, because the
   release leaves the queue only after the bypass has room, so the condition also needs
   the epoch's cost to stay within the previous block's occupancy on average. Paced by
-  the rules, the workload measures 105.42% against 106.68% before (106.50% with rule 2
-  alone), with the same latency margin of 9 cycles, and the workload with a word for
-  every CU 106.70% against 107.04% (``runs/feedback_pace.rst``).
+  rules 1 and 3, the workload measures 116.31% with a latency margin of 9 cycles, and
+  the workload with a word for every CU 117.28% (``runs/signoff_repair.rst``).
 * Margin of rule 3. Random streams that keep the rules (``make pace-search``: held
   headers, long output stalls, long blocks ahead of short ones, mixes of costly and cheap
   words, pictures one CU wide, and 16 words ahead of a first header with configuration
