@@ -131,7 +131,7 @@ name    = "moved_pin"
 build   = "python3 tests/faults/move_pin.py $build/fast/place/ibc_rate.def"
 command = "make fast-floorplan-check CHECK_ONLY=1 BUILD=$build"
 says    = "floorplan: pin out_ready at"
-needs   = ["$build/fast/place/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+needs   = ["$build/fast/place/ibc_rate.def", "$build/fast/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
 
 [[fault]]
 name    = "slow_clock_leaf"

@@ -132,7 +132,7 @@ name    = "moved_pin"
 build   = "python3 tests/faults/move_pin.py $build/lp/place/ibc_rate.def"
 command = "make lp-floorplan-check CHECK_ONLY=1 BUILD=$build"
 says    = "floorplan: pin out_ready at"
-needs   = ["$build/lp/place/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
+needs   = ["$build/lp/place/ibc_rate.def", "$build/lp/floorplan/ibc_rate.def", "$build/floorplan/ibc_rate.def"]
 
 [[fault]]
 name    = "slow_clock_leaf"
