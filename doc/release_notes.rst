@@ -58,9 +58,9 @@ Release  Change                        Build                                Sign
 1.7      derivative with register-     register-file banks (fourth patch)   those of 1.6,               4c2964a
          file banks                    in a 22,804 um2 floorplan, with its  ``ibc_rate_rf``,
                                        leakage recovery (``make rf-``)      ``ibc_rate_rf_leak``
-1.8      seven faults of function and  the repaired ``rtl/``, every build   ten: those of 1.7 but       record runs,
-         pace repaired in every build  laid out anew, each delivered as     ``ibc_rate_wrap`` and       9163385 to
-         (DR-59 to DR-70)              its leakage recovery                 ``ibc_rate_stall``          e3ff392
+1.8      seven faults of function and  the repaired ``rtl/``, every build   ten: those of 1.7 but       cd1eb98
+         pace repaired in every build  laid out anew, each delivered as     ``ibc_rate_wrap`` and
+         (DR-59 to DR-70)              its leakage recovery                 ``ibc_rate_stall``
 =======  ============================  ===================================  ==========================  ========
 
 3 Release 1.0
@@ -656,6 +656,15 @@ on the same databases, the hand-off views of all five builds among them. The
 register-file derivative's timing models now agree with flat timing within 0.5 ps at SS
 and 0.1 ps at FF (``make rf-model-check``), with the view scripts of release 1.7 on the
 new layout.
+
+The release build ran ``make signoff SIGNOFF_FLAGS=--release`` on commit cd1eb98 from an
+empty build folder in 132 minutes, with 30 GB in its build folder. Its layouts were byte
+for byte those of the record and every figure matched it. The grade and the low-power
+build failed their moved-pin fault, whose copy of the project lacked the floorplan DEF
+that the floorplan check now reads. With the file listed among the fault's needs
+(commit cf16f0e) both passed with ``--release`` on the release build's databases. The
+register-file derivative failed its listed power goal alone, and every own check passed
+(``runs/signoff_repair.rst``, section 4).
 
 11.3 Figures
 ------------

@@ -105,8 +105,44 @@ placed DEF and failed, since it held the placed figure to 54% plus or minus one 
 it now holds the starting utilization of the floorplan's DEF (54.7%) and reports the
 placed one (commit ec7ef80).
 
+4 Release build
+===============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on commit cd1eb98 in a fresh clone with an
+empty build folder and an empty home folder, beside the CI run, and took 132 minutes
+with 30 GB in its build folder at the end. Every layout it built is byte for byte that
+of the record: ``make layout-same`` found 12 of 12 files of the 1.06 GHz block and the
+grade the same, and the netlists and DEFs of the compact, low-power and register-file
+builds were 9 of 9 the same. Every figure passed the record check. Its verdicts were::
+
+    SIGNOFF PASS ibc_rate: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_leak: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF FAIL ibc_rate_fast (not signed off): 28 passed; failed: faults; ...
+    SIGNOFF PASS ibc_rate_fast_leak: 30 passed; ...
+    SIGNOFF PASS ibc_rate_compact: 29 passed; ...
+    SIGNOFF PASS ibc_rate_compact_leak: 30 passed; ...
+    SIGNOFF FAIL ibc_rate_lp (not signed off): 28 passed; failed: faults; ...
+    SIGNOFF PASS ibc_rate_lp_leak: 30 passed; ...
+    SIGNOFF FAIL ibc_rate_rf_leak (not signed off): 29 passed; failed: goals; ...
+    SIGNOFF FAIL ibc_rate_rf (not signed off): 28 passed; failed: goals; ...
+
+The lock check had no lock folder beside the clone. The register-file derivative
+failed its listed power goal, which the release bars do not let stand open. The grade
+and the low-power build failed their ``moved_pin`` fault: the fault runs the floorplan
+check, which since commit ec7ef80 reads the build's floorplan DEF, and the fault's copy
+of the project left that file out. Commit cf16f0e lists it among the fault's needs, and
+both configurations were signed off again with ``--release`` on that commit, on the
+release build's databases::
+
+    SIGNOFF PASS ibc_rate_fast: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ibc_rate_lp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every own check of the release build passed, the hand-off checks of the five builds and
+the register-file derivative's timing model check among them, so the run ended with exit
+status 2 because of the four sign-off verdicts above alone.
+
 4 Unchecked
 ===========
 
-No release build from an empty build folder had finished when this record was written;
-the figures above are of the layouts of the working build folder.
+The figures of section 2 are those of the record runs on the working build folder;
+the release build's layouts are the same files.
