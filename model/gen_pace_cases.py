@@ -297,16 +297,17 @@ class Stream:
 # ----------------------------------------------------------------------------
 
 ALTERNATE_BLOCKS = 240
+MIXED_LONG_BLOCKS = 800
 
 
 # Every CU of the picture is a block, released by the word of the CU before
 # it, so each epoch holds one word of cost 1 (2 for the first CU of a CTU
 # row). Under the early feedback policy the releases run ahead of the
 # headers by up to 16 words.
-def alternate(counts, seed):
+def alternate(counts, seed, blocks=ALTERNATE_BLOCKS):
     stream = Stream(seed)
     cus = picture_cus(stream.rng)
-    for number in range(ALTERNATE_BLOCKS):
+    for number in range(blocks):
         stream.coded_block(*next(cus), counts(number))
 
     # Epoch bounds of the workload conditions (interface, section 9)
@@ -321,10 +322,10 @@ def pattern(counts):
     return lambda number: counts[number % len(counts)]
 
 
-def mixed_counts(seed):
+def mixed_counts(seed, blocks=ALTERNATE_BLOCKS):
     rng = random.Random(seed)
     counts = [rng.randint(129, 256) if rng.random() < 0.3 else rng.randint(1, 4)
-              for _ in range(ALTERNATE_BLOCKS)]
+              for _ in range(blocks)]
     return lambda number: counts[number]
 
 
@@ -415,6 +416,12 @@ CASES = [
     ("alternate_32_4_4", lambda: alternate(pattern([32, 4, 4]), 1003)),
     ("alternate_64_1_1", lambda: alternate(pattern([64, 1, 1]), 1004)),
     ("alternate_mixed", lambda: alternate(mixed_counts(1005), 1006)),
+    ("alternate_256_1x8", lambda: alternate(pattern([256] + [1] * 8), 1007)),
+    ("alternate_256_1x14", lambda: alternate(pattern([256] + [1] * 14), 1008)),
+    ("alternate_256_1x15", lambda: alternate(pattern([256] + [1] * 15), 1012)),
+    ("alternate_128_1x14", lambda: alternate(pattern([128] + [1] * 14), 1009)),
+    ("alternate_mixed_long",
+     lambda: alternate(mixed_counts(1010, MIXED_LONG_BLOCKS), 1011, MIXED_LONG_BLOCKS)),
     ("long_epoch", case_long_epoch),
     ("costly_epoch", case_costly_epoch),
 ]

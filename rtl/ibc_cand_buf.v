@@ -12,7 +12,8 @@ module ibc_cand_buf (
   output         write_ready,
 
   input          read_valid,
-  output [255:0] group_slots
+  output [255:0] group_slots,
+  output [73:0]  read_fields
 );
 
   // ==========================================================================
@@ -173,6 +174,9 @@ module ibc_cand_buf (
     .test_enable (scan_en),
     .clk_gated   (slots_clk)
   );
+
+  // Header fields in the reserved slot bits, taken in the cycle after the read
+  assign read_fields = {read_data[253:237], read_data[191:173], read_data[127:109], read_data[63:45]};
 
   // Reserved slot bits [63:45] are not kept
   always @(posedge slots_clk) begin

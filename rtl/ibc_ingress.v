@@ -125,7 +125,28 @@ module ibc_ingress (
 
   assign ring_write_valid = main_valid & is_candidate;
   assign ring_write_last = candidates_left == 7'd1;
-  assign ring_write_data = main_data;
+
+  // The header's neighbour fields and lambda (bits [119:46]) go into the
+  // reserved bits [63:45] of the four slots of each of the block's words,
+  // where the predictors take them from the first word read
+  reg  [73:0]  header_fields;
+  wire         fields_clk;
+
+  ibc_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (header_done),
+    .test_enable (scan_en),
+    .clk_gated   (fields_clk)
+  );
+
+  always @(posedge fields_clk) begin
+    header_fields <= main_data[119:46];
+  end
+
+  assign ring_write_data = {2'b00, header_fields[73:57], main_data[236:192],
+                            header_fields[56:38], main_data[172:128],
+                            header_fields[37:19], main_data[108:64],
+                            header_fields[18:0], main_data[44:0]};
   assign write_done = ring_write_valid & ring_write_ready;
   assign block_written = write_done & ring_write_last;
 

@@ -7,14 +7,10 @@ module ibc_pred (
   input              rst,
   input              scan_en,
 
-  // Issue
+  // Issue, and the header fields of the block's first word a cycle later
   input              issue_valid,
   input              issue_row_start,
-  input              issue_left_avail,
-  input              issue_above_avail,
-  input      [27:0]  issue_left_bv,
-  input      [27:0]  issue_above_bv,
-  input      [15:0]  issue_lambda,
+  input      [73:0]  read_fields,
 
   // History snapshot, entry 0 oldest
   input      [139:0] history_bv,
@@ -52,14 +48,11 @@ module ibc_pred (
     end
   end
 
+  // The snapshot holds through E+2, because the next block issues at E+2
+  // at the earliest and loads it at the end of that cycle.
   reg         s1_valid;
-  reg         s1_left_avail;
-  reg         s1_above_avail;
-  reg  [27:0] s1_left;
-  reg  [27:0] s1_above;
   reg  [2:0]  s1_count;
   reg  [27:0] s1_recent [0:4];
-  reg  [15:0] s1_lambda;
   wire        s1_clk;
 
   always @(posedge clk) begin
@@ -80,40 +73,31 @@ module ibc_pred (
   always @(posedge s1_clk) begin : snapshot_load
     integer t;
 
-    s1_left_avail  <= issue_left_avail;
-    s1_above_avail <= issue_above_avail;
-    s1_left        <= issue_left_bv;
-    s1_above       <= issue_above_bv;
-    s1_count       <= snapshot_count;
-    s1_lambda      <= issue_lambda;
+    s1_count <= snapshot_count;
     for (t = 0; t < 5; t = t + 1) begin
       s1_recent[t] <= snapshot_recent[t];
     end
   end
 
-  // ==========================================================================
-  // Stage E+1: candidate flags
-  // ==========================================================================
-
-  wire       left_used  = s1_left_avail;
-  wire       above_used = s1_above_avail && !(s1_left_avail && (s1_above == s1_left));
-  reg  [4:0] recent_used;
-
-  // Only the newest history entry is pruned against the spatial ones
-  always @* begin : recent_flags
-    integer t;
-
-    for (t = 0; t < 5; t = t + 1) begin
-      recent_used[t] = (t < s1_count);
-    end
-    if ((left_used && (s1_recent[0] == s1_left)) || (above_used && (s1_recent[0] == s1_above))) begin
-      recent_used[0] = 1'b0;
+`ifndef SYNTHESIS
+  // A block issued in the cycle after another would load the snapshot before
+  // stage E+2 has read it.
+  always @(posedge clk) begin
+    if (!rst && issue_valid && s1_valid) begin
+      $error("ibc_pred: blocks issued in consecutive cycles at %m");
     end
   end
+`endif
+
+  // ==========================================================================
+  // Stage E+1: header fields from the ring
+  // ==========================================================================
 
   reg         s2_valid;
-  reg  [6:0]  s2_used;
-  reg  [27:0] s2_candidate [0:6];
+  reg         s2_left_avail;
+  reg         s2_above_avail;
+  reg  [27:0] s2_left;
+  reg  [27:0] s2_above;
   reg  [15:0] s2_lambda;
   wire        s2_clk;
 
@@ -132,20 +116,69 @@ module ibc_pred (
     .clk_gated   (s2_clk)
   );
 
-  always @(posedge s2_clk) begin : candidate_load
-    integer t;
-
-    s2_used         <= {recent_used, above_used, left_used};
-    s2_candidate[0] <= s1_left;
-    s2_candidate[1] <= s1_above;
-    for (t = 0; t < 5; t = t + 1) begin
-      s2_candidate[t+2] <= s1_recent[t];
-    end
-    s2_lambda <= s1_lambda;
+  always @(posedge s2_clk) begin
+    s2_left_avail  <= read_fields[0];
+    s2_above_avail <= read_fields[1];
+    s2_left        <= read_fields[29:2];
+    s2_above       <= read_fields[57:30];
+    s2_lambda      <= read_fields[73:58];
   end
 
   // ==========================================================================
-  // Stage E+2: merge list
+  // Stage E+2: candidate flags
+  // ==========================================================================
+
+  wire       left_used  = s2_left_avail;
+  wire       above_used = s2_above_avail && !(s2_left_avail && (s2_above == s2_left));
+  reg  [4:0] recent_used;
+
+  // Only the newest history entry is pruned against the spatial ones
+  always @* begin : recent_flags
+    integer t;
+
+    for (t = 0; t < 5; t = t + 1) begin
+      recent_used[t] = (t < s1_count);
+    end
+    if ((left_used && (s1_recent[0] == s2_left)) || (above_used && (s1_recent[0] == s2_above))) begin
+      recent_used[0] = 1'b0;
+    end
+  end
+
+  reg         s3_valid;
+  reg  [6:0]  s3_used;
+  reg  [27:0] s3_candidate [0:6];
+  reg  [15:0] s3_lambda;
+  wire        s3_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  ibc_clock_gate u_gate_s3 (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .clk_gated   (s3_clk)
+  );
+
+  always @(posedge s3_clk) begin : candidate_load
+    integer t;
+
+    s3_used         <= {recent_used, above_used, left_used};
+    s3_candidate[0] <= s2_left;
+    s3_candidate[1] <= s2_above;
+    for (t = 0; t < 5; t = t + 1) begin
+      s3_candidate[t+2] <= s1_recent[t];
+    end
+    s3_lambda <= s2_lambda;
+  end
+
+  // ==========================================================================
+  // Stage E+3: merge list
   // ==========================================================================
 
   // Entry m takes the used candidate with m used ones before it, else zero
@@ -158,13 +191,13 @@ module ibc_pred (
 
     used_before[0] = 3'd0;
     for (t = 1; t < 7; t = t + 1) begin
-      used_before[t] = used_before[t-1] + {2'd0, s2_used[t-1]};
+      used_before[t] = used_before[t-1] + {2'd0, s3_used[t-1]};
     end
     merge_list = 168'd0;
     for (k = 0; k < 6; k = k + 1) begin
       for (t = 0; t < 7; t = t + 1) begin
-        if (s2_used[t] && (used_before[t] == k)) begin
-          merge_list[k*28 +: 28] = s2_candidate[t];
+        if (s3_used[t] && (used_before[t] == k)) begin
+          merge_list[k*28 +: 28] = s3_candidate[t];
         end
       end
     end
@@ -203,13 +236,13 @@ module ibc_pred (
 
       ibc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (s2_valid && (fifo_write_ptr == i)),
+        .enable      (s3_valid && (fifo_write_ptr == i)),
         .test_enable (scan_en),
         .clk_gated   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        entry <= {s2_lambda, merge_round, merge_list};
+        entry <= {s3_lambda, merge_round, merge_list};
       end
 
       assign fifo_flat[i] = entry;
@@ -223,13 +256,13 @@ module ibc_pred (
       fifo_read_ptr  <= 2'd0;
       fifo_count     <= 3'd0;
     end else begin
-      if (s2_valid) begin
+      if (s3_valid) begin
         fifo_write_ptr <= fifo_write_ptr + 2'd1;
       end
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 2'd1;
       end
-      fifo_count <= fifo_count + {2'd0, s2_valid} - {2'd0, fifo_pop};
+      fifo_count <= fifo_count + {2'd0, s3_valid} - {2'd0, fifo_pop};
     end
   end
 

@@ -65,11 +65,6 @@ module ibc_rate (
   wire [12:0]  issue_y0;
   wire [1:0]   issue_w_log;
   wire [1:0]   issue_h_log;
-  wire         issue_left_avail;
-  wire         issue_above_avail;
-  wire [27:0]  issue_left_bv;
-  wire [27:0]  issue_above_bv;
-  wire [15:0]  issue_lambda;
   wire [7:0]   issue_tag;
   wire         config_valid;
   wire         config_write;
@@ -88,6 +83,9 @@ module ibc_rate (
   wire [12:0]  group_y0;
   wire [1:0]   group_w_log;
   wire [1:0]   group_h_log;
+
+  // Header fields of the block's first word, stage E+1
+  wire [73:0]  read_fields;
 
   // Configuration
   wire         config_response_valid;
@@ -198,7 +196,8 @@ module ibc_rate (
     .write_data  (ring_write_data),
     .write_ready (ring_write_ready),
     .read_valid  (ring_read),
-    .group_slots (group_slots)
+    .group_slots (group_slots),
+    .read_fields (read_fields)
   );
 
   ibc_sched u_sched (
@@ -219,11 +218,6 @@ module ibc_rate (
     .issue_y0           (issue_y0),
     .issue_w_log        (issue_w_log),
     .issue_h_log        (issue_h_log),
-    .issue_left_avail   (issue_left_avail),
-    .issue_above_avail  (issue_above_avail),
-    .issue_left_bv      (issue_left_bv),
-    .issue_above_bv     (issue_above_bv),
-    .issue_lambda       (issue_lambda),
     .issue_tag          (issue_tag),
     .ring_read          (ring_read),
     .group_valid        (group_valid),
@@ -316,11 +310,7 @@ module ibc_rate (
     .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue_row_start   (issue_row_start),
-    .issue_left_avail  (issue_left_avail),
-    .issue_above_avail (issue_above_avail),
-    .issue_left_bv     (issue_left_bv),
-    .issue_above_bv    (issue_above_bv),
-    .issue_lambda      (issue_lambda),
+    .read_fields       (read_fields),
     .history_bv        (history_bv),
     .history_count     (history_count),
     .pred_ctx_pop      (pred_ctx_pop),

@@ -23,11 +23,6 @@ module ibc_sched (
   output     [12:0]  issue_y0,
   output     [1:0]   issue_w_log,
   output     [1:0]   issue_h_log,
-  output             issue_left_avail,
-  output             issue_above_avail,
-  output     [27:0]  issue_left_bv,
-  output     [27:0]  issue_above_bv,
-  output     [15:0]  issue_lambda,
   output reg [7:0]   issue_tag,
 
   output             ring_read,
@@ -61,25 +56,34 @@ module ibc_sched (
   // Header queue
   // ==========================================================================
 
-  // Headers and configuration packets in stream order. Bits [7:5] of a beat
-  // are not kept, because the first flag is taken at the push.
-  reg  [2:0]   queue_write_pointer;
-  reg  [2:0]   queue_read_pointer;
-  reg  [3:0]   queue_count;
+  // Headers and configuration packets in stream order. Sixteen hold the
+  // short headers that pace rule 1 lets come between two long blocks, and
+  // the second long one. A header's neighbour fields and lambda travel in
+  // the ring, and the first flag is taken at the push.
+  reg  [3:0]   queue_write_pointer;
+  reg  [3:0]   queue_read_pointer;
+  reg  [4:0]   queue_count;
   reg          issue_reg;
   reg          config_reg;
 
   wire         queue_pop;
-  wire [935:0] queue_flat;
-  wire [116:0] head_entry;
-  wire [119:0] head;
+  wire [799:0] queue_flat;
+  wire [49:0]  push_entry;
+  wire [49:0]  head;
 
   assign queue_pop = issue_reg | config_reg;
-  assign queue_ready = ~queue_count[3];
+  assign queue_ready = ~queue_count[4];
+
+  // Kind and tag or count in both forms, then the packet's address and data
+  // or the header's position and size
+  assign push_entry[9:0] = {queue_push_data[15:8], queue_push_data[1:0]};
+  assign push_entry[49:10] = queue_push_data[1]
+                           ? {queue_push_data[63:32], queue_push_data[23:16]}
+                           : {9'd0, queue_push_data[45:42], queue_push_data[41:16], queue_push_data[4]};
 
   generate
-    for (entry = 0; entry < 8; entry = entry + 1) begin : g_queue
-      reg  [116:0] data;
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_queue
+      reg  [49:0]  data;
       wire         load;
       wire         entry_clk;
 
@@ -93,32 +97,31 @@ module ibc_sched (
       );
 
       always @(posedge entry_clk) begin
-        data <= {queue_push_data[119:8], queue_push_data[4:0]};
+        data <= push_entry;
       end
 
-      assign queue_flat[entry*117 +: 117] = data;
+      assign queue_flat[entry*50 +: 50] = data;
     end
   endgenerate
 
-  assign head_entry = queue_flat[queue_read_pointer*117 +: 117];
-  assign head = {head_entry[116:5], 3'b000, head_entry[4:0]};
+  assign head = queue_flat[queue_read_pointer*50 +: 50];
 
   always @(posedge clk) begin
     if (rst) begin
-      queue_write_pointer <= 3'd0;
-      queue_read_pointer <= 3'd0;
-      queue_count <= 4'd0;
+      queue_write_pointer <= 4'd0;
+      queue_read_pointer <= 4'd0;
+      queue_count <= 5'd0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 3'd1;
+        queue_write_pointer <= queue_write_pointer + 4'd1;
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 3'd1;
+        queue_read_pointer <= queue_read_pointer + 4'd1;
       end
       if (queue_push & ~queue_pop) begin
-        queue_count <= queue_count + 4'd1;
+        queue_count <= queue_count + 5'd1;
       end else if (queue_pop & ~queue_push) begin
-        queue_count <= queue_count - 4'd1;
+        queue_count <= queue_count - 5'd1;
       end
     end
   end
@@ -143,9 +146,9 @@ module ibc_sched (
   wire [7:0]   head_count_minus_1;
   wire [2:0]   head_reserve;
 
-  assign head_present = queue_count != 4'd0;
-  assign head_is_block = head[3:0] == 4'd1;
-  assign head_count_minus_1 = head[15:8];
+  assign head_present = queue_count != 5'd0;
+  assign head_is_block = head[1:0] == 2'd1;
+  assign head_count_minus_1 = head[9:2];
 
   // Result beats of the block, ceil(min(8, N) / 2)
   assign head_reserve = (head_count_minus_1 >= 8'd7) ? 3'd4 : {1'b0, head_count_minus_1[2:1]} + 3'd1;
@@ -154,7 +157,7 @@ module ibc_sched (
   // Block and credit counters
   // ==========================================================================
 
-  reg  [3:0]   blocks_ready;
+  reg  [4:0]   blocks_ready;
   reg  [3:0]   release_credits;
   reg  [4:0]   blocks_in_flight;
   reg          first_block_pending;
@@ -167,11 +170,11 @@ module ibc_sched (
 
   always @(posedge clk) begin
     if (rst) begin
-      blocks_ready <= 4'd0;
+      blocks_ready <= 5'd0;
     end else if (block_written & ~issue_reg) begin
-      blocks_ready <= blocks_ready + 4'd1;
+      blocks_ready <= blocks_ready + 5'd1;
     end else if (issue_reg & ~block_written) begin
-      blocks_ready <= blocks_ready - 4'd1;
+      blocks_ready <= blocks_ready - 5'd1;
     end
   end
 
@@ -283,7 +286,7 @@ module ibc_sched (
 
   assign block_eligible = head_free
                         & head_is_block
-                        & (blocks_ready != 4'd0)
+                        & (blocks_ready != 5'd0)
                         & (credit_free | (release_credits != 4'd0) | release_pulse)
                         & bypass_age_ok
                         & (reserved_with_head <= EGRESS_DEPTH)
@@ -313,9 +316,8 @@ module ibc_sched (
   // The head is copied when it becomes eligible, so that the issue fields and
   // the packet fields leave from registers. A block's fields stay here until
   // its last group is framed. A packet is taken only with no block in flight.
-  reg  [116:0] selected_entry;
+  reg  [49:0]  selected;
 
-  wire [119:0] selected;
   wire [7:0]   selected_count_minus_1;
   wire         selected_load;
   wire         selected_clk;
@@ -330,26 +332,20 @@ module ibc_sched (
   );
 
   always @(posedge selected_clk) begin
-    selected_entry <= head_entry;
+    selected <= head;
   end
 
-  assign selected = {selected_entry[116:5], 3'b000, selected_entry[4:0]};
-  assign selected_count_minus_1 = selected[15:8];
+  assign selected_count_minus_1 = selected[9:2];
 
   // ==========================================================================
   // Issue
   // ==========================================================================
 
-  assign issue_row_start = selected[4];
-  assign issue_x0 = selected[28:16];
-  assign issue_y0 = selected[41:29];
-  assign issue_w_log = selected[43:42];
-  assign issue_h_log = selected[45:44];
-  assign issue_left_avail = selected[46];
-  assign issue_above_avail = selected[47];
-  assign issue_left_bv = selected[75:48];
-  assign issue_above_bv = selected[103:76];
-  assign issue_lambda = selected[119:104];
+  assign issue_row_start = selected[10];
+  assign issue_x0 = selected[23:11];
+  assign issue_y0 = selected[36:24];
+  assign issue_w_log = selected[38:37];
+  assign issue_h_log = selected[40:39];
 
   assign block_last_beat = selected_count_minus_1[7:2];
   assign block_tail = selected_count_minus_1[1:0];
@@ -442,9 +438,9 @@ module ibc_sched (
   // ==========================================================================
 
   assign config_valid = config_reg;
-  assign config_write = selected[3:0] == 4'd2;
-  assign config_tag = selected[15:8];
-  assign config_addr = selected[23:16];
-  assign config_data = selected[63:32];
+  assign config_write = selected[1:0] == 2'd2;
+  assign config_tag = selected[9:2];
+  assign config_addr = selected[17:10];
+  assign config_data = selected[49:18];
 
 endmodule

@@ -10,7 +10,9 @@ PERF_GENERATOR := model/gen_pace_cases.py
 PERF_BENCH     := tb/ibc_rate_tb.sv $(wildcard sim/*.v)
 
 # Cases held to throughput_pct, and those held to the latency bound alone
-PERF_THROUGHPUT := alternate_64_1_1_1 alternate_256_1x6 alternate_32_4_4 alternate_64_1_1 alternate_mixed
+PERF_THROUGHPUT := alternate_64_1_1_1 alternate_256_1x6 alternate_32_4_4 alternate_64_1_1 alternate_mixed \
+                   alternate_256_1x8 alternate_256_1x14 alternate_256_1x15 alternate_128_1x14 \
+                   alternate_mixed_long
 PERF_LATENCY    := long_epoch costly_epoch
 PERF_CASES      := $(PERF_THROUGHPUT) $(PERF_LATENCY)
 PERF_FILES      := $(foreach case,$(PERF_CASES),$(foreach suffix,len ing fb exp,tests/cases/$(case).$(suffix).hex)) \
