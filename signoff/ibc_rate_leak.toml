@@ -111,6 +111,22 @@ what   = "unread_input"
 names  = ["fb_data[0]", "fb_data[1]", "fb_data[13]", "fb_data[14]", "fb_data[63]"]
 reason = "a CU position is a multiple of 4, so the two low bits of x and of y carry nothing, and bit 63 is reserved"
 
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]",
+          "in_data[124]", "in_data[125]", "in_data[126]", "in_data[127]",
+          "in_data[173]", "in_data[174]", "in_data[175]", "in_data[176]",
+          "in_data[177]", "in_data[178]", "in_data[179]", "in_data[180]",
+          "in_data[181]", "in_data[182]", "in_data[183]", "in_data[184]",
+          "in_data[185]", "in_data[186]", "in_data[187]", "in_data[188]",
+          "in_data[189]", "in_data[190]", "in_data[191]", "in_data[237]",
+          "in_data[238]", "in_data[239]", "in_data[240]", "in_data[241]",
+          "in_data[242]", "in_data[243]", "in_data[244]", "in_data[245]",
+          "in_data[246]", "in_data[247]", "in_data[248]", "in_data[249]",
+          "in_data[250]", "in_data[251]", "in_data[252]", "in_data[253]",
+          "in_data[254]", "in_data[255]"]
+reason = "reserved in every beat (slot bits [63:45] of a candidate beat, header and packet bits above 119); the ring carries the header's neighbour fields and lambda in the slots' reserved bits in their place"
+
 # ============================================================================
 # Planted faults of the own checks
 # ============================================================================
