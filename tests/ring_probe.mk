@@ -6,7 +6,7 @@
 
 # RTL of the runs, a folder with the files of rtl/
 RING_PROBE_RTL ?= rtl
-RING_BENCH     := tb/ibc_rate_tb.sv tests/ring_probe.sv $(wildcard sim/*.v)
+RING_BENCH     := tb/ibc_rate_tb.sv tests/ring_probe.sv tests/issue_probe.sv $(wildcard sim/*.v)
 RING_LIST      := tb/runs.txt
 RING_EXTRA     := +test=narrow +test=stall
 RING_LOGS      ?= $(BUILD)/logs/ring_probe
@@ -21,15 +21,20 @@ ring_runs = { cat $(RING_LIST); printf '%s\n' $(RING_EXTRA); \
 # Holes, most at once, waited writes and their cycles, from a log
 ring_figures = sed -nE 's/^ring probe: [0-9]+ writes, [0-9]+ reads, ([0-9]+) holes, at most ([0-9]+) at once, ([0-9]+) writes waited on a full hole queue \(([0-9]+) cycles\).*/\1 \2 \3 \4/p' $(1)
 
+# Issues two cycles after the previous one with the history changed between
+issue_figures = sed -nE 's/^issue probe: [0-9]+ issues, [0-9]+ two cycles after the previous, ([0-9]+) of them with the history changed$$/\1/p' $(1)
+
 # Every run must pass the testbench with the scoreboard clean. The perf
 # cases come from perf_cases.mk, so a list without them fails. Some run must
 # fill the hole queue, so that the scoreboard has followed the ring at the
-# queue's limit.
+# queue's limit, and some run must issue a block two cycles after another
+# with the history table changed between, so that the model's results have
+# checked the hold of the history snapshot.
 ring-probe: $(call wrap_files,$(RING_PROBE_RTL)) $(RING_BENCH) $(RING_LIST)
 	@mkdir -p $(RING_LOGS)
 	@rm -f $(RING_LOGS)/*.log
 	@[ -n "$(PERF_CASES)" ] || { echo "ring-probe: no perf cases, perf_cases.mk is not included"; exit 1; }
-	@status=0; count=0; total=0; most=0; waited=0; \
+	@status=0; count=0; total=0; most=0; waited=0; changed=0; \
 	while read -r args; do \
 	    [ -n "$$args" ] || continue; \
 	    count=$$((count + 1)); \
@@ -43,13 +48,17 @@ ring-probe: $(call wrap_files,$(RING_PROBE_RTL)) $(RING_BENCH) $(RING_LIST)
 	    grep -q '^ring probe: 0 errors in [1-9][0-9]* cycles' $$log || result="$$result probe"; \
 	    read -r holes at_once writes cycles <<< "$$($(call ring_figures,$$log))"; \
 	    [ -n "$$cycles" ] || { result="$$result no-figures"; holes=0; at_once=0; writes=0; cycles=0; }; \
+	    close=$$($(call issue_figures,$$log)); \
+	    [ -n "$$close" ] || { result="$$result no-issue-figures"; close=0; }; \
 	    if [ -n "$$result" ]; then result="fail:$$result"; status=1; else result=pass; fi; \
-	    total=$$((total + holes)); waited=$$((waited + writes)); \
+	    total=$$((total + holes)); waited=$$((waited + writes)); changed=$$((changed + close)); \
 	    [ $$at_once -le $$most ] || most=$$at_once; \
-	    echo "ring_probe: $$args: $$result, $$(( $$(date +%s) - start )) s, $$holes holes, at most $$at_once at once, $$writes writes waited on a full hole queue ($$cycles cycles)"; \
+	    echo "ring_probe: $$args: $$result, $$(( $$(date +%s) - start )) s, $$holes holes, at most $$at_once at once, $$writes writes waited on a full hole queue ($$cycles cycles), $$close close issues with the history changed"; \
 	done < <($(ring_runs)); \
 	echo "ring_probe: $$count runs, $$total holes, at most $$most at once, $$waited writes waited on a full hole queue"; \
 	[ $$most -eq 16 ] || { echo "ring-probe: no run filled the hole queue"; status=1; }; \
+	echo "ring_probe: $$changed issues two cycles after the previous with the history changed"; \
+	[ $$changed -gt 0 ] || { echo "ring-probe: no run issued a block two cycles after another with the history changed"; status=1; }; \
 	exit $$status
 
 # ============================================================================
