@@ -48,6 +48,13 @@ global_connect
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+
+# scan_en is a constant in both modes, so the timer sees no slew on its tree
+# and repair leaves it alone. The tree is repaired once with the constant
+# lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement
