@@ -608,7 +608,7 @@ the review's six findings are given in the following table.
    * - DR-70
      - minor
      - The plan gave no area for the change and no figures for the age check.
-     - Specification 4.4 gives the cells, registers and the fill of the fixed core (54.9%), and the age check's cycles in the workload and the ``stall`` case.
+     - Specification 4.4 gives the cells, registers and the fill of the fixed core, and the age check's cycles in the workload and the ``stall`` case.
      - floorplan check; stall probe
 
 Found sound by the review: the hole bookkeeping at the ring's wrap, at 126 and 127
@@ -617,3 +617,74 @@ age check, the write gate and the marks (entries span epochs b - 14 to b + 4 whi
 block reads); no wait cycle between the engine, the issue, the queue and the bypass;
 the five-bit y compare across generation wraps, CTU 32 and pictures one CTU row high;
 and the plan's recomputed figures.
+
+14 Scheduler's queue
+====================
+
+A block of 256 candidates followed by eight blocks of one candidate, repeated under
+the workload conditions of interface 9, measured 68.01% in every build: the short
+headers filled the scheduler's queue of eight while the long block was read, and the
+next long block's candidates were held behind its header. The queue now holds 16
+entries of 50 bits, and the header's neighbour fields and lambda travel in the reserved
+bits of the ring words (specification, sections 4.2 and 4.4). The changed plan was
+reviewed by one review that read only the requirements, the specification and the
+interface. The fault and the review's seven findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 21
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-71
+     - serious
+     - Blocks of 256 candidates, each followed by eight blocks of one, measured 68.01%, and 128 followed by fourteen of 1 94.04%: eight short headers filled the queue of eight, and the ingress stopped in front of the next long header until the short blocks had issued.
+     - A queue of 16 entries, the 15 short headers that rule 1 of interface 4.3 lets come between two long blocks and the next long one. An entry keeps 50 bits, and the header's other 74 bits ride in the ring words' reserved bits, since 16 whole headers filled 56.6% of the fixed core.
+     - ``alternate_256_1x8``, ``alternate_256_1x14``, ``alternate_256_1x15``, ``alternate_128_1x14``, ``alternate_mixed_long`` (``make perf-cases``)
+   * - DR-72
+     - serious
+     - The plan said the ingress stalls while sixteen headers and packets wait. Read as a stall of every beat, the sixteenth header's own candidates wait in ``alternate_256_1x15`` (85% by the review's model).
+     - Only a header or packet beat waits for the queue, and candidate beats pass, as the RTL does (specification 4.2).
+     - ``alternate_256_1x15``, 109.68%, with 16 entries in use
+   * - DR-73
+     - serious
+     - The plan held the history snapshot through E + 2 on an issue spacing that its feedback-rate bullet gave as ``E(k-1) + m + 1``, where its own premises give ``E(k-1) + m``. Two one-word blocks could then issue a cycle apart, and the first would build its merge list from the second's snapshot.
+     - The scheduler issues no block in the cycle after an issue, because the issued header leaves the queue's head only at the end of that cycle. The bullet now gives ``E(k-1) + m`` and ``E(k-1) + 2``, and an RTL assertion stops a simulation with issues in consecutive cycles (seen to fire with the spacing removed).
+     - ring probe's issue count: 1,683 blocks in 26 runs issued two cycles after the previous with the history table changed between, 412 of them in ``workload``, with every result beat right (``make ring-probe``)
+   * - DR-74
+     - minor
+     - Configuration packets take queue entries and wait until every earlier block is ranked, and the throughput condition of interface 9 did not exclude them. A block of one candidate and a packet in turn runs at about 21% with any queue size, by the review's model.
+     - Interface 9 states the throughput condition with no packet between the blocks, as the latency bound already did. Packets are written between pictures.
+     - interface section 9 (input rule)
+   * - DR-75
+     - minor
+     - The plan named the new cases as measuring the queue bound, but its verification section did not list them or give their figures.
+     - Specification 4.4 gives their figures and section 9 lists every perf case.
+     - ``make perf-cases``
+   * - DR-76
+     - minor
+     - The 12,045 um2 of 4.4 did not agree with the 8,918 um2 of standard cells in section 7.
+     - The figure is the synthesized netlist with the six SRAMs, and 4.4 says so.
+     - specification 4.4 and section 7
+   * - DR-77
+     - minor
+     - A 50-bit entry cannot hold a packet with the 4-bit kind, and the plan did not give the entry's fields.
+     - An entry keeps bits [1:0] of the kind, which tell the three kinds apart, and 4.4 gives every field with its bits.
+     - specification 4.4
+   * - DR-78
+     - minor
+     - The plan gave no mapping of the 74 header bits into the slots' reserved bits, nor what the ring probe compares there.
+     - Specification 4.2 gives the mapping in a table. The ring probe compares each word read with the word written, header fields included.
+     - ``make ring-probe``; ring faults
+
+Found sound by the review: the bit counts (74 bits in 4 x 19 reserved bits, the
+``valid`` bit untouched), the bound of 15 short blocks between two long ones under rule
+1 and the workload conditions (16 entries measure as an unbounded queue in the review's
+model, and 15 entries give 84%), freedom from deadlock with a full queue, the
+overwritten reserved bits, which no port and no reader of the ring other than the
+predictor builder sees, the first word of a block, which is always a written word since
+holes are passed in the cycle in which the read reaches them, the loading of the header
+fields behind the skid buffer, the section 7 figures and the latency budget.

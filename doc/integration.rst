@@ -130,15 +130,15 @@ report, or when the SDC sources a file or uses a variable. ``make model-check`` 
 the ports through each model in a wrapper of one instance and flat on the netlist and
 SPEF, both against the clock at the ``clk`` port, and fails when the worst slack of an
 interface differs by more than 3 ps. Both checks pass on the views of every build
-(``runs/signoff_repair.rst``).
+(``runs/queue_depth.rst``).
 
 8 Delivered block
 =================
 
 The delivered block is the leakage recovery ``ibc_rate_leak`` on the closed block
-``ibc_rate``, laid out from the RTL of release 1.8. Its figures are given in the
+``ibc_rate``, laid out from the RTL of release 1.9. Its figures are given in the
 following table. They come from its sign-off run and the project's own checks
-(``runs/signoff_repair.rst``).
+(``runs/queue_depth.rst``).
 
 ===============================  ==========================================================
 Figure                           Value
@@ -147,18 +147,18 @@ Die                              193.752 x 129.870 um (25,163 um2), core 191.592
                                  127.71 um at a margin of 1.08 um
 Pin file                         ``ibc_rate.lef`` (abstract with every pin, its layer and
                                  the blockages of M1 to M9)
-Placed cells                     59,304 standard cells (taps, fill and decap left out),
+Placed cells                     58,822 standard cells (taps, fill and decap left out),
                                  of which 171 are spare cells, none of them wired in,
                                  and six SRAM macros
-Scan                             16 chains of 887 and 888 flip-flops, 14,201 in all
-Vt mix                           SLVT 4.4%, LVT 65.6%, RVT 30.0%
-TT leakage                       117.4 uW in the standard cells (136.6 uW before the
+Scan                             16 chains of 864 and 865 flip-flops, 13,832 in all
+Vt mix                           SLVT 2.7%, LVT 67.3%, RVT 30.0%
+TT leakage                       104.3 uW in the standard cells (122.5 uW before the
                                  recovery), 773.4 uW in the SRAM views
-Power at the workload            71.66 mW at TT (0.7 V, 25 C) and 1.06 GHz, of which
-                                 45.63 mW in the SRAMs and 5.62 mW in the clock tree
+Power at the workload            71.49 mW at TT (0.7 V, 25 C) and 1.06 GHz, of which
+                                 45.74 mW in the SRAMs and 5.45 mW in the clock tree
 Static drop of the block         1.17% on VDD and 1.46% on VSS, with ideal supplies on
                                  the M9 pins
-Clock insertion delay, skew      300.8 and 37.7 ps at SS, 190.8 and 27.3 ps at FF
+Clock insertion delay, skew      301.2 and 29.9 ps at SS, 193.0 and 23.1 ps at FF
 ===============================  ==========================================================
 
 The parent inherits the following limits.
@@ -366,7 +366,7 @@ decision across the core does not get faster with the clock.
 
 The following table lists what differs from the 1.06 GHz block of section 8. Figures
 come from the sign-off runs of both grade levels and the project's own checks
-(``runs/signoff_repair.rst``).
+(``runs/queue_depth.rst``).
 
 =======================  ===============================================================
 Item                     Speed grade
@@ -420,8 +420,9 @@ derivative ``ibc_rate_compact``, and ``make compact-handoff`` writes its views u
 those of section 3, and the clock period is 0.943 ns at SS.
 
 The slot is given in the following table, in um from the die's lower left corner. Every
-pin is on its edge of release 1.0 (section 2), in the same order along that edge, and on
-the same layer with the same shape and the same distance from the edge. Only the places
+pin is on its edge of release 1.0 (section 2), in the order of the 1.06 GHz block's pins
+of the same release along that edge, and on the same layer with the same shape and the
+same distance from the edge. Only the places
 along the edges move, since the edges are shorter and the gap between the banks lies
 lower. ``signoff/compact_slot.json`` holds every pin's shape, and the derivative's LEF
 abstract gives the same.
@@ -431,13 +432,13 @@ Item                        Compact derivative
 ==========================  =====================================================
 Die, core                   176.31 x 118.26 um; core 174.15 x 116.10 um at a
                             margin of 1.08 um, 430 rows of 3,225 sites
-``in_*`` (258 pins, west)   M4 and M6, from 50.27 to 68.84 um, in the 22.44 um
-                            gap between the banks (47.90 to 70.34 um)
-``out_*`` (130 pins, east)  M4 and M6, from 19.98 to 57.80 um
+``in_*`` (258 pins, west)   M4 and M6, from 47.87 to 70.38 um, across the 22.44
+                            um gap between the banks (47.90 to 70.34 um)
+``out_*`` (130 pins, east)  M4 and M6, from 19.98 to 61.71 um
 ``fb_*`` (65 pins, north)   M5 and M7, from 78.42 to 155.86 um, over the lanes
 ``clk`` (south)             M7 at x = 2.576 um, within 5 um of the southwest
                             corner, as in release 1.0
-``rst_n``, ``scan_*``       M5 and M7, from 42.16 to 171.42 um, east of the first
+``rst_n``, ``scan_*``       M5 and M7, from 38.35 to 171.42 um, east of the first
 (34 pins, south)            bank
 Supply                      VDD and VSS on the M9 straps of the grid, as in the
                             1.06 GHz block
@@ -448,7 +449,7 @@ Banks, maps                 banks on the west edge, 0 at the south edge and 1 at
 
 The following table lists what else differs from the 1.06 GHz block of section 8.
 Figures come from the sign-off runs of both derivative levels and the project's own
-checks (``runs/signoff_repair.rst``).
+checks (``runs/queue_depth.rst``).
 
 =======================  ===============================================================
 Item                     Compact derivative
@@ -501,7 +502,7 @@ the closed block ``ibc_rate_lp``, and ``make lp-handoff`` writes its views under
 
 The following table lists what differs from the 1.06 GHz block of section 8. Figures
 come from the sign-off runs of both levels and the project's own checks
-(``runs/signoff_repair.rst``).
+(``runs/queue_depth.rst``).
 
 =======================  ===============================================================
 Item                     Low-power build
@@ -567,8 +568,9 @@ leakage recovery ``ibc_rate_rf_leak`` on the closed derivative ``ibc_rate_rf``, 
 section 7.
 
 The outline and pins are given in the following table, in um from the die's lower left
-corner. Every pin is on its edge of release 1.0 (section 2), in the same order along
-that edge, with the shape of release 1.0's pins on its layer. The west pins are all on
+corner. Every pin is on its edge of release 1.0 (section 2), in the order of the
+1.06 GHz block's pins of the same release along that edge, with the shape of release
+1.0's pins on its layer. The west pins are all on
 M6, since the slices under the west edge block M1 to M4. ``signoff/rf_slot.json`` holds
 every pin's shape, and the derivative's LEF abstract gives the same.
 
@@ -578,11 +580,11 @@ Item                        Derivative
 Die, core                   185.22 x 124.20 um (23,004 um2); core 183.06 x
                             122.04 um at a margin of 1.08 um, 452 rows of 3,390
                             sites
-``in_*`` (258 pins, west)   M6, from 24.34 to 113.87 um, over bank 0's column
-``out_*`` (130 pins, east)  M4 and M6, from 20.94 to 60.68 um
+``in_*`` (258 pins, west)   M6, from 12.82 to 120.91 um, over bank 0's column
+``out_*`` (130 pins, east)  M4 and M6, from 20.94 to 64.85 um
 ``fb_*`` (65 pins, north)   M5 and M7, from 84.05 to 161.49 um, over the lanes
 ``clk`` (south)             M7 at x = 2.96 um, within 5 um of the southwest corner
-``rst_n``, ``scan_*``       M5 and M7, from 47.72 to 180.20 um, east of the banks
+``rst_n``, ``scan_*``       M5 and M7, from 43.79 to 180.20 um, east of the banks
 (34 pins, south)
 Supply                      VDD and VSS on the M9 straps of the grid
 Macros                      two columns of four register files on the west edge,
@@ -603,7 +605,7 @@ Instance                        Macro                   Count      Size (um)
 
 The following table lists what else differs from the low-power build. Figures come
 from the sign-off runs of both levels and the project's own checks
-(``runs/signoff_repair.rst``).
+(``runs/queue_depth.rst``).
 
 =======================  ===============================================================
 Item                     Derivative
@@ -691,9 +693,9 @@ Register writes          the writes of ``CTU``, ``PIC_W`` and ``PIC_H`` for a pi
                          (interface, section 6)
 Throughput and latency   the sustained workload measures 116.31% against 105.42%, with
                          a latency margin of 9 cycles. Ring bank conflicts no longer
-                         stall the ingress, so uneven blocks and long or costly epochs
-                         keep 100.78% to 120.30% and margins of 6 to 9 cycles
-                         (``runs/repair_first.rst``)
+                         stall the ingress. A block of 128 or 256 candidates followed
+                         by eight or more blocks of one candidate still falls below
+                         100% in release 1.8. Section 17 gives what release 1.9 keeps
 Power                    71.66 mW at the workload for the delivered 1.06 GHz block,
                          against 69.5 mW for release 1.7's, because the same work ends
                          9.4% sooner. The other builds' figures are in sections 12 to
@@ -713,4 +715,43 @@ Spare cells              none in use in any build. The generation-wrap and stall
                          ECOs are no longer delivered
 Identification           ``ID`` still reads 0x4942_0104, so software cannot tell release
                          1.8 from the earlier ones (DR-42)
+=======================  ===============================================================
+
+17 Release 1.9
+==============
+
+Release 1.9 repairs the scheduler's queue, which every earlier build shared (design
+review, section 14), and every build is laid out anew. The ports, the register map
+and the results stay as they were, and the feedback sender keeps pace rules 1 and 3 of
+the interface, section 4.3, as for release 1.8. The following table lists what changes for the
+integrator.
+
+=======================  ===============================================================
+Item                     Change
+=======================  ===============================================================
+Results                  unchanged: every result beat equals that of release 1.8 for
+                         the same streams
+Throughput and latency   the sustained workload measures 116.63% with a latency margin
+                         of 9 cycles. Every case of uneven blocks keeps at least
+                         103.56%, a block of 128 or 256 candidates followed by up to
+                         fifteen blocks of one candidate among them (107.12% to
+                         118.87%), and long or costly epochs keep margins of 6 to 9
+                         cycles (``runs/queue_depth.rst``)
+Input rules              the throughput of interface section 9 is promised with no
+                         configuration packet between the blocks, because a packet
+                         waits until every earlier block is ranked, as in every
+                         release. Bits [127:120], [191:173] and [255:237] of
+                         ``in_data`` are read in no beat, and the interface still
+                         requires every reserved bit to be 0
+Power                    71.49 mW at the workload for the delivered 1.06 GHz block, of
+                         which 45.74 mW in the SRAMs, against 71.66 mW in release 1.8
+Views                    every build has a new GDS, netlist, SPEF, LEF abstract,
+                         timing models and stand-alone SDC. The 1.06 GHz block, the
+                         grade and the low-power build keep their die, macros and pin
+                         edges, and their pins move along the edges and change their
+                         order there, so each pin's place must be taken from the new
+                         abstract. The compact and
+                         register-file derivatives keep every pin of release 1.8
+Identification           ``ID`` still reads 0x4942_0104, so software cannot tell release
+                         1.9 from the earlier ones (DR-42)
 =======================  ===============================================================

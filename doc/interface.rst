@@ -432,8 +432,9 @@ The workload figures are ``throughput_pct`` = 100 x sum(occ_k) / (o_last - h_fir
 where ``h_first`` is the cycle in which the first header of the run is accepted, and
 ``latency_margin_cycles`` = min over k of (occ_k + 22 - (o_k - e_k)). The block
 sustains ``throughput_pct`` of at least 100 when ``in_valid`` is high with the next
-beat in every cycle in which ``in_ready`` is high, ``out_ready`` is always high, every
-release arrives no later than its block's header, and the feedback words of each epoch
+beat in every cycle in which ``in_ready`` is high, ``out_ready`` is always high, no
+configuration packet comes between the blocks, every release arrives no later than its
+block's header, and the feedback words of each epoch
 number at most one more than the previous block's candidate beats and cost (4.3) no
 more than its occupancy (specification 4.4). Cycles in which the block itself holds
 ``in_ready`` low count against the figure.
@@ -443,4 +444,4 @@ matters only in pictures of one or two CUs a CTU row, whose epochs hold several 
 words, more than the condition above allows. On a copy of the ``narrow`` case of release
 1.1 whose blocks read no uncoded units, 20 of 294 blocks exceeded the latency bound, the
 worst by 38 cycles (``runs/wrap_fault.rst``). Sent under the pace rules of 4.3, the
-``narrow`` run of release 1.8 takes 5,796 cycles.
+``narrow`` run takes 5,799 cycles on the RTL of release 1.9.

@@ -16,9 +16,9 @@ review or a failing test, written in its commit message. Releases 1.1 to 1.7 cha
 function by patches in ``eco/`` that the build applied to a copy of the RTL frozen at
 commit 7cdcb90, built in metal on spare cells of an earlier release's layout. Release
 1.8 repairs faults of the RTL that every build shared, so ``rtl/`` holds the changes of
-releases 1.1 and 1.3 with the repairs, and every build is laid out anew from it. The
-generation-wrap and stall ECOs and their configurations stay in the tree and run at
-commit a1c74cd.
+releases 1.1 and 1.3 with the repairs, and every build is laid out anew from it, as
+it is again in release 1.9. The generation-wrap and stall ECOs and their configurations
+stay in the tree and run at commit a1c74cd.
 
 2 Releases
 ==========
@@ -61,6 +61,9 @@ Release  Change                        Build                                Sign
 1.8      seven faults of function and  the repaired ``rtl/``, every build   ten: those of 1.7 but       cd1eb98
          pace repaired in every build  laid out anew, each delivered as     ``ibc_rate_wrap`` and
          (DR-59 to DR-70)              its leakage recovery                 ``ibc_rate_stall``
+1.9      scheduler's queue of 16       ``rtl/`` with the queue of 16,       the ten of 1.8              none
+         entries in every build        every build laid out anew, each
+         (DR-71 to DR-78)              delivered as its leakage recovery
 =======  ============================  ===================================  ==========================  ========
 
 3 Release 1.0
@@ -739,3 +742,57 @@ The following items are open. Those of sign-off stand in its pending list.
   arrival of the first header, and the patch folders of the low-power build and the
   register-file derivative, which make patches again with the same content when it
   alternates between a build's own level and the top level.
+
+12 Release 1.9
+==============
+
+12.1 Change
+-----------
+
+Release 1.9 repairs a fault of pace that every earlier build shared (design review,
+section 14, DR-71). The scheduler's queue held eight headers and configuration
+packets, and a header leaves it only when its block issues. Behind a block of 128 or
+256 candidates, eight or more short headers filled it while the long block was read,
+and the next long block's candidates were held behind its header, so the lanes waited
+for them. A block of 256 candidates followed by eight of one measured 68.01%, and 128
+followed by fourteen of one 94.04%.
+
+The queue now holds 16 entries, the 15 short headers that pace rule 1 lets come between
+two long blocks under the workload conditions and the next long one (specification
+4.4). An entry keeps 50 bits, and the header's neighbour fields and lambda are written
+into the reserved bits of the block's ring words, from which the predictor builder
+takes them a cycle after the first read (specification 4.2). A queue of whole headers
+filled 56.6% of the fixed core, outside 54% plus or minus one point. The netlist now
+fills 54.3% of the core (50,603 cells and 13,832 flip-flops by synthesis's count).
+
+Five throughput cases were added to ``make perf-cases``. Before the repair they
+measured 68.01% to 98.25%, and after it 105.26% to 118.87%, with every result beat the
+same (``runs/queue_depth.rst``). The workload measures 116.63% against 116.31%.
+
+The review of the changed plan found no fault of the RTL and seven faults of the
+plan's text, which the specification and the interface now correct (DR-72 to DR-78).
+Interface section 9 states the throughput condition with no configuration packet
+between the blocks, since a packet waits until every earlier block is ranked. The ring
+probe counts the blocks issued two cycles after the previous one with the history
+table changed between, the case in which the predictor builder's snapshot must hold.
+
+The specification's sections on the speed grade, the compact derivative and the
+low-power build state that each is built from the RTL of the 1.06 GHz block of its
+release. The ports, the register map, the results and the pin edges stay as they were.
+The 1.06 GHz block, the grade and the low-power build keep their die, macros and pin
+edges, and their pins move along the edges and change their order there. The compact and register-file derivatives
+keep their pins as in release 1.8.
+
+12.2 Build and sign-off
+-----------------------
+
+Every build was laid out from the RTL of commit ff00a0d. The first layouts, with the
+flow of release 1.8, showed two faults outside the RTL (``runs/queue_depth.rst``,
+section 3). The derivatives' slot files no longer matched their floorplans, because
+the 1.06 GHz block's pin placer orders the pins along each edge by the netlist's
+connections, and both files were written again from the new first floorplans (commit
+1fc7ee8). The low-power build failed the slew check on its scan-enable tree, which the
+flow's timer did not see under case analysis, and the flow now repairs that tree with
+the case analysis lifted (commit c99603b). Every build was then laid out again and
+signed off with ``--record``. Release 1.9 had no release build from an empty build
+folder.

@@ -60,7 +60,9 @@ block with a release. When a block's candidates are all in the ring, its release
 arrived, the egress FIFO has room for its results and no bypass entry is fifteen or
 more epochs older than the block (4.3), the scheduler issues it: it reads one ring word (four
 candidates) a cycle, and the predictor builder forms the block's predictors from the
-history table and the neighbour vectors in the header.
+history table and the neighbour vectors in the header. The scheduler's queue keeps a
+header's position, size and count, and the neighbour vectors and lambda travel with the
+candidates in the ring.
 
 Each of the four candidates of a group is checked in its own lane against the region
 rules and its lane's copy of the coded-status map. Valid vectors then enter the pruning
@@ -246,8 +248,9 @@ below follows it by the same count.
 =======  ===========================================================================
 Cycle    Step
 =======  ===========================================================================
-E        ring read issued; history snapshot; predictor build starts
-E+1      ring read data, read register loaded
+E        ring read issued; history snapshot
+E+1      ring read data, read register loaded; header fields of the first word to the
+         predictor builder
 E+2      reference corner and tile address (registered)
 E+3      map read; region rules V1 to V4 and V6; tile state read; bypass compare
 E+4      map bit select, tag check, OR with the bypass hit: valid flag (V5)
@@ -286,8 +289,36 @@ buffer only while the hole queue is full.
 
 The ring holds 128 words including holes, and one of them is kept free so that a skip
 always finds room, so blocks wait there until eligible. The ingress stalls when 127
-words are in use, and also when eight headers and configuration packets wait unissued
-in the scheduler's queue, however few ring words are then in use.
+words are in use. A header or configuration packet also waits in the ingress while
+sixteen headers and packets wait unissued in the scheduler's queue, however few ring
+words are then in use. Candidate beats never wait for the queue, so the candidates of
+a header that has entered it are written while the next header waits.
+
+The ingress writes the header's neighbour fields and lambda (bits [119:46] of the
+header, 74 bits) into the reserved bits [63:45] of the four slots of every word of the
+block, which the interface requires to be zero and the block ignores on receipt. The
+fields are loaded when the header leaves the ingress register, the stage that writes
+the ring, so a block's words carry its own header's fields. Their places are given in
+the following table.
+
+=============  ======================  ==============================================
+Header bits    Ring word bits          Slot and bits
+=============  ======================  ==============================================
+[64:46]        [63:45]                 slot 0, bits [63:45]
+[83:65]        [127:109]               slot 1, bits [63:45]
+[102:84]       [191:173]               slot 2, bits [63:45]
+[119:103]      [253:237]               slot 3, bits [61:45], bits [63:62] zero
+=============  ======================  ==============================================
+
+Every word of a block has at least one candidate beat behind it, and the read passes a
+hole in the cycle in which it reaches it, so the word read at issue is always a written
+word of the block. The predictor builder takes the fields from it in the cycle after
+the read (E + 1), together with the history snapshot taken at issue. The snapshot
+holds through E + 2, because the scheduler issues no block in the cycle after an issue
+(the issued header leaves the head of the queue only at the end of that cycle), so the
+next block loads its snapshot at the end of E + 2 at the earliest. An assertion of the
+RTL stops a simulation in which two blocks issue in consecutive cycles. The block's
+merge list enters the context FIFO at E + 4, ahead of the pruning stage.
 
 4.3 Feedback, bypass and map writes
 -----------------------------------
@@ -347,6 +378,28 @@ The sizes and margins below are derived from the pipeline of 4.1.
   every cycle, and the beats reserved but not yet sent cover the time from issue to the
   first beat leaving, about n + 13 cycles, plus one block's four beats. Twenty beats
   keep issue from waiting on the FIFO.
+* Scheduler's queue: 16 headers and configuration packets. A header leaves the queue
+  when its block issues, which waits until all of the block's candidates are in the
+  ring and the block before it has been read. While a long block is read, the next long
+  block's candidates must be written, so that the lanes find them when the short blocks
+  between have issued, and the next long header must therefore find room behind the
+  short ones. Under the workload conditions of interface 9 a header follows its
+  release, and rule 1 of interface 4.3 allows 16 words after the release of an
+  unfinished block. With one word a CU, these are the long block's own word and those
+  of the short blocks after it, the last of which releases the next long block, so at
+  most 15 short blocks lie between a long block and the next long header. The queue
+  then holds those 15 headers and the long one. The cases ``alternate_256_1x8``,
+  ``alternate_256_1x14``, ``alternate_256_1x15`` and ``alternate_128_1x14`` measure
+  this (section 9), at 107.12% to 118.87%. Configuration packets take entries too, and
+  a packet waits until every earlier block is ranked, so the workload conditions of
+  interface 9 have no packet between blocks. An entry holds 50 bits. Bits [1:0] hold
+  bits [1:0] of the kind, which tell a header (1) from a write (2) and a read (3), and
+  bits [9:2] hold ``n_minus_1`` or the tag. A header's entry holds the row start in
+  [10], x0 in [23:11], y0 in [36:24] and ``w_log`` and ``h_log`` in [38:37] and
+  [40:39], and a packet's entry holds the address in [17:10] and the data in [49:18].
+  The first flag is taken once, at the push of the first header after reset. The
+  header's neighbour fields and lambda travel in the ring (4.2), where they take bits
+  that each word has anyway.
 * Feedback queue: 16 words, the word bound of interface 4.3.
 * Bypass: 16 entries. No word of epoch k is written before block k - 1 has made its
   last map read, and rule 1 of interface 4.3 allows at most 16 words after the release
@@ -363,12 +416,12 @@ The sizes and margins below are derived from the pipeline of 4.1.
   entry. The cases ``long_epoch`` (epochs of 9 to 16 words behind a block of 256
   candidates) and ``costly_epoch`` (an epoch of 33 write cycles ahead of sixteen
   blocks of one group) measure the latency bound in these conditions (section 9).
-* Area of the repair: the 16 entries, their compare in each lane, the marks, the
-  hole queue and the CTU size of each word and entry add 1,574 cells and 340 registers
-  to the synthesized netlist (51,056 cells, 12,161 um2 against 49,482 and 11,945 um2),
-  and fill 54.9% of the fixed core (section 7). Of the compare, each lane holds a 6-bit
-  equality and four 5-bit magnitude compares an entry, fed by 432 wires from the
-  feedback unit.
+* Area: the synthesized netlist holds 50,603 cells and 13,832 registers, 12,045 um2
+  with the six SRAMs, and fills 54.3% of the fixed core (section 7). A scheduler's
+  queue of 16 entries that kept whole headers (117 bits) would have filled 56.6%,
+  outside one point of 54%. Of
+  the bypass compare, each lane holds a 6-bit equality and four 5-bit magnitude
+  compares an entry, fed by 432 wires from the feedback unit.
 * Ring holes: 16. A hole is left when a write meets the read, that is when the two
   streams fall into step, and the read passing a hole puts them into step again while
   both run, so holes keep their number while both streams run and are added at each
@@ -379,8 +432,10 @@ The sizes and margins below are derived from the pipeline of 4.1.
 * Latency: ranked at E + n + 11, fourth beat out at E + n + 16, against n + 24.
 * Feedback rate: words leave the queue one a cycle, from the cycle in which the
   previous block issues, and a block issues one cycle after its release has left. Block
-  k therefore issues no earlier than ``E(k-1) + m + 1``, where m is the number of words
-  of its epoch, and the throughput target holds while ``m <= n(k-1) + 1`` on average.
+  k therefore issues no earlier than ``E(k-1) + m``, where m is the number of words of
+  its epoch, and no earlier than ``E(k-1) + 2``. The throughput target holds while
+  ``m <= n(k-1) + 2`` on average, and the condition of interface 9 keeps one word
+  below that.
   A block whose own CU is the only word between it and its predecessor meets this at
   every size.
 * Row starts (release 1.1): a row-start word waits for the write engine to start an entry
@@ -441,13 +496,13 @@ The sizes and margins below are derived from the pipeline of 4.1.
   write engine, so the costliest CUs (cost 8) go at one word in eight cycles and a CU of
   cost 1 at one a cycle. Held words add to P only when their block has finished, so a
   block's words can all be sent while it is in flight and the count then paces those of
-  the next epochs. The throughput condition of the feedback rate above (at most
-  ``n(k-1) + 1`` words an epoch on average) is unchanged. With rule 3, an epoch whose
+  the next epochs. The throughput condition of interface 9 (at most ``n(k-1) + 1``
+  words an epoch) is unchanged. With rule 3, an epoch whose
   words cost more than the previous block's occupancy also slows the issue, because the
   release leaves the queue only after the bypass has room, so the condition also needs
   the epoch's cost to stay within the previous block's occupancy on average. Paced by
-  rules 1 and 3, the workload measures 116.31% with a latency margin of 9 cycles, and
-  the workload with a word for every CU 117.28% (``runs/signoff_repair.rst``).
+  rules 1 and 3, the workload measures 116.63% with a latency margin of 9 cycles, and
+  the workload with a word for every CU 118.55% (``runs/queue_depth.rst``).
 * Margin of rule 3. Random streams that keep the rules (``make pace-search``: held
   headers, long output stalls, long blocks ahead of short ones, mixes of costly and cheap
   words, pictures one CU wide, and 16 words ahead of a first header with configuration
@@ -497,7 +552,10 @@ flip-flop in one of 16 chains of balanced length, stitched by location after the
 global placement. The synchronizer's first stage ends no chain, and the macros are not
 scanned. Clock gates (``ibc_clock_gate``, around the kit's ICG cell) gate the candidate
 read register, the lane pipelines, the pruning list and the ranker, with ``scan_en`` as
-test enable.
+test enable. ``scan_en`` reaches every scan flip-flop and clock gate through its own
+tree of leaves over 12 um tiles, branches and a root buffer at the port. Both modes
+hold it constant, so the flow repairs the tree's transitions in a second electrical
+repair with the case analysis lifted, at placement and on the global routes.
 
 7 Floorplan, clock tree and power grid
 ======================================
@@ -508,11 +566,10 @@ The core is a 3:2 rectangle at 54% starting utilization. The RTL frozen for rele
 at 54.0%, and the die 193.8 x 129.9 um (25,163 um2) with a margin of 1.08 um. This
 outline was fixed at RTL freeze and is written into the floorplan as numbers. A
 netlist that fills the fixed core to more than one point away from 54% stops the
-floorplan, so that a later change cannot move the die, the macros or the pins. The
-repaired RTL of release 1.8 gives 9,061 um2 of standard cells with 14,201 scan
-flip-flops, 54.9% of the core by the floorplan's count and 54.7% by the floorplan
-check's. With port buffers, electrical repair and spare cells the placed block fills
-55.6%.
+floorplan, so that a later change cannot move the die, the macros or the pins' edge
+regions. The RTL of release 1.9 gives 8,918 um2 of standard cells with 13,832 scan flip-flops, 54.3% of
+the core by the floorplan's count and 54.1% by the floorplan check's. With port
+buffers, electrical repair and spare cells the placed block fills 55.1%.
 
 The height also holds the west column: 14 um of rows under bank 0 for the clock entry,
 two banks of 46.8 um and the 15 um gap for the ingress pins between them. The regions
@@ -640,11 +697,16 @@ stall       120 blocks of four candidates, each released by one CU word of cost 
 
 The cases of uneven blocks and of long and costly epochs (``model/gen_pace_cases.py``,
 ``make perf-cases``) run the same testbench with ``+measure``: blocks of 64, 1, 1
-and 1 candidates in turn, of 256 and six of 1, of 32, 4 and 4, of 64, 1 and 1, and a
-random mix of large and small blocks, each held to a throughput of at least 100%, and
+and 1 candidates in turn, of 256 and six, eight, fourteen or fifteen of 1, of 128 and
+fourteen of 1, of 32, 4 and 4, of 64, 1 and 1, and random mixes of 240 and 800 blocks
+with 129 to 256 candidates (30%) or 1 to 4, each held to a throughput of at least
+100%, and
 epochs of 9 to 16 words behind a block of 256 candidates and an epoch of 33 write
 cycles ahead of sixteen small blocks, held to the latency bound. A ring probe
-(``make ring-probe``) keeps a scoreboard of the candidate ring in every run.
+(``make ring-probe``) keeps a scoreboard of the candidate ring in every run, which
+compares each word read with the word written, header fields included, and counts the
+blocks issued two cycles after the previous one with the history table changed
+between.
 
 Every run sends its feedback under the pace rules of interface 4.3, and a monitor in the
 testbench checks every word against them from the ports. A run fails on a word that
@@ -681,12 +743,11 @@ DR-21 is reached by the ``narrow`` case on the RTL of release 1.0, and closed in
 =========================
 
 A faster speed grade of the block serves the higher-end part of the encoder SoC, whose
-core clock runs at 1.2 GHz. It has the function of release 1.3 (the frozen RTL with both
-patches), the same ports, macros, outline and pin positions, so that it drops into the
-slot of the 1.06 GHz block, and it is closed at 0.833 ns at the SS corner. The closed
-grade is ``ibc_rate_fast``, and its leakage recovery on the closed routed database,
-``ibc_rate_fast_leak``, is the delivered database of the grade. The 1.06 GHz block of
-release 1.3 stays as delivered and is rebuilt unchanged.
+core clock runs at 1.2 GHz. It is built from the RTL of the 1.06 GHz block of the same
+release and has its function, the same ports, macros, outline and pin positions, so that
+it drops into the slot of the 1.06 GHz block, and it is closed at 0.833 ns at the SS
+corner. The closed grade is ``ibc_rate_fast``, and its leakage recovery on the closed
+routed database, ``ibc_rate_fast_leak``, is the delivered database of the grade.
 
 The grade's budgets differ from those of sections 6 and 7 as given in the following
 table. Every other target of this specification holds unchanged, the insertion delay,
@@ -716,12 +777,13 @@ feedback route gets no faster with the clock, so ``fb_*`` keeps its 518 ps and l
 315 ps inside the block. Its paths end at the feedback queue's input registers and
 carry little logic.
 
-The grade is synthesized at 0.833 ns from the RTL of release 1.3 with the same scripts,
-LVT and SLVT allowed, and placed in the floorplan of the 1.06 GHz block. The die, core
-and macro places come from the same numbers, and every signal pin is copied from the
-1.06 GHz floorplan (``FLOW_SLOT_DEF``), so the grade's abstract has the footprint and
-pins of release 1.0. The grade's netlist fills 54.2% of the core at the floorplan,
-against 54.0% for the 1.06 GHz netlist, and the floorplan only reports this figure.
+The grade is synthesized at 0.833 ns from the RTL of the 1.06 GHz block with the same
+scripts, LVT and SLVT allowed, and placed in the floorplan of the 1.06 GHz block. The
+die, core and macro places come from the same numbers, and every signal pin is copied
+from the 1.06 GHz floorplan (``FLOW_SLOT_DEF``), so the grade's abstract has the
+footprint and pins of release 1.0. The grade's netlist fills 54.4% of the core at the
+floorplan, against 54.3% for the 1.06 GHz netlist, and the floorplan only reports this
+figure.
 
 The binding paths were expected from ``out_ready`` through the egress FIFO count
 (design review DR-43) and in the pruning and ranker loops. None of them failed in the
@@ -739,15 +801,14 @@ say how an integrator does.
 =======================================
 
 The cost-down part of the encoder SoC keeps four encoder cores at the same core clock
-and gives each instance of the block a smaller slot: a 3:2 rectangle of at most
-21,000 um2 of die area, against the 25,163 um2 of the delivered block. The compact
-derivative has the function of release 1.3 (the frozen RTL with both patches), four
-lanes, the same ports, macros, clock, modes, port budgets and pin edges, and is closed
-at 0.943 ns at the SS corner. The closed derivative is ``ibc_rate_compact``, and its
-leakage recovery on the closed routed database, ``ibc_rate_compact_leak``, is the
-delivered database of the derivative. Releases 1.3 and 1.4 stay as delivered and are
-rebuilt unchanged. The lane count stays 4, because three lanes would cut the block's
-candidate rate by a quarter.
+and gives each instance of the block a smaller slot: a 3:2 rectangle of at most 21,000
+um2 of die area, against the 25,163 um2 of the delivered block. The compact derivative
+is built from the RTL of the 1.06 GHz block of the same release and has its function,
+four lanes, the same ports, macros, clock, modes, port budgets and pin edges, and is
+closed at 0.943 ns at the SS corner. The closed derivative is ``ibc_rate_compact``, and
+its leakage recovery on the closed routed database, ``ibc_rate_compact_leak``, is the
+delivered database of the derivative. The lane count stays 4, because three lanes would
+cut the block's candidate rate by a quarter.
 
 The outline is the one target of this specification that changes, with both its parts
 (design review DR-50). The core stays 3:2, and its size is the slot's. The starting
@@ -763,7 +824,7 @@ throughput of at least 100% and latency within occupancy plus 22 cycles.
 
 The core is derived from the slot and the area budget as given in the following table.
 The cell figures are those of the derivative's own synthesis and floorplan (the
-netlist of release 1.3 at 0.943 ns), and the halo and channel figures are estimates.
+netlist of release 1.9 at 0.943 ns), and the halo and channel figures are estimates.
 
 =====================================  =================  =================================
 Item                                   Delivered block    Compact derivative
@@ -772,11 +833,11 @@ Core (3:2) in whole rows and sites     191.59 x 127.71    174.15 x 116.10 um, 43
                                        um, 473 rows       3,225 sites (design review DR-51)
 Die with the 1.08 um margin            25,163 um2         176.31 x 118.26 um, 20,850 um2
                                                           (slot at most 21,000 um2)
-Standard cells after scan insertion    8,835 um2          8,853 um2
+Standard cells after scan insertion    8,918 um2          8,918 um2
 Taps                                   138 um2            113 um2
 Macros (2 x 1,556 and 4 x 281 um2)     4,236 um2          4,236 um2
-Starting utilization (cells, taps      54.0%              65.3% by the floorplan's count,
-and macros over the core)                                 65.1% by the slot check's count
+Starting utilization (cells, taps      54.3%              65.6% by the floorplan's count,
+and macros over the core)                                 65.45% by the slot check's count
                                                           of the floorplan DEF, held
 Area outside macros, halos and half    about 17,900 um2   about 13,700 um2
 of the pin channels
@@ -811,17 +872,20 @@ takes M6 for that run, since M7 runs north to south in this kit, where the plan 
 M7; bank 0 blocks M1 to M4 only. The trunk's wide-wire rule and the rest of section 7's
 tree hold.
 
-Each pin stays on its edge of release 1.0, in the same order along that edge, so that
-the integrator's channel plan carries over. The floorplan takes every pin of the
-1.06 GHz floorplan, whose pins are release 1.0's, with its edge, layer, shape and
-distance from the edge. Its place along the edge follows a piecewise linear map between
+Each pin stays on its edge of release 1.0, in the order of the 1.06 GHz floorplan of
+the same release along that edge, so that the integrator's channel plan carries over.
+The 1.06 GHz floorplan keeps each group of pins in its region of release 1.0's edges,
+and its pin placer orders them by the netlist's connections, so the order along an
+edge can change with the RTL. The floorplan takes every pin of the 1.06 GHz floorplan
+with its edge, layer, shape and distance from the edge. Its place along the edge follows a piecewise linear map between
 the regions of the two floorplans (the gap on the west edge, the lane region on the
 north edge, the scan stripes on the south edge, the core's height on the east edge),
-rounded to the layer's track. On the shorter edges 82 pins are pushed on by a track, so
-that no two pins of a layer stand closer than a track and the order stays release
-1.0's. The slot check (``signoff/checks/compact_slot.py``) holds the derivative's placed
-DEF and its LEF abstract to the slot file, and the order of the pins along each edge to
-the release 1.0 floorplan.
+rounded to the layer's track. On the shorter edges 94 pins are pushed on by a track, so
+that no two pins of a layer stand closer than a track and the order stays that of the
+1.06 GHz floorplan. The slot check (``signoff/checks/compact_slot.py``) holds the
+derivative's placed DEF and its LEF abstract to the slot file, which is written from
+the derivative's first floorplan of each release that changes the netlist, and the
+order of the pins along each edge to the 1.06 GHz floorplan.
 
 The derivative was expected to bind on routing, not on logic. At the first global
 route of the kept floorplan no cell was over capacity, and the densest regions were the
@@ -841,14 +905,13 @@ and the integration notes say how an integrator does.
 12 Low-power build
 ==================
 
-The cloud part of the encoder SoC runs its four instances of the block on every
-streamed frame, so their power at the workload is paid in every server. The low-power
-build is the 1.06 GHz block of release 1.3 with a clock gate on each SRAM clock pin: the
+The cloud part of the encoder SoC runs its four instances of the block on every streamed
+frame, so their power at the workload is paid in every server. The low-power build is
+the 1.06 GHz block of the same release with a clock gate on each SRAM clock pin: the
 same function, cycle for cycle at the ports, in the slot of release 1.0 (outline, pins,
 macro places and grid), closed at 0.943 ns at SS. The closed block is ``ibc_rate_lp``,
 and its leakage recovery on the closed routed database, ``ibc_rate_lp_leak``, is the
-delivered database of the build. Releases 1.0 to 1.5 stay as delivered and are rebuilt
-unchanged.
+delivered database of the build.
 
 Its power at the workload (TT, the workload run of the locked testbench, 0.943 ns) is at
 most 60.0 mW, against 69.5 mW for release 1.3. Every other target holds unchanged: the
@@ -857,8 +920,8 @@ at every corner, hold at FF in both modes, 2% static drop on each rail with 4 an
 for the macros, signals on M1 to M7, full scan and clock gating, the threshold voltage
 shares of section 8 at sign-off, the 171 spare cells, throughput of at least 100% and
 latency within occupancy plus 22 cycles. The outline is kept, so the starting
-utilization is reported, as for the speed grade: the build's netlist fills 54.0% of the
-core at the floorplan (8,848 um2 of cells with scan flip-flops).
+utilization is reported, as for the speed grade: the build's netlist fills 54.5% of the
+core at the floorplan (8,960 um2 of cells with scan flip-flops).
 
 12.1 Where the power goes
 -------------------------
@@ -881,9 +944,12 @@ Combinational logic and leakage      8.25 mW      8.39 mW
 Total                                69.46 mW     54.46 mW     sign-off ``power_mw``
 ===================================  ===========  ===========  =========================
 
-The ports' duties were counted in the workload: each bank is accessed in 68.1% of
-cycles, the map copies read in 64.8, 60.7, 55.9 and 51.9% of cycles (lanes 0 to 3) and
-write in 22.6%. The gates remove the idle cycles' 15.42 mW.
+The ports' duties were counted in release 1.3's workload: each bank was accessed in
+68.1% of cycles, the map copies read in 64.8, 60.7, 55.9 and 51.9% of cycles (lanes 0
+to 3) and wrote in 22.6%, and the gates removed the idle cycles' 15.42 mW. The RTL of
+release 1.9 does the same work in fewer cycles, so its duties are higher (``make
+gate-activity``): the banks are accessed in 74.7 and 74.2% of cycles, the map copies
+read in 71.0, 66.0, 61.2 and 56.1% and write in 24.2%.
 
 12.2 The SRAM clock gates
 -------------------------
@@ -942,12 +1008,12 @@ function of the low-power build of section 12, cycle for cycle at the ports, wit
 lanes and the same ports, clock, modes and port budgets, and it is closed at 0.943 ns at
 the SS corner. The closed derivative is ``ibc_rate_rf``, and its leakage recovery on the
 closed routed database, ``ibc_rate_rf_leak``, is the delivered database of the
-derivative. Releases 1.0 to 1.6 stay as delivered and are rebuilt unchanged.
+derivative.
 
 Every target of this specification holds, the outline included. The core is a 3:2
 rectangle at 54% starting utilization, set anew from the derivative's own netlist, and
-the die may be at most 23,200 um2. The pins stay on release 1.0's edges in the same order
-along each edge, as for the compact derivative. Power at the workload (TT, the workload
+the die may be at most 23,200 um2. The pins stay on release 1.0's edges in the order of
+the 1.06 GHz floorplan along each edge, as for the compact derivative. Power at the workload (TT, the workload
 run of the locked testbench) is at most 69.5 mW, the delivered block's figure, so that
 the derivative draws no more than the block that it replaces. For the static drop each
 64 x 64 register file is given 1 mW, the 0.25 mW a kilobit of the two estimates of
@@ -982,8 +1048,9 @@ Each slice clock pin has an SRAM clock gate of its own (``ibc_macro_clock_gate``
 ICGx8DC of SLVT, as in section 12.2), 16 for the banks and 8 for the map copies. The
 read gate is enabled by the bank enable without the write enable and the write gate by
 the write enable, each the enable that its pin samples at the same edge, with
-``scan_en`` as the test enable. In the workload each slice port is accessed in 34.0% of
-cycles, a bank's 68.1% split evenly into reads and writes.
+``scan_en`` as the test enable. In the workload each slice port is accessed in 37.4% or
+37.1% of cycles, a bank's 74.7% or 74.2% split evenly into reads and writes (``make
+rf-gate-activity``).
 
 13.2 Outline and floorplan
 --------------------------
@@ -998,17 +1065,17 @@ Core (3:2) in whole rows and sites     191.59 x 127.71    183.06 x 122.04 um, 45
                                        um, 473 rows       3,390 sites
 Die with the 1.08 um margin            25,163 um2         185.22 x 124.20 um, 23,004 um2
                                                           (at most 23,200 um2)
-Standard cells after scan insertion    9,061 um2          9,080 um2
+Standard cells after scan insertion    8,918 um2          8,935 um2
 Taps                                   138 um2            132 um2
 Macros                                 4,236 um2 (2 x     2,996 um2 (8 x 234 and 4 x
                                        1,556 and 4 x      281 um2)
                                        281 um2)
-Starting utilization (cells, taps      54.9%              54.65% by the floorplan's count,
-and macros over the core)                                 54.54% by the slot check's
+Starting utilization (cells, taps      54.3%              53.99% by the floorplan's count,
+and macros over the core)                                 53.89% by the slot check's
 =====================================  =================  ==============================
 
-Of the 3:2 cores in whole rows and sites, 454 rows would be filled nearest 54% (54.17%)
-but make a die of 23,206 um2, over the slot's 23,200, so the core has 452 rows. The
+Of the 3:2 cores in whole rows and sites, 452 rows are filled nearest 54% (53.99%), and
+454 rows would make a die of 23,206 um2, over the slot's 23,200. The
 floorplan (``flow/floorplan_rf.tcl``) stops on a netlist that fills it outside one
 point of 54%, and the slot file (``signoff/rf_slot.json``) holds the die, the core,
 every signal pin, the macro places, the slices on the M4 track grid and the starting
@@ -1025,8 +1092,8 @@ the columns. The front end (41.71 um), the lane region (77.44 um, with the map c
 along the north edge) and the ranker and egress (22.39 um) follow section 7 in the
 narrower core.
 
-Each pin keeps its edge of release 1.0 and its order along that edge, and its place
-along the edge follows a piecewise linear map between the regions of the two
+Each pin keeps its edge of release 1.0 and the order of the 1.06 GHz floorplan along
+that edge, as in section 11, and its place along the edge follows a piecewise linear map between the regions of the two
 floorplans, as in section 11 (the ingress pins spread along bank 0's column, 2 um inside
 its ends). The slices block M1 to M4 under the west edge, so every west pin is an M6 pin
 of release 1.0's M6 shape, and the ingress nets cross bank 0's column on M6, as the
