@@ -454,21 +454,21 @@ checks (``runs/queue_depth.rst``).
 =======================  ===============================================================
 Item                     Compact derivative
 =======================  ===============================================================
-Netlist                  the 1.06 GHz block's RTL synthesized at 0.943 ns, 51,050 cells
-                         (58,826 placed standard cells with the scan, repair and spare
+Netlist                  the 1.06 GHz block's RTL synthesized at 0.943 ns, 50,597 cells
+                         (58,747 placed standard cells with the scan, repair and spare
                          cells)
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_compact_ss`` and ``ibc_rate_compact_ff``
-Worst slack              +22.7 ps setup at SS, +5.1 ps hold at FF
-Vt mix                   SLVT 3.0%, LVT 67.0%, RVT 30.0%
-TT leakage               101.9 uW in the standard cells (123.3 uW before the
+Worst slack              +24.0 ps setup at SS, +5.7 ps hold at FF
+Vt mix                   SLVT 4.3%, LVT 65.7%, RVT 30.0%
+TT leakage               107.6 uW in the standard cells (126.1 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    71.25 mW at TT and 1.06 GHz, of which 45.77 mW in the SRAMs
-                         and 5.25 mW in the clock tree
-Static drop              1.13% on VDD and 1.29% on VSS, with ideal supplies on the M9
+Power at the workload    71.38 mW at TT and 1.06 GHz, of which 45.90 mW in the SRAMs
+                         and 5.17 mW in the clock tree
+Static drop              1.09% on VDD and 1.05% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    294.8 and 28.2 ps at SS, 186.0 and 21.5 ps at FF
-Scan                     16 chains of 887 and 888 flip-flops on the same ports
+Clock insertion, skew    295.6 and 29.0 ps at SS, 186.3 and 21.4 ps at FF
+Scan                     16 chains of 864 and 865 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
 Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
@@ -484,8 +484,8 @@ interface, section 4.3.
 The drop limit is judged with the specification's SRAM estimates (4 and 2 mW). As in
 section 12, the sign-off drop analysis adds each estimate to the power that the SRAM's
 own view gives at the workload, so the figure above already holds the workload's SRAM
-power, 45.8 mW for the six macros. It leaves 0.87 points of the 2% limit on VDD and
-0.71 on VSS, against 0.83 and 0.54 for the delivered block. Where the maps stand
+power, 45.9 mW for the six macros. It leaves 0.91 points of the 2% limit on VDD and
+0.95 on VSS, against 0.83 and 0.54 for the delivered block. Where the maps stand
 against the M9 straps of the smaller grid was not analysed. The SRAM views are typical
 only, so the figure is an estimate.
 
@@ -508,23 +508,23 @@ come from the sign-off runs of both levels and the project's own checks
 Item                     Low-power build
 =======================  ===============================================================
 Netlist                  the 1.06 GHz block's RTL with the clock-gate patch, synthesized
-                         at 0.943 ns, 51,138 cells (59,731 placed standard cells with
+                         at 0.943 ns, 50,834 cells (58,923 placed standard cells with
                          the scan, repair and spare cells)
 SRAM clocks              each SRAM clock pin behind its own ICGx8DC gate, open only in
                          the cycles in which its port is accessed, and open while
                          ``scan_en`` is 1
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_lp_ss`` and ``ibc_rate_lp_ff``
-Worst slack              +41.3 ps setup at SS, +6.0 ps hold at FF
-Vt mix                   SLVT 6.4%, LVT 63.6%, RVT 30.0%
-TT leakage               124.9 uW in the standard cells (145.9 uW before the
+Worst slack              +34.3 ps setup at SS, +6.5 ps hold at FF
+Vt mix                   SLVT 4.3%, LVT 65.7%, RVT 30.0%
+TT leakage               113.8 uW in the standard cells (132.6 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    57.14 mW at TT and 1.06 GHz, of which 31.33 mW in the SRAMs
-                         and 5.25 mW in the clock tree
-Static drop              0.90% on VDD and 0.91% on VSS, with ideal supplies on the M9
+Power at the workload    57.24 mW at TT and 1.06 GHz, of which 31.46 mW in the SRAMs
+                         and 5.53 mW in the clock tree
+Static drop              0.71% on VDD and 0.89% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    305.5 and 40.6 ps at SS, 194.4 and 29.1 ps at FF
-Scan                     16 chains of 887 and 888 flip-flops on the same ports
+Clock insertion, skew    334.2 and 60.3 ps at SS, 209.7 and 36.9 ps at FF
+Scan                     16 chains of 864 and 865 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
 Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
@@ -536,10 +536,10 @@ specification's estimates, and the other standard cells are the rest of the tota
 ====================================  ===========  ===========  ==========
 Part                                  1.06 GHz     Low-power    Change
 ====================================  ===========  ===========  ==========
-SRAM views and estimates              45.63 mW     31.33 mW     -14.30 mW
-Clock tree                            5.62 mW      5.25 mW      -0.37 mW
-Other standard cells                  20.41 mW     20.56 mW     +0.15 mW
-Total                                 71.66 mW     57.14 mW     -14.52 mW
+SRAM views and estimates              45.74 mW     31.46 mW     -14.28 mW
+Clock tree                            5.45 mW      5.53 mW      +0.08 mW
+Other standard cells                  20.30 mW     20.25 mW     -0.05 mW
+Total                                 71.49 mW     57.24 mW     -14.25 mW
 ====================================  ===========  ===========  ==========
 
 The SRAM part of the saving rests on the kit's views, which charge the full clock
@@ -611,23 +611,23 @@ from the sign-off runs of both levels and the project's own checks
 Item                     Derivative
 =======================  ===============================================================
 Netlist                  the low-power build's RTL with the register-file patch,
-                         synthesized at 0.943 ns, 51,077 cells (60,330 placed standard
+                         synthesized at 0.943 ns, 50,530 cells (59,404 placed standard
                          cells with the scan, repair and spare cells)
 SRAM clocks              each of the 24 register-file clock pins behind its own ICGx8DC
                          gate, open only in the cycles in which its port is accessed,
                          and open while ``scan_en`` is 1
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_rf_ss`` and ``ibc_rate_rf_ff``
-Worst slack              +32.1 ps setup at SS, +5.5 ps hold at FF
-Vt mix                   SLVT 5.0%, LVT 65.0%, RVT 30.0%
-TT leakage               120.8 uW in the standard cells (138.9 uW before the
+Worst slack              +15.9 ps setup at SS, +6.5 ps hold at FF
+Vt mix                   SLVT 3.0%, LVT 67.0%, RVT 30.0%
+TT leakage               106.6 uW in the standard cells (124.8 uW before the
                          recovery), 1,546.8 uW in the register-file views
-Power at the workload    70.69 mW at TT and 1.06 GHz, of which 44.66 mW in the macros
-                         and 5.85 mW in the clock tree
-Static drop              0.82% on VDD and 0.80% on VSS, with ideal supplies on the M9
+Power at the workload    70.54 mW at TT and 1.06 GHz, of which 44.74 mW in the macros
+                         and 5.51 mW in the clock tree
+Static drop              0.83% on VDD and 0.81% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    315.2 and 46.2 ps at SS, 198.4 and 28.5 ps at FF
-Scan                     16 chains of 887 and 888 flip-flops on the same ports
+Clock insertion, skew    317.6 and 45.1 ps at SS, 199.2 and 30.7 ps at FF
+Scan                     16 chains of 864 and 865 flip-flops on the same ports
 Spare cells              the nine groups of section 8, none in use
 Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
 =======================  ===============================================================
@@ -638,10 +638,10 @@ section 14.
 ====================================  ===========  ===========
 Part                                  Low-power    Derivative
 ====================================  ===========  ===========
-Macro views and estimates             31.33 mW     44.66 mW
-Clock tree                            5.25 mW      5.85 mW
-Other standard cells                  20.56 mW     20.18 mW
-Total                                 57.14 mW     70.69 mW
+Macro views and estimates             31.46 mW     44.74 mW
+Clock tree                            5.53 mW      5.51 mW
+Other standard cells                  20.25 mW     20.29 mW
+Total                                 57.24 mW     70.54 mW
 ====================================  ===========  ===========
 
 The macros' part is by the kit's views, which charge 2.69 pJ for each cycle in which a
@@ -655,7 +655,7 @@ clocks are stopped, and accept clocks that stop and start at any cycle boundary.
 
 The derivative's power goal of at most 69.5 mW, the power of the delivered 1.06 GHz
 block before release 1.8, is missed and listed, so the derivative is not signed off.
-On the same workload it draws 0.97 mW less than the delivered 1.06 GHz block of
+On the same workload it draws 0.95 mW less than the delivered 1.06 GHz block of
 section 8.
 
 Software cannot tell the derivative from the other views, since the ``ID`` register

@@ -122,3 +122,83 @@ second time at placement and on the global routes with the case analysis on
 slew and 22 capacitance violations and mended them with 59 resizes and 187 buffers
 (+0.1% of cell area). Every build was laid out again with it, and the runs of this
 section were stopped or set aside.
+
+4 Sign-off of the final layouts
+===============================
+
+Every build was laid out again from the RTL of commit ff00a0d with the flow of commit
+c99603b, and the ten configurations were signed off with ``--record``, three runs side
+by side at seven jobs each. The first run of the 1.06 GHz block's recovery was killed
+by the kernel for want of memory, with a layout run beside the three, and was run
+again. The verdicts were::
+
+    SIGNOFF PASS ibc_rate: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ibc_rate_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ibc_rate_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    @FASTLEAK@
+    SIGNOFF PASS ibc_rate_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ibc_rate_compact_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ibc_rate_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ibc_rate_lp_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF OPEN ibc_rate_rf (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF OPEN ibc_rate_rf_leak (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+The register-file derivative misses its listed power goal alone::
+
+    fail power_mw: 70.879 (at most 69.5)
+
+The delivered 1.06 GHz block draws 71.49 mW on the same run and the derivative's
+recovery 70.54 mW, so the two rows stay in ``signoff/pending`` with these figures. The
+mutation check caught 27 of 30 drawn mutants and 19 of 20 in control logic in every
+build but the low-power build (26 of 30), and the survivors are those of release 1.8:
+the ring's full flag at 128 words, lane 0's map ``ren_in`` held at 1 (not in the
+register-file derivative's draw), the age check's output held at 1, the tile-full keep
+term, and in the low-power build and the register-file derivative lane 2's map read
+gate held open.
+
+The figures of the delivered databases are given in the following table, with the
+closed database's where the two differ. Insertion delay and skew are those of the
+project's clock-tree check on the delivered database, and the Vt shares and leakage
+those of the recovery's report. The figures of the power and drop involve the
+typical-only macro views and are estimates.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          1.06 GHz    Grade       Compact     Low-power   Register
+                                                                                files
+==============================  ==========  ==========  ==========  ==========  ==========
+Setup, func SS (ps)             +18.9       @FS@       +24.0       +34.3       +15.9
+Hold, FF (ps)                   +6.0        @FH@        +5.7 (+6.0  +6.5        +6.5
+                                                        closed)
+Setup, shift SS (ps)            +376.4      @FSH@      +395.9      +397.2      +374.8
+Power at the workload (mW)      71.49       @FP@       71.38       57.24       70.54
+of which macros (mW)            45.74       51.67       45.90       31.46       44.74
+Static drop VDD, VSS (%)        1.17, 1.46  1.32, 1.65  1.09, 1.05  0.71, 0.89  0.83, 0.81
+Insertion, SS (ps)              301.2       297.1       295.6       334.2       317.6
+Skew, SS (ps)                   29.9        29.1        29.0        60.3        45.1
+SLVT, RVT (%)                   2.7, 30.0   7.5, 30.0   4.3, 30.0   4.3, 30.0   3.0, 30.0
+TT leakage, cells (uW)          122.5 to    150.2 to    126.1 to    132.6 to    124.8 to
+                                104.3       130.3       107.6       113.8       106.6
+Synthesis, placed cells         50,597,     50,596,     50,597,     50,834,     50,530,
+                                58,822      58,332      58,747      58,923      59,404
+Die (um2)                       25,163      25,163      20,850      25,163      23,004
+Throughput, margin              116.63%, 9  116.63%, 9  116.63%, 9  116.63%, 9  116.63%, 9
+==============================  ==========  ==========  ==========  ==========  ==========
+
+5 Own checks
+============
+
+The own checks of ``make signoff`` were run one target at a time on the final
+databases: the clock-tree, Vt, floorplan, slot, equivalence (synthesis, placed, final
+and recovered netlists), LEF, timing-model, scan-shift and four-state reset checks of
+every build, and the hand-off views of every build with their timing checks. All
+passed. The RTL-level checks ran once on the same RTL: the probes with their planted
+faults, the pace search (2,000 streams, none dropped a word), the perf cases, the ring
+probe and its faults, the gate-activity benches and the register-file derivative's
+port comparison (14 runs, every cycle the same as the low-power build's). @HANDOFF@
+
+6 Unchecked
+===========
+
+Release 1.9 had no release build from an empty build folder, so the record's layouts
+were not rebuilt and compared. The continuous-integration run named in the README ran
+on the commit of the record.

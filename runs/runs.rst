@@ -61,6 +61,19 @@ ca3b9d2  eco_leak    built      +35.5  0     +5.8   unchanged           0       
 9163385  eco_leak    built      +41.3  0     +6.0   unchanged           0       n/a       ``signoff_repair.rst`` (16)
 9163385  final       built      +32.1  0     +5.5   not read            0       n/a       ``signoff_repair.rst`` (17)
 9163385  eco_leak    built      +32.1  0     +5.5   unchanged           0       n/a       ``signoff_repair.rst`` (17)
+ff00a0d  final       built      +39.1  0     +6.0   not read            0       13,983    ``queue_depth.rst`` (18)
+ff00a0d  eco_leak    built      +39.0  0     +5.6   unchanged           0       13,983    ``queue_depth.rst`` (18)
+ff00a0d  final       built      +33.7  0     +6.5   not read            0       n/a       ``queue_depth.rst`` (19)
+c99603b  final       built      +18.8  0     +6.0   not read            0       13,984    ``queue_depth.rst`` (20)
+c99603b  eco_leak    built      +18.9  0     +6.0   unchanged           0       13,984    ``queue_depth.rst`` (20)
+c99603b  final       built      +23.2  0     +5.9   not read            0       n/a       ``queue_depth.rst`` (21)
+c99603b  eco_leak    built      @FSU@  0     @FHO@  unchanged           0       n/a       ``queue_depth.rst`` (21)
+c99603b  final       built      +24.0  0     +6.0   not read            0       n/a       ``queue_depth.rst`` (22)
+c99603b  eco_leak    built      +24.0  0     +5.7   unchanged           0       n/a       ``queue_depth.rst`` (22)
+c99603b  final       built      +33.7  0     +6.5   not read            0       n/a       ``queue_depth.rst`` (23)
+c99603b  eco_leak    built      +34.3  0     +6.5   unchanged           0       n/a       ``queue_depth.rst`` (23)
+c99603b  final       built      +15.4  0     +6.6   not read            0       n/a       ``queue_depth.rst`` (24)
+c99603b  eco_leak    built      +15.9  0     +6.5   unchanged           0       n/a       ``queue_depth.rst`` (24)
 =======  ==========  =========  =====  ====  =====  ==================  ======  ========  ==========================
 
 (1) Flow of 4e12e75 without the map pin obstruction, the chain relinking and the grid
@@ -103,3 +116,12 @@ the speed grade, the compact derivative, the low-power build and the register-fi
 derivative in its 452-row core. Slacks are the sign-off command's. The area is the
 sign-off command's cell area of the placed 1.06 GHz block (9,910 um2) with its macros;
 the other builds' areas are in their run record.
+
+(18) and (19): release 1.9, the first layouts of the RTL of commit ff00a0d with the flow
+of release 1.8: the 1.06 GHz block (signed off) and the low-power build, which failed
+sign-off's slew check on its scan-enable tree (``queue_depth.rst``, section 3). The
+area is the sign-off command's cell area with the macros.
+(20) to (24): release 1.9, every build laid out again with the flow of commit c99603b,
+which repairs the scan-enable tree with its case analysis lifted: the 1.06 GHz block,
+the speed grade, the compact derivative, the low-power build and the register-file
+derivative. Slacks are the sign-off command's.
