@@ -374,20 +374,20 @@ Item                     Speed grade
 Pins, outline, LEF       identical: every pin shape, the size and the macro class of
                          the abstract equal the 1.06 GHz block's (``make
                          fast-lef-check``)
-Netlist                  synthesized anew at 0.833 ns, 51,195 cells (59,193 placed
+Netlist                  synthesized anew at 0.833 ns, 50,596 cells (58,332 placed
                          standard cells with the scan, repair and spare cells)
 Timing models            ``ibc_rate_ss.lib`` and ``ibc_rate_ff.lib`` hold the libraries
                          ``ibc_rate_fast_ss`` and ``ibc_rate_fast_ff``
-Worst slack              +22.8 ps setup at SS, +5.2 ps hold at FF
-Vt mix                   SLVT 7.2%, LVT 62.8%, RVT 30.0%
-TT leakage               131.1 uW in the standard cells (150.7 uW before the
+Worst slack              +23.9 ps setup at SS, +5.9 ps hold at FF
+Vt mix                   SLVT 7.5%, LVT 62.5%, RVT 30.0%
+TT leakage               130.3 uW in the standard cells (150.2 uW before the
                          recovery), 773.4 uW in the SRAM views
-Power at the workload    80.76 mW at TT and 1.2 GHz, of which 51.54 mW in the SRAMs
-                         and 6.31 mW in the clock tree
+Power at the workload    80.81 mW at TT and 1.2 GHz, of which 51.67 mW in the SRAMs
+                         and 6.35 mW in the clock tree
 Static drop              1.32% on VDD and 1.65% on VSS, with ideal supplies on the M9
                          pins
-Clock insertion, skew    291.5 and 25.4 ps at SS, 184.7 and 20.6 ps at FF
-Scan                     16 chains of 887 and 888 flip-flops on the same ports; the
+Clock insertion, skew    297.1 and 29.1 ps at SS, 187.7 and 20.7 ps at FF
+Scan                     16 chains of 864 and 865 flip-flops on the same ports; the
                          chains hold the grade's own flip-flops in their own order
 Spare cells              the nine groups of section 8, none in use
 Identification           ``ID`` reads 0x4942_0104, as on the 1.06 GHz block
@@ -401,8 +401,8 @@ the interface, section 4.3, for both.
 
 The drop limit is judged with the specification's SRAM estimates scaled to 1.2 GHz
 (4.53 and 2.26 mW). The sign-off drop analysis adds each estimate to the power that the
-SRAM's own view gives at the workload, 33.4 mW for the six macros, so the drop above is
-computed with the workload's SRAM power and the estimates together, 51.5 mW in all. It
+SRAM's own view gives at the workload, 33.6 mW for the six macros, so the drop above is
+computed with the workload's SRAM power and the estimates together, 51.7 mW in all. It
 leaves 0.35 points of the 2% limit on VSS and 0.68 on VDD. The SRAM views are typical
 only, so the figure is an estimate. A production SRAM that draws more than the
 workload figure and the estimate together uses up that margin.

@@ -796,3 +796,26 @@ flow's timer did not see under case analysis, and the flow now repairs that tree
 the case analysis lifted (commit c99603b). Every build was then laid out again and
 signed off with ``--record``. Release 1.9 had no release build from an empty build
 folder.
+
+12.3 Figures
+------------
+
+The figures of the delivered databases, the leakage recoveries, are given in the
+run record (``runs/queue_depth.rst``, section 4) and in the README's table of targets
+and results. Every build measures 116.63% on the workload with a latency margin of 9
+cycles. The delivered 1.06 GHz block closes with +18.9 ps of setup at SS and +6.0 ps of
+hold at FF and draws 71.49 mW at the workload, the grade +23.9 ps and 80.81 mW, the
+compact derivative +24.0 ps and 71.38 mW, the low-power build +34.3 ps and 57.24 mW and
+the register-file derivative +15.9 ps and 70.54 mW.
+
+12.4 Closed and open
+--------------------
+
+Closed in this release: DR-71 with five throughput cases that failed before the repair
+and pass after it, DR-72 to DR-78 in the specification and the interface, the
+derivatives' slot files of the new pin order, and the scan-enable tree's transitions,
+which the flow now repairs. Eight of the ten configurations give SIGNOFF PASS. The
+register-file derivative misses its listed power goal alone (70.54 mW against 69.5 mW),
+and the other open items of release 1.8 stand, as the README lists them, with the
+throughput condition of interface section 9 that excludes configuration packets
+between blocks.

@@ -135,7 +135,7 @@ again. The verdicts were::
     SIGNOFF PASS ibc_rate: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS ibc_rate_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS ibc_rate_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    @FASTLEAK@
+    SIGNOFF PASS ibc_rate_fast_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS ibc_rate_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS ibc_rate_compact_leak: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS ibc_rate_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -166,11 +166,11 @@ typical-only macro views and are estimates.
 Figure                          1.06 GHz    Grade       Compact     Low-power   Register
                                                                                 files
 ==============================  ==========  ==========  ==========  ==========  ==========
-Setup, func SS (ps)             +18.9       @FS@       +24.0       +34.3       +15.9
-Hold, FF (ps)                   +6.0        @FH@        +5.7 (+6.0  +6.5        +6.5
+Setup, func SS (ps)             +18.9       +23.9       +24.0       +34.3       +15.9
+Hold, FF (ps)                   +6.0        +5.9        +5.7 (+6.0  +6.5        +6.5
                                                         closed)
-Setup, shift SS (ps)            +376.4      @FSH@      +395.9      +397.2      +374.8
-Power at the workload (mW)      71.49       @FP@       71.38       57.24       70.54
+Setup, shift SS (ps)            +376.4      +317.3      +395.9      +397.2      +374.8
+Power at the workload (mW)      71.49       80.81       71.38       57.24       70.54
 of which macros (mW)            45.74       51.67       45.90       31.46       44.74
 Static drop VDD, VSS (%)        1.17, 1.46  1.32, 1.65  1.09, 1.05  0.71, 0.89  0.83, 0.81
 Insertion, SS (ps)              301.2       297.1       295.6       334.2       317.6
@@ -194,7 +194,12 @@ every build, and the hand-off views of every build with their timing checks. All
 passed. The RTL-level checks ran once on the same RTL: the probes with their planted
 faults, the pace search (2,000 streams, none dropped a word), the perf cases, the ring
 probe and its faults, the gate-activity benches and the register-file derivative's
-port comparison (14 runs, every cycle the same as the low-power build's). @HANDOFF@
+port comparison (14 runs, every cycle the same as the low-power build's).
+
+The hand-off timing checks of all five builds read their stand-alone SDCs back with the
+delivered netlist and SPEF and agreed with their recoveries' sign-off reports within
+the 3 ps tolerance at every mode and corner, and the timing models agreed with flat
+timing within 3 ps.
 
 6 Unchecked
 ===========

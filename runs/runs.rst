@@ -67,7 +67,7 @@ ff00a0d  final       built      +33.7  0     +6.5   not read            0       
 c99603b  final       built      +18.8  0     +6.0   not read            0       13,984    ``queue_depth.rst`` (20)
 c99603b  eco_leak    built      +18.9  0     +6.0   unchanged           0       13,984    ``queue_depth.rst`` (20)
 c99603b  final       built      +23.2  0     +5.9   not read            0       n/a       ``queue_depth.rst`` (21)
-c99603b  eco_leak    built      @FSU@  0     @FHO@  unchanged           0       n/a       ``queue_depth.rst`` (21)
+c99603b  eco_leak    built      +23.9  0     +5.9   unchanged           0       n/a       ``queue_depth.rst`` (21)
 c99603b  final       built      +24.0  0     +6.0   not read            0       n/a       ``queue_depth.rst`` (22)
 c99603b  eco_leak    built      +24.0  0     +5.7   unchanged           0       n/a       ``queue_depth.rst`` (22)
 c99603b  final       built      +33.7  0     +6.5   not read            0       n/a       ``queue_depth.rst`` (23)

@@ -81,19 +81,19 @@ ibc_rate_fast_leak,bench_throughput_mixed_pct,118.55
 ibc_rate_fast_leak,bench_throughput_pct,116.63
 ibc_rate_fast_leak,bench_traffic_end_ns,6078.4
 ibc_rate_fast_leak,bench_traffic_start_ns,6.664
-ibc_rate_fast_leak,cell_area_um2,9784.73
+ibc_rate_fast_leak,cell_area_um2,9758.07
 ibc_rate_fast_leak,core_area_um2,24468.2
 ibc_rate_fast_leak,die_area_um2,25162.6
 ibc_rate_fast_leak,excepted_endpoints,36
 ibc_rate_fast_leak,exceptions,5
-ibc_rate_fast_leak,hold_slack_ns,0.005839
+ibc_rate_fast_leak,hold_slack_ns,0.005869
 ibc_rate_fast_leak,max_delays_ns,0.416
 ibc_rate_fast_leak,period_ns,0.833
-ibc_rate_fast_leak,power_mw,80.9243
-ibc_rate_fast_leak,setup_slack_ns,0.012196
+ibc_rate_fast_leak,power_mw,80.812
+ibc_rate_fast_leak,setup_slack_ns,0.023909
 ibc_rate_fast_leak,synth_cells,50596
 ibc_rate_fast_leak,timed_endpoints,57948
-ibc_rate_fast_leak,wire_length_um,433070
+ibc_rate_fast_leak,wire_length_um,429210
 ibc_rate_leak,bench_cycles,7361
 ibc_rate_leak,bench_latency_margin_cycles,9
 ibc_rate_leak,bench_throughput_mixed_pct,118.55
