@@ -20,10 +20,11 @@ GRADE ?=
 # (make lp-TARGET).
 # GRADE=rf builds the derivative with register-file banks of release 1.7,
 # whose RTL has the register-file bank patch, with an outline of its own and
-# the pins of release 1.0 in their order along each edge (make rf-TARGET).
+# its pins on release 1.0's edges in the order of the 1.06 GHz block's
+# floorplan along each edge (make rf-TARGET).
 # GRADE=compact builds the compact derivative for the smaller slot, with the
 # constraints of the 1.06 GHz block and a floorplan of its own whose pins
-# follow the order of release 1.0's (make compact-TARGET).
+# follow the order of the 1.06 GHz block's floorplan (make compact-TARGET).
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOW_SETTINGS    :=
 ifeq ($(GRADE),fast)
@@ -688,7 +689,7 @@ signoff-fast-leak: $(if $(SIGNOFF_PREBUILT),,fast-eco-leak-gds)
 # make compact-TARGET makes TARGET of the compact derivative in
 # $(BUILD)/compact. It has the RTL and the constraints of the 1.06 GHz
 # block and an outline of its own, and its pins follow the edges and order
-# of the 1.06 GHz block's floorplan, which are those of release 1.0.
+# of the 1.06 GHz block's floorplan; the edges are those of release 1.0.
 COMPACT_BUILD := $(BUILD)/compact
 ORDER_DEF     ?=
 SLOT_FILE     ?= signoff/compact_slot.json

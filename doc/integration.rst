@@ -495,7 +495,8 @@ only, so the figure is an estimate.
 The low-power build of release 1.6 is the 1.06 GHz block with a clock gate on each SRAM
 clock pin (specification, section 12). It has the function, ports, register map, macros,
 clock, modes, port budgets, outline and pin positions of the 1.06 GHz block, so it drops
-into the same slot, and its LEF abstract has release 1.0's footprint and pins (``make
+into the same slot, and its LEF abstract has release 1.0's footprint and the pins of
+the 1.06 GHz block of the same release (``make
 lp-lef-check``). Its delivered database is the leakage recovery ``ibc_rate_lp_leak`` on
 the closed block ``ibc_rate_lp``, and ``make lp-handoff`` writes its views under
 ``build/lp/handoff/`` with the file names of section 7.
@@ -750,8 +751,10 @@ Views                    every build has a new GDS, netlist, SPEF, LEF abstract,
                          grade and the low-power build keep their die, macros and pin
                          edges, and their pins move along the edges and change their
                          order there, so each pin's place must be taken from the new
-                         abstract. The compact and
-                         register-file derivatives keep every pin of release 1.8
+                         abstract. The compact and register-file derivatives keep
+                         their die, macros and pin edges, and their pins move along
+                         the edges in the order of the 1.06 GHz block of release 1.9,
+                         so each pin's place must be taken from the new abstract
 Identification           ``ID`` still reads 0x4942_0104, so software cannot tell release
                          1.9 from the earlier ones (DR-42)
 =======================  ===============================================================

@@ -780,8 +780,10 @@ The specification's sections on the speed grade, the compact derivative and the
 low-power build state that each is built from the RTL of the 1.06 GHz block of its
 release. The ports, the register map, the results and the pin edges stay as they were.
 The 1.06 GHz block, the grade and the low-power build keep their die, macros and pin
-edges, and their pins move along the edges and change their order there. The compact and register-file derivatives
-keep their pins as in release 1.8.
+edges, and their pins move along the edges and change their order there. The compact
+and register-file derivatives keep their die, macros and pin edges, and their pins move
+along the edges in the order of the 1.06 GHz block of release 1.9. Each pin's place
+must be taken from the new abstract of its build.
 
 12.2 Build and sign-off
 -----------------------
@@ -813,7 +815,8 @@ the register-file derivative +15.9 ps and 70.54 mW.
 
 Closed in this release: DR-71 with five throughput cases that failed before the repair
 and pass after it, DR-72 to DR-78 in the specification and the interface, the
-derivatives' slot files of the new pin order, and the scan-enable tree's transitions,
+derivatives' slot files, written again for the 1.06 GHz block's pin order of release
+1.9, and the scan-enable tree's transitions,
 which the flow now repairs. Eight of the ten configurations give SIGNOFF PASS. The
 register-file derivative misses its listed power goal alone (70.54 mW against 69.5 mW),
 and the other open items of release 1.8 stand, as the README lists them, with the

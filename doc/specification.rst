@@ -781,7 +781,8 @@ The grade is synthesized at 0.833 ns from the RTL of the 1.06 GHz block with the
 scripts, LVT and SLVT allowed, and placed in the floorplan of the 1.06 GHz block. The
 die, core and macro places come from the same numbers, and every signal pin is copied
 from the 1.06 GHz floorplan (``FLOW_SLOT_DEF``), so the grade's abstract has the
-footprint and pins of release 1.0. The grade's netlist fills 54.4% of the core at the
+footprint of release 1.0 and the pins of the 1.06 GHz block of the same release. The
+grade's netlist fills 54.4% of the core at the
 floorplan, against 54.3% for the 1.06 GHz netlist, and the floorplan only reports this
 figure.
 
@@ -908,8 +909,9 @@ and the integration notes say how an integrator does.
 The cloud part of the encoder SoC runs its four instances of the block on every streamed
 frame, so their power at the workload is paid in every server. The low-power build is
 the 1.06 GHz block of the same release with a clock gate on each SRAM clock pin: the
-same function, cycle for cycle at the ports, in the slot of release 1.0 (outline, pins,
-macro places and grid), closed at 0.943 ns at SS. The closed block is ``ibc_rate_lp``,
+same function, cycle for cycle at the ports, with release 1.0's outline, macro places
+and grid and the pins of the 1.06 GHz block of the same release, on release 1.0's
+edges, closed at 0.943 ns at SS. The closed block is ``ibc_rate_lp``,
 and its leakage recovery on the closed routed database, ``ibc_rate_lp_leak``, is the
 delivered database of the build.
 

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # The derivative takes the smaller 3:2 slot of the cost-down part
 # (specification, section 11). Its pins stand on the edges of the release 1.0
-# floorplan, in the same order along each edge, which FLOW_ORDER_DEF (the
-# 1.06 GHz block's floorplan) gives.
+# floorplan, in the order of the 1.06 GHz block's floorplan of the same
+# release (FLOW_ORDER_DEF) along each edge.
 
 set design_input $::env(FLOW_NETLIST)
 source [file join [file dirname [info script]] setup.tcl]
